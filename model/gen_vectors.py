@@ -1,0 +1,351 @@
+import argparse
+import math
+import os
+import random
+import sys
+import time
+
+from numerics import float_to_bf16, quantize
+
+from kve_model import (
+    BANK_SLOTS,
+    BANKS,
+    DIMS,
+    HEADS,
+    KEY_BEATS,
+    LIST_LENGTH,
+    SLOTS,
+    TILE_KEYS,
+    Engine,
+    StepConfig,
+    pack,
+)
+
+DEFAULT_SCALE = 0x3E03
+BF16_ONE = 0x3F80
+CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+FP8_ZERO = 0x00
+FP8_NEGATIVE_ZERO = 0x80
+FP8_EXTREMES = (0x7E, 0xFE, 0x7F, 0xFF)
+
+fp8_codes = {}
+
+
+def fp8(x):
+    element = float_to_bf16(x)
+    code = fp8_codes.get(element)
+    if code is None:
+        code = quantize(element, BF16_ONE)
+        fp8_codes[element] = code
+    return code
+
+
+class Cache:
+
+    def __init__(self):
+        self.keys = [[FP8_ZERO] * DIMS for _ in range(SLOTS)]
+        self.values = [[FP8_ZERO] * DIMS for _ in range(SLOTS)]
+
+    def kv_beats(self, bank, tiles):
+        beats = []
+        for tile in range(tiles):
+            first = BANK_SLOTS * bank + TILE_KEYS * tile
+            for beat in range(KEY_BEATS):
+                key = self.keys[first + beat // 8]
+                group = 16 * (beat % 8)
+                beats.append(pack(key[group:group + 16], 8))
+            for beat in range(KEY_BEATS):
+                dim = beat // 2
+                group = first + 16 * (beat % 2)
+                beats.append(pack([self.values[slot][dim] for slot in range(group, group + 16)], 8))
+        return beats
+
+
+def query_beats(query):
+    beats = []
+    for beat in range(32):
+        head = beat % 4
+        group = 16 * (beat // 4)
+        beats.append(pack(query[head][group:group + 16], 16))
+    return beats
+
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.cache = Cache()
+        self.steps = []
+
+    def add_step(self, query, tiles, keys, recent, names, scale=DEFAULT_SCALE):
+        registers = [tiles, *keys, recent, scale, len(names)]
+        config = StepConfig.from_registers(tiles, keys, recent, scale)
+        kv = [self.cache.kv_beats(bank, config.tiles) for bank in range(BANKS)]
+        self.steps.append((registers, config, list(names), query_beats(query), kv))
+
+    # realistic data
+
+    def gaussian_query(self, sigma=1.0, previous=None, correlation=0.8):
+        rng = self.rng
+        floats = []
+        for head in range(HEADS):
+            row = []
+            for dim in range(DIMS):
+                x = rng.gauss(0.0, sigma)
+                if previous is not None:
+                    x = correlation * previous[head][dim] + math.sqrt(1 - correlation ** 2) * x
+                row.append(x)
+            floats.append(row)
+        return floats
+
+    def fill_slot(self, slot, query, preference=0.06, boost=0.5, value_sigma=1.0):
+        rng = self.rng
+        norm = math.exp(rng.gauss(0.0, 0.3))
+        key = [rng.gauss(0.0, norm) for _ in range(DIMS)]
+        if rng.random() < preference:
+            head = rng.randrange(HEADS)
+            key = [element + boost * query[head][dim] for dim, element in enumerate(key)]
+        self.cache.keys[slot] = [fp8(element) for element in key]
+        self.cache.values[slot] = [fp8(rng.gauss(0.0, value_sigma * (4.0 if dim % 16 == 5 else 1.0)))
+                                   for dim in range(DIMS)]
+
+    def fill(self, query, slots=range(SLOTS), **options):
+        for slot in slots:
+            self.fill_slot(slot, query, **options)
+
+    def fill_masked(self, keys, tiles, query):
+        # masked slots get keys that would win every tile maximum and extreme values
+        for bank in range(BANKS):
+            for index in range(keys[bank], TILE_KEYS * tiles):
+                slot = BANK_SLOTS * bank + index
+                head = index % HEADS
+                self.cache.keys[slot] = [fp8(4.0 * x) for x in query[head]]
+                self.cache.values[slot] = [FP8_EXTREMES[(index + dim) % 4] for dim in range(DIMS)]
+
+    def names(self, count, candidates=None):
+        rng = self.rng
+        if candidates:
+            chosen = rng.sample(candidates, min(count, len(candidates)))
+            return chosen + [rng.randrange(SLOTS) for _ in range(count - len(chosen))]
+        return [rng.randrange(SLOTS) for _ in range(count)]
+
+
+def bf16_query(floats):
+    return [[float_to_bf16(x) for x in row] for row in floats]
+
+
+def slots_below(keys, tiles):
+    return [BANK_SLOTS * bank + index for bank in range(BANKS)
+            for index in range(min(keys[bank], TILE_KEYS * tiles))]
+
+
+# cases
+
+def case_workload(case):
+    tiles = 16
+    keys = (512,) * BANKS
+    floats = case.gaussian_query()
+    case.fill(floats)
+    names = case.names(4, slots_below(keys, tiles))
+    case.add_step(bf16_query(floats), tiles, keys, 16, names)
+
+    floats = case.gaussian_query(previous=floats)
+    case.fill(floats, names)
+    names = case.names(4, slots_below(keys, tiles))
+    case.add_step(bf16_query(floats), tiles, keys, 16, names)
+
+
+def random_steps(case, layout, recent=4, name_count=3):
+    floats = None
+    names = []
+    for tiles, keys in layout:
+        floats = case.gaussian_query(previous=floats)
+        case.fill(floats, names or range(SLOTS))
+        names = case.names(name_count, slots_below(keys, tiles))
+        case.add_step(bf16_query(floats), tiles, keys, recent, names)
+
+
+def case_short(case):
+    random_steps(case, [(2, (64, 64, 64, 64))] * 3)
+
+
+def case_reset(case):
+    random_steps(case, [(2, (64, 64, 64, 64))] * 2, recent=2)
+
+
+def case_tiles1(case):
+    keys = (32, 32, 17, 32)
+    floats = None
+    for step, (recent, name_count) in enumerate([(0, 20), (0, 24), (64, 24), (64, 10)]):
+        floats = case.gaussian_query(previous=floats)
+        case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 1))
+        case.fill_masked(keys, 1, floats)
+        candidates = slots_below(keys, 1)
+        names = case.names(name_count, candidates)
+
+        # repeated names and names of slots that hold no key
+        names[3] = names[1]
+        names[-1] = BANK_SLOTS * 2 + 20 + step
+        names[-2] = BANK_SLOTS + 300
+        case.add_step(bf16_query(floats), 1, keys, recent, names)
+
+
+def case_masked(case):
+    floats = None
+    layout = [(70, 33, 0, 96), (0, 0, 0, 0), (1, 95, 64, 40)]
+    for keys in layout:
+        floats = case.gaussian_query(previous=floats)
+        case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 3))
+        case.fill_masked(keys, 3, floats)
+        names = case.names(3, slots_below(keys, 3))
+        case.add_step(bf16_query(floats), 3, keys, 2, names)
+
+
+def case_backtoback(case):
+    # bank 0 keeps 96 keys in the step with one tile, so slots 32 to 95 keep their sums and stay eligible
+    floats = None
+    layout = [(3, (96, 96, 96, 96), DEFAULT_SCALE),
+              (1, (96, 32, 32, 20), DEFAULT_SCALE),
+              (2, (64, 64, 50, 64), 0x3E80),
+              (3, (96, 96, 96, 96), DEFAULT_SCALE)]
+    for step, (tiles, keys, scale) in enumerate(layout):
+        floats = case.gaussian_query(previous=floats)
+        case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, tiles))
+        case.fill_masked(keys, tiles, floats)
+        names = case.names(3, slots_below(keys, tiles))
+        case.add_step(bf16_query(floats), tiles, keys, 8, names, scale)
+
+
+def case_extremes(case):
+    rng = case.rng
+    keys = (64, 64, 64, 64)
+    slots = slots_below(keys, 2)
+
+    # zero, saturating, moderate and tiny query heads
+    special = [0x7F80, 0xFF80, 0x7FC0, 0xFFC0, 0x7F7F, 0xFF7F, 0x4F00, 0xC61C]
+    query = [[], [], [], []]
+    for dim in range(DIMS):
+        query[0].append(rng.choice([0x0000, 0x8000, 0x0001, 0x807F, 0x0040]))
+        query[1].append(special[dim % len(special)] if dim % 3 == 0 else float_to_bf16(rng.gauss(0.0, 3000.0)))
+        query[2].append(float_to_bf16(rng.gauss(0.0, 2.0)))
+        query[3].append(float_to_bf16(rng.choice([1, -1]) * 2.0 ** rng.uniform(-13.0, -5.0)))
+    floats = [[rng.gauss(0.0, 1.0) for _ in range(DIMS)] for _ in range(HEADS)]
+
+    # equal keys, zero keys, extreme codes, wide magnitudes
+    case.fill(floats, slots)
+    same = [fp8(rng.gauss(0.0, 1.0)) for _ in range(DIMS)]
+    for key in range(TILE_KEYS):
+        case.cache.keys[key] = list(same)
+        case.cache.keys[BANK_SLOTS + key] = [rng.choice([FP8_ZERO, FP8_NEGATIVE_ZERO]) for _ in range(DIMS)]
+        case.cache.keys[BANK_SLOTS + TILE_KEYS + key] = [rng.choice(FP8_EXTREMES) for _ in range(DIMS)]
+        case.cache.keys[2 * BANK_SLOTS + TILE_KEYS + key] = [rng.randrange(0, 8) | rng.choice([0, 0x80])
+                                                              for _ in range(DIMS)]
+        for tile in range(2):
+            slot = 3 * BANK_SLOTS + TILE_KEYS * tile + key
+            case.cache.keys[slot] = [fp8(rng.gauss(0.0, 1.0) * 2.0 ** rng.uniform(-6.0, 8.0))
+                                     for _ in range(DIMS)]
+    for slot in range(TILE_KEYS):
+        case.cache.values[BANK_SLOTS + slot] = [FP8_ZERO] * DIMS
+    for slot in range(2 * TILE_KEYS):
+        case.cache.values[slot] = [rng.choice(FP8_EXTREMES) for _ in range(DIMS)]
+        case.cache.values[2 * BANK_SLOTS + slot] = [
+            rng.choice(FP8_EXTREMES + (0x01, 0x81, 0x07, FP8_ZERO, fp8(rng.gauss(0.0, 1.0))))
+            for _ in range(DIMS)]
+    case.add_step(query, 2, keys, 0, case.names(2, slots))
+
+    # large scale: many query elements saturate and scores spread far
+    floats = case.gaussian_query(sigma=60.0)
+    query = bf16_query(floats)
+    query[0] = [float_to_bf16(0.75)] * DIMS
+    case.fill(floats, range(BANK_SLOTS, BANK_SLOTS + 2 * TILE_KEYS))
+    case.fill(floats, range(3 * BANK_SLOTS, 3 * BANK_SLOTS + 2 * TILE_KEYS))
+    case.add_step(query, 2, keys, 4, case.names(3, slots), scale=0x4100)
+
+
+CASES = {
+    "workload": (case_workload, 1101),
+    "short": (case_short, 2202),
+    "tiles1": (case_tiles1, 3303),
+    "masked": (case_masked, 4404),
+    "extremes": (case_extremes, 5505),
+    "backtoback": (case_backtoback, 6606),
+    "reset_a": (case_reset, 7707),
+    "reset_b": (case_reset, 8808),
+}
+
+
+# files
+
+def write_hex(folder, file_name, header, values, digits):
+    with open(os.path.join(folder, file_name), "w") as handle:
+        handle.write(header + "\n")
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def generate(name, root):
+    builder, seed = CASES[name]
+    case = Case(name, seed)
+    builder(case)
+    if len(case.steps) > 4:
+        raise ValueError("case %s has more than four steps" % name)
+
+    engine = Engine()
+    results = []
+    for registers, config, names, query, kv in case.steps:
+        for slot in names:
+            engine.name(slot)
+        results.append(engine.step(config, query, kv))
+
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    header = "// generated by model/gen_vectors.py (case %s, seed %d)" % (name, seed)
+    newest = [slot for step in case.steps for slot in step[2]] or [0]
+    evict = []
+    for result in results:
+        evict.append(len(result.evictions))
+        evict.extend(result.evictions + [0] * (LIST_LENGTH - len(result.evictions)))
+    write_hex(folder, "meta.hex", header, [len(case.steps)], 8)
+    write_hex(folder, "config.hex", header, [word for step in case.steps for word in step[0]], 8)
+    write_hex(folder, "newest.hex", header, newest, 3)
+    write_hex(folder, "query.hex", header, [beat for step in case.steps for beat in step[3]], 64)
+    for bank in range(BANKS):
+        write_hex(folder, "kv%d.hex" % bank, header,
+                  [beat for step in case.steps for beat in step[4][bank]], 32)
+    write_hex(folder, "out.hex", header, [beat for result in results for beat in result.output], 64)
+    write_hex(folder, "evict.hex", header, evict, 3)
+
+    size = sum(os.path.getsize(os.path.join(folder, file_name)) for file_name in os.listdir(folder))
+    print("%s: %d steps, seed %d, %d bytes" % (name, len(case.steps), seed, size))
+    for step, ((registers, config, names, query, kv), result) in enumerate(zip(case.steps, results)):
+        print("  step %d: TILES %d, KEYS %s, RECENT %d, SCALE %04x, %d names, %d evictions" % (
+            step, config.tiles, "/".join(str(count) for count in config.keys), config.recent,
+            config.scale, len(names), len(result.evictions)))
+        for line in result.statistics.summary():
+            print("    " + line)
+    return size
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test vector folders from fixed seeds.")
+    parser.add_argument("cases", nargs="*", help="case names: %s" % ", ".join(CASES))
+    parser.add_argument("--all", action="store_true", help="write every case")
+    parser.add_argument("--output", default=CASE_FOLDER, help="folder of the case folders")
+    arguments = parser.parse_args()
+
+    names = list(CASES) if arguments.all else arguments.cases
+    unknown = [name for name in names if name not in CASES]
+    if unknown or not names:
+        parser.error("name cases or give --all (unknown: %s)" % ", ".join(unknown))
+
+    start = time.time()
+    total = sum(generate(name, arguments.output) for name in names)
+    print("%d cases, %d bytes, %.1f s" % (len(names), total, time.time() - start))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
