@@ -1,0 +1,186 @@
+module kve_bank_correction (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         start,
+  input  logic [4:0]   tiles,
+
+  // tile maxima, the front tile
+  input  logic [63:0]  maxima,
+  output logic         maxima_rotate,
+
+  // normalization values
+  input  logic [63:0]  final_maxima,
+  input  logic [127:0] reciprocals,
+
+  // shared exponent function
+  output logic [15:0]  exp_x,
+  output logic [15:0]  exp_y,
+  input  logic [15:0]  exp_result,
+
+  // probability store
+  output logic         prob_read,
+  output logic         prob_macro,
+  output logic [7:0]   prob_address,
+  input  logic [63:0]  prob_data0,
+  input  logic [63:0]  prob_data1,
+
+  // increments
+  output logic         incr_valid,
+  output logic [63:0]  incr_data,
+  output logic         done
+);
+
+  localparam int TILE_CYCLES = 40;
+  localparam int STAGES = 6;
+
+  logic               running;
+  logic [3:0]         align;
+  logic               issuing;
+  logic [3:0]         tile;
+  logic [5:0]         step;
+  logic [1:0]         factor_head;
+  logic [31:0]        reciprocal;
+  logic [15:0]        factor_code;
+  logic [63:0]        factor;
+  logic [4:0]         key;
+  logic               data_macro;
+  logic [63:0]        prob_data;
+  logic               tag_valid [STAGES];
+  logic               tag_odd [STAGES];
+  logic               tag_last [STAGES];
+  logic [15:0]        product [4];
+  logic [8:0]         exponent_sum [4];
+  logic               product_zero [4];
+  logic [41:0]        term [4];
+  logic signed [43:0] increment;
+  logic [31:0]        increment_float;
+  logic [31:0]        increment_even;
+
+  // sequence: rotate the tile maxima so that tile 0 is in front, then 40 cycles per tile
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      issuing <= 1'b0;
+      align <= '0;
+      tile <= '0;
+      step <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      issuing <= 1'b1;
+      align <= 4'(5'd16 - tiles);
+      tile <= '0;
+      step <= '0;
+    end else if (done) begin
+      running <= 1'b0;
+    end else if (align != 4'd0) begin
+      align <= align - 4'd1;
+    end else if (issuing) begin
+      if (step == 6'(TILE_CYCLES - 1)) begin
+        step <= '0;
+        tile <= tile + 4'd1;
+        issuing <= tile != tiles[3:0] - 4'd1;
+      end else begin
+        step <= step + 6'd1;
+      end
+    end
+  end
+
+  assign maxima_rotate = running && align != 4'd0 || issuing && align == 4'd0 && step == 6'd3;
+
+  // factors c(t, h): exponent in steps 0 to 3, product in steps 2 to 5, stored in steps 4 to 7
+  assign exp_x = maxima[16*step[1:0] +: 16];
+  assign exp_y = final_maxima[16*step[1:0] +: 16];
+  assign factor_head = step[1:0] - 2'd2;
+  assign reciprocal = reciprocals[32*factor_head +: 32];
+
+  kve_fp32_mul_to_bf16 u_factor (
+    .clk(clk),
+    .a({exp_result, 16'd0}),
+    .b(reciprocal),
+    .product(factor_code)
+  );
+
+  always_ff @(posedge clk) begin
+    if (issuing && align == 4'd0 && step[5:2] == 4'd1) begin
+      factor <= {factor_code, factor[63:16]};
+    end
+  end
+
+  // one key per cycle in steps 8 to 39
+  assign key = 5'(step - 6'd8);
+  assign prob_read = issuing && align == 4'd0 && step >= 6'd8;
+  assign prob_macro = tile[0];
+  assign prob_address = {tile[3:1], key};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < STAGES; s++) begin
+        tag_valid[s] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= prob_read;
+      for (int s = 1; s < STAGES; s++) begin
+        tag_valid[s] <= tag_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_macro <= prob_macro;
+    tag_odd[0] <= key[0];
+    tag_last[0] <= key == 5'd31 && tile == tiles[3:0] - 4'd1;
+    for (int s = 1; s < STAGES; s++) begin
+      tag_odd[s] <= tag_odd[s-1];
+      tag_last[s] <= tag_last[s-1];
+    end
+  end
+
+  assign prob_data = data_macro ? prob_data1 : prob_data0;
+
+  // exact bf16 products
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      product[h] <= {1'b1, prob_data[16*h +: 7]} * {1'b1, factor[16*h +: 7]};
+      exponent_sum[h] <= 9'(prob_data[16*h+7 +: 8]) + 9'(factor[16*h+7 +: 8]);
+      product_zero[h] <= prob_data[16*h+7 +: 8] == 8'd0 || factor[16*h+7 +: 8] == 8'd0;
+    end
+  end
+
+  // truncate to units of 2^-40: shift left by exponent_sum - 212, drop 16 bits
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      if (product_zero[h] || exponent_sum[h] < 9'd212) begin
+        term[h] <= '0;
+      end else begin
+        term[h] <= 42'((58'(product[h]) << (exponent_sum[h] - 9'd212)) >> 16);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    increment <= 44'(term[0]) + 44'(term[1]) + 44'(term[2]) + 44'(term[3]);
+  end
+
+  kve_fix_to_float #(
+    .WIDTH(44),
+    .LSB_EXP(-40),
+    .MANT_BITS(23)
+  ) u_increment_convert (
+    .clk(clk),
+    .value(increment),
+    .result(increment_float)
+  );
+
+  // two keys per beat
+  always_ff @(posedge clk) begin
+    if (!tag_odd[STAGES-1]) begin
+      increment_even <= increment_float;
+    end
+  end
+
+  assign incr_valid = tag_valid[STAGES-1] && tag_odd[STAGES-1];
+  assign incr_data = {increment_float, increment_even};
+  assign done = incr_valid && tag_last[STAGES-1];
+
+endmodule
