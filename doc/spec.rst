@@ -79,7 +79,8 @@ magnitude ``(8 + m) * 2^(e - 10)`` for ``e >= 1`` and ``m * 2^-9`` for ``e = 0``
 no NaN or infinity in FP8.
 
 BF16 and FP32 arithmetic in the design flushes subnormal inputs to zero, returns +0 for every zero
-or underflowing result, and rounds to nearest even unless a rule below says otherwise. The only
+or underflowing result, and rounds to nearest even unless a rule below says otherwise. A result
+underflows when its magnitude after rounding is below 2^-126, the smallest normal number. The only
 infinity is the BF16 code ``0xFF80`` (-inf), which stands for the maximum of an empty set. The
 ranges below keep every other value finite, so overflow is not reachable from legal inputs.
 
@@ -88,10 +89,12 @@ Query quantization
 
 Each BF16 query element ``x`` is multiplied by the BF16 register ``SCALE``. The exact product is
 rounded to FP8 E4M3, to nearest even, with subnormal FP8 results. A magnitude above 448 after
-rounding becomes 448, with the product's sign. A result of zero is the code ``0x00``. An input
-with exponent field 0 reads as zero, and one with exponent field 255 (infinity or NaN) gives
-448 with its sign bit. The reset value of ``SCALE`` is ``0x3E03``, log2(e)/sqrt(128) rounded to
-BF16, so that scores are in base 2 and every exponential in the design is ``2^x`` with ``x <= 0``.
+rounding becomes 448, with the product's sign. A result of zero is the code ``0x00``. An operand
+(``x`` or ``SCALE``) with exponent field 0 reads as zero. If either operand has exponent field 255
+(infinity or NaN), the result is 448 with the product's sign, the exclusive OR of the two sign
+bits, even when the other operand is zero. The reset value of ``SCALE`` is ``0x3E03``,
+log2(e)/sqrt(128) rounded to BF16, so that scores are in base 2 and every exponential in the
+design is ``2^x`` with ``x <= 0``.
 
 Dot-product lanes
 ~~~~~~~~~~~~~~~~~
@@ -137,7 +140,8 @@ table in the manner of the sigmoid approximation in *FPGA Implementation of Arti
 Network* (Brno, 2011), section 3.2.
 
 1. If ``x`` or ``y`` is -inf, the result is +0.
-2. ``X = floor(x * 2^10)`` and ``Y = floor(y * 2^10)``, as integers. ``D = Y - X``.
+2. ``X = floor(x * 2^10)`` and ``Y = floor(y * 2^10)``, as integers, with an input of exponent
+   field 0 read as zero. ``D = Y - X``.
 3. If ``D >= 16384`` the result is +0.
 4. ``i = D >> 10`` and ``f = D & 1023``. If ``f = 0`` then ``n = -i`` and ``u = 0``, otherwise
    ``n = -i - 1`` and ``u = 1024 - f``.
@@ -160,7 +164,8 @@ zero ``L`` gives +0.
    ``Y0 = R[j] - ((G[j] * t) >> 8)`` with ``R[j] = round(2^16 / (1 + j/16))`` for ``j = 0`` to 16
    and ``G[j] = R[j] - R[j+1]``.
 3. ``Z = (M24 * Y0) >> 15``, ``W = 2^25 - Z`` and ``Y1 = (Y0 * W) >> 16``.
-4. The result is ``Y1 * 2^(-24 - e)``, which FP32 holds exactly.
+4. The result is ``Y1 * 2^(-24 - e)``, which FP32 holds exactly. ``Y1`` lies in 2^23 to 2^24.
+   A result below 2^-126 is +0, which happens only for ``L`` above 2^126.
 
 Statistics fold arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
