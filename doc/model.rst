@@ -24,7 +24,9 @@ and partial outputs tile by tile in the specification's sum order, starting from
 and a sum and accumulators of +0. Every key of every tile below ``TILES`` receives an increment,
 which is +0 for a masked key. The names of the step then clear their score sums and enter the
 window in the order named, and the scan lists the 32 eligible slots with the lowest score sums,
-ties to the lower slot.
+ties to the lower slot. The window holds names, so a slot named twice takes two of its 64 entries.
+Eligibility depends on the frozen key counts alone, so with ``KEYS_b`` above ``32 * TILES`` the
+slots of bank ``b`` beyond the step's tiles stay eligible with the sums that they hold.
 
 Cycle timing is not modelled. The model takes the names of a step as applied at that step's
 boundary, which matches a testbench that writes them after the previous eviction list has been
