@@ -175,9 +175,7 @@ module kve_tb;
     .rst_n(rst_n),
     .axi_sample(axi_sample),
     .axi_rst_n(axi_rst_n),
-    .query_valid(query_valid),
     .query_ready(query_ready),
-    .kv_valid(kv_valid),
     .kv_ready(kv_ready),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -601,7 +599,6 @@ module kve_tb;
   int     lists_expected = 0;
   int     list_steps [MAX_STEPS];
   bit     step_list_seen [MAX_STEPS];
-  int     step_list_emitted [MAX_STEPS];
   longint out_last_cycle [MAX_STEPS];
   int     queries_sent = 0;
   int     names_done = 0;
@@ -717,7 +714,6 @@ module kve_tb;
                        expected[index], list_got[index]));
       end
     end
-    step_list_emitted[step] = list_length;
     step_list_seen[step] = 1'b1;
     lists_seen++;
   endtask
@@ -917,7 +913,6 @@ module kve_tb;
     names_done = 0;
     for (int step = 0; step < MAX_STEPS; step++) begin
       step_list_seen[step] = 1'b0;
-      step_list_emitted[step] = 0;
       out_last_cycle[step] = 0;
     end
     for (int step = 0; step < case_steps; step++) begin
@@ -1108,7 +1103,6 @@ module kve_tb;
   // core reset alone in mid-traffic, then a fresh case with accesses in the first cycle
   task automatic test_reset_core();
     logic [31:0] value;
-    longint start;
 
     kv_stall = 10;
     out_stall = 10;
@@ -1140,7 +1134,6 @@ module kve_tb;
     kv_stall = 0;
     out_stall = 0;
     config_preset = 1'b1;
-    start = cycle;
     start_case("reset_a");
     fork
       begin
@@ -1474,7 +1467,6 @@ module kve_tb;
     int effective;
     int lost;
     bit answered;
-    bit reset_done;
     longint start;
     longint taken_cycle;
     longint answer_cycle;
@@ -1536,7 +1528,6 @@ module kve_tb;
     for (int offset = 0; offset < 2 * latency + 2; offset++) begin
       @(posedge axi_drive);
       abandon_case();
-      reset_done = 1'b0;
       fork
         begin
           axi_write_timed(ADDRESS_NEWEST, 32'(name_lines[0]), 4'hf, answered, taken_cycle, answer_cycle);
@@ -1549,7 +1540,6 @@ module kve_tb;
             @(negedge clk);
           end
           core_reset();
-          reset_done = 1'b1;
         end
       join
       note($sformatf("rst_n %0d cycles after the name was offered", offset));
