@@ -1,0 +1,165 @@
+module kve_top_query (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_enable,
+
+  // query port
+  input  logic         query_valid,
+  output logic         query_ready,
+  input  logic [255:0] query_data,
+  input  logic         query_last,
+  input  logic [15:0]  scale,
+
+  // step slots
+  input  logic         slot_take,
+  input  logic         slot_free,
+  output logic         slot_ready,
+  output logic [1:0]   read_slot,
+
+  // query SRAM write, in a cycle without a read
+  input  logic         read_enable,
+  output logic         write_enable,
+  output logic [5:0]   write_address,
+  output logic [255:0] write_data
+);
+
+  // A step's query is 32 beats in about 35,000 cycles, so four quantizers take a beat in four passes.
+  localparam int QUANTIZERS = 4;
+  localparam int PASSES = 16 / QUANTIZERS;
+  localparam int PASS_BITS = $clog2(PASSES);
+  localparam int GROUP = 8 * QUANTIZERS;
+  localparam int SLOTS = 4;
+  localparam logic [PASS_BITS-1:0] LAST_PASS = PASS_BITS'(PASSES - 1);
+
+  // port
+  logic                 ready_q;
+  logic [2:0]           filled_q;
+  logic                 beat_busy_q;
+  logic [PASS_BITS-1:0] pass_q;
+  logic                 beat_last_q;
+  logic [255:0]         beat_q;
+  logic                 accept;
+  logic                 accept_last;
+  logic [2:0]           filled_next;
+  logic                 busy_next;
+  logic [PASS_BITS-1:0] pass_next;
+
+  // codes and word assembly
+  logic [16*QUANTIZERS-1:0] elements;
+  logic [GROUP-1:0]     code;
+  logic                 code_valid_q;
+  logic [PASS_BITS-1:0] code_pass_q;
+  logic                 code_last_q;
+  logic                 half_q;
+  logic [255:0]         word_q;
+  logic                 finish;
+
+  // SRAM write and slots
+  logic                 pending_q;
+  logic                 pending_last_q;
+  logic [3:0]           address_q;
+  logic [1:0]           write_slot_q;
+  logic [2:0]           complete_q;
+  logic [1:0]           read_slot_q;
+  logic                 close;
+
+  // port handshake
+  assign query_ready = ready_q && port_enable;
+  assign accept = query_valid && query_ready;
+  assign accept_last = accept && query_last;
+  assign filled_next = filled_q + 3'(accept_last) - 3'(slot_free);
+  assign busy_next = accept || (beat_busy_q && pass_q != LAST_PASS);
+  assign pass_next = accept ? '0 : pass_q + 1'b1;
+
+  // a new beat may arrive in the last pass of the one before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      filled_q <= '0;
+      beat_busy_q <= 1'b0;
+    end else begin
+      ready_q <= filled_next != 3'(SLOTS) && (!busy_next || pass_next == LAST_PASS);
+      filled_q <= filled_next;
+      beat_busy_q <= busy_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pass_q <= '0;
+    end else if (beat_busy_q) begin
+      pass_q <= pass_q + 1'b1;
+    end
+    if (accept) begin
+      beat_q <= query_data;
+      beat_last_q <= query_last;
+    end
+  end
+
+  // quantizers
+  assign elements = beat_q[16*QUANTIZERS*pass_q +: 16*QUANTIZERS];
+
+  for (genvar unit = 0; unit < QUANTIZERS; unit++) begin : gen_quantize
+    kve_quantize u_quantize (
+      .clk(clk),
+      .element(elements[16*unit +: 16]),
+      .scale(scale),
+      .code(code[8*unit +: 8])
+    );
+  end
+
+  // Even beats fill the low half of a word and odd beats the high half. The word is written
+  // with the last codes as they arrive, or from the assembly register one cycle later when the
+  // broadcast reads the SRAM. Broadcast reads never come in two cycles running.
+  assign finish = code_valid_q && code_pass_q == LAST_PASS && half_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_valid_q <= 1'b0;
+      half_q <= 1'b0;
+      pending_q <= 1'b0;
+    end else begin
+      code_valid_q <= beat_busy_q;
+      if (code_valid_q && code_pass_q == LAST_PASS) begin
+        half_q <= !half_q;
+      end
+      pending_q <= finish && read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_pass_q <= pass_q;
+    code_last_q <= beat_last_q;
+    if (finish) begin
+      pending_last_q <= code_last_q;
+    end
+    if (code_valid_q) begin
+      word_q[128*half_q + GROUP*code_pass_q +: GROUP] <= code;
+    end
+  end
+
+  // SRAM write and slot bookkeeping
+  assign write_enable = (finish && !read_enable) || pending_q;
+  assign write_address = {write_slot_q, address_q};
+  assign write_data[255-GROUP:0] = word_q[255-GROUP:0];
+  assign write_data[255 -: GROUP] = pending_q ? word_q[255 -: GROUP] : code;
+  assign close = write_enable && (pending_q ? pending_last_q : code_last_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_q <= '0;
+      write_slot_q <= '0;
+      complete_q <= '0;
+      read_slot_q <= '0;
+    end else begin
+      address_q <= address_q + 4'(write_enable);
+      write_slot_q <= write_slot_q + 2'(close);
+      complete_q <= complete_q + 3'(close) - 3'(slot_take);
+      read_slot_q <= read_slot_q + 2'(slot_free);
+    end
+  end
+
+  assign slot_ready = complete_q != '0;
+  assign read_slot = read_slot_q;
+
+endmodule
