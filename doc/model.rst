@@ -25,8 +25,8 @@ and a sum and accumulators of +0. Every key of every tile below ``TILES`` receiv
 which is +0 for a masked key. The names of the step then clear their score sums and enter the
 window in the order named, and the scan lists the 32 eligible slots with the lowest score sums,
 ties to the lower slot. The window holds names, so a slot named twice takes two of its 64 entries.
-Eligibility depends on the frozen key counts alone, so with ``KEYS_b`` above ``32 * TILES`` the
-slots of bank ``b`` beyond the step's tiles stay eligible with the sums that they hold.
+A slot is eligible only below both its bank's frozen key count and ``32 * TILES``, so slots
+beyond the step's tiles are never listed.
 
 Cycle timing is not modelled. The model takes the names of a step as applied at that step's
 boundary, which matches a testbench that writes them after the previous eviction list has been
@@ -141,7 +141,7 @@ Seeds are fixed in the generator. Every case starts from reset.
    * - ``backtoback``
      - 4
      - ``TILES`` 3, 1, 2 and 3 with ``SCALE`` changed in step 2. Bank 0 keeps 96 keys while
-       ``TILES`` is 1, so its slots 32 to 95 keep their score sums and stay eligible.
+       ``TILES`` is 1, so its slots 32 to 95 keep their score sums but are not eligible.
    * - ``reset_a``, ``reset_b``
      - 2 each
      - ``TILES`` 2 with different seeds, for the runs that reset in mid-traffic and start again

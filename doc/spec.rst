@@ -326,17 +326,20 @@ Step boundary and eviction
 The step boundary in merge is the cycle after the last increment of the step has been written.
 At the boundary merge takes, in the order named, every slot that the host has named newest since
 the last boundary. It clears each one's score sum and enters it into the recent window, which
-holds the last 64 named slots. It then freezes ``RECENT`` and ``KEYS0`` to ``KEYS3`` for the
-scan.
+holds the last 64 names, so a slot named twice takes two entries. It then freezes ``RECENT``,
+``KEYS0`` to ``KEYS3`` and the step's ``TILES`` for the scan.
 
 The scan reads the score sums of all 2,048 slots in ascending order, one slot per cycle, and
 feeds each eligible slot to a 32-entry list sorted by score sum and then by slot number. A slot is
-eligible when its index within its bank is below that bank's frozen key count and it is not among
-the last ``RECENT`` slots of the frozen window. The eligibility test is a module of its own beside
+eligible when its index within its bank is below both that bank's frozen key count and
+``32 * TILES``, and it is not among the last ``RECENT`` entries of the frozen window. Slots beyond
+the step's tiles are never listed, because their sums were not updated in the step. The eligibility test is a module of its own beside
 the score SRAMs. When the scan ends, merge emits the list in ascending order on ``evict_``, one
 entry per cycle, with ``evict_last`` on the last entry. An entry whose slot has been named newest
 after the boundary is left out. The list therefore holds at most 32 entries, and a step with no
-entry to emit emits nothing. The count of the last list is readable in ``STATUS``.
+entry to emit emits nothing. The count of the last list is readable in ``STATUS``, and the
+count of completed steps in ``STATUS`` rises by one in the cycle after the last entry, or after
+the scan when the list is empty.
 
 Names that arrive during the scan wait for the next boundary. Merge holds up to 64 waiting names.
 A further name is not acknowledged, and its AXI4-Lite write is not completed, until the next

@@ -241,7 +241,8 @@ class Engine:
 
         # eviction scan
         eligible = [slot for slot in range(SLOTS)
-                    if slot % BANK_SLOTS < config.keys[slot // BANK_SLOTS] and slot not in recent]
+                    if slot % BANK_SLOTS < min(config.keys[slot // BANK_SLOTS], TILE_KEYS * config.tiles)
+                    and slot not in recent]
         eligible.sort(key=lambda slot: (self.sums[slot], slot))
         evictions = eligible[:LIST_LENGTH]
 
