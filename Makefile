@@ -1,0 +1,57 @@
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD := build/flow
+STAGE := flow/scripts/stage.sh
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+folders = RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) $(call folders,$(1)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := $(sort $(wildcard rtl/*.sv))
+COMMON := flow/common.mk $(STAGE)
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,pre_floorplan.tcl scan_swap.tcl macro_util.tcl tapcell.tcl pdn_partition.tcl pdn_top.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_stitch.tcl post_global_place.tcl)
+
+.PHONY: all ci-flow
+all: kve_top-place
+
+# stages of a level, each rerun only when the content of its inputs changed
+define level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-global-place $(1)-check $(1)-abstract
+
+$(1)-synth:
+	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
+	  $(RTL) $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc) $(2)
+
+$(1)-floorplan: $(1)-synth
+	$(STAGE) $(BUILD)/$(1)/floorplan.stamp "$(call orfs,$(1)) do-floorplan" \
+	  $(BUILD)/$(1)/synth.stamp $(wildcard $(FLOORPLAN_SCRIPTS)) $(wildcard flow/$(1)/outline.tcl flow/$(1)/macros.tcl)
+
+$(1)-global-place: $(1)-floorplan
+	$(STAGE) $(BUILD)/$(1)/global-place.stamp "$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
+	  $(BUILD)/$(1)/floorplan.stamp $(PLACE_SCRIPTS) flow/$(1)/pins.tcl
+
+$(1)-place: $(1)-global-place
+	$(STAGE) $(BUILD)/$(1)/place.stamp "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
+	  $(BUILD)/$(1)/global-place.stamp
+
+$(1)-check: $(1)-place
+	$(OPENROAD) flow/scripts/report_place.tcl
+endef
+
+$(eval $(call level,kve_bank))
+$(eval $(call level,kve_merge))
+$(eval $(call level,kve_top))
+
+# CI: the bank through global placement, held to its constraints in every mode, its macros and its supplies
+ci-flow: kve_bank-global-place
+	status=0; for mode in func shift flow; do \
+	  KVE_ROOT=$(CURDIR) KVE_LEVEL=kve_bank KVE_MODE=$$mode KVE_CORNER=slow FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/ci_checks.tcl > $(BUILD)/kve_bank/logs/ci_checks_$$mode.log 2>&1 || status=1; \
+	  tail -n 42 $(BUILD)/kve_bank/logs/ci_checks_$$mode.log | sed -n '/^ci checks/,$$p'; \
+	done; exit $$status

@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# stage.sh STAMP COMMAND INPUT...
+# Runs COMMAND unless the content of every INPUT, and COMMAND itself, is what STAMP recorded on
+# the last successful run. A stage's stamp is an input of the next stage, so a change reruns the
+# flow from the first stage that it reaches.
+set -euo pipefail
+stamp=$1
+command=$2
+shift 2
+
+hash=$( { printf '%s\n' "$command"; for input in "$@"; do printf '%s\n' "$input"; cat "$input"; done; } | sha256sum | cut -d' ' -f1)
+if [[ -f $stamp && $(cat "$stamp") == "$hash" ]]; then
+  echo "$(basename "$stamp" .stamp): inputs unchanged"
+  exit 0
+fi
+
+rm -f "$stamp"
+mkdir -p "$(dirname "$stamp")"
+bash -c "$command"
+echo "$hash" > "$stamp"
