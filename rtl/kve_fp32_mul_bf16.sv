@@ -1,0 +1,107 @@
+module kve_fp32_mul_bf16 (
+  input  logic        clk,
+  input  logic [31:0] a,
+  input  logic [15:0] c,
+  output logic [31:0] product
+);
+
+  logic        zero;
+  logic [23:0] a_significand;
+  logic [7:0]  c_significand;
+  logic [31:0] rows [8];
+  logic [31:0] sum_row;
+  logic [31:0] carry_row;
+
+  logic        sign_q;
+  logic        zero_q;
+  logic [9:0]  field_q;
+  logic [31:0] significand_q;
+
+  logic        top;
+  logic [23:0] kept;
+  logic        guard;
+  logic        sticky;
+  logic        round_up;
+  logic [24:0] rounded;
+  logic signed [10:0] field;
+
+  // carry-save tree of row-wise partial products
+  function automatic logic [63:0] compress(input logic [31:0] in_rows [8]);
+    logic [31:0] level [8];
+    logic [31:0] next [8];
+    int count_in;
+    int count_out;
+    level = in_rows;
+    count_in = 8;
+    while (count_in > 2) begin
+      count_out = 0;
+      for (int i = 0; i + 2 < count_in; i += 3) begin
+        next[count_out] = level[i] ^ level[i + 1] ^ level[i + 2];
+        next[count_out + 1] = (level[i] & level[i + 1] | level[i] & level[i + 2] | level[i + 1] & level[i + 2]) << 1;
+        count_out += 2;
+      end
+      for (int i = count_in - count_in % 3; i < count_in; i++) begin
+        next[count_out] = level[i];
+        count_out += 1;
+      end
+      level = next;
+      count_in = count_out;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  function automatic logic [31:0] prefix_add(input logic [31:0] x, input logic [31:0] y, input logic carry_in);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+    half_sum = x ^ y;
+    generate_bits = x & y;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0] & carry_in;
+    for (int distance = 1; distance < 32; distance *= 2) begin
+      for (int i = 31; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | propagate_bits[i] & generate_bits[i - distance];
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return half_sum ^ {generate_bits[30:0], carry_in};
+  endfunction
+
+  // significand product
+  assign zero = ~|a[30:23] | ~|c[14:7];
+  assign a_significand = {1'b1, a[22:0]};
+  assign c_significand = {1'b1, c[6:0]};
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = c_significand[i] ? 32'(a_significand) << i : 32'd0;
+    end
+  end
+
+  assign {carry_row, sum_row} = compress(rows);
+
+  always_ff @(posedge clk) begin
+    sign_q <= a[31] ^ c[15];
+    zero_q <= zero;
+    field_q <= 10'(a[30:23]) + 10'(c[14:7]);
+    significand_q <= prefix_add(sum_row, carry_row, 1'b0);
+  end
+
+  // normalize by one place and round to nearest even
+  assign top = significand_q[31];
+  assign kept = top ? significand_q[31:8] : significand_q[30:7];
+  assign guard = top ? significand_q[7] : significand_q[6];
+  assign sticky = top ? |significand_q[6:0] : |significand_q[5:0];
+  assign round_up = guard & (sticky | kept[0]);
+  assign rounded = 25'(kept) + 25'(round_up);
+  assign field = 11'(field_q) - 11'sd127 + 11'(top) + 11'(rounded[24]);
+
+  always_ff @(posedge clk) begin
+    if (zero_q | field < 11'sd1) begin
+      product <= '0;
+    end else begin
+      product <= {sign_q, field[7:0], rounded[22:0]};
+    end
+  end
+
+endmodule
