@@ -22,7 +22,7 @@ all: kve_top-place
 
 # stages of a level, each rerun only when the content of its inputs changed
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-global-place $(1)-check $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-timing $(1)-abstract
 
 $(1)-synth:
 	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
@@ -39,9 +39,6 @@ $(1)-global-place: $(1)-floorplan
 $(1)-place: $(1)-global-place
 	$(STAGE) $(BUILD)/$(1)/place.stamp "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
 	  $(BUILD)/$(1)/global-place.stamp
-
-$(1)-check: $(1)-place
-	$(OPENROAD) flow/scripts/report_place.tcl
 endef
 
 $(eval $(call level,kve_bank))
@@ -55,3 +52,21 @@ ci-flow: kve_bank-global-place
 	    $(OPENROAD) flow/scripts/ci_checks.tcl > $(BUILD)/kve_bank/logs/ci_checks_$$mode.log 2>&1 || status=1; \
 	  tail -n 42 $(BUILD)/kve_bank/logs/ci_checks_$$mode.log | sed -n '/^ci checks/,$$p'; \
 	done; exit $$status
+
+# placed timing at both corners, and the partition's abstract: LEF and one Liberty view a corner
+define views
+$(1)-timing: $(1)-place
+	for corner in slow fast; do \
+	  KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/report_place.tcl > $(BUILD)/$(1)/logs/place_$$$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/$(1)/reports/place_$$$$corner.txt; \
+	done
+
+$(1)-abstract: $(1)-place
+	$(STAGE) $(BUILD)/$(1)/abstract.stamp "grep -v '^set_driving_cell' $(BUILD)/$(1)/results/3_place.sdc > $(BUILD)/$(1)/results/abstract.sdc && \
+	  for corner in slow fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/abstract.tcl > $(BUILD)/$(1)/logs/abstract_\$$$$corner.log 2>&1 || exit 1; done" \
+	  $(BUILD)/$(1)/place.stamp flow/scripts/abstract.tcl flow/scripts/libraries.tcl
+endef
+
+$(foreach level,kve_bank kve_merge kve_top,$(eval $(call views,$(level))))

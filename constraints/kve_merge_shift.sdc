@@ -1,0 +1,57 @@
+source /opt/signoff/sdc.tcl
+
+# core clock, gated at the top
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the SRAM and register file views exist only at the typical corner, so their own delays carry 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# shift mode: scan enable held high, so that only chain paths are timed
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# reset from the top's pipeline
+set_input_delay {*}$outside -max 706 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# bank result streams in and normalization values out, south
+set_input_delay {*}$outside -max 706 [get_ports res*]
+set_input_delay {*}$outside -min 0 [get_ports res*]
+set_output_delay {*}$outside -max 706 [get_ports nrm_*]
+set_output_delay {*}$outside -min 0 [get_ports nrm_*]
+
+# configuration in and status out, west
+set_input_delay {*}$outside -max 706 [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_output_delay {*}$outside -max 706 [get_ports sts_*]
+set_output_delay {*}$outside -min 0 [get_ports sts_*]
+
+# attention output to the top's output pipeline, west
+set_output_delay {*}$outside -max 706 [get_ports {out_valid out_data* out_last}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data* out_last}]
+set_input_delay {*}$outside -max 706 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# eviction list, north
+set_output_delay {*}$outside -max 706 [get_ports evict_*]
+set_output_delay {*}$outside -min 0 [get_ports evict_*]
+
+# scan chain ends, east
+set_input_delay {*}$outside -max 6000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 6000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
