@@ -297,6 +297,12 @@ places.
      - 6
      - west
      - entries in the last list
+   * - ``sts_steps``
+     - out
+     - 8
+     - west
+     - steps completed, modulo 256. It rises in the cycle after the last entry of a step's list,
+       or after the scan when the list is empty.
    * - ``out_valid``, ``out_data``, ``out_last``
      - out
      - 1, 256, 1

@@ -1,0 +1,278 @@
+module kve_merge_scores (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             incr_valid,
+  input  logic [3:0][63:0] incr_data,
+  input  logic [4:0]       step_tiles,
+
+  input  logic [6:0]       names_waiting,
+  input  logic [10:0]      name_slot,
+  output logic             name_pop,
+  output logic             freeze,
+
+  output logic [10:0]      scan_slot,
+  output logic             candidate_valid,
+  output logic [10:0]      candidate_slot,
+  output logic [31:0]      candidate_sum,
+  output logic             candidate_end,
+  input  logic             list_done,
+
+  output logic             clear_done,
+  output logic             busy,
+
+  output logic [3:0]       score_enable,
+  output logic [3:0]       score_write,
+  output logic [3:0][7:0]  score_address,
+  output logic [3:0][63:0] score_write_data,
+  input  logic [3:0][63:0] score_read_data
+);
+
+  typedef enum logic [2:0] {
+    CLEAR,
+    RUN,
+    APPLY,
+    SCAN,
+    LIST
+  } state_t;
+
+  state_t      state;
+  logic [7:0]  clear_address;
+  logic [6:0]  apply_count;
+  logic [1:0]  apply_step;
+  logic [10:0] scan_count;
+  logic        incr_done;
+  logic        apply_end;
+
+  // score sequence: clear after reset, increments, boundary, scan, list
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= CLEAR;
+      clear_address <= 8'd0;
+      clear_done <= 1'b0;
+      apply_count <= 7'd0;
+      apply_step <= 2'd0;
+      scan_count <= 11'd0;
+    end else begin
+      case (state)
+        CLEAR: begin
+          clear_address <= clear_address + 8'd1;
+          if (clear_address == 8'd255) begin
+            clear_done <= 1'b1;
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (incr_done) begin
+            apply_count <= names_waiting;
+            apply_step <= 2'd0;
+            state <= APPLY;
+          end
+        end
+        APPLY: begin
+          if (apply_end) begin
+            scan_count <= 11'd0;
+            state <= SCAN;
+          end else if (apply_step == 2'd2) begin
+            apply_step <= 2'd0;
+            apply_count <= apply_count - 7'd1;
+          end else begin
+            apply_step <= apply_step + 2'd1;
+          end
+        end
+        SCAN: begin
+          scan_count <= scan_count + 11'd1;
+          if (scan_count == 11'd2047) begin
+            state <= LIST;
+          end
+        end
+        LIST: begin
+          if (list_done) begin
+            state <= RUN;
+          end
+        end
+        default: begin
+          state <= RUN;
+        end
+      endcase
+    end
+  end
+
+  // waiting names in order: read the word, clear the slot's half, write it back
+  assign apply_end = state == APPLY && apply_count == 7'd0;
+  assign freeze = apply_end;
+  assign name_pop = state == APPLY && apply_count != 7'd0 && apply_step == 2'd2;
+
+  // increments: reads in even cycles, writes in odd cycles
+  logic             phase;
+  logic             hold_valid;
+  logic [3:0][63:0] hold_data;
+  logic             issue;
+  logic [3:0][63:0] issue_data;
+  logic [7:0]       incr_word;
+  logic [7:0]       last_word;
+
+  assign issue = !phase && (incr_valid || hold_valid);
+  assign issue_data = hold_valid ? hold_data : incr_data;
+  assign last_word = step_tiles[4] ? 8'hff : {step_tiles[3:0] - 4'd1, 4'hf};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 1'b0;
+      hold_valid <= 1'b0;
+      incr_word <= 8'd0;
+    end else begin
+      phase <= !phase;
+      if (incr_valid && phase) begin
+        hold_valid <= 1'b1;
+      end else if (issue) begin
+        hold_valid <= 1'b0;
+      end
+      if (issue) begin
+        incr_word <= incr_word == last_word ? 8'd0 : incr_word + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (incr_valid && phase) begin
+      hold_data <= incr_data;
+    end
+  end
+
+  logic [5:1]      incr_stage;
+  logic [5:1]      incr_last;
+  logic [5:1][7:0] incr_address;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      incr_stage <= '0;
+    end else begin
+      incr_stage <= {incr_stage[4:1], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    incr_last <= {incr_last[4:1], incr_word == last_word};
+    incr_address <= {incr_address[4:1], incr_word};
+  end
+
+  assign incr_done = incr_stage[5] && incr_last[5];
+
+  // per bank: one adder takes the low half, then the high half
+  logic [3:0]       read_issued;
+  logic [3:0][63:0] word;
+  logic [3:0][63:0] increment;
+  logic [3:0][31:0] increment_high;
+  logic [3:0][31:0] sum;
+  logic [3:0][31:0] low_sum;
+  logic [3:0][31:0] addend;
+  logic [3:0][31:0] increment_half;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_issued <= '0;
+    end else begin
+      read_issued <= score_enable & ~score_write;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (read_issued[b]) begin
+        word[b] <= score_read_data[b];
+      end
+      if (issue) begin
+        increment[b] <= issue_data[b];
+      end
+      increment_high[b] <= increment[b][63:32];
+      if (incr_stage[4]) begin
+        low_sum[b] <= sum[b];
+      end
+    end
+
+    assign addend[b] = incr_stage[3] ? word[b][63:32] : word[b][31:0];
+    assign increment_half[b] = incr_stage[3] ? increment_high[b] : increment[b][31:0];
+
+    kve_fp32_add u_add (
+      .clk(clk),
+      .a(addend[b]),
+      .b(increment_half[b]),
+      .sum(sum[b])
+    );
+  end
+
+  // scan: one word read every other cycle, slots leave low half first
+  logic        scan_read;
+  logic        scan_valid_1;
+  logic        scan_valid_2;
+  logic [10:0] slot_2;
+
+  assign scan_read = state == SCAN && !scan_count[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_valid_1 <= 1'b0;
+      scan_valid_2 <= 1'b0;
+    end else begin
+      scan_valid_1 <= state == SCAN;
+      scan_valid_2 <= scan_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_slot <= scan_count;
+    slot_2 <= scan_slot;
+  end
+
+  assign candidate_valid = scan_valid_2;
+  assign candidate_slot = slot_2;
+  assign candidate_sum = slot_2[0] ? word[slot_2[10:9]][63:32] : word[slot_2[10:9]][31:0];
+  assign candidate_end = scan_valid_2 && slot_2 == 11'd2047;
+
+  // port of each score SRAM
+  logic [1:0] name_bank;
+  logic       apply_read;
+  logic       apply_write;
+
+  assign name_bank = name_slot[10:9];
+  assign apply_read = state == APPLY && apply_count != 7'd0 && apply_step == 2'd0;
+  assign apply_write = name_pop;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      score_enable[b] = 1'b0;
+      score_write[b] = 1'b0;
+      score_address[b] = incr_word;
+      score_write_data[b] = {sum[b], low_sum[b]};
+      if (state == CLEAR) begin
+        score_enable[b] = 1'b1;
+        score_write[b] = 1'b1;
+        score_address[b] = clear_address;
+        score_write_data[b] = 64'd0;
+      end else if (incr_stage[5]) begin
+        score_enable[b] = 1'b1;
+        score_write[b] = 1'b1;
+        score_address[b] = incr_address[5];
+      end else if (issue) begin
+        score_enable[b] = 1'b1;
+      end else if (name_bank == b[1:0] && (apply_read || apply_write)) begin
+        score_enable[b] = 1'b1;
+        score_write[b] = apply_write;
+        score_address[b] = name_slot[8:1];
+        score_write_data[b] = name_slot[0] ? {32'd0, word[b][31:0]} : {word[b][63:32], 32'd0};
+      end else if (scan_read && scan_count[10:9] == b[1:0]) begin
+        score_enable[b] = 1'b1;
+        score_address[b] = scan_count[8:1];
+      end
+    end
+  end
+
+  assign busy = state != RUN || hold_valid || incr_stage != '0 || incr_word != 8'd0;
+
+  // increment beats only between boundaries, at most one waiting
+  increment_time: assert property (@(posedge clk) disable iff (reset)
+    !(incr_valid && (state != RUN || hold_valid)))
+    else $error("increment beat outside the increment window or too close to the previous one");
+
+endmodule
