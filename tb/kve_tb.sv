@@ -242,7 +242,8 @@ module kve_tb;
     out_ready = out_stall == 0 || $urandom_range(99, 0) >= out_stall;
   end
 
-  // axi4-lite master, reset with the slave because both sit in the axi_clk domain
+  // AXI4-Lite master, reset with the slave because both sit in the axi_clk domain. A handshake
+  // in the edge that first samples axi_rst_n low still completes, as it does in the slave.
   bit write_lock = 1'b0;
   bit read_lock = 1'b0;
 
@@ -280,19 +281,19 @@ module kve_tb;
         s_axi_wvalid = 1'b1;
       end
       @(posedge axi_sample);
-      if (!axi_rst_n) begin
-        @(posedge axi_drive);
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
-        write_lock = 1'b0;
-        return;
-      end
       if (s_axi_awvalid && s_axi_awready) begin
         address_done = 1'b1;
         taken_cycle = cycle + 1;
       end
       if (s_axi_wvalid && s_axi_wready) begin
         data_done = 1'b1;
+      end
+      if (!axi_rst_n) begin
+        @(posedge axi_drive);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        write_lock = 1'b0;
+        return;
       end
       @(posedge axi_drive);
       if (address_done) begin
@@ -308,14 +309,14 @@ module kve_tb;
     forever begin
       s_axi_bready = axi_stall == 0 || $urandom_range(99, 0) >= axi_stall;
       @(posedge axi_sample);
+      if (s_axi_bvalid && s_axi_bready) begin
+        break;
+      end
       if (!axi_rst_n) begin
         @(posedge axi_drive);
         s_axi_bready = 1'b1;
         write_lock = 1'b0;
         return;
-      end
-      if (s_axi_bvalid && s_axi_bready) begin
-        break;
       end
       @(posedge axi_drive);
     end
@@ -348,14 +349,14 @@ module kve_tb;
         s_axi_arvalid = 1'b1;
       end
       @(posedge axi_sample);
+      if (s_axi_arvalid && s_axi_arready) begin
+        break;
+      end
       if (!axi_rst_n) begin
         @(posedge axi_drive);
         s_axi_arvalid = 1'b0;
         read_lock = 1'b0;
         return;
-      end
-      if (s_axi_arvalid && s_axi_arready) begin
-        break;
       end
       @(posedge axi_drive);
       count++;
@@ -367,14 +368,14 @@ module kve_tb;
     forever begin
       s_axi_rready = axi_stall == 0 || $urandom_range(99, 0) >= axi_stall;
       @(posedge axi_sample);
+      if (s_axi_rvalid && s_axi_rready) begin
+        break;
+      end
       if (!axi_rst_n) begin
         @(posedge axi_drive);
         s_axi_rready = 1'b1;
         read_lock = 1'b0;
         return;
-      end
-      if (s_axi_rvalid && s_axi_rready) begin
-        break;
       end
       @(posedge axi_drive);
     end
@@ -1166,13 +1167,8 @@ module kve_tb;
     // a read in flight while axi_rst_n falls
     @(posedge axi_drive);
     fork
-      begin
-        axi_read_timed(ADDRESS_ID, value, answered, read_cycle);
-      end
-      begin
-        @(posedge axi_drive);
-        axi_reset();
-      end
+      axi_read_timed(ADDRESS_ID, value, answered, read_cycle);
+      axi_reset();
     join
     if (answered) begin
       fail("the read in flight was answered although axi_rst_n fell first");
@@ -1491,12 +1487,13 @@ module kve_tb;
     latency = int'((answer_cycle - start + 1) / 2);
     note($sformatf("a name is answered %0d axi_clk cycles after it is offered", latency));
 
-    // axi_rst_n in each cycle: answered names must act, unanswered ones must not
+    // axi_rst_n in each cycle: answered names must act, unanswered ones must not. The response of
+    // a name lands in the edge that first samples the reset when the reset comes one cycle early.
     effective = 0;
     lost = 0;
     trials = latency + 4;
     for (int offset = 0; offset < trials; offset++) begin
-      automatic bit expect_answer = offset >= latency;
+      automatic bit expect_answer = offset >= latency - 1;
       automatic int name = expect_answer ? int'(name_lines[effective]) : extra_names[lost];
       @(posedge axi_drive);
       fork

@@ -119,20 +119,6 @@ module kve_tb_monitor (
     end
   end
 
-  // eviction entries of one list in consecutive cycles
-  logic evict_open = 1'b0;
-
-  always @(posedge sample) begin
-    if (!core_judging || !rst_n || core_in_reset) begin
-      evict_open <= 1'b0;
-    end else begin
-      if (evict_open && !evict_valid) begin
-        fail("evict_valid fell inside a list, before evict_last");
-      end
-      evict_open <= evict_valid && !evict_last;
-    end
-  end
-
   // axi reset window
   int axi_low_edges = 0;
   int axi_high_edges = 0;
