@@ -14,7 +14,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/common.mk $(STAGE)
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,pre_floorplan.tcl scan_swap.tcl macro_util.tcl tapcell.tcl pdn_partition.tcl pdn_top.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,pre_floorplan.tcl scan_swap.tcl macro_util.tcl tapcell.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_stitch.tcl post_global_place.tcl)
 
 .PHONY: all ci-flow
@@ -30,7 +30,8 @@ $(1)-synth:
 
 $(1)-floorplan: $(1)-synth
 	$(STAGE) $(BUILD)/$(1)/floorplan.stamp "$(call orfs,$(1)) do-floorplan" \
-	  $(BUILD)/$(1)/synth.stamp $(wildcard $(FLOORPLAN_SCRIPTS)) $(wildcard flow/$(1)/outline.tcl flow/$(1)/macros.tcl)
+	  $(BUILD)/$(1)/synth.stamp $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_$(if $(filter kve_top,$(1)),top,partition).tcl \
+	  flow/$(1)/outline.tcl flow/$(1)/macros.tcl
 
 $(1)-global-place: $(1)-floorplan
 	$(STAGE) $(BUILD)/$(1)/global-place.stamp "$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
@@ -43,7 +44,8 @@ endef
 
 $(eval $(call level,kve_bank))
 $(eval $(call level,kve_merge))
-$(eval $(call level,kve_top))
+$(eval $(call level,kve_top,$(BUILD)/kve_bank/abstract.stamp $(BUILD)/kve_merge/abstract.stamp))
+kve_top-synth: kve_bank-abstract kve_merge-abstract
 
 # CI: the bank through global placement, held to its constraints in every mode, its macros and its supplies
 ci-flow: kve_bank-global-place
@@ -70,3 +72,16 @@ $(1)-abstract: $(1)-place
 endef
 
 $(foreach level,kve_bank kve_merge kve_top,$(eval $(call views,$(level))))
+
+# floorplan and scan targets of a placed level, and a damaged bank database that the check must reject
+define check
+$(1)-check-floorplan: $(1)-place
+	KVE_LEVEL=$(1) $(OPENROAD) scripts/check_floorplan.tcl
+endef
+
+$(foreach level,kve_bank kve_merge kve_top,$(eval $(call check,$(level))))
+
+check-floorplan-rejects: kve_bank-place
+	KVE_LEVEL=kve_bank $(OPENROAD) tests/cases/floorplan_damage.tcl
+	if KVE_LEVEL=kve_bank KVE_DATABASE=$(BUILD)/kve_bank/results/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "the floorplan check passed a damaged database"; exit 1; fi

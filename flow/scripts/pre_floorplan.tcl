@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set report [open $::env(REPORTS_DIR)/outline.txt w]
+puts $report [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f" $cell_area $macro_area]
+close $report
 puts [format "outline: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 source $::env(OUTLINE_TCL)
 puts "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"

@@ -1,0 +1,19 @@
+export DESIGN_NAME = kve_top
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+export VERILOG_FILES ?= $(KVE_ROOT)/rtl/kve_pkg.sv $(filter-out %/kve_pkg.sv,$(wildcard $(KVE_ROOT)/rtl/*.sv))
+export SDC_FILE = $(KVE_ROOT)/constraints/kve_top_flow.sdc
+
+# the partitions are placed macros, from their abstracts
+PARTITIONS = $(KVE_ROOT)/build/flow/kve_bank/results/kve_bank $(KVE_ROOT)/build/flow/kve_merge/results/kve_merge
+export SYNTH_BLACKBOXES = kve_bank kve_merge
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(addsuffix .lef,$(PARTITIONS))
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(addsuffix _slow.lib,$(PARTITIONS))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(addsuffix _slow.lib,$(PARTITIONS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(addsuffix _fast.lib,$(PARTITIONS))
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.55
+export PDN_TCL = $(KVE_ROOT)/flow/scripts/pdn_top.tcl
+export KVE_SCAN_DOMAINS = clk $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(KVE_ROOT)/rtl/kve_pkg.sv) axi_clk $(shell sed -n 's/.*TOP_AXI_CHAINS = \([0-9]*\);/\1/p' $(KVE_ROOT)/rtl/kve_pkg.sv)

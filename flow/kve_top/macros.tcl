@@ -1,0 +1,21 @@
+source $::env(KVE_ROOT)/flow/scripts/macro_util.tcl
+
+set channel 10.8
+
+# banks in a row along the south edge, bank 0 at the west
+set x [expr {$core_left + $channel}]
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set bank [[ord::get_db_block] findInst $name]
+  place_at $bank $x $core_bottom R0
+  set x [expr {$x + [macro_width $bank] + $channel}]
+  set bank_top [expr {$core_bottom + [macro_height $bank]}]
+}
+
+# merge centered above the banks, one channel up
+set merge [[ord::get_db_block] findInst u_merge]
+set merge_x [expr {round((($core_left + $core_right - [macro_width $merge]) / 2) / 0.054) * 0.054}]
+place_at $merge $merge_x [expr {$bank_top + $channel}] R0
+
+# query SRAM in the north-west corner of the front end, mirrored so that its pins face east
+set query_ram [find_macro u_query_ram]
+place_at $query_ram $core_left [expr {$core_top - [macro_height $query_ram]}] MY
