@@ -237,7 +237,7 @@ class Engine:
             self.window.append(slot)
         self.pending = []
         del self.window[:-WINDOW]
-        recent = set(self.window[len(self.window) - config.recent:]) if config.recent else set()
+        recent = set(self.window[-config.recent:]) if config.recent else set()
 
         # eviction scan
         eligible = [slot for slot in range(SLOTS)
