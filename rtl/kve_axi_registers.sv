@@ -60,6 +60,7 @@ module kve_axi_registers (
   logic        rvalid_q;
   logic [31:0] rdata_q;
   logic        request_q;
+  logic        waiting_q;
   logic [4:0]  tiles_q;
   logic [6:0]  recent_q;
   logic [15:0] scale_q;
@@ -69,6 +70,7 @@ module kve_axi_registers (
   logic [9:0]  write_word;
   logic [9:0]  read_word;
   logic        write_newest;
+  logic        write_alias;
   logic        write_take;
   logic        read_take;
   logic [31:0] read_value;
@@ -98,10 +100,13 @@ module kve_axi_registers (
   end
 
   // Both channels of a write meet in one cycle. A NEWEST write also waits until the previous
-  // command has been taken by merge.
+  // command has been taken by merge and the clk side is idle again. The ready output is a port
+  // to port path with about 200 ps, so the wait decodes address bits 4 to 2 alone and also holds
+  // writes to the unmapped aliases of NEWEST.
   assign write_word = s_axi_awaddr[11:2];
   assign write_newest = write_word == ADDRESS_NEWEST;
-  assign write_take = running_q && s_axi_awvalid && s_axi_wvalid && !bvalid_q && !(write_newest && (request_q || newest_busy));
+  assign write_alias = s_axi_awaddr[4:2] == ADDRESS_NEWEST[2:0];
+  assign write_take = running_q && s_axi_awvalid && s_axi_wvalid && !bvalid_q && !(write_alias && waiting_q);
 
   assign read_word = s_axi_araddr[11:2];
   assign read_take = running_q && s_axi_arvalid && !rvalid_q;
@@ -128,7 +133,10 @@ module kve_axi_registers (
       tiles_q <= 5'd16;
       recent_q <= 7'd0;
       scale_q <= SCALE_RESET;
-      keys_q <= '{default: 10'd512};
+      keys_q[0] <= 10'd512;
+      keys_q[1] <= 10'd512;
+      keys_q[2] <= 10'd512;
+      keys_q[3] <= 10'd512;
     end else if (write_take) begin
       if (write_word == ADDRESS_TILES && s_axi_wstrb[0]) begin
         tiles_q <= saturate_tiles(s_axi_wdata[4:0]);
@@ -167,6 +175,12 @@ module kve_axi_registers (
     end else begin
       request_q <= (write_take && write_newest) || (request_q && !newest_acknowledge);
     end
+  end
+
+  // Registered here so that s_axi_awready depends on no clk-domain register. It stays up
+  // through a reset while the clk side still finishes an earlier command.
+  always_ff @(posedge axi_clk) begin
+    waiting_q <= (write_take && write_newest) || request_q || newest_busy;
   end
 
   // read data

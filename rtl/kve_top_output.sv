@@ -35,7 +35,6 @@ module kve_top_output (
   logic         room_q;
   logic         push;
   logic         pop;
-  logic [2:0]   position;
   logic [2:0]   count_next;
 
   logic         evict_valid_q;
@@ -45,8 +44,7 @@ module kve_top_output (
   // output queue
   assign push = merge_out_valid;
   assign pop = out_valid && out_ready;
-  assign position = count_q - 3'(pop);
-  assign count_next = position + 3'(push);
+  assign count_next = count_q + 3'(push) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,26 +58,35 @@ module kve_top_output (
     end
   end
 
-  for (genvar index = 0; index < DEPTH - 1; index++) begin : gen_entry
-    always_ff @(posedge clk) begin
-      if (push && position == 3'(index)) begin
-        entry_q[index] <= {merge_out_last, merge_out_data};
-      end else if (pop) begin
-        entry_q[index] <= entry_q[index + 1];
-      end
-    end
-  end
+  // The selects of each entry are formed for both values of out_ready, which arrives late and
+  // only picks one of them.
+  for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+    logic         load;
+    logic         shift;
+    logic         hold;
+    logic [256:0] next;
 
-  always_ff @(posedge clk) begin
-    if (push && position == 3'(DEPTH - 1)) begin
-      entry_q[DEPTH - 1] <= {merge_out_last, merge_out_data};
+    assign load = pop ? push && count_q == 3'(index + 1) : push && count_q == 3'(index);
+    assign shift = pop && !load;
+    assign hold = !pop && !load;
+
+    if (index < DEPTH - 1) begin : gen_shift
+      assign next = entry_q[index + 1];
+    end else begin : gen_last
+      assign next = entry_q[index];
+    end
+
+    always_ff @(posedge clk) begin
+      entry_q[index] <= ({257{load}} & {merge_out_last, merge_out_data})
+                      | ({257{shift}} & next)
+                      | ({257{hold}} & entry_q[index]);
     end
   end
 
   assign merge_out_ready = room_q;
   assign out_valid = head_valid_q && port_enable;
   assign out_data = entry_q[0][255:0];
-  assign out_last = entry_q[0][256];
+  assign out_last = entry_q[0][256] && head_valid_q;
 
   // eviction register
   always_ff @(posedge clk) begin
@@ -100,6 +107,6 @@ module kve_top_output (
   assign evict_last = evict_last_q;
 
   // the room flag keeps merge from sending into a full queue
-  assert property (@(posedge clk) disable iff (!rst_n) !push || position != 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || count_q != 3'(DEPTH));
 
 endmodule

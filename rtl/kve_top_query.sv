@@ -68,19 +68,20 @@ module kve_top_query (
   assign accept = query_valid && query_ready;
   assign accept_last = accept && query_last;
   assign filled_next = filled_q + 3'(accept_last) - 3'(slot_free);
-  assign busy_next = accept || (beat_busy_q && pass_q != LAST_PASS);
-  assign pass_next = accept ? '0 : pass_q + 1'b1;
+  assign busy_next = beat_busy_q && pass_q != LAST_PASS;
+  assign pass_next = pass_q + 1'b1;
 
-  // a new beat may arrive in the last pass of the one before
+  // A new beat may arrive in the last pass of the one before. With at least two passes a beat is
+  // never taken in the cycle after another, so the input handshake only clears the ready flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       filled_q <= '0;
       beat_busy_q <= 1'b0;
     end else begin
-      ready_q <= filled_next != 3'(SLOTS) && (!busy_next || pass_next == LAST_PASS);
+      ready_q <= !accept && filled_q - 3'(slot_free) != 3'(SLOTS) && (!busy_next || pass_next == LAST_PASS);
       filled_q <= filled_next;
-      beat_busy_q <= busy_next;
+      beat_busy_q <= accept || busy_next;
     end
   end
 
@@ -91,13 +92,21 @@ module kve_top_query (
       pass_q <= pass_q + 1'b1;
     end
     if (accept) begin
-      beat_q <= query_data;
       beat_last_q <= query_last;
     end
   end
 
+  // the beat shifts down one pass a cycle, so the quantizers read their elements straight from flops
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_q <= query_data;
+    end else begin
+      beat_q <= beat_q >> (16 * QUANTIZERS);
+    end
+  end
+
   // quantizers
-  assign elements = beat_q[16*QUANTIZERS*pass_q +: 16*QUANTIZERS];
+  assign elements = beat_q[16*QUANTIZERS-1:0];
 
   for (genvar unit = 0; unit < QUANTIZERS; unit++) begin : gen_quantize
     kve_quantize u_quantize (
