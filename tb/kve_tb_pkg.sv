@@ -15,7 +15,7 @@ package kve_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4b564531;
   localparam logic [15:0] SCALE_RESET = 16'h3e03;
 
-  // reset pipeline as the specification gives it: entry register, two top stages, partition port
+  // reset lengths, and the core pipeline of an entry register, two top stages and a partition port
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CORE_RESET_PIPELINE = 4;
   localparam int AXI_RESET_CYCLES = 4;
