@@ -328,8 +328,9 @@ places.
 AXI4-Lite registers
 -------------------
 
-Addresses are byte offsets. A write applies its byte strobes. Reads of unmapped addresses
-return 0, and writes to them are ignored. Every response is OKAY.
+Addresses are byte offsets. Address bits 11 to 2 select a register and bits 1 to 0 are ignored.
+A write applies its byte strobes. Reads of unmapped addresses return 0, and writes to them are
+ignored. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -382,16 +383,48 @@ both channels of one write always meet in one cycle. The response follows in the
 read is taken when no read response is waiting, and its data follow in the next cycle. A read
 and a write to the same register in one cycle return the value from before the write.
 
-A ``NEWEST`` write is taken only when no earlier command is still waiting for merge, so its
-``s_axi_awready`` stays low until then.
+A ``NEWEST`` write is taken only when no earlier command is still waiting, so its
+``s_axi_awready`` stays low until then. A command waits from the cycle in which its write is taken
+until merge holds it and the top has seen merge's acknowledge, at least three cycles of
+``axi_clk``, and longer while merge holds 64 waiting names. The ready outputs are formed in the
+cycle of the request from the port inputs, so the wait compares only address bits 4 to 2. It
+therefore also holds writes to the unmapped aliases of ``NEWEST`` (0x034, 0x054 and so on), which
+are then ignored as usual.
+
+.. list-table:: Byte strobes
+   :header-rows: 1
+
+   * - register
+     - strobes used
+     - value written
+   * - ``TILES``, ``RECENT``
+     - ``wstrb[0]``
+     - the register is written only when ``wstrb[0]`` is set, with the saturated value
+   * - ``SCALE``
+     - ``wstrb[1:0]``
+     - each byte with its strobe set
+   * - ``KEYS0`` to ``KEYS3``
+     - ``wstrb[1:0]``
+     - the bytes with their strobes set replace those of the old value, and the result is
+       saturated
+   * - ``NEWEST``
+     - ``wstrb[1:0]``
+     - the bytes with their strobes set replace those of the last slot named. Every write to
+       ``NEWEST`` sends a command with the resulting slot, also one without strobes.
+
+While ``axi_rst_n`` is in reset, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_arready``, ``s_axi_rvalid`` and ``s_axi_rdata`` are low (see the specification's section
+on clocks and resets).
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``TILES`` and ``KEYS0`` to ``KEYS3`` are latched for a step when its round 0 starts. ``RECENT``
 and the key counts for eviction are latched by merge at the step boundary. ``SCALE`` applies to
-each query beat as it is taken. A write during a step therefore changes nothing in that step's
-results, except ``SCALE`` for query beats of later steps.
+each query beat in the four cycles after the beat is taken, in which the beat is quantized. A
+write during a step therefore changes nothing in that step's results, except ``SCALE`` for query
+beats of later steps. A ``SCALE`` write meant for a query is completed before its first beat is
+offered.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -372,8 +372,10 @@ asynchronous crossing and no synchronizer.
 
 ``rst_n`` and ``axi_rst_n`` are active low and synchronous. ``rst_n`` is registered at its entry,
 goes through two pipeline stages in the top and is registered once more at each partition's port.
-While any of these stages is active, every partition clock gate is held on. ``axi_rst_n`` is
-registered once at its entry.
+The top's own ``clk`` logic takes its reset from a fourth register in step with the partitions'
+port registers, so the whole ``clk`` domain leaves reset on one edge. While any of these stages is
+active, every partition clock gate is held on. ``axi_rst_n`` is registered once at its entry, and
+that register resets the AXI4-Lite slave and its registers.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -393,12 +395,50 @@ registered once at its entry.
        answered is lost.
      - the datapath. A step in progress finishes with the configuration that it latched.
 
-While the logic behind a port is in reset, the port accepts nothing. ``query_ready``,
-``kvN_ready`` and ``out_valid``, ``evict_valid`` are low from the first reset cycle until the
-reset pipeline has ended, and the AXI4-Lite ready and valid outputs are low during
-``axi_rst_n``. A ``NEWEST`` command that was in transfer from the AXI4-Lite registers to merge
-when ``rst_n`` was asserted is taken again after the reset, because merge's recent window was
-cleared with it.
+While the logic behind a port is in reset, the port accepts nothing. The table gives the
+sequence of a ``rst_n`` pulse of ``L`` cycles. Edge 0 is the first rising edge of ``clk`` that
+samples ``rst_n`` low, and edge ``L`` the first that samples it high again.
+
+.. list-table:: ``rst_n`` sequence
+   :header-rows: 1
+
+   * - edge
+     - effect
+   * - 0
+     - The entry register falls. ``query_ready``, ``kvN_ready``, ``out_valid`` and
+       ``evict_valid`` are held low from this edge on. A transfer may still complete on edge 0.
+   * - 1
+     - Every partition clock gate enable is set, so the gated clocks run from edge 2 on.
+   * - 2
+     - The partitions' ``rst_n`` ports fall.
+   * - 3
+     - The partitions' port registers and the top's own reset register fall.
+   * - 4 to ``L + 3``
+     - Every ``clk`` register of the top and the partitions is reset on these ``L`` edges.
+   * - ``L + 4``
+     - The first edge out of reset. ``query_ready`` can be high after it. The clock gates are
+       held on up to this edge and then follow their own conditions.
+
+One cycle of ``rst_n`` thus reaches every stage, the clock gates and the partitions' port
+registers. The minimum of 16 cycles gives every ``clk`` register at least 16 reset edges. A
+reset of ``axi_rst_n`` lowers the entry register on the first ``axi_clk`` edge that samples it
+low. The AXI4-Lite ready and valid outputs and ``s_axi_rdata`` are low from that edge until the
+first edge that samples ``axi_rst_n`` high, and the registers are reset on the edges between. A
+write or read can be taken in the first cycle after that edge.
+
+A write taken on the edge that first samples ``axi_rst_n`` low is lost, and its response never
+appears. A write taken earlier has had its response offered on ``s_axi_bvalid``. If it named a
+slot newest, the command reaches merge even when the reset removes the response before it is
+taken, because the command is handed to the ``clk`` domain in the cycle after the write. After
+``axi_rst_n`` alone, a ``NEWEST`` write waits until the ``clk`` side has finished any command
+still in transfer.
+
+A ``NEWEST`` command is in transfer from the write until the acknowledge of merge has reached
+the AXI4-Lite registers, at least three cycles of ``axi_clk``. The top withholds this
+acknowledge while any stage of the ``rst_n`` pipeline is active. A command in transfer on edge 0
+of a ``rst_n`` pulse is therefore taken again after the reset, because merge's recent window was
+cleared with it. A command acknowledged before edge 0 is lost with the window. When both resets
+are active together, a command still in transfer is lost.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -407,7 +447,19 @@ The top has one clock gate for each partition. A bank's gate is on while the res
 active, while a step is active, while the bank is not idle, while its ``kvN_valid`` is high, and
 while the gate of any bank further east is on, because ``ctl_`` reaches a bank only through the
 banks west of it. Merge's gate is on during reset, while a step is active, while merge reports
-work, while a ``NEWEST`` command waits and while any bank has not finished its correction.
+work, while a ``NEWEST`` command waits and while any bank has not finished its correction. It
+stays on for 8 more cycles after the last of these ends, because merge reports work only a few
+cycles after a result beat has reached its input register.
+
+Each gate enable is a register in the top, so a gate opens for the second rising edge after its
+condition appears. A step becomes active on the cycle in which round 0 is started, and
+``ctl_start`` reaches bank 0 three cycles later, when every gate is already open.
+
+The top drives bit ``b`` of ``ctl_wake`` at bank 0 while bank ``b`` reports ``sts_idle`` and
+either a step is active or ``kvN_valid`` of that bank is high. The banks shift the field, so the
+bit reaches bank ``b`` as its bit 0 after ``b`` bank registers, and the top keeps it high until
+the bank drops ``sts_idle``. A bank whose gate is on only because a bank east of it runs is not
+woken and stays parked.
 
 A bank becomes idle after 16 cycles with no round, no correction and no ingress beat offered.
 It first drops ``kv_ready``, and one cycle later, with no beat in flight, it raises ``sts_idle``.
