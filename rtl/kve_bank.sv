@@ -106,7 +106,6 @@ module kve_bank #(
   logic [1:0]            value_write;
   logic [7:0]            write_address;
   logic [127:0]          write_data;
-  logic                  key_select;
   logic                  key_read_select;
   logic                  value_select;
   logic [127:0]          key_data [2];
@@ -117,9 +116,10 @@ module kve_bank #(
   logic [7:0]            prob_address [2];
   logic [63:0]           prob_write_data [2];
 
-  logic                  operand_buffer;
+  logic [3:0]            operand_source;
+  logic [127:0]          operand_data;
   logic [1:0]            operand_part;
-  logic [DOT_WIDTH*12-1:0] probability;
+  logic [DOT_WIDTH*13-1:0] probability;
   logic signed [47:0]    sum;
   logic                  sum_valid;
   logic                  sum_value;
@@ -291,7 +291,6 @@ module kve_bank #(
     .value_write(value_write),
     .write_address(write_address),
     .write_data(write_data),
-    .key_select(key_select),
     .key_read_select(key_read_select),
     .value_select(value_select),
     .sts_keys(sts_keys),
@@ -335,6 +334,21 @@ module kve_bank #(
     .read_data(value_data[1])
   );
 
+  // buffer word of the array operand, one of four macros, selected a cycle ahead
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_source <= '0;
+    end else begin
+      operand_source <= {value_read && value_select, value_read && !value_select,
+                         key_read && key_read_select, key_read && !key_read_select};
+    end
+  end
+
+  assign operand_data = {128{operand_source[0]}} & key_data[0]
+                      | {128{operand_source[1]}} & key_data[1]
+                      | {128{operand_source[2]}} & value_data[0]
+                      | {128{operand_source[3]}} & value_data[1];
+
   // dot-product array
   kve_dot_array #(
     .DOT_WIDTH(DOT_WIDTH)
@@ -350,9 +364,8 @@ module kve_bank #(
     .issue_part(issue_part),
     .issue_key(issue_key),
     .query(qb_data_q),
-    .key_data(key_data[key_select]),
-    .value_data(value_data[value_select]),
-    .operand_buffer(operand_buffer),
+    .operand_load(|operand_source),
+    .operand_data(operand_data),
     .operand_part(operand_part),
     .probability(probability),
     .sum(sum),
@@ -425,7 +438,6 @@ module kve_bank #(
     .prob_read(operand_read),
     .prob_address(operand_address),
     .prob_data(prob_data[!round_index[0]]),
-    .buffer_select(operand_buffer),
     .part_select(operand_part),
     .probability(probability)
   );
@@ -433,6 +445,7 @@ module kve_bank #(
   // tile maxima of the step
   kve_bank_maxima u_maxima (
     .clk(clk),
+    .reset(reset),
     .push(maxima_push),
     .push_data(running_maxima),
     .rotate(maxima_rotate),

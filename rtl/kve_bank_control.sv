@@ -64,7 +64,6 @@ module kve_bank_control #(
   localparam int PART_BITS = $clog2(KEY_PARTS);
   localparam int QUIET_CYCLES = 16;
 
-  logic [CYCLE_BITS-1:0] round_cycle;
   logic                  start_score;
   logic                  score_now;
   logic                  in_score;
@@ -84,13 +83,10 @@ module kve_bank_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       round_active <= 1'b0;
-      round_cycle <= '0;
-    end else if (start) begin
-      round_active <= 1'b1;
-      round_cycle <= CYCLE_BITS'(1);
-    end else if (round_active) begin
-      round_active <= round_cycle != CYCLE_BITS'(ROUND_CYCLES - 1);
-      round_cycle <= round_cycle + 1'b1;
+      cycle <= '0;
+    end else if (start || round_active) begin
+      round_active <= start || cycle != CYCLE_BITS'(ROUND_CYCLES - 1);
+      cycle <= cycle + 1'b1;
     end
   end
 
@@ -115,9 +111,9 @@ module kve_bank_control #(
     end
   end
 
-  // the start cycle is cycle 0 of the round, before the latched state follows
+  // The counter wraps to 0 at the end of a round and rests there, so it reads 0 in the start cycle.
+  // Only the issue logic uses the start cycle, before the latched round state follows.
   assign start_score = start_round < start_tiles;
-  assign cycle = start ? '0 : round_cycle;
   assign score_now = start ? start_score : score_round && round_active;
   assign in_score = score_now && !cycle[CYCLE_BITS-1];
   assign in_value = round_active && value_round && cycle[CYCLE_BITS-1];

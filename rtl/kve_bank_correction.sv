@@ -32,13 +32,14 @@ module kve_bank_correction (
 );
 
   localparam int TILE_CYCLES = 40;
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
 
   logic               running;
   logic [3:0]         align;
   logic               issuing;
   logic [3:0]         tile;
   logic [5:0]         step;
+  logic [1:0]         exponent_head;
   logic [1:0]         factor_head;
   logic [31:0]        reciprocal;
   logic [15:0]        factor_code;
@@ -52,7 +53,11 @@ module kve_bank_correction (
   logic [15:0]        product [4];
   logic [8:0]         exponent_sum [4];
   logic               product_zero [4];
-  logic [41:0]        term [4];
+  logic [47:0]        term [4];
+  logic [47:0]        head_sum;
+  logic [47:0]        head_carry;
+  logic [47:0]        saved_sum;
+  logic [47:0]        saved_carry;
   logic signed [43:0] increment;
   logic [31:0]        increment_float;
   logic [31:0]        increment_even;
@@ -86,13 +91,17 @@ module kve_bank_correction (
     end
   end
 
-  assign maxima_rotate = running && align != 4'd0 || issuing && align == 4'd0 && step == 6'd3;
+  assign maxima_rotate = running && align != 4'd0 || issuing && align == 4'd0 && step == 6'd4;
 
-  // factors c(t, h): exponent in steps 0 to 3, product in steps 2 to 5, stored in steps 4 to 7
-  assign exp_x = maxima[16*step[1:0] +: 16];
-  assign exp_y = final_maxima[16*step[1:0] +: 16];
+  // factors c(t, h): exponent in steps 1 to 4, product in steps 3 to 6, stored in steps 5 to 8
+  assign exponent_head = step[1:0] - 2'd1;
+  assign exp_x = maxima[16*exponent_head +: 16];
+  assign exp_y = final_maxima[16*exponent_head +: 16];
   assign factor_head = step[1:0] - 2'd2;
-  assign reciprocal = reciprocals[32*factor_head +: 32];
+
+  always_ff @(posedge clk) begin
+    reciprocal <= reciprocals[32*factor_head +: 32];
+  end
 
   kve_fp32_mul_to_bf16 u_factor (
     .clk(clk),
@@ -102,7 +111,7 @@ module kve_bank_correction (
   );
 
   always_ff @(posedge clk) begin
-    if (issuing && align == 4'd0 && step[5:2] == 4'd1) begin
+    if (issuing && align == 4'd0 && step >= 6'd5 && step <= 6'd8) begin
       factor <= {factor_code, factor[63:16]};
     end
   end
@@ -136,7 +145,9 @@ module kve_bank_correction (
     end
   end
 
-  assign prob_data = data_macro ? prob_data1 : prob_data0;
+  always_ff @(posedge clk) begin
+    prob_data <= data_macro ? prob_data1 : prob_data0;
+  end
 
   // exact bf16 products
   always_ff @(posedge clk) begin
@@ -148,18 +159,33 @@ module kve_bank_correction (
   end
 
   // truncate to units of 2^-40: shift left by exponent_sum - 212, drop 16 bits
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int h = 0; h < 4; h++) begin
       if (product_zero[h] || exponent_sum[h] < 9'd212) begin
-        term[h] <= '0;
+        term[h] = '0;
       end else begin
-        term[h] <= 42'((58'(product[h]) << (exponent_sum[h] - 9'd212)) >> 16);
+        term[h] = 48'((58'(product[h]) << (exponent_sum[h] - 9'd212)) >> 16);
       end
     end
   end
 
+  // sum of the four heads, carry-save here and carry-propagate in the next stage
+  kve_dot_compress u_compress (
+    .a(term[0]),
+    .b(term[1]),
+    .c(term[2]),
+    .d(term[3]),
+    .sum(head_sum),
+    .carry(head_carry)
+  );
+
   always_ff @(posedge clk) begin
-    increment <= 44'(term[0]) + 44'(term[1]) + 44'(term[2]) + 44'(term[3]);
+    saved_sum <= head_sum;
+    saved_carry <= head_carry;
+  end
+
+  always_ff @(posedge clk) begin
+    increment <= 44'(saved_sum + saved_carry);
   end
 
   kve_fix_to_float #(

@@ -40,7 +40,7 @@ module kve_bank_exponent #(
   localparam int START = ROUND_CYCLES / 2 + 14;
   localparam int LENGTH = 263;
 
-  logic [CYCLE_BITS-1:0] offset;
+  logic [8:0]            offset;
   logic                  window;
   logic                  reading;
   logic [2:0]            step;
@@ -49,7 +49,6 @@ module kve_bank_exponent #(
   logic [63:0]           score_word;
   logic                  masked;
   logic [15:0]           probability;
-  logic [14:0]           sum_term_code;
   logic                  sum_valid;
   logic                  sum_first;
   logic [1:0]            sum_head;
@@ -59,16 +58,27 @@ module kve_bank_exponent #(
   logic [1:0]            stat_head;
   logic [31:0]           sum_float;
 
-  assign offset = cycle - CYCLE_BITS'(START);
-  assign window = round_active && score_round && cycle >= CYCLE_BITS'(START) && offset < CYCLE_BITS'(LENGTH);
-  assign reading = window && offset < CYCLE_BITS'(256);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window <= 1'b0;
+      offset <= '0;
+    end else if (round_active && score_round && cycle == CYCLE_BITS'(START - 1)) begin
+      window <= 1'b1;
+      offset <= '0;
+    end else if (window) begin
+      window <= offset != 9'(LENGTH - 1);
+      offset <= offset + 9'd1;
+    end
+  end
+
+  assign reading = window && !offset[8];
   assign step = offset[2:0];
   assign key = offset[7:3];
 
   // eight cycles per key: read, capture, four exponents, write in the next key's second cycle
   assign maxima_push = window && offset == '0;
   assign prob_enable = reading && step == 3'd0 || prob_write;
-  assign prob_write = window && step == 3'd1 && offset >= CYCLE_BITS'(9);
+  assign prob_write = window && step == 3'd1 && offset >= 9'd9;
   assign prob_address = {tile[3:1], prob_write ? key - 5'd1 : key};
 
   always_ff @(posedge clk) begin
@@ -103,12 +113,10 @@ module kve_bank_exponent #(
   end
 
   always_ff @(posedge clk) begin
-    sum_term_code <= probability[14:0];
+    sum_term <= probability[14:7] == 8'd0 ? 29'd0 : 29'({1'b1, probability[6:0]}) << (probability[11:7] - 5'd15);
     sum_first <= key == 5'd0;
     sum_head <= step[1:0];
   end
-
-  assign sum_term = sum_term_code[14:7] == 8'd0 ? 29'd0 : 29'({1'b1, sum_term_code[6:0]}) << (sum_term_code[11:7] - 5'd15);
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
@@ -130,7 +138,7 @@ module kve_bank_exponent #(
   );
 
   assign stat_head = offset[1:0] + 2'd1;
-  assign stat_valid = window && offset >= CYCLE_BITS'(259);
+  assign stat_valid = window && offset >= 9'd259;
   assign stat_kind = last_tile ? kve_pkg::RES_STAT_LAST : kve_pkg::RES_STAT;
   assign stat_data = {maxima[16*stat_head +: 16], 16'd0, sum_float};
 

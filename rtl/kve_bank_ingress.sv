@@ -22,7 +22,6 @@ module kve_bank_ingress (
   output logic [127:0] write_data,
 
   // buffers read by the running round
-  output logic         key_select,
   output logic         key_read_select,
   output logic         value_select,
 
@@ -31,6 +30,7 @@ module kve_bank_ingress (
 );
 
   logic       valid_q;
+  logic       key_select;
   logic       ready_last;
   logic       beat;
   logic [7:0] load_word;

@@ -18,9 +18,8 @@ module kve_bank_operand #(
   input  logic [63:0]             prob_data,
 
   // lanes of the value phase
-  input  logic                    buffer_select,
   input  logic [1:0]              part_select,
-  output logic [DOT_WIDTH*12-1:0] probability
+  output logic [DOT_WIDTH*13-1:0] probability
 );
 
   localparam int QUARTER_BITS = CYCLE_BITS - 3;
@@ -32,11 +31,13 @@ module kve_bank_operand #(
   logic                    load_valid;
   logic [1:0]              data_head;
   logic [14:0]             element;
-  logic [11:0]             encoded;
-  logic [11:0]             buffer [2][32];
+  logic [12:0]             encoded;
+  logic                    swap;
+  logic [12:0]             next [32];
+  logic [12:0]             current [32];
 
-  // Load the next head's 32 probabilities during the current head, head 0 during the score
-  // phase. Head h is used from buffer h % 2.
+  // Load the next head's 32 probabilities during the current head, head 0 during the score phase,
+  // and move them to the lane register when the head changes.
   assign value_half = cycle[CYCLE_BITS-1];
   assign quarter = cycle[CYCLE_BITS-2 -: 2];
   assign place = cycle[QUARTER_BITS-1:0];
@@ -48,8 +49,10 @@ module kve_bank_operand #(
   always_ff @(posedge clk) begin
     if (reset) begin
       load_valid <= 1'b0;
+      swap <= 1'b0;
     end else begin
       load_valid <= prob_read;
+      swap <= round_active && value_round && place == '1 && (value_half ? quarter != 2'd3 : quarter == 2'd3);
     end
   end
 
@@ -57,22 +60,29 @@ module kve_bank_operand #(
     data_head <= load_head;
   end
 
-  // a probability is 2^(n-7) times 128 to 255, n from -16 to 0, or zero: keep n + 17 and the mantissa
+  // A probability is 2^(n-7) times 128 to 255 with n from -16 to 0, or zero. Keep a nonzero flag,
+  // n + 16 and the mantissa, so that the lane finds its operand without arithmetic.
   assign element = prob_data[16*data_head +: 15];
-  assign encoded = element[14:7] == 8'd0 ? 12'd0 : {element[11:7] - 5'd14, element[6:0]};
+  assign encoded = element[14:7] == 8'd0 ? 13'd0 : {1'b1, element[11:7] - 5'd15, element[6:0]};
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
       for (int k = 0; k < 31; k++) begin
-        buffer[data_head[0]][k] <= buffer[data_head[0]][k+1];
+        next[k] <= next[k+1];
       end
-      buffer[data_head[0]][31] <= encoded;
+      next[31] <= encoded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      current <= next;
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < DOT_WIDTH; lane++) begin
-      probability[12*lane +: 12] = buffer[buffer_select][5'(DOT_WIDTH * part_select + lane)];
+      probability[13*lane +: 13] = current[5'(DOT_WIDTH * part_select + lane)];
     end
   end
 

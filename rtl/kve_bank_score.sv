@@ -37,6 +37,8 @@ module kve_bank_score (
   logic        masked;
   logic [15:0] maximum;
   logic        greater;
+  logic        first_key;
+  logic [3:0]  head_select;
   logic [4:0]  write_key;
   logic [31:0] partial_even;
 
@@ -83,17 +85,25 @@ module kve_bank_score (
   assign score_done = valid[1] && !value[1];
   assign partial_done = valid[1] && value[1];
 
-  // tile maximum over unmasked keys, per head
-  assign masked = {1'b0, tile, key[1]} >= keys;
-  assign maximum = maxima[16*slot[1] +: 16];
+  // Tile maximum over unmasked keys, per head. The head's maximum is picked a cycle ahead, which
+  // is safe because consecutive scores belong to different heads.
+  always_ff @(posedge clk) begin
+    maximum <= maxima[16*slot[0] +: 16];
+    masked <= {1'b0, tile, key[0]} >= keys;
+    first_key <= key[0] == 5'd0;
+    head_select <= 4'b0001 << slot[0];
+  end
+
   assign greater = order(score) > order(maximum);
 
   always_ff @(posedge clk) begin
-    if (score_done) begin
-      if (key[1] == 5'd0) begin
-        maxima[16*slot[1] +: 16] <= masked ? kve_pkg::BF16_NEG_INF : score;
-      end else if (!masked && greater) begin
-        maxima[16*slot[1] +: 16] <= score;
+    for (int h = 0; h < 4; h++) begin
+      if (score_done && head_select[h]) begin
+        if (first_key) begin
+          maxima[16*h +: 16] <= masked ? kve_pkg::BF16_NEG_INF : score;
+        end else if (!masked && greater) begin
+          maxima[16*h +: 16] <= score;
+        end
       end
     end
   end

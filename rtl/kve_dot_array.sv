@@ -16,13 +16,12 @@ module kve_dot_array #(
   input  logic [255:0]              query,
 
   // operands, one cycle after issue
-  input  logic [127:0]              key_data,
-  input  logic [127:0]              value_data,
-  output logic                      operand_buffer,
+  input  logic                      operand_load,
+  input  logic [127:0]              operand_data,
   output logic [1:0]                operand_part,
-  input  logic [DOT_WIDTH*12-1:0]   probability,
+  input  logic [DOT_WIDTH*13-1:0]   probability,
 
-  // accumulator, seven cycles after issue
+  // accumulator, six cycles after issue
   output logic signed [47:0]        sum,
   output logic                      sum_valid,
   output logic                      sum_value,
@@ -32,7 +31,7 @@ module kve_dot_array #(
   output logic                      busy
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 5;
 
   typedef struct packed {
     logic       valid;
@@ -46,7 +45,8 @@ module kve_dot_array #(
   tag_t                      operand_tag;
   tag_t                      tags [STAGES];
   logic [127:0]              query_half;
-  logic [DOT_WIDTH*8-1:0]    query_lanes;
+  logic [143:0]              query_decoded;
+  logic [DOT_WIDTH*9-1:0]    query_lanes;
   logic [DOT_WIDTH*8-1:0]    b_lanes;
   logic [DOT_WIDTH-1:0]      a_sign;
   logic [7:0]                a_significand [DOT_WIDTH];
@@ -56,10 +56,18 @@ module kve_dot_array #(
   logic signed [47:0]        tree_sum;
   logic signed [47:0]        accumulator [4];
 
-  // issue stage
+  // issue stage: the head's query chunk, each element as sign, significand and exponent - 1
+  assign query_half = issue_odd_head ? query[255:128] : query[127:0];
+
   always_ff @(posedge clk) begin
-    query_half <= issue_odd_head ? query[255:128] : query[127:0];
-    operand_buffer <= issue_odd_head;
+    for (int element = 0; element < 16; element++) begin
+      query_decoded[9*element+8] <= query_half[8*element+7];
+      query_decoded[9*element+4 +: 4] <= {query_half[8*element+6 -: 4] != 4'd0, query_half[8*element +: 3]};
+      query_decoded[9*element +: 4] <= query_half[8*element+6 -: 4] != 4'd0 ? query_half[8*element+6 -: 4] - 4'd1 : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     operand_part <= issue_part;
   end
 
@@ -74,18 +82,17 @@ module kve_dot_array #(
   // operand stage: a word of 128/W chunks or key parts feeds W lanes
   generate
     if (DOT_WIDTH == 16) begin : g_full_word
-      assign query_lanes = query_half;
-      assign b_lanes = operand_tag.value ? value_data : key_data;
+      assign query_lanes = query_decoded;
+      assign b_lanes = operand_data;
     end else begin : g_half_word
-      assign query_lanes = operand_part[0] ? query_half[127:64] : query_half[63:0];
-      assign b_lanes = operand_part[0] ? (operand_tag.value ? value_data[127:64] : key_data[127:64])
-                                       : (operand_tag.value ? value_data[63:0] : key_data[63:0]);
+      assign query_lanes = operand_part[0] ? query_decoded[143:72] : query_decoded[71:0];
+      assign b_lanes = operand_part[0] ? operand_data[127:64] : operand_data[63:0];
     end
   endgenerate
 
   // the key word stays for the four heads of a chunk
   always_ff @(posedge clk) begin
-    if (operand_tag.value || operand_tag.slot == 2'd0) begin
+    if (operand_load) begin
       operand_b <= b_lanes;
     end
   end
@@ -95,12 +102,12 @@ module kve_dot_array #(
     for (int lane = 0; lane < DOT_WIDTH; lane++) begin
       if (operand_tag.value) begin
         a_sign[lane] <= 1'b0;
-        a_significand[lane] <= probability[12*lane+11 -: 5] != 5'd0 ? {1'b1, probability[12*lane +: 7]} : 8'd0;
-        a_shift[lane] <= probability[12*lane+11 -: 5] != 5'd0 ? probability[12*lane+11 -: 5] - 5'd1 : 5'd0;
+        a_significand[lane] <= {probability[13*lane+12], probability[13*lane +: 7]};
+        a_shift[lane] <= probability[13*lane+7 +: 5];
       end else begin
-        a_sign[lane] <= query_lanes[8*lane+7];
-        a_significand[lane] <= {4'd0, query_lanes[8*lane+6 -: 4] != 4'd0, query_lanes[8*lane +: 3]};
-        a_shift[lane] <= query_lanes[8*lane+6 -: 4] != 4'd0 ? {1'b0, query_lanes[8*lane+6 -: 4]} - 5'd1 : 5'd0;
+        a_sign[lane] <= query_lanes[9*lane+8];
+        a_significand[lane] <= {4'd0, query_lanes[9*lane+4 +: 4]};
+        a_shift[lane] <= {1'b0, query_lanes[9*lane +: 4]};
       end
     end
   end
@@ -142,12 +149,13 @@ module kve_dot_array #(
     end
   end
 
-  // four interleaved accumulators: heads in the score phase, dimensions in the value phase
+  // Four interleaved accumulators: heads in the score phase, dimensions in the value phase. A sum
+  // is cleared on its way back to the adder, a cycle before the first term arrives.
   always_ff @(posedge clk) begin
-    accumulator[0] <= (tags[STAGES-2].first ? 48'sd0 : accumulator[3]) + tree_sum;
+    accumulator[0] <= accumulator[3] + tree_sum;
     accumulator[1] <= accumulator[0];
     accumulator[2] <= accumulator[1];
-    accumulator[3] <= accumulator[2];
+    accumulator[3] <= tags[STAGES-3].first ? 48'sd0 : accumulator[2];
   end
 
   assign sum = accumulator[0];

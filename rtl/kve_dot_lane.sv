@@ -25,9 +25,7 @@ module kve_dot_lane (
     shift <= a_shift + 5'(b_shift);
   end
 
-  // align to the fixed-point word
-  always_ff @(posedge clk) begin
-    term <= 43'(product) <<< shift;
-  end
+  // align to the fixed-point word, in the adder tree's first stage
+  assign term = 43'(product) <<< shift;
 
 endmodule

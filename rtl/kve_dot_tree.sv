@@ -6,41 +6,87 @@ module kve_dot_tree #(
   output logic signed [47:0] sum
 );
 
-  localparam int GROUPS = DOT_WIDTH / 4;
+  // The lane terms are reduced to a sum and a carry word by 4:2 compressors in one stage, and the
+  // carry-propagate adder takes the next. Words are modulo 2^48, which the exact sum fits.
+  logic [47:0] wide [DOT_WIDTH];
+  logic [47:0] reduced_sum;
+  logic [47:0] reduced_carry;
+  logic [47:0] saved_sum;
+  logic [47:0] saved_carry;
 
-  logic signed [43:0] pair [DOT_WIDTH/2];
-  logic signed [44:0] partial [GROUPS];
-
-  // levels 1 and 2
   always_comb begin
-    for (int p = 0; p < DOT_WIDTH / 2; p++) begin
-      pair[p] = 44'(terms[2*p]) + 44'(terms[2*p+1]);
+    for (int lane = 0; lane < DOT_WIDTH; lane++) begin
+      wide[lane] = 48'(terms[lane]);
     end
+  end
+
+  generate
+    if (DOT_WIDTH == 16) begin : g_sixteen
+      logic [47:0] first [8];
+      logic [47:0] second [4];
+
+      for (genvar g = 0; g < 4; g++) begin : g_first
+        kve_dot_compress u_compress (
+          .a(wide[4*g]),
+          .b(wide[4*g+1]),
+          .c(wide[4*g+2]),
+          .d(wide[4*g+3]),
+          .sum(first[2*g]),
+          .carry(first[2*g+1])
+        );
+      end
+
+      for (genvar g = 0; g < 2; g++) begin : g_second
+        kve_dot_compress u_compress (
+          .a(first[4*g]),
+          .b(first[4*g+1]),
+          .c(first[4*g+2]),
+          .d(first[4*g+3]),
+          .sum(second[2*g]),
+          .carry(second[2*g+1])
+        );
+      end
+
+      kve_dot_compress u_third (
+        .a(second[0]),
+        .b(second[1]),
+        .c(second[2]),
+        .d(second[3]),
+        .sum(reduced_sum),
+        .carry(reduced_carry)
+      );
+    end else begin : g_eight
+      logic [47:0] first [4];
+
+      for (genvar g = 0; g < 2; g++) begin : g_first
+        kve_dot_compress u_compress (
+          .a(wide[4*g]),
+          .b(wide[4*g+1]),
+          .c(wide[4*g+2]),
+          .d(wide[4*g+3]),
+          .sum(first[2*g]),
+          .carry(first[2*g+1])
+        );
+      end
+
+      kve_dot_compress u_second (
+        .a(first[0]),
+        .b(first[1]),
+        .c(first[2]),
+        .d(first[3]),
+        .sum(reduced_sum),
+        .carry(reduced_carry)
+      );
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    saved_sum <= reduced_sum;
+    saved_carry <= reduced_carry;
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      partial[g] <= 45'(pair[2*g]) + 45'(pair[2*g+1]);
-    end
+    sum <= saved_sum + saved_carry;
   end
-
-  // levels 3 and 4
-  generate
-    if (GROUPS == 4) begin : g_four
-      logic signed [45:0] low;
-      logic signed [45:0] high;
-
-      assign low = 46'(partial[0]) + 46'(partial[1]);
-      assign high = 46'(partial[2]) + 46'(partial[3]);
-
-      always_ff @(posedge clk) begin
-        sum <= 48'(low) + 48'(high);
-      end
-    end else begin : g_two
-      always_ff @(posedge clk) begin
-        sum <= 48'(partial[0]) + 48'(partial[1]);
-      end
-    end
-  endgenerate
 
 endmodule
