@@ -425,8 +425,11 @@ module kve_tb;
     rst_n = 1'b1;
   endtask
 
+  longint axi_reset_edge = 0;
+
   task automatic axi_reset();
     align_axi();
+    axi_reset_edge = cycle + 1;
     axi_rst_n = 1'b0;
     repeat (AXI_RESET_CYCLES) begin
       @(posedge axi_drive);
@@ -1314,6 +1317,10 @@ module kve_tb;
     foreach (rw[index]) begin
       expect_register(rw[index], 32'd3, "after writes to unmapped addresses");
     end
+    // address bits 1 and 0 are ignored
+    write_register(ADDRESS_TILES + 12'd3, 32'd9);
+    expect_register(ADDRESS_TILES + 12'd1, 32'd9, "written and read at unaligned offsets");
+    write_register(ADDRESS_TILES, 32'd3);
     write_register(ADDRESS_STATUS, 32'hffffffff);
     expect_register(ADDRESS_ID, ID_VALUE, "after a write to STATUS");
     write_register(ADDRESS_ID, 32'h0);
@@ -1336,9 +1343,14 @@ module kve_tb;
     end
 
     // newest names: read-back, then more names than merge holds
+    // the slots named here hold no key of the case that follows, so they never show in its lists
     write_register(ADDRESS_NEWEST, 32'd100);
     expect_register(ADDRESS_NEWEST, 32'd100, "after naming slot 100");
-    for (int index = 1; index < 64; index++) begin
+    write_register(ADDRESS_NEWEST, 32'h00000500, 4'b0010);
+    expect_register(ADDRESS_NEWEST, 32'h00000564, "after a write of byte 1");
+    write_register(ADDRESS_NEWEST, 32'h000007ff, 4'b0000);
+    expect_register(ADDRESS_NEWEST, 32'h00000564, "after a write with no strobe");
+    for (int index = 3; index < 64; index++) begin
       write_register(ADDRESS_NEWEST, 32'(100 + index));
     end
     fork
@@ -1480,21 +1492,23 @@ module kve_tb;
       end
     end
 
-    // latency of one name, from valid to response
+    // cycles of one name from valid to the taken write
     @(posedge axi_drive);
     start = cycle;
     axi_write_timed(ADDRESS_NEWEST, 32'd812, 4'hf, answered, taken_cycle, answer_cycle);
-    latency = int'((answer_cycle - start + 1) / 2);
-    note($sformatf("a name is answered %0d axi_clk cycles after it is offered", latency));
+    latency = int'((taken_cycle - start + 1) / 2);
+    note($sformatf("a name is taken %0d and answered %0d axi_clk cycles after it is offered", latency,
+                   (answer_cycle - start + 1) / 2));
 
-    // axi_rst_n in each cycle: answered names must act, unanswered ones must not. The response of
-    // a name lands in the edge that first samples the reset when the reset comes one cycle early.
+    // axi_rst_n in each cycle: a name taken before the edge that first samples the reset acts,
+    // even when the reset removes its response, and one taken on that edge or later is lost
     effective = 0;
     lost = 0;
     trials = latency + 4;
     for (int offset = 0; offset < trials; offset++) begin
-      automatic bit expect_answer = offset >= latency - 1;
-      automatic int name = expect_answer ? int'(name_lines[effective]) : extra_names[lost];
+      automatic bit expect_effect = offset >= latency;
+      automatic int name = expect_effect ? int'(name_lines[effective]) : extra_names[lost];
+      automatic bit taken_before;
       @(posedge axi_drive);
       fork
         axi_write_timed(ADDRESS_NEWEST, 32'(name), 4'hf, answered, taken_cycle, answer_cycle);
@@ -1506,17 +1520,18 @@ module kve_tb;
         end
       join
       wait_cycles(64);
-      if (answered != expect_answer) begin
-        fail($sformatf("name of slot %0d with axi_rst_n %0d cycles after it was offered: answered %b, expected %b from the latency",
-                       name, offset, answered, expect_answer));
+      taken_before = taken_cycle >= 0 && taken_cycle < axi_reset_edge;
+      if (taken_before != expect_effect) begin
+        fail($sformatf("name of slot %0d with axi_rst_n %0d cycles after it was offered: taken in cycle %0d, reset edge %0d, so the trial does not test what it should",
+                       name, offset, taken_cycle, axi_reset_edge));
       end
-      if (expect_answer) begin
+      if (expect_effect) begin
         effective++;
       end else begin
         lost++;
       end
     end
-    note($sformatf("%0d names answered and %0d lost across axi_rst_n", effective, lost));
+    note($sformatf("%0d names taken and %0d lost across axi_rst_n", effective, lost));
     names_skip = effective;
     run_case("tiles1", 1);
 

@@ -148,9 +148,9 @@ module kve_tb_monitor (
 
   always @(posedge axi_sample) begin
     if (axi_in_reset) begin
-      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0) begin
-        fail($sformatf("AXI4-Lite ready or valid outputs are not low in reset (awready %b wready %b bvalid %b arready %b rvalid %b)",
-                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0 || s_axi_rdata !== 32'd0) begin
+        fail($sformatf("AXI4-Lite outputs are not low in reset (awready %b wready %b bvalid %b arready %b rvalid %b rdata %08h)",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, s_axi_rdata));
       end
     end
   end
@@ -186,7 +186,7 @@ module kve_tb_monitor (
       if ((s_axi_awvalid && s_axi_awready) != (s_axi_wvalid && s_axi_wready)) begin
         fail("the address and data of a write were taken in different cycles");
       end
-      if (s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && s_axi_awaddr != ADDRESS_NEWEST && !s_axi_awready) begin
+      if (s_axi_awvalid && s_axi_wvalid && !s_axi_bvalid && s_axi_awaddr[4:2] != ADDRESS_NEWEST[4:2] && !s_axi_awready) begin
         fail($sformatf("a write to 0x%03h with no response waiting was not taken", s_axi_awaddr));
       end
       if (write_answer_due && !s_axi_bvalid) begin
@@ -202,7 +202,7 @@ module kve_tb_monitor (
         fail("a write response with no write taken");
       end
       writes_open <= writes_open + (s_axi_awvalid && s_axi_awready) - (s_axi_bvalid && s_axi_bready);
-      write_answer_due <= s_axi_awvalid && s_axi_awready && s_axi_awaddr != ADDRESS_NEWEST;
+      write_answer_due <= s_axi_awvalid && s_axi_awready;
       b_pending <= s_axi_bvalid && !s_axi_bready;
       bresp_held <= s_axi_bresp;
 
