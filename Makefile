@@ -9,7 +9,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 folders = RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) $(call folders,$(1)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -85,3 +85,23 @@ check-floorplan-rejects: kve_bank-place
 	KVE_LEVEL=kve_bank $(OPENROAD) tests/cases/floorplan_damage.tcl
 	if KVE_LEVEL=kve_bank KVE_DATABASE=$(BUILD)/kve_bank/results/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a damaged database"; exit 1; fi
+
+# placement pictures for the run records
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS_kve_bank := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
+MACRO_LEFS_kve_merge := $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeregfile_128x64.lef
+MACRO_LEFS_kve_top := $(KIT)/lef/fakeram7_64x256.lef $(BUILD)/kve_bank/results/kve_bank.lef $(BUILD)/kve_merge/results/kve_merge.lef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define picture
+$(1)-picture: $(1)-place
+	KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) $(OPENROAD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/logs/write_def.log 2>&1
+	klayout -zz -r flow/scripts/picture.py -rd def_file=$(BUILD)/$(1)/results/3_place.def \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(KIT_LEFS) $(MACRO_LEFS_$(1)))) \
+	  -rd layer_props=$(KIT)/KLayout/asap7.lyp -rd out=runs/$(1)_place.png > $(BUILD)/$(1)/logs/picture.log 2>&1
+endef
+
+$(foreach level,kve_bank kve_merge kve_top,$(eval $(call picture,$(level))))

@@ -1,0 +1,347 @@
+Kangasala-KVE implementation flow
+=================================
+
+The block is implemented hierarchically in ASAP7 with OpenROAD-flow-scripts (ORFS), driven by the
+project's own configuration files and Tcl hooks under ``flow/``. The banks and merge are hardened
+as partitions first. The top then places four copies of the bank and one merge as macros, from
+their abstracts, beside its own logic and the query SRAM. This document covers constraints,
+synthesis, scan, floorplan and placement. Clock tree, routing and sign-off follow in later stages.
+
+Running the flow
+----------------
+
+Every stage is a make target. A stage runs again only when the content of one of its inputs has
+changed, so a change to a floorplan script reruns floorplan and placement and keeps synthesis.
+The inputs of a stage are hashed together with its command, and the hash of each stage is an input
+of the next one. Results are written under ``build/flow/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make LEVEL-synth``
+     - synthesized netlist ``results/1_synth.v`` and database ``results/1_synth.odb``
+   * - ``make LEVEL-floorplan``
+     - scan flops, outline, macros, taps and power grid, ``results/2_floorplan.odb``
+   * - ``make LEVEL-global-place``
+     - global placement with stitched scan chains, ``results/3_3_place_gp.odb``
+   * - ``make LEVEL-place``
+     - repaired and legalized placement, ``results/3_place.odb``
+   * - ``make LEVEL-timing``
+     - placed timing at the slow and fast corners, ``reports/place_CORNER.txt``
+   * - ``make LEVEL-abstract``
+     - ``results/LEVEL.lef`` and ``results/LEVEL_slow.lib``, ``results/LEVEL_fast.lib``
+   * - ``make LEVEL-check-floorplan``
+     - the floorplan and scan check of the placed level
+   * - ``make LEVEL-picture``
+     - a placement picture in ``runs/``
+   * - ``make ci-flow``
+     - the bank through global placement, held to the CI rules below
+   * - ``make check-floorplan-rejects``
+     - shows that the floorplan check rejects a damaged bank database
+
+``LEVEL`` is ``kve_bank``, ``kve_merge`` or ``kve_top``. ``THREADS`` sets the threads of each
+tool run (4 by default). The top's synthesis waits for both partition abstracts.
+
+Constraints
+-----------
+
+Each level has one SDC per sign-off mode, ``constraints/LEVEL_func.sdc`` and
+``constraints/LEVEL_shift.sdc``, and a flow SDC, ``constraints/LEVEL_flow.sdc``, that the flow
+reads. The flow SDC is the functional one with ``scan_en`` left free, so that placement and repair
+see the chain paths as well as the capture paths. Times are in ps and capacitances in fF.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - levels
+     - func
+     - shift
+   * - ``clk``
+     - all
+     - 1,176 ps
+     - 10,000 ps
+   * - ``axi_clk``
+     - top
+     - 2,352 ps, waveform 0 to 1,176 ps
+     - 10,000 ps
+
+Both clocks are created on their ports. ``axi_clk`` rises with every other rising edge of ``clk``
+and has no clock group, so the paths between them are timed as synchronous. Every clock carries
+35 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 5% early and
+late. The SRAM and register file views exist only at the typical corner, and their cell delays are
+derated by 10%. ``scan_en`` is held at 0 in func mode and at 1 in shift mode by case analysis.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF. All port delays count
+from the mean clock arrival at the registers (``at_mean_arrival``).
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's functional budgets are the specification's. The resets and the scan ports have no
+budget there. They take 60% of their clock's period, as the partition ports below do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``query_*``
+     - ``clk``
+     - 470
+     - 470
+   * - ``kv*``
+     - ``clk``
+     - 600
+     - 600
+   * - ``out_*``
+     - ``clk``
+     - 530
+     - 530
+   * - ``evict_*``
+     - ``clk``
+     -
+     - 450
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,060
+     - 1,060
+   * - ``rst_n``
+     - ``clk``
+     - 706
+     -
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 1,411
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 706 (func), 6,000 (shift)
+     - 706 (func), 6,000 (shift)
+
+Every minimum delay is 0.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input and output of a partition is registered inside it, so a path between two partitions,
+or between a partition and the top's own registers, consists of a clock-to-output delay, a short
+wire to the partition edge, the top's channel wiring and a short wire to the capturing register.
+The period is split into three parts: 40% for the internal side of each partition and 20% for the
+top. A partition port therefore sees an outside delay of 60% of the period, 706 ps.
+
+The internal side of 470 ps holds, after 35 ps of uncertainty, about 435 ps for a register and a
+wire to the pin. A port register at the edge of the bank needs about 80 ps of clock-to-output
+delay and 50 to 100 ps of buffered wire, so the share leaves the placer freedom for the port
+registers and room for hold buffers at the inputs. The top's 235 ps cover about 300 um of
+buffered M4 to M7 wire at the slow corner, with the layer resistance and capacitance of the
+platform (32 ohm and 0.17 fF per um), which is the longest channel route in the floorplan: the
+normalization return from the middle of merge to bank 0 and bank 3.
+
+The ingress is the one interface that passes through the top without a register. Its 600 ps
+budget at the top port is extended by 50 ps for the top's wire from the south pins to the bank
+edge above them, so the bank's ``kv_`` ports carry 650 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - input delay
+     - output delay
+   * - bank
+     - ``rst_n``, ``qb_in_*``, ``ctl_in_*``, ``nrm_*``
+     - 706
+     -
+   * - bank
+     - ``qb_out_*``, ``ctl_out_*``, ``res_*``, ``sts_*``
+     -
+     - 706
+   * - bank
+     - ``kv_valid``, ``kv_data``, ``kv_ready``
+     - 650
+     - 650
+   * - merge
+     - ``rst_n``, ``res*``, ``cfg_*``, ``out_ready``
+     - 706
+     -
+   * - merge
+     - ``nrm_*``, ``sts_*``, ``out_valid``, ``out_data``, ``out_last``, ``evict_*``
+     -
+     - 706
+   * - both
+     - ``scan_in``, ``scan_out``
+     - 706 (func), 6,000 (shift)
+     - 706 (func), 6,000 (shift)
+
+Exceptions
+~~~~~~~~~~
+
+The only exceptions are the case analysis on ``scan_en`` and the 10% derate on the single-view
+macros. There is no false path and no multicycle path.
+
+Synthesis
+---------
+
+Synthesis uses the slow corner (``CORNER = WC``) with LVT, RVT and SLVT cells, LVT first so that
+flops and clock buffers are LVT. The adder map is empty and Yosys runs with ``-noabc`` before the
+final ABC mapping at 1,176 ps. ``SYNTH_HIERARCHICAL = 1`` with a minimum keep size of 0 keeps every
+module, which keeps instance names for the floorplan queries and the reports. ``DFFHQx4``, which
+has no scan twin, is added to ``DONT_USE_CELLS`` on make's command line, because the platform
+sets the list itself. At the top, ``kve_bank`` and ``kve_merge`` are black boxes.
+
+Scan
+----
+
+Before the outline is sized, ``flow/scripts/scan_swap.tcl`` replaces every ``DFFHQNxN`` by the
+``SDFHxN`` of the same drive and threshold, keeps its instance name, and connects ``SE`` to
+``scan_en``. With ``SE`` low the scan flop has the same function. After global placement,
+``flow/scripts/scan_stitch.tcl`` stitches the flops of each clock domain into chains. A chain starts
+at a ``scan_in`` port that has no load in the RTL and ends at the ``scan_out`` port of the same
+index, whose tie cell is removed. Flops are taken in serpentine order over 10 um bands and split
+evenly over the ports. ``SDFH`` has only ``QN``, so the data inverts at every stage. At the top, the
+first ``TOP_CLK_CHAINS`` free ports take ``clk`` and the next ``TOP_AXI_CHAINS`` take ``axi_clk``.
+
+.. list-table:: Scan flops at the first synthesis
+   :header-rows: 1
+
+   * - level
+     - domain
+     - flops
+     - chains at 240
+     - chains in ``kve_pkg``
+     - flops a chain as stitched
+   * - bank
+     - ``clk``
+     - 5,875
+     - 25
+     - 16
+     - 367
+   * - merge
+     - ``clk``
+     - 10,069
+     - 42
+     - 20
+     - 503 or 504
+
+The chain counts of the package are below what 240 flops a chain needs, so the stitched chains
+exceed the limit of 250. ``BANK_CHAINS`` needs to be at least 25 and ``MERGE_CHAINS`` at least 42.
+The floorplan check reports every chain over the limit until the package is changed.
+
+Floorplan
+---------
+
+Utilization is the standard cell area with scan flops, before any repair, plus the macro area,
+over the core area. ``flow/scripts/pre_floorplan.tcl`` measures it after the scan swap and the
+level's ``outline.tcl`` sizes the core from it. Core heights are multiples of 2.16 um, the least
+common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so that macros flush with
+the north edge keep their pins on M4 tracks. A ring of 2.16 um between core and die gives the edge
+pins room to reach M5 and M6 over the macros, which block M1 to M4 only. Macros stand R0 or MY,
+each flush with a core edge or 8 um from one, and carry a 1 um keep-out in which no row remains.
+
+Bank
+~~~~
+
+The key and value columns each stack two 84 um SRAMs, one flush with the south edge and one
+flush with the north edge, at least 10 um apart, so the core is 179.28 um high. At 54%, the
+measured areas (6,134 um2 of standard cells and 7,022 um2 of SRAMs) give a core 135.92 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - ``u_key0``, ``u_key1``
+     - west column, south and north
+     - MY, pins facing east
+   * - ``u_val0``, ``u_val1``
+     - east column, south and north
+     - R0, pins facing west
+   * - ``u_prob0``, ``u_prob1``
+     - back to back at the north of the middle column
+     - R0 and MY, pins facing out
+
+The query broadcast enters on M4 at the west edge and leaves at the east edge on the same tracks,
+four tracks a bit, in the middle of the height, so that it runs straight across the channel into
+the next bank. The merge links, status, clock and reset are on the north edge, the ingress on the
+south edge between the columns, and scan on the east edge below the broadcast.
+
+Merge
+~~~~~
+
+Merge is a strip centered above the banks, five times as wide as it is high, so that the front
+end and the AXI4-Lite registers fit beside it. At 52%, the measured areas (11,571 um2 of standard
+cells and 3,371 um2 of macros) give a core of 369.5 by 77.8 um. This is larger than the first
+estimate of the plan (250 by 51 um) because the synthesized merge holds 10,069 flops. The score
+SRAMs stand along the north edge in two back-to-back pairs at a third and two thirds of the
+width, below the eviction pins. The accumulator register files stand back to back at the south
+edge, 20 um from the west edge so that the rows west of them keep their taps. The bank streams
+enter on the south edge in bank order with the normalization return in the middle, configuration,
+status and the output stream on the west edge, the eviction list on the north edge and scan on the
+east edge.
+
+Top
+~~~
+
+The banks stand in a row along the south edge with a channel of 10.8 um west of bank 0, between
+the banks and east of bank 3. The same channel separates the banks from the band above them, in
+which merge is centered, the front end lies to the west and the AXI4-Lite registers to the east.
+The channel width is a multiple of 2.16 um and within the specification's 12 um. The die is
+twice as wide as it is high, and its width is four banks and five channels. The query SRAM stands
+MY in the north-west corner. Query and output pins are on the west edge, each ingress on the
+south edge under its bank, clocks, resets and the eviction list on the north edge above merge,
+the AXI4-Lite slave on the north edge east of merge, and scan on the east edge.
+
+Power grid
+~~~~~~~~~~
+
+A partition has M1 and M2 rails, M5 stripes at 5.4 um and M6 straps at 5.4 um, which are its
+supply pins. SRAMs bring their supplies on M4 and are reached by vias from the M5 stripes that
+cross them. The top has the same grid for its own cells, M7 straps at 10.8 um that join the
+partitions' M6 straps, and M8 and M9 straps at 25 um for supplies only, with M9 as the top's
+supply pins. The M6 to M7 and M8 to M9 vias use the cut pitches that the kit's spacing rules need.
+Taps stand every 25 um in every row.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6, the top on M2 to M7. M8 and M9 carry only supplies.
+
+Placement
+---------
+
+Global placement is timing- and routability-driven at a target density of 0.62 for the bank, 0.60
+for merge and 0.55 for the top. After it, the scan chains are stitched and ``global_connect`` joins
+the buffers that timing-driven placement inserted to the supplies. Repair, detailed placement and
+the reports follow. The placed timing in ``make LEVEL-timing`` reads the func SDC at one corner a
+session with estimated parasitics and ideal clocks.
+
+Checks
+------
+
+``make ci-flow`` takes the bank through global placement and reads the result in one session for
+each of the func, shift and flow SDCs. It fails when a constraint matches nothing (any warning or
+error while the SDC is read), when ``check_setup`` reports an unconstrained endpoint, a missing
+port delay or an unclocked register, when a macro is not fixed, not R0 or MY, outside the core or
+overlapping another, and when a supply pin is not on a supply net or a grid is not in one piece.
+Cells are not on their rows before legalization, so rails are not yet judged to reach them.
+
+``scripts/check_floorplan.tcl`` holds a placed level and the flow's settings to the floorplan and
+scan targets: utilization at floorplan within one point of the target, no cell inside a macro
+keep-out, each macro in its orientation and each SRAM flush with a core edge or 8 um from one, each
+pin on its side, channels at the top of at most 12 um and a 2:1 die, the flow's top routing layer
+and the supply pin layer, and every scan flop in a chain of at most 250 flops, traced through the
+netlist. ``tests/cases/floorplan_damage.tcl`` turns a key SRAM, moves a broadcast pin to the north
+edge and breaks a chain; ``make check-floorplan-rejects`` shows that the check rejects it.
+
+Not yet covered
+---------------
+
+The clock tree, routing, parasitic extraction and the final views are not part of the flow yet.
+The abstracts are written from the placed partitions with ideal clocks, so figures that the top
+reads from them are estimates. The SRAM views are typical-only models, and timing through them is
+an estimate too.
