@@ -19,7 +19,7 @@ package kve_pkg;
   // scan chains per level and clock domain
   localparam int BANK_CHAINS = 16;
   localparam int MERGE_CHAINS = 20;
-  localparam int TOP_CLK_CHAINS = 6;
+  localparam int TOP_CLK_CHAINS = 9;
   localparam int TOP_AXI_CHAINS = 1;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + MERGE_CHAINS + TOP_CLK_CHAINS + TOP_AXI_CHAINS;
 
