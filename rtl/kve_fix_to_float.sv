@@ -26,7 +26,9 @@ module kve_fix_to_float #(
   logic               sticky;
   logic               round_up;
   logic [MANT_BITS+1:0] rounded;
-  logic signed [10:0] field;
+  logic [10:0]        field_low;
+  logic [10:0]        field_high;
+  logic [10:0]        field;
 
   // an exponent field above 254 cannot be encoded, and no legal use reaches it
   if (WIDTH > 64 || LSB_EXP + WIDTH > 128) begin : range_check
@@ -45,6 +47,23 @@ module kve_fix_to_float #(
   endfunction
 
   // leading zeros of a 64-bit word by a tree of group merges
+  function automatic logic [64:0] prefix_add(input logic [63:0] a, input logic [63:0] b, input logic carry_in);
+    logic [63:0] generate_bits;
+    logic [63:0] propagate_bits;
+    logic [63:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0] & carry_in;
+    for (int distance = 1; distance < 64; distance *= 2) begin
+      for (int i = 63; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | propagate_bits[i] & generate_bits[i - distance];
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return {generate_bits[63], half_sum ^ {generate_bits[62:0], carry_in}};
+  endfunction
+
   function automatic logic [6:0] leading_zeros(input logic [63:0] bits);
     logic [6:0] count [64];
     logic       found [64];
@@ -79,11 +98,15 @@ module kve_fix_to_float #(
   assign guard = normalized[PADDED - MANT_BITS - 2];
   assign sticky = |normalized[PADDED - MANT_BITS - 3:0];
   assign round_up = guard & (sticky | kept[0]);
-  assign rounded = (MANT_BITS + 2)'(kept) + (MANT_BITS + 2)'(round_up);
-  assign field = 11'(FIELD_TOP) - 11'(zeros_q) + 11'(rounded[MANT_BITS + 1]);
+  assign rounded = prefix_add(64'(kept), 64'd0, round_up)[MANT_BITS+1:0];
+
+  // exponent field, one more when rounding carries out
+  assign field_low = prefix_add(64'(FIELD_TOP), {57'h1ffffffffffffff, ~zeros_q}, 1'b1)[10:0];
+  assign field_high = prefix_add(64'(FIELD_TOP + 1), {57'h1ffffffffffffff, ~zeros_q}, 1'b1)[10:0];
+  assign field = rounded[MANT_BITS + 1] ? field_high : field_low;
 
   always_ff @(posedge clk) begin
-    if (~|magnitude_q | field < 11'sd1) begin
+    if (~|magnitude_q | field[10] | field == 11'd0) begin
       result <= '0;
     end else begin
       result <= {sign_q, field[7:0], rounded[MANT_BITS-1:0]};

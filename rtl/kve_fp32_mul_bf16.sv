@@ -11,6 +11,8 @@ module kve_fp32_mul_bf16 (
   logic [31:0] rows [8];
   logic [31:0] sum_row;
   logic [31:0] carry_row;
+  logic [9:0]  field_sum;
+  logic [9:0]  field_base;
 
   logic        sign_q;
   logic        zero_q;
@@ -23,7 +25,9 @@ module kve_fp32_mul_bf16 (
   logic        sticky;
   logic        round_up;
   logic [24:0] rounded;
-  logic signed [10:0] field;
+  logic [9:0]  field_next;
+  logic [9:0]  field_after;
+  logic [9:0]  field;
 
   // carry-save tree of row-wise partial products
   function automatic logic [63:0] compress(input logic [31:0] in_rows [8]);
@@ -50,7 +54,7 @@ module kve_fp32_mul_bf16 (
     return {level[1], level[0]};
   endfunction
 
-  function automatic logic [31:0] prefix_add(input logic [31:0] x, input logic [31:0] y, input logic carry_in);
+  function automatic logic [32:0] prefix_add(input logic [31:0] x, input logic [31:0] y, input logic carry_in);
     logic [31:0] generate_bits;
     logic [31:0] propagate_bits;
     logic [31:0] half_sum;
@@ -64,7 +68,7 @@ module kve_fp32_mul_bf16 (
         propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
       end
     end
-    return half_sum ^ {generate_bits[30:0], carry_in};
+    return {generate_bits[31], half_sum ^ {generate_bits[30:0], carry_in}};
   endfunction
 
   // significand product
@@ -80,11 +84,15 @@ module kve_fp32_mul_bf16 (
 
   assign {carry_row, sum_row} = compress(rows);
 
+  // exponent field for a product below 2
+  assign field_sum = prefix_add({24'd0, a[30:23]}, {24'd0, c[14:7]}, 1'b0)[9:0];
+  assign field_base = prefix_add({22'd0, field_sum}, 32'(10'd897), 1'b0)[9:0];
+
   always_ff @(posedge clk) begin
     sign_q <= a[31] ^ c[15];
     zero_q <= zero;
-    field_q <= 10'(a[30:23]) + 10'(c[14:7]);
-    significand_q <= prefix_add(sum_row, carry_row, 1'b0);
+    field_q <= field_base;
+    significand_q <= prefix_add(sum_row, carry_row, 1'b0)[31:0];
   end
 
   // normalize by one place and round to nearest even
@@ -93,11 +101,20 @@ module kve_fp32_mul_bf16 (
   assign guard = top ? significand_q[7] : significand_q[6];
   assign sticky = top ? |significand_q[6:0] : |significand_q[5:0];
   assign round_up = guard & (sticky | kept[0]);
-  assign rounded = 25'(kept) + 25'(round_up);
-  assign field = 11'(field_q) - 11'sd127 + 11'(top) + 11'(rounded[24]);
+  assign rounded = prefix_add({8'd0, kept}, 32'd0, round_up)[24:0];
+  assign field_next = prefix_add({22'd0, field_q}, 32'd0, 1'b1)[9:0];
+  assign field_after = prefix_add({22'd0, field_q}, 32'd1, 1'b1)[9:0];
+
+  always_comb begin
+    case ({top, rounded[24]})
+      2'b00: field = field_q;
+      2'b11: field = field_after;
+      default: field = field_next;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (zero_q | field < 11'sd1) begin
+    if (zero_q | field[9] | field == 10'd0) begin
       product <= '0;
     end else begin
       product <= {sign_q, field[7:0], rounded[22:0]};

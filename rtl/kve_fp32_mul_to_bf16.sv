@@ -12,6 +12,8 @@ module kve_fp32_mul_to_bf16 (
   logic [47:0] sum_row;
   logic [47:0] carry_row;
   logic [5:0]  trailing_zeros;
+  logic [9:0]  field_sum;
+  logic [9:0]  field_base;
 
   logic        sign_q;
   logic        zero_q;
@@ -28,7 +30,9 @@ module kve_fp32_mul_to_bf16 (
   logic        sticky;
   logic        round_up;
   logic [8:0]  rounded;
-  logic signed [10:0] field;
+  logic [9:0]  field_next;
+  logic [9:0]  field_after;
+  logic [9:0]  field;
 
   // carry-save tree of row-wise partial products
   function automatic logic [95:0] compress(input logic [47:0] in_rows [24]);
@@ -55,20 +59,21 @@ module kve_fp32_mul_to_bf16 (
     return {level[1], level[0]};
   endfunction
 
-  function automatic logic [47:0] prefix_add(input logic [47:0] x, input logic [47:0] y);
+  function automatic logic [48:0] prefix_add(input logic [47:0] x, input logic [47:0] y, input logic carry_in);
     logic [47:0] generate_bits;
     logic [47:0] propagate_bits;
     logic [47:0] half_sum;
     half_sum = x ^ y;
     generate_bits = x & y;
     propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0] & carry_in;
     for (int distance = 1; distance < 48; distance *= 2) begin
       for (int i = 47; i >= distance; i--) begin
         generate_bits[i] = generate_bits[i] | propagate_bits[i] & generate_bits[i - distance];
         propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
       end
     end
-    return half_sum ^ {generate_bits[46:0], 1'b0};
+    return {generate_bits[47], half_sum ^ {generate_bits[46:0], carry_in}};
   endfunction
 
   // trailing zeros of a 32-bit word by a tree of group merges
@@ -101,13 +106,17 @@ module kve_fp32_mul_to_bf16 (
 
   assign {carry_row, sum_row} = compress(rows);
 
+  // exponent field for a product below 2
+  assign field_sum = prefix_add({40'd0, a[30:23]}, {40'd0, b[30:23]}, 1'b0)[9:0];
+  assign field_base = prefix_add({38'd0, field_sum}, 48'(10'd897), 1'b0)[9:0];
+
   // the product has as many trailing zeros as its factors together
   assign trailing_zeros = trailing_zeros_of(32'(a_significand)) + trailing_zeros_of(32'(b_significand));
 
   always_ff @(posedge clk) begin
     sign_q <= a[31] ^ b[31];
     zero_q <= zero;
-    field_q <= 10'(a[30:23]) + 10'(b[30:23]);
+    field_q <= field_base;
     sum_q <= sum_row;
     carry_q <= carry_row;
     low_nonzero_q <= trailing_zeros < 6'd38;
@@ -115,17 +124,26 @@ module kve_fp32_mul_to_bf16 (
   end
 
   // add, normalize by one place and round to nearest even
-  assign significand = prefix_add(sum_q, carry_q);
+  assign significand = prefix_add(sum_q, carry_q, 1'b0)[47:0];
   assign top = significand[47];
   assign kept = top ? significand[47:40] : significand[46:39];
   assign guard = top ? significand[39] : significand[38];
   assign sticky = top ? high_nonzero_q : low_nonzero_q;
   assign round_up = guard & (sticky | kept[0]);
-  assign rounded = 9'(kept) + 9'(round_up);
-  assign field = 11'(field_q) - 11'sd127 + 11'(top) + 11'(rounded[8]);
+  assign rounded = prefix_add({40'd0, kept}, 48'd0, round_up)[8:0];
+  assign field_next = prefix_add({38'd0, field_q}, 48'd0, 1'b1)[9:0];
+  assign field_after = prefix_add({38'd0, field_q}, 48'd1, 1'b1)[9:0];
+
+  always_comb begin
+    case ({top, rounded[8]})
+      2'b00: field = field_q;
+      2'b11: field = field_after;
+      default: field = field_next;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (zero_q | field < 11'sd1) begin
+    if (zero_q | field[9] | field == 10'd0) begin
       product <= '0;
     end else begin
       product <= {sign_q, field[7:0], rounded[6:0]};

@@ -2,24 +2,25 @@
 package kve_tables_pkg;
 
   // exp2diff segment start, round(4096 * 2^(j/16))
-  function automatic logic [13:0] exp2_base(input logic [3:0] index);
+  function automatic logic [13:0] exp2_base(input logic [4:0] index);
     case (index)
-      4'd0: return 14'd4096;
-      4'd1: return 14'd4277;
-      4'd2: return 14'd4467;
-      4'd3: return 14'd4664;
-      4'd4: return 14'd4871;
-      4'd5: return 14'd5087;
-      4'd6: return 14'd5312;
-      4'd7: return 14'd5547;
-      4'd8: return 14'd5793;
-      4'd9: return 14'd6049;
-      4'd10: return 14'd6317;
-      4'd11: return 14'd6597;
-      4'd12: return 14'd6889;
-      4'd13: return 14'd7194;
-      4'd14: return 14'd7512;
-      4'd15: return 14'd7845;
+      5'd0: return 14'd4096;
+      5'd1: return 14'd4277;
+      5'd2: return 14'd4467;
+      5'd3: return 14'd4664;
+      5'd4: return 14'd4871;
+      5'd5: return 14'd5087;
+      5'd6: return 14'd5312;
+      5'd7: return 14'd5547;
+      5'd8: return 14'd5793;
+      5'd9: return 14'd6049;
+      5'd10: return 14'd6317;
+      5'd11: return 14'd6597;
+      5'd12: return 14'd6889;
+      5'd13: return 14'd7194;
+      5'd14: return 14'd7512;
+      5'd15: return 14'd7845;
+      5'd16: return 14'd8192;
       default: return 14'd0;
     endcase
   endfunction

@@ -14,3 +14,20 @@ set_load 4 [all_outputs]
 
 report_checks -path_delay max -fields {fanout} -digits 1 > $::env(OUTPUT)/timing.txt
 report_worst_slack -max -digits 1
+
+# worst setup slack of each register, named by the signal it drives
+set handle [open $::env(OUTPUT)/registers.txt w]
+foreach cell [get_cells -filter "ref_name=~DFF*"] {
+  set register [regsub {(\[[0-9]+\])?\$.*$} [get_full_name $cell] {}]
+  if {[regexp {^_[0-9]+_$} $register]} {
+    set register "(output)"
+  }
+  set slack [get_property [get_pins [get_full_name $cell]/D] slack_max]
+  if {![info exists worst($register)] || $slack < $worst($register)} {
+    set worst($register) $slack
+  }
+}
+foreach register [lsort [array names worst]] {
+  puts $handle [format "%-28s %8.1f" $register $worst($register)]
+}
+close $handle

@@ -12,7 +12,10 @@ read_slang rtl/kve_tables_pkg.sv rtl/$unit.sv --top $unit {*}$parameters
 synth -top $unit -flatten
 opt_clean
 
-set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*}
+# name each register cell after the signal it drives
+yosys rename -wire {t:$_DFF_*}
+
+set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4_ASAP7_75t_*}
 set liberty_arguments {}
 foreach library $libraries {
   lappend liberty_arguments -liberty $library
@@ -26,6 +29,7 @@ puts $handle "set_load 3.898"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $constraints -D 1176 {*}$liberty_arguments {*}$dont_use
 opt_clean
+
 
 tee -o $output/cells.txt stat {*}$liberty_arguments
 write_verilog -noattr $output/netlist.v
