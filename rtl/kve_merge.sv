@@ -143,8 +143,36 @@ module kve_merge (
     newest_slot <= cfg_newest_slot;
   end
 
+  // beats that wait for the fold datapath or a score SRAM
+  logic             incr_push;
+  logic             part_push;
+  logic [10:0]      part_tag;
+  logic             part_pop;
+  logic             incr_pop;
+  logic [2:0]       queue_count;
+  logic [3:0][63:0] queue_data;
+  logic [10:0]      queue_tag;
+  logic [10:0]      queue_next_tag;
+
+  assign incr_push = aligned_valid[3] && aligned_kind[3] == kve_pkg::RES_INCR;
+
+  kve_merge_queue #(
+    .ENTRIES(3),
+    .TAG_BITS(11)
+  ) u_queue (
+    .clk(clk),
+    .reset(reset),
+    .push(part_push || incr_push),
+    .push_data(aligned_data),
+    .push_tag(incr_push ? 11'h400 : part_tag),
+    .pop(part_pop || incr_pop),
+    .head_data(queue_data),
+    .head_tag(queue_tag),
+    .next_tag(queue_next_tag),
+    .count(queue_count)
+  );
+
   // statistics fold and accumulators
-  logic             incr_beat;
   logic [1:0]       fold_read_enable;
   logic [6:0]       fold_read_address;
   logic [1:0]       output_read_enable;
@@ -155,12 +183,15 @@ module kve_merge (
   logic [1:0]       acc_write_enable;
   logic [6:0]       acc_write_address;
   logic [63:0]      acc_write_data;
+  logic [31:0]      operand_old;
+  logic [15:0]      operand_old_factor;
+  logic [3:0][31:0] operand_banks;
+  logic [3:0][15:0] operand_bank_factors;
+  logic [31:0]      fold_result;
   logic [4:0]       step_tiles;
   logic             last_tile_started;
   logic             accumulated;
   logic             fold_busy;
-
-  assign incr_beat = aligned_valid[3] && aligned_kind[3] == kve_pkg::RES_INCR;
 
   kve_merge_fold u_fold (
     .clk(clk),
@@ -168,12 +199,24 @@ module kve_merge (
     .beat_valid(aligned_valid[3]),
     .beat_kind(aligned_kind[3]),
     .beat_data(aligned_data),
+    .part_push(part_push),
+    .part_tag(part_tag),
+    .queue_count(queue_count),
+    .queue_data(queue_data),
+    .queue_tag(queue_tag),
+    .queue_next_tag(queue_next_tag),
+    .part_pop(part_pop),
     .acc_read_enable(fold_read_enable),
     .acc_read_address(fold_read_address),
     .acc_read_data(acc_read_data),
     .acc_write_enable(acc_write_enable),
     .acc_write_address(acc_write_address),
     .acc_write_data(acc_write_data),
+    .operand_old(operand_old),
+    .operand_old_factor(operand_old_factor),
+    .operand_banks(operand_banks),
+    .operand_bank_factors(operand_bank_factors),
+    .result(fold_result),
     .nrm_valid(nrm_valid),
     .nrm_data(nrm_data),
     .step_tiles(step_tiles),
@@ -181,6 +224,29 @@ module kve_merge (
     .accumulated(accumulated),
     .busy(fold_busy)
   );
+
+  // one datapath folds sums and accumulators during a step and adds increments after it
+  logic             sum_select;
+  logic [3:0][31:0] sum_a;
+  logic [3:0][31:0] sum_b;
+  logic [3:0][31:0] sums;
+
+  kve_merge_datapath u_datapath (
+    .clk(clk),
+    .old_value(operand_old),
+    .old_factor(operand_old_factor),
+    .bank_values(operand_banks),
+    .bank_factors(operand_bank_factors),
+    .result(fold_result),
+    .sum_select(sum_select),
+    .sum_a(sum_a),
+    .sum_b(sum_b),
+    .sums(sums)
+  );
+
+  datapath_owner: assert property (@(posedge clk) disable iff (reset)
+    !(sum_select && fold_busy))
+    else $error("increments arrive while the fold datapath is in use");
 
   // output normalization
   logic output_active;
@@ -275,9 +341,16 @@ module kve_merge (
   kve_merge_scores u_scores (
     .clk(clk),
     .reset(reset),
-    .incr_valid(incr_beat),
-    .incr_data(aligned_data),
+    .incr_push(incr_push),
+    .queue_count(queue_count),
+    .queue_increment(queue_tag[10]),
+    .queue_data(queue_data),
+    .incr_pop(incr_pop),
     .step_tiles(step_tiles),
+    .sum_select(sum_select),
+    .sum_a(sum_a),
+    .sum_b(sum_b),
+    .sums(sums),
     .names_waiting(names_waiting),
     .name_slot(name_slot),
     .name_pop(name_pop),

@@ -1,18 +1,20 @@
 module kve_merge_datapath (
   input  logic             clk,
+
   input  logic [31:0]      old_value,
   input  logic [15:0]      old_factor,
   input  logic [3:0][31:0] bank_values,
   input  logic [3:0][15:0] bank_factors,
-  output logic [31:0]      result
+  output logic [31:0]      result,
+
+  input  logic             sum_select,
+  input  logic [3:0][31:0] sum_a,
+  input  logic [3:0][31:0] sum_b,
+  output logic [3:0][31:0] sums
 );
 
   logic [31:0]      old_product;
   logic [3:0][31:0] bank_products;
-  logic [31:0]      first_sum;
-  logic [31:0]      second_sum;
-  logic [31:0]      pair_sum;
-  logic [3:0][31:0] last_delay;
 
   // scaled terms
   kve_fp32_mul_bf16 u_scale_old (
@@ -31,41 +33,34 @@ module kve_merge_datapath (
     );
   end
 
-  // sum tree in the specified order
-  kve_fp32_add u_add_first (
-    .clk(clk),
-    .a(old_product),
-    .b(bank_products[0]),
-    .sum(first_sum)
-  );
+  // sum tree in the specified order; bank 3 waits for the first two adder levels
+  logic [3:0][31:0] last_delay;
+  logic [3:0][31:0] tree_a;
+  logic [3:0][31:0] tree_b;
 
-  kve_fp32_add u_add_second (
-    .clk(clk),
-    .a(bank_products[1]),
-    .b(bank_products[2]),
-    .sum(second_sum)
-  );
-
-  kve_fp32_add u_add_pair (
-    .clk(clk),
-    .a(first_sum),
-    .b(second_sum),
-    .sum(pair_sum)
-  );
-
-  // bank 3 term waits for the first two adder levels
   always_ff @(posedge clk) begin
-    last_delay[0] <= bank_products[3];
-    last_delay[1] <= last_delay[0];
-    last_delay[2] <= last_delay[1];
-    last_delay[3] <= last_delay[2];
+    last_delay <= {last_delay[2:0], bank_products[3]};
   end
 
-  kve_fp32_add u_add_last (
-    .clk(clk),
-    .a(pair_sum),
-    .b(last_delay[3]),
-    .sum(result)
-  );
+  assign tree_a[0] = old_product;
+  assign tree_b[0] = bank_products[0];
+  assign tree_a[1] = bank_products[1];
+  assign tree_b[1] = bank_products[2];
+  assign tree_a[2] = sums[0];
+  assign tree_b[2] = sums[1];
+  assign tree_a[3] = sums[2];
+  assign tree_b[3] = last_delay[3];
+
+  // the score sums borrow the adders between steps
+  for (genvar k = 0; k < 4; k++) begin : g_add
+    kve_fp32_add u_add (
+      .clk(clk),
+      .a(sum_select ? sum_a[k] : tree_a[k]),
+      .b(sum_select ? sum_b[k] : tree_b[k]),
+      .sum(sums[k])
+    );
+  end
+
+  assign result = sums[3];
 
 endmodule

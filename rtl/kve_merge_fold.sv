@@ -6,12 +6,26 @@ module kve_merge_fold (
   input  logic [1:0]       beat_kind,
   input  logic [3:0][63:0] beat_data,
 
+  output logic             part_push,
+  output logic [10:0]      part_tag,
+  input  logic [2:0]       queue_count,
+  input  logic [3:0][63:0] queue_data,
+  input  logic [10:0]      queue_tag,
+  input  logic [10:0]      queue_next_tag,
+  output logic             part_pop,
+
   output logic [1:0]       acc_read_enable,
   output logic [6:0]       acc_read_address,
   input  logic [1:0][63:0] acc_read_data,
   output logic [1:0]       acc_write_enable,
   output logic [6:0]       acc_write_address,
   output logic [63:0]      acc_write_data,
+
+  output logic [31:0]      operand_old,
+  output logic [15:0]      operand_old_factor,
+  output logic [3:0][31:0] operand_banks,
+  output logic [3:0][15:0] operand_bank_factors,
+  input  logic [31:0]      result,
 
   output logic             nrm_valid,
   output logic [127:0]     nrm_data,
@@ -22,8 +36,6 @@ module kve_merge_fold (
   output logic             busy
 );
 
-  localparam int PART_ENTRIES = 2;
-  localparam int COUNT_BITS = $clog2(PART_ENTRIES) + 1;
   localparam logic [15:0] NEG_INF_KEY = 16'h007f;
 
   // max on order keys: a BF16 code becomes an unsigned key with the same order
@@ -42,11 +54,10 @@ module kve_merge_fold (
   // beat classes
   logic stat_beat;
   logic stat_last;
-  logic part_beat;
 
   assign stat_beat = beat_valid && (beat_kind == kve_pkg::RES_STAT || beat_kind == kve_pkg::RES_STAT_LAST);
   assign stat_last = beat_kind == kve_pkg::RES_STAT_LAST;
-  assign part_beat = beat_valid && beat_kind == kve_pkg::RES_PART;
+  assign part_push = beat_valid && beat_kind == kve_pkg::RES_PART;
 
   // tile accounting
   logic [1:0] stat_head;
@@ -62,6 +73,7 @@ module kve_merge_fold (
 
   assign part_last_tile = last_seen && part_tile + 5'd1 == step_tiles;
   assign part_step_last = part_last_tile && part_count == 8'd255;
+  assign part_tag = {1'b0, part_step_last, part_parity, part_count};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,7 +102,7 @@ module kve_merge_fold (
         end
       end
 
-      if (part_beat) begin
+      if (part_push) begin
         part_count <= part_count + 8'd1;
         if (part_count == 8'd255) begin
           part_parity <= !part_parity;
@@ -107,29 +119,40 @@ module kve_merge_fold (
     if (reset) begin
       last_tile_started <= 1'b0;
     end else begin
-      last_tile_started <= part_beat && part_last_tile && part_count == 8'd0;
+      last_tile_started <= part_push && part_last_tile && part_count == 8'd0;
     end
   end
 
-  // tile maximum
-  logic [3:0][15:0] beat_keys;
-  logic [15:0]      tile_key;
+  // statistics of the four heads wait here for their factors
+  logic [3:0][3:0][15:0] head_maxima;
+  logic [3:0][3:0][31:0] head_sums;
+  logic [3:0][15:0]      head_old;
+  logic [3:0][15:0]      head_new;
 
-  for (genvar b = 0; b < 4; b++) begin : g_key
-    assign beat_keys[b] = order_key(beat_data[b][63:48]);
+  always_ff @(posedge clk) begin
+    if (stat_beat) begin
+      for (int b = 0; b < 4; b++) begin
+        head_maxima[stat_head][b] <= beat_data[b][63:48];
+        head_sums[stat_head][b] <= beat_data[b][31:0];
+      end
+    end
   end
 
-  assign tile_key = key_max(key_max(beat_keys[0], beat_keys[1]), key_max(beat_keys[2], beat_keys[3]));
-
-  // statistics pipeline, stage 1
+  // tile maximum, then the running maximum in a ring of four heads: the loop is one compare and select
+  logic [3:0][15:0] beat_keys;
   logic             s1_valid;
   logic [1:0]       s1_head;
   logic             s1_first;
   logic             s1_last;
   logic             s1_parity;
   logic [15:0]      s1_tile_key;
-  logic [3:0][15:0] s1_maxima;
-  logic [3:0][31:0] s1_sums;
+  logic [3:0][15:0] maximum_ring;
+  logic [15:0]      old_key;
+  logic [15:0]      new_key;
+
+  for (genvar b = 0; b < 4; b++) begin : g_key
+    assign beat_keys[b] = order_key(beat_data[b][63:48]);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -144,144 +167,38 @@ module kve_merge_fold (
     s1_first <= first_tile;
     s1_last <= stat_last;
     s1_parity <= stat_parity;
-    s1_tile_key <= tile_key;
-    for (int b = 0; b < 4; b++) begin
-      s1_maxima[b] <= beat_data[b][63:48];
-      s1_sums[b] <= beat_data[b][31:0];
-    end
+    s1_tile_key <= key_max(key_max(beat_keys[0], beat_keys[1]), key_max(beat_keys[2], beat_keys[3]));
   end
-
-  // running maximum: a ring of four heads, so the loop is one compare and select
-  logic [3:0][15:0] maximum_ring;
-  logic [15:0]      old_key;
-  logic [15:0]      new_key;
 
   assign old_key = s1_first ? NEG_INF_KEY : maximum_ring[0];
   assign new_key = key_max(old_key, s1_tile_key);
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      maximum_ring[0] <= maximum_ring[1];
-      maximum_ring[1] <= maximum_ring[2];
-      maximum_ring[2] <= maximum_ring[3];
-      maximum_ring[3] <= new_key;
+      maximum_ring <= {new_key, maximum_ring[3:1]};
+      head_old[s1_head] <= key_code(old_key);
+      head_new[s1_head] <= key_code(new_key);
     end
   end
 
-  // stage 2: factor inputs
-  logic             s2_valid;
-  logic [1:0]       s2_head;
-  logic             s2_first;
-  logic             s2_last;
-  logic             s2_parity;
-  logic [15:0]      s2_old_maximum;
-  logic [15:0]      s2_new_maximum;
-  logic [3:0][15:0] s2_maxima;
-  logic [3:0][31:0] s2_sums;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s2_head <= s1_head;
-    s2_first <= s1_first;
-    s2_last <= s1_last;
-    s2_parity <= s1_parity;
-    s2_old_maximum <= key_code(old_key);
-    s2_new_maximum <= key_code(new_key);
-    s2_maxima <= s1_maxima;
-    s2_sums <= s1_sums;
-  end
-
-  logic [15:0]      old_factor;
-  logic [3:0][15:0] bank_factors;
-
-  kve_exp2diff u_old_factor (
-    .clk(clk),
-    .x(s2_old_maximum),
-    .y(s2_new_maximum),
-    .result(old_factor)
-  );
-
-  for (genvar b = 0; b < 4; b++) begin : g_factor
-    kve_exp2diff u_bank_factor (
-      .clk(clk),
-      .x(s2_maxima[b]),
-      .y(s2_new_maximum),
-      .result(bank_factors[b])
-    );
-  end
-
-  // stages 3 and 4 wait for the factors
-  logic             s3_valid;
-  logic [1:0]       s3_head;
-  logic             s3_first;
-  logic             s3_last;
-  logic             s3_parity;
-  logic [3:0][31:0] s3_sums;
-  logic             s4_valid;
-  logic [1:0]       s4_head;
-  logic             s4_first;
-  logic             s4_last;
-  logic             s4_parity;
-  logic [3:0][31:0] s4_sums;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s3_head <= s2_head;
-    s3_first <= s2_first;
-    s3_last <= s2_last;
-    s3_parity <= s2_parity;
-    s3_sums <= s2_sums;
-    s4_head <= s3_head;
-    s4_first <= s3_first;
-    s4_last <= s3_last;
-    s4_parity <= s3_parity;
-    s4_sums <= s3_sums;
-  end
-
-  // factors of the last two tiles
-  logic [1:0][3:0][15:0]      old_factors;
-  logic [1:0][3:0][3:0][15:0] tile_factors;
-  logic [1:0]                 set_first;
-
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      old_factors[s4_parity][s4_head] <= old_factor;
-      tile_factors[s4_parity][s4_head] <= bank_factors;
-      set_first[s4_parity] <= s4_first;
-    end
-  end
-
-  // final maxima beat, as soon as head 3 of the last tile has its maximum
-  logic [2:0]  recip_valid;
-  logic [2:0]  recip_final;
+  // final maxima beat as soon as head 3 of the last tile has its maximum
+  logic [2:0] recip_valid;
+  logic [2:0] recip_final;
   logic [31:0] reciprocal;
+  logic        maxima_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      maxima_ready <= 1'b0;
       nrm_valid <= 1'b0;
     end else begin
-      nrm_valid <= s2_valid && s2_last && s2_head == 2'd3 || recip_valid[2] && recip_final[2];
+      maxima_ready <= s1_valid && s1_last && s1_head == 2'd3;
+      nrm_valid <= maxima_ready || recip_valid[2] && recip_final[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_last && s2_head == 2'd3) begin
+    if (maxima_ready) begin
       for (int h = 0; h < 4; h++) begin
         nrm_data[32 * h +: 32] <= {key_code(maximum_ring[h]), 16'h0000};
       end
@@ -290,85 +207,142 @@ module kve_merge_fold (
     end
   end
 
-  // partial output queue
-  logic [PART_ENTRIES-1:0][3:0][63:0] queue_data;
-  logic [PART_ENTRIES-1:0][7:0]       queue_index;
-  logic [PART_ENTRIES-1:0]            queue_parity;
-  logic [PART_ENTRIES-1:0]            queue_last;
-  logic [COUNT_BITS-1:0]             queue_count;
-  logic [$clog2(PART_ENTRIES)-1:0]    queue_write;
-  logic [$clog2(PART_ENTRIES)-1:0]    queue_read;
-  logic                               queue_pop;
+  // factors: three exp2diff units, two cycles a head
+  logic             exp_active;
+  logic [1:0]       exp_head;
+  logic             exp_second;
+  logic             exp_first;
+  logic             exp_last;
+  logic             exp_parity;
+  logic [15:0]      exp_x [3];
+  logic [15:0]      exp_y;
+  logic [15:0]      factor [3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_count <= '0;
-      queue_write <= '0;
-      queue_read <= '0;
-    end else begin
-      if (part_beat) begin
-        queue_write <= queue_write + 1'b1;
+      exp_active <= 1'b0;
+      exp_head <= 2'd0;
+      exp_second <= 1'b0;
+    end else if (s1_valid && s1_head == 2'd0) begin
+      exp_active <= 1'b1;
+      exp_head <= 2'd0;
+      exp_second <= 1'b0;
+    end else if (exp_active) begin
+      exp_second <= !exp_second;
+      if (exp_second) begin
+        exp_head <= exp_head + 2'd1;
+        if (exp_head == 2'd3) begin
+          exp_active <= 1'b0;
+        end
       end
-      if (queue_pop) begin
-        queue_read <= queue_read + 1'b1;
-      end
-      queue_count <= queue_count + COUNT_BITS'(part_beat) - COUNT_BITS'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (part_beat) begin
-      queue_data[queue_write] <= beat_data;
-      queue_index[queue_write] <= part_count;
-      queue_parity[queue_write] <= part_parity;
-      queue_last[queue_write] <= part_step_last;
+    if (s1_valid && s1_head == 2'd0) begin
+      exp_first <= s1_first;
+      exp_last <= s1_last;
+      exp_parity <= s1_parity;
     end
   end
 
-  // issue: statistics take the operand stage first, a partial output beat takes two cycles
-  logic             part_high;
-  logic             part_high_load;
-  logic [3:0][63:0] current_data;
-  logic [7:0]       current_index;
-  logic             current_parity;
-  logic             current_last;
-  logic [7:0]       issue_index;
-  logic             issue_parity;
+  always_ff @(posedge clk) begin
+    exp_y <= head_new[exp_head];
+    exp_x[0] <= exp_second ? head_maxima[exp_head][2] : head_old[exp_head];
+    exp_x[1] <= exp_second ? head_maxima[exp_head][3] : head_maxima[exp_head][0];
+    exp_x[2] <= head_maxima[exp_head][1];
+  end
 
-  assign queue_pop = queue_count != '0 && !part_high && !s2_valid && !s3_valid;
-  assign issue_index = queue_index[queue_read];
-  assign issue_parity = queue_parity[queue_read];
+  for (genvar u = 0; u < 3; u++) begin : g_factor
+    kve_exp2diff u_factor (
+      .clk(clk),
+      .x(exp_x[u]),
+      .y(exp_y),
+      .result(factor[u])
+    );
+  end
+
+  // schedule of a head: loaded, inputs, results of the first half, of the second half, fold load
+  localparam int STAT_STAGES = 5;
+
+  logic [STAT_STAGES-1:0]      stat_stage;
+  logic [STAT_STAGES-1:0][1:0] stat_stage_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stat_stage <= '0;
+    end else begin
+      stat_stage <= {stat_stage[STAT_STAGES-2:0], exp_active && !exp_second};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stat_stage_head <= {stat_stage_head[STAT_STAGES-2:0], exp_head};
+  end
+
+  // factors of the last two tiles
+  logic [1:0][3:0][15:0]      old_factors;
+  logic [1:0][3:0][3:0][15:0] tile_factors;
+  logic [1:0]                 set_first;
+
+  always_ff @(posedge clk) begin
+    if (stat_stage[2]) begin
+      old_factors[exp_parity][stat_stage_head[2]] <= factor[0];
+      tile_factors[exp_parity][stat_stage_head[2]][0] <= factor[1];
+      tile_factors[exp_parity][stat_stage_head[2]][1] <= factor[2];
+      set_first[exp_parity] <= exp_first;
+    end
+    if (stat_stage[3]) begin
+      tile_factors[exp_parity][stat_stage_head[3]][2] <= factor[0];
+      tile_factors[exp_parity][stat_stage_head[3]][3] <= factor[1];
+    end
+  end
+
+  // fold elements: a head's sum, or one half of a partial output beat, one datapath cycle each
+  logic        stat_load;
+  logic        part_decide;
+  logic        part_high;
+  logic        part_load;
+  logic        load_high;
+  logic        pending_pop;
+  logic [10:0] decide_tag;
+  logic [1:0]  decide_head;
+  logic [1:0]  part_head;
+  logic        part_first;
+
+  // while the head beat leaves, the next one is decided
+  assign pending_pop = part_load && load_high;
+  assign decide_tag = pending_pop ? queue_next_tag : queue_tag;
+  assign decide_head = decide_tag[7:6];
+  assign stat_load = stat_stage[4];
+  assign part_decide = queue_count > {2'd0, pending_pop} && !decide_tag[10] && !stat_stage[3];
+  assign part_pop = pending_pop;
+  assign part_head = queue_tag[7:6];
+  assign part_first = set_first[queue_tag[8]];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       part_high <= 1'b0;
-      part_high_load <= 1'b0;
+      part_load <= 1'b0;
     end else begin
-      part_high <= queue_pop;
-      part_high_load <= part_high;
+      part_load <= part_decide;
+      if (part_decide) begin
+        part_high <= !part_high;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      current_data <= queue_data[queue_read];
-      current_index <= issue_index;
-      current_parity <= issue_parity;
-      current_last <= queue_last[queue_read];
-    end
+    load_high <= part_high;
   end
 
-  // accumulator reads, both halves of one word in consecutive cycles
+  // accumulator read one cycle ahead of the load, the same word for both halves
   always_comb begin
     acc_read_enable = 2'b00;
-    if (queue_pop) begin
-      acc_read_address = {issue_index[6], issue_index[5:0]};
-      acc_read_enable[issue_index[7]] = !set_first[issue_parity];
-    end else begin
-      acc_read_address = {current_index[6], current_index[5:0]};
-      acc_read_enable[current_index[7]] = part_high && !set_first[current_parity];
-    end
+    acc_read_enable[decide_head[1]] = part_decide && !set_first[decide_tag[8]];
   end
+
+  assign acc_read_address = {decide_head[0], decide_tag[5:0]};
 
   // operand stage
   logic             op_valid;
@@ -377,69 +351,43 @@ module kve_merge_fold (
   logic [1:0]       op_head;
   logic [5:0]       op_word;
   logic             op_last;
-  logic [31:0]      op_old_value;
-  logic [15:0]      op_old_factor;
-  logic [3:0][31:0] op_bank_values;
-  logic [3:0][15:0] op_bank_factors;
   logic [3:0][31:0] totals;
   logic [63:0]      old_word;
-  logic [1:0]       current_head;
+  logic [1:0]       load_head;
+  logic             load_parity;
 
-  assign current_head = current_index[7:6];
-  assign old_word = acc_read_data[current_head[1]];
+  assign old_word = acc_read_data[part_head[1]];
+  assign load_head = stat_load ? stat_stage_head[4] : part_head;
+  assign load_parity = stat_load ? exp_parity : queue_tag[8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= s4_valid || part_high || part_high_load;
+      op_valid <= stat_load || part_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      op_stat <= 1'b1;
-      op_high <= 1'b0;
-      op_head <= s4_head;
-      op_word <= 6'd0;
-      op_last <= s4_last;
-      op_old_value <= s4_first ? 32'd0 : totals[s4_head];
-      op_old_factor <= old_factor;
-      op_bank_values <= s4_sums;
-      op_bank_factors <= bank_factors;
+    op_stat <= stat_load;
+    op_high <= load_high;
+    op_head <= load_head;
+    op_word <= queue_tag[5:0];
+    op_last <= stat_load ? exp_last : queue_tag[9];
+    operand_old_factor <= old_factors[load_parity][load_head];
+    operand_bank_factors <= tile_factors[load_parity][load_head];
+    if (stat_load) begin
+      operand_old <= exp_first ? 32'd0 : totals[load_head];
+      operand_banks <= head_sums[load_head];
     end else begin
-      op_stat <= 1'b0;
-      op_high <= part_high_load;
-      op_head <= current_head;
-      op_word <= current_index[5:0];
-      op_last <= current_last;
-      op_old_factor <= old_factors[current_parity][current_head];
-      op_bank_factors <= tile_factors[current_parity][current_head];
-      if (set_first[current_parity]) begin
-        op_old_value <= 32'd0;
-      end else if (part_high_load) begin
-        op_old_value <= old_word[63:32];
-      end else begin
-        op_old_value <= old_word[31:0];
-      end
+      operand_old <= part_first ? 32'd0 : load_high ? old_word[63:32] : old_word[31:0];
       for (int b = 0; b < 4; b++) begin
-        op_bank_values[b] <= part_high_load ? current_data[b][63:32] : current_data[b][31:0];
+        operand_banks[b] <= load_high ? queue_data[b][63:32] : queue_data[b][31:0];
       end
     end
   end
 
-  // shared fold datapath
-  logic [31:0] result;
-
-  kve_merge_datapath u_datapath (
-    .clk(clk),
-    .old_value(op_old_value),
-    .old_factor(op_old_factor),
-    .bank_values(op_bank_values),
-    .bank_factors(op_bank_factors),
-    .result(result)
-  );
-
+  // results nine cycles after the operand load
   localparam int FOLD_LATENCY = 8;
 
   logic [FOLD_LATENCY-1:0]      tag_valid;
@@ -533,23 +481,14 @@ module kve_merge_fold (
   always_ff @(posedge clk) begin
     if (reset) begin
       step_open <= 1'b0;
-    end else if (stat_beat || part_beat) begin
+    end else if (stat_beat || part_push) begin
       step_open <= 1'b1;
     end else if (accumulated) begin
       step_open <= 1'b0;
     end
   end
 
-  assign busy = step_open || s1_valid || s2_valid || s3_valid || s4_valid || queue_count != '0 || part_high
-    || part_high_load || op_valid || tag_valid != '0 || recip_valid != '0 || nrm_valid || accumulated;
-
-  // hazards the schedule rules out
-  queue_room: assert property (@(posedge clk) disable iff (reset)
-    !(part_beat && queue_count == COUNT_BITS'(PART_ENTRIES) && !queue_pop))
-    else $error("partial output queue overflow");
-
-  operand_slot: assert property (@(posedge clk) disable iff (reset)
-    !(s4_valid && (part_high || part_high_load)))
-    else $error("statistics and partial outputs meet in the operand stage");
+  assign busy = step_open || s1_valid || exp_active || stat_stage != '0 || part_load || op_valid
+    || tag_valid != '0 || recip_valid != '0 || maxima_ready || nrm_valid || accumulated;
 
 endmodule

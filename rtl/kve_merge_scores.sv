@@ -2,9 +2,17 @@ module kve_merge_scores (
   input  logic             clk,
   input  logic             reset,
 
-  input  logic             incr_valid,
-  input  logic [3:0][63:0] incr_data,
+  input  logic             incr_push,
+  input  logic [2:0]       queue_count,
+  input  logic             queue_increment,
+  input  logic [3:0][63:0] queue_data,
+  output logic             incr_pop,
   input  logic [4:0]       step_tiles,
+
+  output logic             sum_select,
+  output logic [3:0][31:0] sum_a,
+  output logic [3:0][31:0] sum_b,
+  input  logic [3:0][31:0] sums,
 
   input  logic [6:0]       names_waiting,
   input  logic [10:0]      name_slot,
@@ -103,40 +111,27 @@ module kve_merge_scores (
   assign freeze = apply_end;
   assign name_pop = state == APPLY && apply_count != 7'd0 && apply_step == 2'd2;
 
-  // increments: reads in even cycles, writes in odd cycles
-  logic             phase;
-  logic             hold_valid;
-  logic [3:0][63:0] hold_data;
-  logic             issue;
-  logic [3:0][63:0] issue_data;
-  logic [7:0]       incr_word;
-  logic [7:0]       last_word;
+  // increments wait in the beat queue; reads in even cycles, writes in odd cycles
+  logic       phase;
+  logic [1:0] in_service;
+  logic       issue;
+  logic [7:0] incr_word;
+  logic [7:0] last_word;
 
-  assign issue = !phase && (incr_valid || hold_valid);
-  assign issue_data = hold_valid ? hold_data : incr_data;
+  assign issue = !phase && queue_increment && queue_count > {1'b0, in_service};
   assign last_word = step_tiles[4] ? 8'hff : {step_tiles[3:0] - 4'd1, 4'hf};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 1'b0;
-      hold_valid <= 1'b0;
+      in_service <= 2'd0;
       incr_word <= 8'd0;
     end else begin
       phase <= !phase;
-      if (incr_valid && phase) begin
-        hold_valid <= 1'b1;
-      end else if (issue) begin
-        hold_valid <= 1'b0;
-      end
+      in_service <= in_service + 2'(issue) - 2'(incr_pop);
       if (issue) begin
         incr_word <= incr_word == last_word ? 8'd0 : incr_word + 8'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (incr_valid && phase) begin
-      hold_data <= incr_data;
     end
   end
 
@@ -158,16 +153,12 @@ module kve_merge_scores (
   end
 
   assign incr_done = incr_stage[5] && incr_last[5];
+  assign incr_pop = incr_stage[3];
 
-  // per bank: one adder takes the low half, then the high half
+  // per bank: the shared adder takes the low half, then the high half
   logic [3:0]       read_issued;
   logic [3:0][63:0] word;
-  logic [3:0][63:0] increment;
-  logic [3:0][31:0] increment_high;
-  logic [3:0][31:0] sum;
   logic [3:0][31:0] low_sum;
-  logic [3:0][31:0] addend;
-  logic [3:0][31:0] increment_half;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -177,29 +168,20 @@ module kve_merge_scores (
     end
   end
 
+  assign sum_select = incr_stage[2] || incr_stage[3];
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     always_ff @(posedge clk) begin
       if (read_issued[b]) begin
         word[b] <= score_read_data[b];
       end
-      if (issue) begin
-        increment[b] <= issue_data[b];
-      end
-      increment_high[b] <= increment[b][63:32];
       if (incr_stage[4]) begin
-        low_sum[b] <= sum[b];
+        low_sum[b] <= sums[b];
       end
     end
 
-    assign addend[b] = incr_stage[3] ? word[b][63:32] : word[b][31:0];
-    assign increment_half[b] = incr_stage[3] ? increment_high[b] : increment[b][31:0];
-
-    kve_fp32_add u_add (
-      .clk(clk),
-      .a(addend[b]),
-      .b(increment_half[b]),
-      .sum(sum[b])
-    );
+    assign sum_a[b] = incr_stage[3] ? word[b][63:32] : word[b][31:0];
+    assign sum_b[b] = incr_stage[3] ? queue_data[b][63:32] : queue_data[b][31:0];
   end
 
   // scan: one word read every other cycle, slots leave low half first
@@ -244,7 +226,7 @@ module kve_merge_scores (
       score_enable[b] = 1'b0;
       score_write[b] = 1'b0;
       score_address[b] = incr_word;
-      score_write_data[b] = {sum[b], low_sum[b]};
+      score_write_data[b] = {sums[b], low_sum[b]};
       if (state == CLEAR) begin
         score_enable[b] = 1'b1;
         score_write[b] = 1'b1;
@@ -268,11 +250,11 @@ module kve_merge_scores (
     end
   end
 
-  assign busy = state != RUN || hold_valid || incr_stage != '0 || incr_word != 8'd0;
+  assign busy = state != RUN || incr_stage != '0 || incr_word != 8'd0;
 
-  // increment beats only between boundaries, at most one waiting
+  // increment beats only between boundaries
   increment_time: assert property (@(posedge clk) disable iff (reset)
-    !(incr_valid && (state != RUN || hold_valid)))
-    else $error("increment beat outside the increment window or too close to the previous one");
+    !(incr_push && state != RUN))
+    else $error("increment beat outside the increment window");
 
 endmodule

@@ -15,7 +15,7 @@ verilator --binary --timing -j 3 -Wno-fatal --assert --top-module kve_merge_unit
   -Mdir "$build/obj" -o unit_tb \
   rtl/kve_pkg.sv rtl/kve_tables_pkg.sv "${arithmetic[@]}" \
   rtl/kve_regfile_128x64.sv rtl/kve_sram_256x64.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv \
-  rtl/kve_eligibility.sv rtl/kve_merge_datapath.sv rtl/kve_merge_fold.sv rtl/kve_merge_output.sv \
+  rtl/kve_eligibility.sv rtl/kve_merge_queue.sv rtl/kve_merge_datapath.sv rtl/kve_merge_fold.sv rtl/kve_merge_output.sv \
   rtl/kve_merge_names.sv rtl/kve_merge_scores.sv rtl/kve_merge_evict.sv rtl/kve_merge.sv \
   tests/unit/merge/kve_merge_unit_tb.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
