@@ -475,9 +475,11 @@ module kve_bank #(
     .done(correction_done)
   );
 
-  // exponent function, shared by the exponent unit and the correction
-  assign exp_x = correction_running ? correction_x : exponent_x;
-  assign exp_y = correction_running ? correction_y : exponent_y;
+  // exponent function, shared by the exponent unit and the correction, inputs registered
+  always_ff @(posedge clk) begin
+    exp_x <= correction_running ? correction_x : exponent_x;
+    exp_y <= correction_running ? correction_y : exponent_y;
+  end
 
   kve_exp2diff u_exp2diff (
     .clk(clk),

@@ -54,6 +54,8 @@ module kve_bank_correction (
   logic [8:0]         exponent_sum [4];
   logic               product_zero [4];
   logic [47:0]        term [4];
+  logic [47:0]        first_sum;
+  logic [47:0]        first_carry;
   logic [47:0]        head_sum;
   logic [47:0]        head_carry;
   logic [47:0]        saved_sum;
@@ -93,11 +95,12 @@ module kve_bank_correction (
 
   assign maxima_rotate = running && align != 4'd0 || issuing && align == 4'd0 && step == 6'd4;
 
-  // factors c(t, h): exponent in steps 1 to 4, product in steps 3 to 6, stored in steps 5 to 8
+  // factors c(t, h): exponent issued in steps 1 to 4 and registered in the bank, product in steps
+  // 4 to 7, stored in steps 6 to 9
   assign exponent_head = step[1:0] - 2'd1;
   assign exp_x = maxima[16*exponent_head +: 16];
   assign exp_y = final_maxima[16*exponent_head +: 16];
-  assign factor_head = step[1:0] - 2'd2;
+  assign factor_head = step[1:0] - 2'd3;
 
   always_ff @(posedge clk) begin
     reciprocal <= reciprocals[32*factor_head +: 32];
@@ -111,7 +114,7 @@ module kve_bank_correction (
   );
 
   always_ff @(posedge clk) begin
-    if (issuing && align == 4'd0 && step >= 6'd5 && step <= 6'd8) begin
+    if (issuing && align == 4'd0 && step >= 6'd6 && step <= 6'd9) begin
       factor <= {factor_code, factor[63:16]};
     end
   end
@@ -169,15 +172,13 @@ module kve_bank_correction (
     end
   end
 
-  // sum of the four heads, carry-save here and carry-propagate in the next stage
-  kve_dot_compress u_compress (
-    .a(term[0]),
-    .b(term[1]),
-    .c(term[2]),
-    .d(term[3]),
-    .sum(head_sum),
-    .carry(head_carry)
-  );
+  // sum of the four heads: two carry-save steps here, the carry-propagate adder in the next stage
+  always_comb begin
+    first_sum = term[0] ^ term[1] ^ term[2];
+    first_carry = (term[0] & term[1] | term[0] & term[2] | term[1] & term[2]) << 1;
+    head_sum = first_sum ^ first_carry ^ term[3];
+    head_carry = (first_sum & first_carry | first_sum & term[3] | first_carry & term[3]) << 1;
+  end
 
   always_ff @(posedge clk) begin
     saved_sum <= head_sum;

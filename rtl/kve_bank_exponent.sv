@@ -47,11 +47,15 @@ module kve_bank_exponent #(
   logic [4:0]            key;
   logic [1:0]            head;
   logic [63:0]           score_word;
-  logic                  masked;
+  logic                  issue;
+  logic [2:0]            result_valid;
+  logic [5:0]            result_head;
+  logic [2:0]            result_masked;
+  logic [2:0]            result_first;
   logic [15:0]           probability;
   logic                  sum_valid;
-  logic                  sum_first;
-  logic [1:0]            sum_head;
+  logic [28:0]           sum_previous;
+  logic [3:0]            sum_select;
   logic [28:0]           sum_term;
   logic [28:0]           tile_sum [4];
   logic [1:0]            convert_head;
@@ -87,40 +91,57 @@ module kve_bank_exponent #(
     end
   end
 
-  always_comb begin
-    head = step[1:0] - 2'd2;
-    exp_x = score_word[16*head +: 16];
-    exp_y = maxima[16*head +: 16];
+  // Exponents in steps 2 to 5. The bank registers the inputs, so a result arrives three cycles
+  // after its issue, and its head, mask and first-key flag follow it.
+  assign head = step[1:0] - 2'd2;
+  assign exp_x = score_word[16*head +: 16];
+  assign exp_y = maxima[16*head +: 16];
+  assign issue = reading && (step[2:1] == 2'b01 || step[2:1] == 2'b10);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= '0;
+    end else begin
+      result_valid <= {result_valid[1:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_head <= {result_head[3:0], head};
+    result_masked <= {result_masked[1:0], {1'b0, tile, key} >= keys};
+    result_first <= {result_first[1:0], key == 5'd0};
   end
 
   // probabilities, masked keys give +0
-  assign masked = {1'b0, tile, key} >= keys;
-  assign probability = masked ? 16'd0 : exp_result;
+  assign probability = result_masked[2] ? 16'd0 : exp_result;
 
   always_ff @(posedge clk) begin
-    if (reading && step[2]) begin
+    if (result_valid[2]) begin
       prob_write_data <= {probability, prob_write_data[63:16]};
     end
   end
 
-  // exact tile sum per head in units of 2^-23
+  // Exact tile sum per head in units of 2^-23. The running sum of the head is picked a cycle
+  // ahead, which is safe because consecutive results belong to different heads.
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= reading && step[2];
+      sum_valid <= result_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
     sum_term <= probability[14:7] == 8'd0 ? 29'd0 : 29'({1'b1, probability[6:0]}) << (probability[11:7] - 5'd15);
-    sum_first <= key == 5'd0;
-    sum_head <= step[1:0];
+    sum_previous <= result_first[2] ? 29'd0 : tile_sum[result_head[5:4]];
+    sum_select <= 4'b0001 << result_head[5:4];
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      tile_sum[sum_head] <= (sum_first ? 29'd0 : tile_sum[sum_head]) + sum_term;
+    for (int h = 0; h < 4; h++) begin
+      if (sum_valid && sum_select[h]) begin
+        tile_sum[h] <= sum_previous + sum_term;
+      end
     end
   end
 

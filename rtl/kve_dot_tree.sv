@@ -6,11 +6,15 @@ module kve_dot_tree #(
   output logic signed [47:0] sum
 );
 
-  // The lane terms are reduced to a sum and a carry word by 4:2 compressors in one stage, and the
-  // carry-propagate adder takes the next. Words are modulo 2^48, which the exact sum fits.
+  localparam int FIRST = DOT_WIDTH / 2;
+  localparam int SECOND = DOT_WIDTH / 4;
+
+  // The lane terms are reduced to a sum word and a carry word by 4:2 compressors in one stage, and
+  // the carry-propagate adder takes the next. Words are modulo 2^48, which the exact sum fits.
   logic [47:0] wide [DOT_WIDTH];
-  logic [47:0] reduced_sum;
-  logic [47:0] reduced_carry;
+  logic [47:0] first [FIRST];
+  logic [47:0] second [SECOND];
+  logic [47:0] reduced [2];
   logic [47:0] saved_sum;
   logic [47:0] saved_carry;
 
@@ -18,75 +22,39 @@ module kve_dot_tree #(
     for (int lane = 0; lane < DOT_WIDTH; lane++) begin
       wide[lane] = 48'(terms[lane]);
     end
+    for (int g = 0; g < DOT_WIDTH / 4; g++) begin
+      {first[2*g+1], first[2*g]} = compress(wide[4*g], wide[4*g+1], wide[4*g+2], wide[4*g+3]);
+    end
+    for (int g = 0; g < DOT_WIDTH / 8; g++) begin
+      {second[2*g+1], second[2*g]} = compress(first[4*g], first[4*g+1], first[4*g+2], first[4*g+3]);
+    end
   end
 
   generate
-    if (DOT_WIDTH == 16) begin : g_sixteen
-      logic [47:0] first [8];
-      logic [47:0] second [4];
-
-      for (genvar g = 0; g < 4; g++) begin : g_first
-        kve_dot_compress u_compress (
-          .a(wide[4*g]),
-          .b(wide[4*g+1]),
-          .c(wide[4*g+2]),
-          .d(wide[4*g+3]),
-          .sum(first[2*g]),
-          .carry(first[2*g+1])
-        );
-      end
-
-      for (genvar g = 0; g < 2; g++) begin : g_second
-        kve_dot_compress u_compress (
-          .a(first[4*g]),
-          .b(first[4*g+1]),
-          .c(first[4*g+2]),
-          .d(first[4*g+3]),
-          .sum(second[2*g]),
-          .carry(second[2*g+1])
-        );
-      end
-
-      kve_dot_compress u_third (
-        .a(second[0]),
-        .b(second[1]),
-        .c(second[2]),
-        .d(second[3]),
-        .sum(reduced_sum),
-        .carry(reduced_carry)
-      );
-    end else begin : g_eight
-      logic [47:0] first [4];
-
-      for (genvar g = 0; g < 2; g++) begin : g_first
-        kve_dot_compress u_compress (
-          .a(wide[4*g]),
-          .b(wide[4*g+1]),
-          .c(wide[4*g+2]),
-          .d(wide[4*g+3]),
-          .sum(first[2*g]),
-          .carry(first[2*g+1])
-        );
-      end
-
-      kve_dot_compress u_second (
-        .a(first[0]),
-        .b(first[1]),
-        .c(first[2]),
-        .d(first[3]),
-        .sum(reduced_sum),
-        .carry(reduced_carry)
-      );
+    if (DOT_WIDTH == 16) begin : g_third
+      assign {reduced[1], reduced[0]} = compress(second[0], second[1], second[2], second[3]);
+    end else begin : g_second
+      assign reduced = second;
     end
   endgenerate
 
   always_ff @(posedge clk) begin
-    saved_sum <= reduced_sum;
-    saved_carry <= reduced_carry;
+    saved_sum <= reduced[0];
+    saved_carry <= reduced[1];
   end
 
   always_ff @(posedge clk) begin
     sum <= saved_sum + saved_carry;
   end
+
+  // two carry-save steps: four words in, a carry word and a sum word out
+  function automatic logic [95:0] compress(input logic [47:0] a, input logic [47:0] b,
+                                           input logic [47:0] c, input logic [47:0] d);
+    logic [47:0] first_sum;
+    logic [47:0] first_carry;
+    first_sum = a ^ b ^ c;
+    first_carry = (a & b | a & c | b & c) << 1;
+    return {(first_sum & first_carry | first_sum & d | first_carry & d) << 1, first_sum ^ first_carry ^ d};
+  endfunction
 
 endmodule

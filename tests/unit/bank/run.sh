@@ -18,7 +18,6 @@ sources=(
   rtl/kve_sram_256x128.sv
   rtl/kve_sram_256x64.sv
   rtl/kve_dot_lane.sv
-  rtl/kve_dot_compress.sv
   rtl/kve_dot_tree.sv
   rtl/kve_dot_array.sv
   rtl/kve_bank_control.sv
