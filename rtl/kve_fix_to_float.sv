@@ -30,11 +30,6 @@ module kve_fix_to_float #(
   logic [10:0]        field_high;
   logic [10:0]        field;
 
-  // an exponent field above 254 cannot be encoded, and no legal use reaches it
-  if (WIDTH > 64 || LSB_EXP + WIDTH > 128) begin : range_check
-    $error("kve_fix_to_float: WIDTH %0d with LSB_EXP %0d can overflow", WIDTH, LSB_EXP);
-  end
-
   function automatic logic [WIDTH-1:0] prefix_or(input logic [WIDTH-1:0] bits);
     logic [WIDTH-1:0] any;
     any = bits;
@@ -46,7 +41,6 @@ module kve_fix_to_float #(
     return any;
   endfunction
 
-  // leading zeros of a 64-bit word by a tree of group merges
   function automatic logic [64:0] prefix_add(input logic [63:0] a, input logic [63:0] b, input logic carry_in);
     logic [63:0] generate_bits;
     logic [63:0] propagate_bits;

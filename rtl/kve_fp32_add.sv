@@ -14,27 +14,28 @@ module kve_fp32_add (
   logic        b_above;
   logic        fields_equal;
   logic        fields_adjacent;
-  logic [7:0]  distance;
   logic        subtract;
   logic [7:0]  larger_field;
   logic [23:0] larger_significand;
-  logic [23:0] smaller_significand;
-  logic [5:0]  a_trailing_zeros;
-  logic [5:0]  b_trailing_zeros;
-  logic [5:0]  smaller_trailing_zeros;
-
-  logic [24:0] near_minuend;
-  logic [24:0] near_subtrahend;
-  logic [25:0] near_forward;
-  logic [25:0] near_reverse;
-  logic [24:0] near_difference;
+  logic [25:0] a_over_b;
+  logic [25:0] b_over_a;
+  logic [24:0] a_above_b;
+  logic [24:0] b_above_a;
   logic        near_swap;
+  logic [24:0] near_difference;
   logic        near;
 
-  logic [4:0]  shift;
-  logic [26:0] aligned;
-  logic [8:0]  lost_threshold;
-  logic        lost_bits;
+  logic [4:0]  a_shift;
+  logic [4:0]  b_shift;
+  logic [26:0] a_aligned;
+  logic [26:0] b_aligned;
+  logic [5:0]  a_trailing_zeros;
+  logic [5:0]  b_trailing_zeros;
+  logic [8:0]  a_threshold;
+  logic [8:0]  b_threshold;
+  logic        a_lost;
+  logic        b_lost;
+  logic [26:0] smaller_aligned;
 
   logic        a_sign_q;
   logic        b_sign_q;
@@ -53,11 +54,10 @@ module kve_fp32_add (
   logic [9:0]  field_same;
   logic [9:0]  field_above;
   logic [9:0]  field_twice_above;
-  logic [23:0] far_kept;
-  logic        far_guard;
-  logic        far_sticky;
-  logic        far_round_up;
-  logic [24:0] far_rounded;
+  logic [23:0] far_kept [3];
+  logic        far_round_up [3];
+  logic [24:0] far_rounded [3];
+  logic [22:0] far_mantissa;
   logic [9:0]  far_field;
   logic [5:0]  near_zeros;
   logic [24:0] near_normalized;
@@ -110,31 +110,42 @@ module kve_fp32_add (
   assign b_minus_a = prefix_add({24'd0, b[30:23]}, {24'd0, ~a[30:23]}, 1'b1)[8:0];
   assign b_above = ~a_minus_b[8];
   assign fields_equal = a[30:23] == b[30:23];
-  assign distance = b_above ? b_minus_a[7:0] : a_minus_b[7:0];
-  assign fields_adjacent = distance == 8'd1;
+  assign fields_adjacent = a_minus_b[8] & a_minus_b[7:0] == 8'd1 | b_minus_a[8] & b_minus_a[7:0] == 8'd1;
   assign larger_field = b_above ? b[30:23] : a[30:23];
   assign larger_significand = b_above ? b_significand : a_significand;
-  assign smaller_significand = b_above ? a_significand : b_significand;
 
-  // near path, a subtraction of fields at most one apart; with equal fields both orders are
-  // formed and the one without borrow is kept
+  // near path, a subtraction of fields at most one apart; every order and alignment is formed
+  // from the inputs and the one that applies is kept
   assign near = subtract & (fields_equal | fields_adjacent);
-  assign near_minuend = {larger_significand, 1'b0};
-  assign near_subtrahend = fields_equal ? {smaller_significand, 1'b0} : {1'b0, smaller_significand};
-  assign near_forward = prefix_add({7'd0, near_minuend}, {7'd0, ~near_subtrahend}, 1'b1)[25:0];
-  assign near_reverse = prefix_add({7'd0, near_subtrahend}, {7'd0, ~near_minuend}, 1'b1)[25:0];
-  assign near_swap = fields_equal & ~near_forward[25];
-  assign near_difference = near_swap ? near_reverse[24:0] : near_forward[24:0];
+  assign a_over_b = prefix_add({7'd0, a_significand, 1'b0}, {7'd0, ~{b_significand, 1'b0}}, 1'b1)[25:0];
+  assign b_over_a = prefix_add({7'd0, b_significand, 1'b0}, {7'd0, ~{a_significand, 1'b0}}, 1'b1)[25:0];
+  assign a_above_b = prefix_add({7'd0, a_significand, 1'b0}, {7'd0, ~{1'b0, b_significand}}, 1'b1)[24:0];
+  assign b_above_a = prefix_add({7'd0, b_significand, 1'b0}, {7'd0, ~{1'b0, a_significand}}, 1'b1)[24:0];
+  assign near_swap = fields_equal & ~a_over_b[25];
 
-  // far path, alignment with guard, round and sticky bits; bits are lost when the distance
-  // exceeds the smaller significand's trailing zeros plus the three extra places
-  assign shift = distance[7:5] != 3'd0 ? 5'd31 : distance[4:0];
-  assign aligned = {smaller_significand, 3'd0} >> shift;
+  always_comb begin
+    if (fields_equal) begin
+      near_difference = near_swap ? b_over_a[24:0] : a_over_b[24:0];
+    end else if (b_above) begin
+      near_difference = b_above_a;
+    end else begin
+      near_difference = a_above_b;
+    end
+  end
+
+  // far path, alignment with guard, round and sticky bits for either order; bits are lost when
+  // the distance exceeds the shifted significand's trailing zeros plus the three extra places
+  assign a_shift = b_minus_a[7:5] != 3'd0 ? 5'd31 : b_minus_a[4:0];
+  assign b_shift = a_minus_b[7:5] != 3'd0 ? 5'd31 : a_minus_b[4:0];
+  assign a_aligned = {a_significand, 3'd0} >> a_shift;
+  assign b_aligned = {b_significand, 3'd0} >> b_shift;
   assign a_trailing_zeros = zeros_from_end({8'd0, a_significand}, 1'b0);
   assign b_trailing_zeros = zeros_from_end({8'd0, b_significand}, 1'b0);
-  assign smaller_trailing_zeros = b_above ? a_trailing_zeros : b_trailing_zeros;
-  assign lost_threshold = prefix_add({26'd0, smaller_trailing_zeros}, 32'd4, 1'b0)[8:0];
-  assign lost_bits = |smaller_significand & prefix_add({24'd0, distance}, {23'd0, ~lost_threshold}, 1'b1)[9];
+  assign a_threshold = prefix_add({26'd0, a_trailing_zeros}, 32'd4, 1'b0)[8:0];
+  assign b_threshold = prefix_add({26'd0, b_trailing_zeros}, 32'd4, 1'b0)[8:0];
+  assign a_lost = ~a_zero & prefix_add({24'd0, b_minus_a[7:0]}, {23'd0, ~a_threshold}, 1'b1)[9];
+  assign b_lost = ~b_zero & prefix_add({24'd0, a_minus_b[7:0]}, {23'd0, ~b_threshold}, 1'b1)[9];
+  assign smaller_aligned = b_above ? {a_aligned[26:1], a_aligned[0] | a_lost} : {b_aligned[26:1], b_aligned[0] | b_lost};
 
   always_ff @(posedge clk) begin
     a_sign_q <= a[31];
@@ -145,7 +156,7 @@ module kve_fp32_add (
     near_q <= near;
     larger_field_q <= larger_field;
     larger_significand_q <= larger_significand;
-    smaller_aligned_q <= {aligned[26:1], aligned[0] | lost_bits};
+    smaller_aligned_q <= smaller_aligned;
     near_difference_q <= near_difference;
   end
 
@@ -160,36 +171,31 @@ module kve_fp32_add (
   assign field_above = prefix_add({24'd0, larger_field_q}, 32'd0, 1'b1)[9:0];
   assign field_twice_above = prefix_add({24'd0, larger_field_q}, 32'd1, 1'b1)[9:0];
 
+  // round at each of the three possible places in parallel, then pick by the sum's top bits
+  assign far_kept[0] = far_sum[25:2];
+  assign far_kept[1] = far_sum[26:3];
+  assign far_kept[2] = far_sum[27:4];
+  assign far_round_up[0] = far_sum[1] & (far_sum[0] | far_sum[2]);
+  assign far_round_up[1] = far_sum[2] & (|far_sum[1:0] | far_sum[3]);
+  assign far_round_up[2] = far_sum[3] & (|far_sum[2:0] | far_sum[4]);
+
   always_comb begin
-    if (far_sum[27]) begin
-      far_kept = far_sum[27:4];
-      far_guard = far_sum[3];
-      far_sticky = |far_sum[2:0];
-    end else if (far_sum[26]) begin
-      far_kept = far_sum[26:3];
-      far_guard = far_sum[2];
-      far_sticky = |far_sum[1:0];
-    end else begin
-      far_kept = far_sum[25:2];
-      far_guard = far_sum[1];
-      far_sticky = far_sum[0];
+    for (int place = 0; place < 3; place++) begin
+      far_rounded[place] = prefix_add({8'd0, far_kept[place]}, 32'd0, far_round_up[place])[24:0];
     end
   end
 
-  assign far_round_up = far_guard & (far_sticky | far_kept[0]);
-  assign far_rounded = prefix_add({8'd0, far_kept}, 32'd0, far_round_up)[24:0];
-
   always_comb begin
-    case ({far_sum[27], far_sum[26], far_rounded[24]})
-      3'b000: far_field = field_below;
-      3'b001: far_field = field_same;
-      3'b010: far_field = field_same;
-      3'b011: far_field = field_above;
-      3'b100: far_field = field_above;
-      3'b101: far_field = field_twice_above;
-      3'b110: far_field = field_above;
-      default: far_field = field_twice_above;
-    endcase
+    if (far_sum[27]) begin
+      far_mantissa = far_rounded[2][22:0];
+      far_field = far_rounded[2][24] ? field_twice_above : field_above;
+    end else if (far_sum[26]) begin
+      far_mantissa = far_rounded[1][22:0];
+      far_field = far_rounded[1][24] ? field_above : field_same;
+    end else begin
+      far_mantissa = far_rounded[0][22:0];
+      far_field = far_rounded[0][24] ? field_same : field_below;
+    end
   end
 
   // near path result is exact after normalization
@@ -210,7 +216,7 @@ module kve_fp32_add (
     end else if (far_field[9] | far_field == 10'd0) begin
       sum <= '0;
     end else begin
-      sum <= {sign, far_field[7:0], far_rounded[22:0]};
+      sum <= {sign, far_field[7:0], far_mantissa};
     end
   end
 

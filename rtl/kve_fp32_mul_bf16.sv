@@ -17,7 +17,10 @@ module kve_fp32_mul_bf16 (
   logic        sign_q;
   logic        zero_q;
   logic [9:0]  field_q;
-  logic [31:0] significand_q;
+  logic [31:0] sum_q;
+  logic [31:0] carry_q;
+
+  logic [31:0] significand;
 
   logic        top;
   logic [23:0] kept;
@@ -92,14 +95,16 @@ module kve_fp32_mul_bf16 (
     sign_q <= a[31] ^ c[15];
     zero_q <= zero;
     field_q <= field_base;
-    significand_q <= prefix_add(sum_row, carry_row, 1'b0)[31:0];
+    sum_q <= sum_row;
+    carry_q <= carry_row;
   end
 
-  // normalize by one place and round to nearest even
-  assign top = significand_q[31];
-  assign kept = top ? significand_q[31:8] : significand_q[30:7];
-  assign guard = top ? significand_q[7] : significand_q[6];
-  assign sticky = top ? |significand_q[6:0] : |significand_q[5:0];
+  // add, normalize by one place and round to nearest even
+  assign significand = prefix_add(sum_q, carry_q, 1'b0)[31:0];
+  assign top = significand[31];
+  assign kept = top ? significand[31:8] : significand[30:7];
+  assign guard = top ? significand[7] : significand[6];
+  assign sticky = top ? |significand[6:0] : |significand[5:0];
   assign round_up = guard & (sticky | kept[0]);
   assign rounded = prefix_add({8'd0, kept}, 32'd0, round_up)[24:0];
   assign field_next = prefix_add({22'd0, field_q}, 32'd0, 1'b1)[9:0];

@@ -21,6 +21,8 @@ configurations=(
   "recip kve_recip"
   "fix_score kve_fix_to_float WIDTH=48 LSB_EXP=-18 MANT_BITS=7"
   "fix_partial kve_fix_to_float WIDTH=48 LSB_EXP=-32 MANT_BITS=23"
+  "fix_sum kve_fix_to_float WIDTH=32 LSB_EXP=-23 MANT_BITS=23"
+  "fix_increment kve_fix_to_float WIDTH=44 LSB_EXP=-40 MANT_BITS=23"
 )
 if [ $# -gt 0 ]; then
   selected=()
@@ -35,11 +37,18 @@ fi
 run_one() {
   read -r name unit parameters <<< "$1"
   output=$build/$name
+  rm -rf "$output"
   mkdir -p "$output"
-  UNIT=$unit OUTPUT=$output PARAMETERS="$parameters" LIBRARY_DIR=$library_dir \
-    yosys -q -l "$output/yosys.log" -c tests/unit/synth.tcl > /dev/null
-  UNIT=$unit OUTPUT=$output LIBRARY_DIR=$library_dir \
-    sta -no_init -exit tests/unit/sta.tcl > "$output/sta.log" 2>&1
+  if ! UNIT=$unit OUTPUT=$output PARAMETERS="$parameters" LIBRARY_DIR=$library_dir \
+      yosys -q -l "$output/yosys.log" -c tests/unit/synth.tcl > /dev/null 2>&1; then
+    echo "$name: synthesis failed, see $output/yosys.log"
+    return 1
+  fi
+  if ! UNIT=$unit OUTPUT=$output LIBRARY_DIR=$library_dir \
+      sta -no_init -exit tests/unit/sta.tcl > "$output/sta.log" 2>&1; then
+    echo "$name: timing failed, see $output/sta.log"
+    return 1
+  fi
   cells=$(awk '/cells$/ {count = $1} END {print count}' "$output/cells.txt")
   arrival=$(awk '/data arrival time/ {print $1; exit}' "$output/timing.txt")
   slack=$(awk '/worst slack/ {print $NF}' "$output/sta.log")
