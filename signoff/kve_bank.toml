@@ -1,0 +1,29 @@
+include = "signoff/kve_bank.limits.toml"
+design = "designs/kve_bank.json"
+
+[files]
+synth = "build/flow/kve_bank/results/1_synth.v"
+odb = "build/flow/kve_bank/results/6_final.odb"
+gds = "build/flow/kve_bank/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kve_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kve_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the physical flow"
