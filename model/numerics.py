@@ -28,8 +28,8 @@ def unpack(code, mantissa_bits):
 
 
 def pack(sign, magnitude, lsb_exponent, mantissa_bits):
-    # round magnitude * 2^lsb_exponent to nearest even; a result below the
-    # smallest normal number after rounding, and every zero, is +0
+    # round magnitude * 2^lsb_exponent to nearest even, with +0 for every zero
+    # and for a result below the smallest normal number after rounding
     if magnitude == 0:
         return 0
     drop = magnitude.bit_length() - (mantissa_bits + 1)

@@ -21,11 +21,11 @@ def nearest_quotient(numerator, denominator):
     return (2 * numerator + denominator) // (2 * denominator)
 
 
-# exp2diff: B[j] = round(4096 * 2^(j/16)), S[j] = B[j+1] - B[j]
+# exp2diff segment starts B[j] = round(4096 * 2^(j/16)) and rises S[j] = B[j+1] - B[j]
 EXP2_BASE = [nearest_power_of_two_root(12, j) for j in range(SEGMENTS + 1)]
 EXP2_SLOPE = [EXP2_BASE[j + 1] - EXP2_BASE[j] for j in range(SEGMENTS)]
 
-# recip: R[j] = round(2^16 / (1 + j/16)), G[j] = R[j] - R[j+1]
+# reciprocal seeds R[j] = round(2^16 / (1 + j/16)) and falls G[j] = R[j] - R[j+1]
 RECIP_BASE = [nearest_quotient(1 << 20, SEGMENTS + j) for j in range(SEGMENTS + 1)]
 RECIP_SLOPE = [RECIP_BASE[j] - RECIP_BASE[j + 1] for j in range(SEGMENTS)]
 

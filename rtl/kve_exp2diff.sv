@@ -97,8 +97,8 @@ module kve_exp2diff
     difference_q <= difference[13:0];
   end
 
-  // 64 * T = 64 * B[16 - fh] - S[15 - fh] * fl for the fraction f = 64 * fh + fl, modulo 2^19;
-  // the six inverted rows need 6 added back
+  // 64 * T = 64 * B[16 - fh] - S[15 - fh] * fl for the fraction f = 64 * fh + fl, modulo 2^19.
+  // The six inverted rows need 6 added back.
   assign whole = difference_q[13:10];
   assign fraction_high = difference_q[9:6];
   assign fraction_low = difference_q[5:0];

@@ -105,7 +105,7 @@ module kve_fp32_add (
   assign b_significand = b_zero ? 24'd0 : {1'b1, b[22:0]};
   assign subtract = a[31] ^ b[31];
 
-  // order by exponent field alone; equal fields only meet in an addition or on the near path
+  // order by exponent field alone, because equal fields only meet in an addition or on the near path
   assign a_minus_b = prefix_add({24'd0, a[30:23]}, {24'd0, ~b[30:23]}, 1'b1)[8:0];
   assign b_minus_a = prefix_add({24'd0, b[30:23]}, {24'd0, ~a[30:23]}, 1'b1)[8:0];
   assign b_above = ~a_minus_b[8];
@@ -114,8 +114,8 @@ module kve_fp32_add (
   assign larger_field = b_above ? b[30:23] : a[30:23];
   assign larger_significand = b_above ? b_significand : a_significand;
 
-  // near path, a subtraction of fields at most one apart; every order and alignment is formed
-  // from the inputs and the one that applies is kept
+  // near path for a subtraction of fields at most one apart. Every order and alignment is formed
+  // from the inputs, and the one that applies is kept.
   assign near = subtract & (fields_equal | fields_adjacent);
   assign a_over_b = prefix_add({7'd0, a_significand, 1'b0}, {7'd0, ~{b_significand, 1'b0}}, 1'b1)[25:0];
   assign b_over_a = prefix_add({7'd0, b_significand, 1'b0}, {7'd0, ~{a_significand, 1'b0}}, 1'b1)[25:0];
@@ -133,8 +133,8 @@ module kve_fp32_add (
     end
   end
 
-  // far path, alignment with guard, round and sticky bits for either order; bits are lost when
-  // the distance exceeds the shifted significand's trailing zeros plus the three extra places
+  // far path alignment with guard, round and sticky bits for either order. Bits are lost when the
+  // distance exceeds the shifted significand's trailing zeros plus the three extra places.
   assign a_shift = b_minus_a[7:5] != 3'd0 ? 5'd31 : b_minus_a[4:0];
   assign b_shift = a_minus_b[7:5] != 3'd0 ? 5'd31 : a_minus_b[4:0];
   assign a_aligned = {a_significand, 3'd0} >> a_shift;

@@ -78,8 +78,8 @@ module kve_recip
     return {level[1], level[0]};
   endfunction
 
-  // seed Y0 = R[j] - ((G[j] * t) >> 8), formed as (256 * R[j] + 255 - G[j] * t) >> 8; the eight
-  // inverted partial products need 8 added back
+  // seed Y0 = R[j] - ((G[j] * t) >> 8), formed as (256 * R[j] + 255 - G[j] * t) >> 8. The eight
+  // inverted partial products need 8 added back.
   assign segment = value[22:19];
   assign offset = value[18:11];
   assign slope = recip_slope(segment);
@@ -101,7 +101,7 @@ module kve_recip
 
   assign seed_scaled = prefix_add(64'(seed_sum), 64'(seed_carry), 1'b0)[24:0];
 
-  // exponent field of the result; Y1 is 2^24, one binade up, only for a significand of exactly 1
+  // exponent field of the result, one binade up for a significand of exactly 1 where Y1 is 2^24
   assign result_field = prefix_add({56'd0, ~value[30:23]}, 64'hffff_ffff_ffff_fffe, value[22:0] == 23'd0)[9:0];
 
   always_ff @(posedge clk) begin
@@ -133,8 +133,8 @@ module kve_recip
     error_qq <= error_product[30:15];
   end
 
-  // Y1 = (Y0 * W) >> 16 with W = 2^25 - Z = 2^24 - error, so Y0 * W = Y0 * 2^24 - Y0 * error;
-  // the error is signed, and its fifteen inverted positive rows need 15 added back
+  // Y1 = (Y0 * W) >> 16 with W = 2^25 - Z = 2^24 - error, so Y0 * W = Y0 * 2^24 - Y0 * error.
+  // The error is signed, and its fifteen inverted positive rows need 15 added back.
   always_comb begin
     logic [63:0]  wide_rows [17];
     logic [127:0] reduced;

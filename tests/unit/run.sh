@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# builds and runs every arithmetic unit bench against vectors from model/numerics.py
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

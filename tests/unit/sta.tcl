@@ -15,7 +15,7 @@ set_load 4 [all_outputs]
 report_checks -path_delay max -fields {fanout} -digits 1 > $::env(OUTPUT)/timing.txt
 report_worst_slack -max -digits 1
 
-# worst setup slack of each register, named by the signal it drives
+# worst setup slack of each register
 set handle [open $::env(OUTPUT)/registers.txt w]
 foreach cell [get_cells -filter "ref_name=~DFF*"] {
   set register [regsub {(\[[0-9]+\])?\$.*$} [get_full_name $cell] {}]

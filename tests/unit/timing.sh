@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# quick synthesis and timing of each arithmetic unit alone, at the slow corner
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
