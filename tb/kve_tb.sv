@@ -1090,7 +1090,7 @@ module kve_tb;
     out_stall = 30;
     axi_stall = 30;
     power_on();
-    run_case("short");
+    run_case("short", 2);
   endtask
 
   task automatic test_case(string name);
@@ -1221,7 +1221,7 @@ module kve_tb;
     query_stall = 0;
     out_stall = 0;
     axi_stall = 0;
-    start_case("reset_b");
+    start_case("reset_b", 1);
     wait_case_done(case_budget());
   endtask
 
@@ -1382,7 +1382,7 @@ module kve_tb;
       fail("the waiting names were not taken after the core reset");
     end
     wait_cycles(20);
-    run_case("reset_a");
+    run_case("reset_a", 1);
   endtask
 
   // clock gating: parked banks and merge, east bank first, beats around each stop
@@ -1401,7 +1401,7 @@ module kve_tb;
     end
     query_gate = 0;
     names_delay = 300;
-    start_case("short");
+    start_case("short", 2);
 
     for (int step = 0; step < case_steps; step++) begin
       if (step > 0) begin
@@ -1417,7 +1417,7 @@ module kve_tb;
       // one bank at a time from the east, each offered a beat, a gap, and the next beat
       first = step_kv_first[step];
       for (int bank = 3; bank >= 0; bank--) begin
-        gap = 10 + 4 * step + bank;
+        gap = 12 + 4 * step + bank;
         kv_limit[bank] = first + 1;
         deadline = cycle + 400;
         while (kv_taken[bank] < first + 1 && cycle < deadline) begin
