@@ -11,7 +11,10 @@ module kve_merge_fold (
   input  logic [2:0]       queue_count,
   input  logic [3:0][63:0] queue_data,
   input  logic [10:0]      queue_tag,
+  // the next beat's step-end flag is read only once that beat is at the head
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0]      queue_next_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic             part_pop,
 
   output logic [1:0]       acc_read_enable,
@@ -305,17 +308,19 @@ module kve_merge_fold (
   logic        part_load;
   logic        load_high;
   logic        pending_pop;
-  logic [10:0] decide_tag;
+  logic [8:0]  decide_tag;
+  logic        decide_increment;
   logic [1:0]  decide_head;
   logic [1:0]  part_head;
   logic        part_first;
 
   // while the head beat leaves, the next one is decided
   assign pending_pop = part_load && load_high;
-  assign decide_tag = pending_pop ? queue_next_tag : queue_tag;
+  assign decide_tag = pending_pop ? queue_next_tag[8:0] : queue_tag[8:0];
+  assign decide_increment = pending_pop ? queue_next_tag[10] : queue_tag[10];
   assign decide_head = decide_tag[7:6];
   assign stat_load = stat_stage[4];
-  assign part_decide = queue_count > {2'd0, pending_pop} && !decide_tag[10] && !stat_stage[3];
+  assign part_decide = queue_count > {2'd0, pending_pop} && !decide_increment && !stat_stage[3];
   assign part_pop = pending_pop;
   assign part_head = queue_tag[7:6];
   assign part_first = set_first[queue_tag[8]];
