@@ -74,7 +74,7 @@ module kve_merge (
     res_data <= {res3_data, res2_data, res1_data, res0_data};
   end
 
-  // bank b runs b cycles after bank 0: delay bank b by 3 - b cycles
+  // bank b runs b cycles after bank 0, so it waits 3 - b cycles
   logic [2:0]       delay_valid [3];
   logic [2:0][1:0]  delay_kind [3];
   logic [2:0][63:0] delay_data [3];
@@ -473,8 +473,8 @@ module kve_merge (
 
   assign scan_out = '0;
 
-  // normalization latency inside merge: 26 cycles here stand for the specified 28-cycle bound,
-  // which adds one port register cycle in bank 3 and one in every bank's nrm_ input
+  // The 26 cycles inside merge stand for the specified 28-cycle normalization bound, which adds
+  // one port register cycle in bank 3 and one in the nrm_ input of every bank.
   logic [1:0] last_head;
   logic       last_statistics;
   logic       reciprocal_beat;

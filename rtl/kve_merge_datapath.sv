@@ -33,11 +33,12 @@ module kve_merge_datapath (
     );
   end
 
-  // sum tree in the specified order; bank 3 waits for the first two adder levels
+  // sum tree in the specified order
   logic [3:0][31:0] last_delay;
   logic [3:0][31:0] tree_a;
   logic [3:0][31:0] tree_b;
 
+  // bank 3 term waits for two adder levels
   always_ff @(posedge clk) begin
     last_delay <= {last_delay[2:0], bank_products[3]};
   end

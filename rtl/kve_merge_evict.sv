@@ -121,8 +121,8 @@ module kve_merge_evict (
 
   assign kept = look_valid && look_entry && !check_named;
 
-  // the held entry goes out once the next kept entry or the end of the list is known;
-  // the step counts in the cycle after the last entry
+  // The held entry goes out once the next kept entry or the end of the list is known, so the
+  // last entry can carry evict_last. The step counts in the cycle after the last entry.
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= 1'b0;

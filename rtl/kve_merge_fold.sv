@@ -41,7 +41,7 @@ module kve_merge_fold (
 
   localparam logic [15:0] NEG_INF_KEY = 16'h007f;
 
-  // max on order keys: a BF16 code becomes an unsigned key with the same order
+  // a BF16 code maps to an unsigned key of the same order
   function automatic logic [15:0] order_key(input logic [15:0] code);
     order_key = code[15] ? ~code : {1'b1, code[14:0]};
   endfunction
@@ -141,7 +141,7 @@ module kve_merge_fold (
     end
   end
 
-  // tile maximum, then the running maximum in a ring of four heads: the loop is one compare and select
+  // running maximum in a ring of four heads, so the loop is one compare and select
   logic [3:0][15:0] beat_keys;
   logic             s1_valid;
   logic [1:0]       s1_head;
@@ -210,7 +210,7 @@ module kve_merge_fold (
     end
   end
 
-  // factors: three exp2diff units, two cycles a head
+  // three exp2diff units, two cycles a head
   logic             exp_active;
   logic [1:0]       exp_head;
   logic             exp_second;
@@ -265,7 +265,7 @@ module kve_merge_fold (
     );
   end
 
-  // schedule of a head: loaded, inputs, results of the first half, of the second half, fold load
+  // factor schedule of a head
   localparam int STAT_STAGES = 5;
 
   logic [STAT_STAGES-1:0]      stat_stage;

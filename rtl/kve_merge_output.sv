@@ -16,7 +16,7 @@ module kve_merge_output (
   output logic             done
 );
 
-  // beat sequence: one element a cycle, a beat only when the top has room
+  // one element a cycle, a beat only while the top has room
   logic       issuing;
   logic       in_flight;
   logic [4:0] beat;

@@ -52,7 +52,7 @@ module kve_merge_scores (
   logic        incr_done;
   logic        apply_end;
 
-  // score sequence: clear after reset, increments, boundary, scan, list
+  // score sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= CLEAR;
@@ -106,12 +106,12 @@ module kve_merge_scores (
     end
   end
 
-  // waiting names in order: read the word, clear the slot's half, write it back
+  // each waiting name clears its half of a word by read, modify and write
   assign apply_end = state == APPLY && apply_count == 7'd0;
   assign freeze = apply_end;
   assign name_pop = state == APPLY && apply_count != 7'd0 && apply_step == 2'd2;
 
-  // increments wait in the beat queue; reads in even cycles, writes in odd cycles
+  // increments wait in the beat queue, with reads in even and writes in odd cycles
   logic       phase;
   logic [1:0] in_service;
   logic       issue;
@@ -155,7 +155,7 @@ module kve_merge_scores (
   assign incr_done = incr_stage[5] && incr_last[5];
   assign incr_pop = incr_stage[3];
 
-  // per bank: the shared adder takes the low half, then the high half
+  // the shared adder of a bank takes the low half, then the high half
   logic [3:0]       read_issued;
   logic [3:0][63:0] word;
   logic [3:0][31:0] low_sum;
@@ -184,7 +184,7 @@ module kve_merge_scores (
     assign sum_b[b] = incr_stage[3] ? queue_data[b][63:32] : queue_data[b][31:0];
   end
 
-  // scan: one word read every other cycle, slots leave low half first
+  // scan reads one word every other cycle, low slot first
   logic        scan_read;
   logic        scan_valid_1;
   logic        scan_valid_2;
