@@ -76,7 +76,9 @@ module kve_bank_operand #(
 
   always_ff @(posedge clk) begin
     if (swap) begin
-      current <= next;
+      for (int k = 0; k < 32; k++) begin
+        current[k] <= next[k];
+      end
     end
   end
 

@@ -43,7 +43,7 @@ module kve_dot_array #(
   } tag_t;
 
   tag_t                      operand_tag;
-  tag_t                      tags [STAGES];
+  tag_t [STAGES-1:0]         tags;
   logic [127:0]              query_half;
   logic [143:0]              query_decoded;
   logic [DOT_WIDTH*9-1:0]    query_lanes;
