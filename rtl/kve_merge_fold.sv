@@ -127,17 +127,15 @@ module kve_merge_fold (
   end
 
   // statistics of the four heads wait here for their factors
-  logic [3:0][3:0][15:0] head_maxima;
-  logic [3:0][3:0][31:0] head_sums;
-  logic [3:0][15:0]      head_old;
-  logic [3:0][15:0]      head_new;
+  logic [63:0]      head_maxima [4];
+  logic [127:0]     head_sums [4];
+  logic [3:0][15:0] head_old;
+  logic [3:0][15:0] head_new;
 
   always_ff @(posedge clk) begin
     if (stat_beat) begin
-      for (int b = 0; b < 4; b++) begin
-        head_maxima[stat_head][b] <= beat_data[b][63:48];
-        head_sums[stat_head][b] <= beat_data[b][31:0];
-      end
+      head_maxima[stat_head] <= {beat_data[3][63:48], beat_data[2][63:48], beat_data[1][63:48], beat_data[0][63:48]};
+      head_sums[stat_head] <= {beat_data[3][31:0], beat_data[2][31:0], beat_data[1][31:0], beat_data[0][31:0]};
     end
   end
 
@@ -251,9 +249,9 @@ module kve_merge_fold (
 
   always_ff @(posedge clk) begin
     exp_y <= head_new[exp_head];
-    exp_x[0] <= exp_second ? head_maxima[exp_head][2] : head_old[exp_head];
-    exp_x[1] <= exp_second ? head_maxima[exp_head][3] : head_maxima[exp_head][0];
-    exp_x[2] <= head_maxima[exp_head][1];
+    exp_x[0] <= exp_second ? head_maxima[exp_head][47:32] : head_old[exp_head];
+    exp_x[1] <= exp_second ? head_maxima[exp_head][63:48] : head_maxima[exp_head][15:0];
+    exp_x[2] <= head_maxima[exp_head][31:16];
   end
 
   for (genvar u = 0; u < 3; u++) begin : g_factor
@@ -284,20 +282,18 @@ module kve_merge_fold (
   end
 
   // factors of the last two tiles
-  logic [1:0][3:0][15:0]      old_factors;
-  logic [1:0][3:0][3:0][15:0] tile_factors;
-  logic [1:0]                 set_first;
+  logic [15:0] old_factors [8];
+  logic [63:0] tile_factors [8];
+  logic [1:0]  set_first;
 
   always_ff @(posedge clk) begin
     if (stat_stage[2]) begin
-      old_factors[exp_parity][stat_stage_head[2]] <= factor[0];
-      tile_factors[exp_parity][stat_stage_head[2]][0] <= factor[1];
-      tile_factors[exp_parity][stat_stage_head[2]][1] <= factor[2];
+      old_factors[{exp_parity, stat_stage_head[2]}] <= factor[0];
+      tile_factors[{exp_parity, stat_stage_head[2]}][31:0] <= {factor[2], factor[1]};
       set_first[exp_parity] <= exp_first;
     end
     if (stat_stage[3]) begin
-      tile_factors[exp_parity][stat_stage_head[3]][2] <= factor[0];
-      tile_factors[exp_parity][stat_stage_head[3]][3] <= factor[1];
+      tile_factors[{exp_parity, stat_stage_head[3]}][63:32] <= {factor[1], factor[0]};
     end
   end
 
@@ -379,15 +375,17 @@ module kve_merge_fold (
     op_head <= load_head;
     op_word <= queue_tag[5:0];
     op_last <= stat_load ? exp_last : queue_tag[9];
-    operand_old_factor <= old_factors[load_parity][load_head];
-    operand_bank_factors <= tile_factors[load_parity][load_head];
+    operand_old_factor <= old_factors[{load_parity, load_head}];
+    operand_bank_factors <= tile_factors[{load_parity, load_head}];
     if (stat_load) begin
       operand_old <= exp_first ? 32'd0 : totals[load_head];
       operand_banks <= head_sums[load_head];
     end else begin
       operand_old <= part_first ? 32'd0 : load_high ? old_word[63:32] : old_word[31:0];
-      for (int b = 0; b < 4; b++) begin
-        operand_banks[b] <= load_high ? queue_data[b][63:32] : queue_data[b][31:0];
+      if (load_high) begin
+        operand_banks <= {queue_data[3][63:32], queue_data[2][63:32], queue_data[1][63:32], queue_data[0][63:32]};
+      end else begin
+        operand_banks <= {queue_data[3][31:0], queue_data[2][31:0], queue_data[1][31:0], queue_data[0][31:0]};
       end
     end
   end

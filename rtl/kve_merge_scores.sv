@@ -157,7 +157,7 @@ module kve_merge_scores (
 
   // the shared adder of a bank takes the low half, then the high half
   logic [3:0]       read_issued;
-  logic [3:0][63:0] word;
+  logic [63:0]      word [4];
   logic [3:0][31:0] low_sum;
 
   always_ff @(posedge clk) begin
