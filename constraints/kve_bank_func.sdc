@@ -53,3 +53,8 @@ set_input_delay {*}$outside -max 706 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 706 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# With scan_en held low every scan flop captures D, so nothing on a scan input reaches a register
+# and a scan output carries no functional data. Their setup is judged in shift mode; hold stays.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
