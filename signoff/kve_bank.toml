@@ -15,12 +15,20 @@ name = "shift"
 sdc = ["constraints/kve_bank_shift.sdc"]
 
 [[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
