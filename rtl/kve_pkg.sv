@@ -17,8 +17,8 @@ package kve_pkg;
   localparam int MAX_RECENT = 64;
 
   // scan chains per level and clock domain
-  localparam int BANK_CHAINS = 16;
-  localparam int MERGE_CHAINS = 20;
+  localparam int BANK_CHAINS = 23;
+  localparam int MERGE_CHAINS = 40;
   localparam int TOP_CLK_CHAINS = 9;
   localparam int TOP_AXI_CHAINS = 1;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + MERGE_CHAINS + TOP_CLK_CHAINS + TOP_AXI_CHAINS;
