@@ -4,13 +4,16 @@ BUILD := build/flow
 STAGE := flow/scripts/stage.sh
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
+# the thread count reaches ORFS through the environment, so that it is no part of a stage's hash
+export NUM_CORES := $(THREADS)
+
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 folders = RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) $(call folders,$(1)) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) $(call folders,$(1)) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/common.mk $(STAGE)

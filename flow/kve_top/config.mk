@@ -1,12 +1,13 @@
 export DESIGN_NAME = kve_top
 include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
 
-export VERILOG_FILES ?= $(KVE_ROOT)/rtl/kve_pkg.sv $(filter-out %/kve_pkg.sv,$(wildcard $(KVE_ROOT)/rtl/*.sv))
+# The partitions come as cells of their abstracts' Liberty, so their own top modules stay out:
+# read as black boxes, the front end gives them the parameters of their generate blocks.
+export VERILOG_FILES ?= $(KVE_ROOT)/rtl/kve_pkg.sv $(filter-out %/kve_pkg.sv %/kve_bank.sv %/kve_merge.sv,$(wildcard $(KVE_ROOT)/rtl/*.sv))
 export SDC_FILE = $(KVE_ROOT)/constraints/kve_top_flow.sdc
 
 # the partitions are placed macros, from their abstracts
 PARTITIONS = $(KVE_ROOT)/build/flow/kve_bank/results/kve_bank $(KVE_ROOT)/build/flow/kve_merge/results/kve_merge
-export SYNTH_BLACKBOXES = kve_bank kve_merge
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(addsuffix .lef,$(PARTITIONS))
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(addsuffix _slow.lib,$(PARTITIONS))
 
