@@ -20,12 +20,12 @@ COMMON := flow/common.mk $(STAGE)
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,pre_floorplan.tcl scan_swap.tcl macro_util.tcl tapcell.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_stitch.tcl post_global_place.tcl)
 
-.PHONY: all ci-flow
+.PHONY: all ci-flow check-floorplan-rejects
 all: kve_top-place
 
 # stages of a level, each rerun only when the content of its inputs changed
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-timing $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place
 
 $(1)-synth:
 	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
@@ -60,6 +60,7 @@ ci-flow: kve_bank-global-place
 
 # placed timing at both corners, and the partition's abstract: LEF and one Liberty view a corner
 define views
+.PHONY: $(1)-timing $(1)-abstract
 $(1)-timing: $(1)-place
 	for corner in slow fast; do \
 	  KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=$$$$corner FLOW_HOME=$(FLOW_HOME) \
@@ -78,6 +79,7 @@ $(foreach level,kve_bank kve_merge kve_top,$(eval $(call views,$(level))))
 
 # floorplan and scan targets of a placed level, and a damaged bank database that the check must reject
 define check
+.PHONY: $(1)-check-floorplan
 $(1)-check-floorplan: $(1)-place
 	KVE_LEVEL=$(1) $(OPENROAD) scripts/check_floorplan.tcl
 endef
@@ -100,6 +102,7 @@ empty :=
 space := $(empty) $(empty)
 
 define picture
+.PHONY: $(1)-picture
 $(1)-picture: $(1)-place
 	KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) $(OPENROAD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/logs/write_def.log 2>&1
 	klayout -zz -r flow/scripts/picture.py -rd def_file=$(BUILD)/$(1)/results/3_place.def \
@@ -108,3 +111,5 @@ $(1)-picture: $(1)-place
 endef
 
 $(foreach level,kve_bank kve_merge kve_top,$(eval $(call picture,$(level))))
+
+include ci.mk
