@@ -90,4 +90,6 @@ Open, each listed in `signoff/pending` or below:
   simulation and the project's own scripts for skew, insertion, SLVT share, idle power, scan shift
   and the four-state run have not been run. The shared arithmetic units do not elaborate in
   Icarus, so the four-state run needs them rewritten first.
+* A slot named newest in the one or two cycles before its eviction entry leaves is still
+  listed (see the review table, S3).
 * The ECO that keeps slots 0 to 3 off the eviction list has not been started.
