@@ -20,7 +20,7 @@ COMMON := flow/common.mk $(STAGE)
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,pre_floorplan.tcl scan_swap.tcl macro_util.tcl tapcell.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_stitch.tcl post_global_place.tcl)
 
-.PHONY: all ci-flow check-floorplan-rejects
+.PHONY: all ci-flow ci-flow-rejects check-floorplan-rejects
 all: kve_top-place
 
 # stages of a level, each rerun only when the content of its inputs changed
@@ -70,7 +70,7 @@ $(1)-timing: $(1)-place
 
 $(1)-abstract: $(1)-place
 	$(STAGE) $(BUILD)/$(1)/abstract.stamp "grep -v '^set_driving_cell' $(BUILD)/$(1)/results/3_place.sdc > $(BUILD)/$(1)/results/abstract.sdc && \
-	  for corner in slow fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	  for corner in slow typical fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/abstract.tcl > $(BUILD)/$(1)/logs/abstract_\$$$$corner.log 2>&1 || exit 1; done" \
 	  $(BUILD)/$(1)/place.stamp flow/scripts/abstract.tcl flow/scripts/libraries.tcl
 endef
@@ -113,3 +113,9 @@ endef
 $(foreach level,kve_bank kve_merge kve_top,$(eval $(call picture,$(level))))
 
 include ci.mk
+
+# the CI checks must reject constraints that match nothing or leave a port unconstrained
+ci-flow-rejects: kve_bank-global-place
+	if KVE_ROOT=$(CURDIR) KVE_LEVEL=kve_bank KVE_MODE=rejects KVE_CORNER=slow FLOW_HOME=$(FLOW_HOME) \
+	  KVE_SDC=$(CURDIR)/tests/cases/kve_bank_unmatched.sdc $(OPENROAD) flow/scripts/ci_checks.tcl; then \
+	  echo "the CI checks passed constraints that match nothing"; exit 1; fi

@@ -66,11 +66,22 @@ set_input_delay {*}$outside_axi -min 0 $axi_inputs
 set_output_delay {*}$outside_axi -max 1060 $axi_outputs
 set_output_delay {*}$outside_axi -min 0 $axi_outputs
 
-# scan chain ends, east
-set_input_delay {*}$outside -max 706 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 706 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan chain ends, east. The stitch gives axi_clk the last chain, so its ends are timed on axi_clk.
+set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_last} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 706 [get_ports $scan_inputs]
+set_input_delay {*}$outside -min 0 [get_ports $scan_inputs]
+set_output_delay {*}$outside -max 706 [get_ports $scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
+set_input_delay {*}$outside_axi -max 706 [get_ports "scan_in\[$scan_last\]"]
+set_input_delay {*}$outside_axi -min 0 [get_ports "scan_in\[$scan_last\]"]
+set_output_delay {*}$outside_axi -max 706 [get_ports "scan_out\[$scan_last\]"]
+set_output_delay {*}$outside_axi -min 0 [get_ports "scan_out\[$scan_last\]"]
 
 # With scan_en held low every scan flop captures D, so nothing on a scan input reaches a register
 # and a scan output carries no functional data. Their setup is judged in shift mode; hold stays.

@@ -205,7 +205,7 @@ index, whose tie cell is removed. Flops are taken in serpentine order over 10 um
 evenly over the ports. ``SDFH`` has only ``QN``, so the data inverts at every stage. At the top, the
 first ``TOP_CLK_CHAINS`` free ports take ``clk`` and the next ``TOP_AXI_CHAINS`` take ``axi_clk``.
 
-.. list-table:: Scan flops at the first synthesis
+.. list-table:: Scan flops and chains (RTL as of commit 083a3ff)
    :header-rows: 1
 
    * - level
@@ -213,23 +213,34 @@ first ``TOP_CLK_CHAINS`` free ports take ``clk`` and the next ``TOP_AXI_CHAINS``
      - flops
      - chains at 240
      - chains in ``kve_pkg``
-     - flops a chain as stitched
+     - longest stitched chain
    * - bank
      - ``clk``
-     - 5,875
-     - 25
-     - 16
-     - 367
+     - 5,300
+     - 23
+     - 23
+     - 231
    * - merge
      - ``clk``
-     - 10,069
-     - 42
-     - 20
-     - 503 or 504
+     - 9,338
+     - 39
+     - 40
+     - 234
+   * - top, own logic
+     - ``clk``
+     - 1,962
+     - 9
+     - 9
+     - 218
+   * - top, own logic
+     - ``axi_clk``
+     - 109
+     - 1
+     - 1
+     - 109
 
-The chain counts of the package are below what 240 flops a chain needs, so the stitched chains
-exceed the limit of 250. ``BANK_CHAINS`` needs to be at least 25 and ``MERGE_CHAINS`` at least 42.
-The floorplan check reports every chain over the limit until the package is changed.
+The floorplan stage writes the count of each domain and the chains that it needs to
+``reports/scan_flops.txt``, and the floorplan check reports any chain over the limit of 250.
 
 Floorplan
 ---------
@@ -247,7 +258,8 @@ Bank
 
 The key and value columns each stack two 84 um SRAMs, one flush with the south edge and one
 flush with the north edge, at least 10 um apart, so the core is 179.28 um high. At 54%, the
-measured areas (6,134 um2 of standard cells and 7,022 um2 of SRAMs) give a core 135.92 um wide.
+measured areas (5,736 um2 of standard cells and 7,022 um2 of SRAMs) give a core 131.81 um wide
+and a die of 136.13 by 183.60 um.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +286,10 @@ Merge
 ~~~~~
 
 Merge is a strip centered above the banks, five times as wide as it is high, so that the front
-end and the AXI4-Lite registers fit beside it. At 52%, the measured areas (11,571 um2 of standard
-cells and 3,371 um2 of macros) give a core of 369.5 by 77.8 um. This is larger than the first
-estimate of the plan (250 by 51 um) because the synthesized merge holds 10,069 flops. The score
+end and the AXI4-Lite registers fit beside it. At 52%, the measured areas (10,554 um2 of standard
+cells and 3,371 um2 of macros) give a core of 364.66 by 73.44 um and a die of 368.98 by 77.76 um.
+This is larger than the first estimate of the plan (250 by 51 um) because the synthesized merge
+holds 9,338 flops. The score
 SRAMs stand along the north edge in two back-to-back pairs at a third and two thirds of the
 width, below the eviction pins. The accumulator register files stand back to back at the south
 edge, 20 um from the west edge so that the rows west of them keep their taps. The bank streams
@@ -291,8 +304,12 @@ The banks stand in a row along the south edge with a channel of 10.8 um west of 
 the banks and east of bank 3. The same channel separates the banks from the band above them, in
 which merge is centered, the front end lies to the west and the AXI4-Lite registers to the east.
 The channel width is a multiple of 2.16 um and within the specification's 12 um. The die is
-twice as wide as it is high, and its width is four banks and five channels. The query SRAM stands
-MY in the north-west corner. Query and output pins are on the west edge, each ingress on the
+twice as wide as it is high, and its width is four banks and five channels. With the banks
+above, four banks and five channels take 598.54 um, so the core is 600.48 um wide and the die 604.80 by
+302.40 um. The banks, the channel and merge stack to 272.16 um of the 298.08 um core height. The
+band above the banks is 103.68 um high. Merge spans 368.98 um in its middle, which leaves the
+front end and the AXI4-Lite registers regions of about 115 um by 104 um on either side. The
+query SRAM stands MY in the north-west corner. Query and output pins are on the west edge, each ingress on the
 south edge under its bank, clocks, resets and the eviction list on the north edge above merge,
 the AXI4-Lite slave on the north edge east of merge, and scan on the east edge.
 

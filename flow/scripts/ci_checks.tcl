@@ -11,7 +11,7 @@ source $::env(KVE_ROOT)/flow/scripts/libraries.tcl
 set block [ord::get_db_block]
 
 # constraints
-set sdc $::env(KVE_ROOT)/constraints/${level}_$mode.sdc
+set sdc [expr {[info exists ::env(KVE_SDC)] ? $::env(KVE_SDC) : "$::env(KVE_ROOT)/constraints/${level}_$mode.sdc"}]
 set read_log ""
 if {[catch {tee -quiet -variable read_log [list read_sdc $sdc]} message]} {
   lappend failures "reading [file tail $sdc] stopped: $message"

@@ -1,7 +1,7 @@
-# Liberty of one corner (KVE_CORNER slow or fast) for the database already read: the standard
+# Liberty of one corner (KVE_CORNER slow, typical or fast) for the database already read: the standard
 # cells in all three thresholds, and a view of every macro master, from the kit or from a
 # partition's abstract.
-set corner_tag [dict get {slow SS fast FF} $::env(KVE_CORNER)]
+set corner_tag [dict get {slow SS typical TT fast FF} $::env(KVE_CORNER)]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {

@@ -1,0 +1,123 @@
+Runs
+====
+
+Each row is one run of the flow on one level. Timing is from placement, in func mode, with
+estimated parasitics and ideal clocks: setup at the slow corner, hold at the fast corner before
+hold repair. Overflow is the smallest total routing overflow that global placement reported. No
+run has been routed yet, so there is no DRC count. Area is the placed standard cell area without
+taps. Where every path meets, WNS is 0 and the worst slack stands in parentheses. The records beside this table give cause and fix for the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - bring-up
+     - bank stand-in
+     - none
+     - global placement
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - 1
+     - kve_bank
+     - first synthesis
+     - placement
+     - 0 (+67.1)
+     - 0
+     - -3.3
+     - not kept
+     - not routed
+     - 6,118
+   * - 1
+     - kve_merge
+     - first synthesis
+     - placement
+     - 0 (+30.6)
+     - 0
+     - -4.6
+     - 47.4
+     - not routed
+     - 11,297
+   * - 2
+     - kve_bank
+     - 801fe03
+     - placement
+     - 0 (+170.6)
+     - 0
+     - -2.6
+     - 318.8
+     - not routed
+     - 5,716
+   * - 2
+     - kve_merge
+     - 801fe03
+     - placement
+     - -15.1
+     - -43.1
+     - -1.3
+     - 172.7
+     - not routed
+     - 10,390
+   * - 2
+     - kve_top
+     - 801fe03
+     - placement
+     - -308.2
+     - -999.5
+     - -7.0
+     - 2,575.2
+     - not routed
+     - 1,881
+   * - 3
+     - kve_bank
+     - 083a3ff
+     - placement
+     - 0 (+110.8)
+     - 0
+     - -6.8
+     - 390.1
+     - not routed
+     - 5,719
+   * - 3
+     - kve_merge
+     - 083a3ff
+     - placement
+     - -51.4
+     - -1,138.0
+     - -1.6
+     - 168.7
+     - not routed
+     - 10,414
+   * - 3
+     - kve_top
+     - 083a3ff
+     - placement
+     - -234.4
+     - -719.0
+     - -6.8
+     - 2,773.5
+     - not routed
+     - 1,905
+
+Records:
+
+* ``ci_supply_at_global_placement.rst``: unconnected supplies after timing-driven global
+  placement, found by the CI check on the bring-up stand-in.
+* ``top_synthesis_partitions.rst``: the top's synthesis with the partitions as Liberty cells.
+* ``scan_chain_counts.rst``: scan flop counts against the chain counts of the package.
+* ``partitions_place.rst``: bank and merge placement, worst paths and causes.
+* ``top_place.rst``: top placement, the scan port exception and the top's functional misses.
+
+Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``.
