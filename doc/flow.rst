@@ -31,7 +31,8 @@ of the next one. Results are written under ``build/flow/LEVEL/``.
    * - ``make LEVEL-timing``
      - placed timing at the slow and fast corners, ``reports/place_CORNER.txt``
    * - ``make LEVEL-abstract``
-     - ``results/LEVEL.lef`` and ``results/LEVEL_slow.lib``, ``results/LEVEL_fast.lib``
+     - ``results/LEVEL.lef`` and one Liberty view a corner, ``results/LEVEL_slow.lib``,
+       ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``
    * - ``make LEVEL-check-floorplan``
      - the floorplan and scan check of the placed level
    * - ``make LEVEL-picture``
@@ -40,6 +41,8 @@ of the next one. Results are written under ``build/flow/LEVEL/``.
      - the bank through global placement, held to the CI rules below
    * - ``make check-floorplan-rejects``
      - shows that the floorplan check rejects a damaged bank database
+   * - ``make ci-flow-rejects``
+     - shows that the CI checks reject constraints that match nothing or leave a port free
 
 ``LEVEL`` is ``kve_bank``, ``kve_merge`` or ``kve_top``. ``THREADS`` sets the threads of each
 tool run (4 by default). The top's synthesis waits for both partition abstracts.
@@ -180,8 +183,13 @@ edge above them, so the bank's ``kv_`` ports carry 650 ps.
 Exceptions
 ~~~~~~~~~~
 
-The only exceptions are the case analysis on ``scan_en`` and the 10% derate on the single-view
-macros. There is no false path and no multicycle path.
+The case analysis on ``scan_en`` sets the mode. The single-view macros carry a 10% derate. In func
+mode the setup of paths from ``scan_in`` and to ``scan_out`` is excluded: with ``scan_en`` held
+low every scan flop captures ``D``, so nothing on a scan input reaches a register and a scan
+output carries no functional data. The same paths are timed in shift mode, and their hold checks
+stay in both modes. At the top, the stitch gives ``axi_clk`` the last chain, so the ends of that
+chain are timed on ``axi_clk`` and no scan path crosses between the clocks. There is no other
+false path and no multicycle path.
 
 Synthesis
 ---------
@@ -337,6 +345,16 @@ the buffers that timing-driven placement inserted to the supplies. Repair, detai
 the reports follow. The placed timing in ``make LEVEL-timing`` reads the func SDC at one corner a
 session with estimated parasitics and ideal clocks.
 
+Abstracts
+~~~~~~~~~
+
+The abstract of a placed partition is its LEF, with every occupied layer blocked over the whole
+outline, and one Liberty view for each of the slow, typical and fast corners. Each view is
+written in a session that has only its own corner loaded, because a session with several corners
+gives every view the slow clock-to-output delays. The views are written from the placed
+design's constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise
+count into every arc.
+
 Checks
 ------
 
@@ -346,6 +364,8 @@ error while the SDC is read), when ``check_setup`` reports an unconstrained endp
 port delay or an unclocked register, when a macro is not fixed, not R0 or MY, outside the core or
 overlapping another, and when a supply pin is not on a supply net or a grid is not in one piece.
 Cells are not on their rows before legalization, so rails are not yet judged to reach them.
+``tests/cases/kve_bank_unmatched.sdc`` names a port that the bank does not have and leaves
+``kv_ready`` without a delay; ``make ci-flow-rejects`` shows that the checks reject it.
 
 ``scripts/check_floorplan.tcl`` holds a placed level and the flow's settings to the floorplan and
 scan targets: utilization at floorplan within one point of the target, no cell inside a macro

@@ -119,5 +119,6 @@ Records:
 * ``scan_chain_counts.rst``: scan flop counts against the chain counts of the package.
 * ``partitions_place.rst``: bank and merge placement, worst paths and causes.
 * ``top_place.rst``: top placement, the scan port exception and the top's functional misses.
+* ``early_signoff.rst``: early sign-off of the placed levels, and the port entries it needs.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``.

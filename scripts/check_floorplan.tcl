@@ -1,7 +1,4 @@
-# Holds a placed level (KVE_LEVEL, or the database KVE_DATABASE) and its flow settings to the
-# floorplan and scan targets of the specification: utilization at floorplan, macro keep-outs,
-# macro orientation and edges, pin sides, channels, scan chain lengths and routing layers.
-# Prints every miss and exits non-zero if there is one.
+# KVE_DATABASE, if set, replaces the placed database of KVE_LEVEL. A miss makes the run exit 1.
 set level $::env(KVE_LEVEL)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $root/build/flow/$level/results

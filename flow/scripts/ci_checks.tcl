@@ -1,6 +1,4 @@
-# Hold the globally placed database of one level, in one mode, to the rules of the flow in CI:
-# every constraint matches something, no endpoint is unconstrained, every macro is legal and every
-# supply pin is connected. Exits non-zero on any failure.
+# A miss of any rule below makes the run exit 1.
 set level $::env(KVE_LEVEL)
 set mode $::env(KVE_MODE)
 set results $::env(KVE_ROOT)/build/flow/$level/results

@@ -1,5 +1,5 @@
-# Macro placement helpers. Heights of macros and core are multiples of the M4 pitch, so a macro
-# whose lower edge is on the 0.048 um grid keeps its pins on M4 tracks.
+# Heights of macros and core are multiples of the M4 pitch, so a macro whose lower edge is on the
+# 0.048 um grid keeps its pins on M4 tracks.
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -1,5 +1,5 @@
-# Pin placement helpers. Pins of a bus go on tracks of their layer at a fixed pitch, in bit order,
-# so that the same bus on two blocks lines up across a channel.
+# Pins of a bus go on tracks of their layer at a fixed pitch, in bit order, so that the same bus on
+# two blocks lines up across a channel.
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

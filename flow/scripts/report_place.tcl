@@ -1,5 +1,4 @@
-# Placed timing of one level at one corner (KVE_CORNER) in functional mode, with estimated
-# parasitics and ideal clocks: the worst slacks, the worst paths and the cell figures.
+# functional mode, estimated parasitics, ideal clocks
 set level $::env(KVE_LEVEL)
 set corner $::env(KVE_CORNER)
 set results $::env(KVE_ROOT)/build/flow/$level/results
