@@ -77,6 +77,7 @@ class Case:
         self.name = name
         self.seed = seed
         self.rng = random.Random(seed)
+        self.aligned_rng = random.Random(seed + 6)
         self.cache = Cache()
         self.steps = []
 
@@ -115,6 +116,15 @@ class Case:
     def fill(self, query, slots=range(SLOTS), **options):
         for slot in slots:
             self.fill_slot(slot, query, **options)
+
+    def fill_aligned(self, slots, query, low, high, heads=range(HEADS), noise=0.05):
+        # keys along the sum of the query heads: every head's score has the sign and rough size of
+        # the factor, which reaches negative tile maxima and far spread corrections
+        rng = self.aligned_rng
+        direction = [sum(query[head][dim] for head in heads) for dim in range(DIMS)]
+        for slot in slots:
+            factor = rng.uniform(low, high)
+            self.cache.keys[slot] = [fp8(factor * element + rng.gauss(0.0, noise)) for element in direction]
 
     def fill_masked(self, keys, tiles, query):
         # masked slots get keys that would win every tile maximum and extreme values
@@ -176,12 +186,27 @@ def case_reset(case):
     random_steps(case, [(2, (64, 64, 64, 64))] * 2, recent=2)
 
 
+# per step of case tiles1: small negative tile maxima, tiles far below the step maximum, one
+# dominant key
+ALIGNED_TILES = [
+    [(0, 0, 32, -0.016, -0.008, (0, 1, 2, 3)), (3, 0, 32, -2.5, -2.0, (0, 1, 2, 3))],
+    [(0, 0, 32, -0.016, -0.008, (0, 1, 2, 3)), (1, 9, 1, 3.0, 3.0, (0, 1, 2)), (1, 11, 1, 2.0, 2.0, (0, 1)),
+     (3, 0, 32, -1.6, -0.4, (0, 1, 2, 3))],
+    [(1, 5, 1, 1.5, 1.5, (0, 1, 2, 3)), (3, 0, 32, -1.0, -0.2, (0, 1, 2, 3))],
+    [(0, 0, 32, 0.2, 0.2, (0, 1, 2, 3)), (1, 0, 32, 0.2, 0.2, (0, 1, 2, 3)), (2, 0, 17, 0.2, 0.2, (0, 1, 2, 3)),
+     (3, 0, 1, -0.78, -0.78, (0, 1, 2, 3)), (3, 1, 31, -1.95, -1.5, (0, 1, 2, 3))],
+]
+
+
 def case_tiles1(case):
     keys = (32, 32, 17, 32)
     floats = None
     for step, (recent, name_count) in enumerate([(0, 20), (0, 24), (64, 24), (64, 10)]):
         floats = case.gaussian_query(previous=floats)
         case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 1))
+        for bank, first, count, low, high, heads in ALIGNED_TILES[step]:
+            first += BANK_SLOTS * bank
+            case.fill_aligned(range(first, first + count), floats, low, high, heads)
         case.fill_masked(keys, 1, floats)
         candidates = slots_below(keys, 1)
         names = case.names(name_count, candidates)
