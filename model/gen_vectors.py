@@ -208,7 +208,9 @@ def case_tiles1(case):
             first += BANK_SLOTS * bank
             case.fill_aligned(range(first, first + count), floats, low, high, heads)
         case.fill_masked(keys, 1, floats)
-        candidates = slots_below(keys, 1)
+
+        # bank 3 gets no names, so that its tiny sums stay eligible in every list
+        candidates = [slot for slot in slots_below(keys, 1) if slot < 3 * BANK_SLOTS]
         names = case.names(name_count, candidates)
 
         # repeated names and names of slots that hold no key
