@@ -6,6 +6,63 @@ synth = "build/flow/kve_bank/results/1_synth.v"
 odb = "build/flow/kve_bank/results/6_final.odb"
 gds = "build/flow/kve_bank/results/6_final.gds"
 
+# partition port budgets, derived in the flow document
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "qb_*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sts_*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "nrm_*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kve_bank_func.sdc"]

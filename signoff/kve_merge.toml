@@ -6,6 +6,14 @@ synth = "build/flow/kve_merge/results/1_synth.v"
 odb = "build/flow/kve_merge/results/6_final.odb"
 gds = "build/flow/kve_merge/results/6_final.gds"
 
+# partition port budgets, derived in the flow document
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.706]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kve_merge_func.sdc"]
