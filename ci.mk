@@ -3,7 +3,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff/ci
 LEVELS := kve_top kve_bank kve_merge
 
-.PHONY: ci ci-unit ci-function ci-early ci-summary $(addprefix ci-function-,$(LEVELS))
+.PHONY: ci ci-unit ci-function ci-flow-checks ci-early ci-early-kve_bank ci-early-kve_merge ci-early-kve_top ci-summary $(addprefix ci-function-,$(LEVELS))
 
 ci:
 	rm -f $(SIGNOFF_OUT)/results.txt
@@ -30,9 +30,12 @@ ci-flow-checks:
 	@$(call ci_result,floorplan check rejects a damaged database,$(MAKE) --no-print-directory check-floorplan-rejects)
 
 # constraints of every level: the partitions on their placed databases, the top on its netlist
-ci-early:
-	@$(call ci_result,early kve_bank,$(MAKE) --no-print-directory kve_bank-place && signoff run signoff/kve_bank.toml --early build/flow/kve_bank/results/3_place.odb -j $(SIGNOFF_JOBS))
-	@$(call ci_result,early kve_merge,$(MAKE) --no-print-directory kve_merge-place && signoff run signoff/kve_merge.toml --early build/flow/kve_merge/results/3_place.odb -j $(SIGNOFF_JOBS))
+ci-early: ci-early-kve_bank ci-early-kve_merge ci-early-kve_top
+
+ci-early-kve_bank ci-early-kve_merge: ci-early-%:
+	@$(call ci_result,early $*,$(MAKE) --no-print-directory $*-place && signoff run signoff/$*.toml --early build/flow/$*/results/3_place.odb -j $(SIGNOFF_JOBS))
+
+ci-early-kve_top:
 	@$(call ci_result,early kve_top,$(MAKE) --no-print-directory kve_top-synth && signoff run signoff/kve_top.toml --early build/flow/kve_top/results/1_synth.v -j $(SIGNOFF_JOBS))
 
 ci-summary:
