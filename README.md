@@ -31,9 +31,9 @@ estimated parasitics, ideal clocks, scan flops, 5% derates and 35 ps uncertainty
 | bank cells | planned 21,000, synthesized at most 63,000 | 43,121 (40,276 without buffers and ties) | `make kve_bank-synth` |
 | merge cells | planned 22,000, synthesized at most 66,000 | 76,696 (70,478 without buffers and ties): over | `make kve_merge-synth` |
 | top own cells | planned 10,000 | about 10,200 | `make kve_top-synth` |
-| bank placed setup WNS | within 59 ps of the period | 0 ps | placed |
-| merge placed setup WNS | within 59 ps | -15.1 ps | placed |
-| top placed setup WNS | within 59 ps | -308 ps: open | placed |
+| bank placed setup WNS | within 59 ps of the period | 0 ps (worst slack +110.8) | placed, run 3 (commit 083a3ff) |
+| merge placed setup WNS | within 59 ps | -51.4 ps | placed, run 3 |
+| top placed setup WNS | within 59 ps | -234.4 ps: open | placed, run 3 |
 | SLVT share | at most 28% of cells | bank 22.9%, merge 21.2%, top 26.2% (placed) | placed |
 | scan chains | at most 250 flops | 23, 40, 9 and 1 chains planned at at most 240 (bank, merge, top clk, top axi_clk) | `make LEVEL-floorplan` |
 | setup and hold with parasitics, skew, insertion, IR drop, idle power, DRC, LVS | the specification's | not run | |
@@ -92,7 +92,10 @@ Open, each listed in `signoff/pending` or below:
 * Merge is over its synthesized-size limit (76,696 cells against 66,000). The shared
   floating-point units (about 32,000 cells) and the 32-entry sorted eviction list (12,300) are
   the largest parts.
-* The top misses placed timing by 308 ps.
+* The top misses placed timing by 234 ps (ready outputs gated at the top, see the run record
+  `runs/top_place.rst`), and its global placement ends with a routing overflow of 2,773.
+* The early check of the top finds 33 bank inputs fed by constant zeros from the bank west of
+  them unconstrained (`signoff/pending`).
 * Clock trees, routing, GDS, the full `signoff run` at every level, flat timing, coverage, gate
   simulation and the project's own scripts for skew, insertion, SLVT share, idle power, scan shift
   and the four-state run have not been run. The shared arithmetic units do not elaborate in
