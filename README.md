@@ -15,8 +15,9 @@ not been built yet. What is closed and open is listed below.
 
 ## Targets and measured results
 
-The figures come from the runs named in the table, on commit `HEAD` of the branch that holds this
-file unless a row names another commit. "Bench" is `signoff run signoff/kve_top.toml --only
+The figures come from the runs named in the table. Bench and mutant figures are from `make ci`
+on commit abe4009, cell counts from the synthesis of that commit, and placed figures from run 3
+of `runs/README.rst` on commit 083a3ff. "Bench" is `signoff run signoff/kve_top.toml --only
 lock,design,bench`. "Placed" is `make LEVEL-timing` after `make LEVEL-place` (slow corner,
 estimated parasitics, ideal clocks, scan flops, 5% derates and 35 ps uncertainty).
 
