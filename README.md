@@ -27,7 +27,7 @@ estimated parasitics, ideal clocks, scan flops, 5% derates and 35 ps uncertainty
 | decode step, 16 tiles | none (printed) | 35,551 cycles | bench, `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | bench |
 | bench runs | 12 runs pass | 12 of 12 pass | bench |
-| mutants, bank | 26 of 30 and 14 of 20 caught | 24 of 30, one control survivor: open | `signoff run signoff/kve_bank.toml --only mutants` |
+| mutants, bank | 26 of 30 and 14 of 20 caught | 25 of 30, one control survivor: open (commit 98ea780) | `signoff run signoff/kve_bank.toml --only mutants` |
 | mutants, merge | 26 of 30 and 14 of 20 caught | 20 of 30, three control survivors: open | `signoff run signoff/kve_merge.toml --only mutants` |
 | bank cells | planned 21,000, synthesized at most 63,000 | 43,121 (40,276 without buffers and ties) | `make kve_bank-synth` |
 | merge cells | planned 22,000, synthesized at most 66,000 | 76,696 (70,478 without buffers and ties): over | `make kve_merge-synth` |
@@ -87,7 +87,7 @@ Open, each listed in `signoff/pending` or below:
   one part-select (from the query word assembly) in a form that Verilator reads as zero, so the
   bench fails with no mutant on. This is a fault of the tool and is listed as a `tool:` row in
   `signoff/pending`. The partition-level mutant checks stand in for the shared units and the
-  partitions; the top's own modules have no mutant check. At the bank, 24 of 30 mutants are
+  partitions; the top's own modules have no mutant check. At the bank, 25 of 30 mutants are
   caught (26 needed) and one control mutant survives. At merge, 20 of 30 are caught and
   three control mutants survive.
 * Merge is over its synthesized-size limit (76,696 cells against 66,000). The shared
