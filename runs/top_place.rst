@@ -58,4 +58,9 @@ chain counts, placed the same floorplan and gave -234.4 ps and -719.0 ps on the 
 -7.0 ps with ideal clocks, before hold repair. ORFS repairs setup only after the clock tree, so
 these figures are without ``repair_timing``.
 
-Not run: clock tree, routing, and the early sign-off of the top.
+Global placement of the top stopped with a smallest routing overflow of 2,773 and a weighted
+congestion of 1.27, so the channels are likely short of tracks. A trial global route of the placed
+top (M2 to M7, adjustment 0.25) had not finished after 25 minutes and was stopped, so where the
+overflow lies is not known yet. The early sign-off of the top is in its own record.
+
+Not run: clock tree, routing, hold repair.
