@@ -166,9 +166,10 @@ registered inside the partition.
      - out
      - as the inputs
      - east
-     - registered copies. ``ctl_out_keys`` is ``ctl_in_keys`` shifted right by 10 bits and
-       ``ctl_out_wake`` is ``ctl_in_wake`` shifted right by one bit, so that the next bank finds
-       its own fields at the bottom.
+     - registered copies. ``ctl_out_keys`` is ``ctl_in_keys`` rotated right by 10 bits and
+       ``ctl_out_wake`` is ``ctl_in_wake`` rotated right by one bit, so that the next bank finds
+       its own fields at the bottom. Rotation keeps every bit of the next bank's inputs driven by
+       a register.
    * - ``res_valid``, ``res_kind``, ``res_data``
      - out
      - 1, 2, 64

@@ -444,19 +444,20 @@ Clock gating
 ~~~~~~~~~~~~
 
 The top has one clock gate for each partition. A bank's gate is on while the reset pipeline is
-active, while a step is active, while the bank is not idle, while its ``kvN_valid`` is high, and
-while the gate of any bank further east is on, because ``ctl_`` reaches a bank only through the
+active, while a step is active, while the bank is not idle, while its ``kvN_valid`` was high in
+the cycle before, and while the gate of any bank further east is on, because ``ctl_`` reaches a bank only through the
 banks west of it. Merge's gate is on during reset, while a step is active, while merge reports
 work, while a ``NEWEST`` command waits and while any bank has not finished its correction. It
 stays on for 8 more cycles after the last of these ends, because merge reports work only a few
 cycles after a result beat has reached its input register.
 
 Each gate enable is a register in the top, so a gate opens for the second rising edge after its
-condition appears. A step becomes active on the cycle in which round 0 is started, and
+condition appears. The top registers ``kvN_valid`` beside the bank's ingress pins before the gate
+logic sees it, so a beat offered to a parked bank opens its gate for the third rising edge. A step becomes active on the cycle in which round 0 is started, and
 ``ctl_start`` reaches bank 0 three cycles later, when every gate is already open.
 
 The top drives bit ``b`` of ``ctl_wake`` at bank 0 while bank ``b`` reports ``sts_idle`` and
-either a step is active or ``kvN_valid`` of that bank is high. The banks shift the field, so the
+either a step is active or ``kvN_valid`` of that bank was high in the cycle before. The banks rotate the field, so the
 bit reaches bank ``b`` as its bit 0 after ``b`` bank registers, and the top keeps it high until
 the bank drops ``sts_idle``. A bank whose gate is on only because a bank east of it runs is not
 woken and stays parked.

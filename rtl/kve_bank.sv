@@ -194,8 +194,8 @@ module kve_bank #(
   assign ctl_out_start = ctl_start_q;
   assign ctl_out_round = ctl_round_q;
   assign ctl_out_tiles = ctl_tiles_q;
-  assign ctl_out_keys = {10'd0, ctl_keys_q[39:10]};
-  assign ctl_out_wake = {1'b0, ctl_wake_q[3:1]};
+  assign ctl_out_keys = {ctl_keys_q[9:0], ctl_keys_q[39:10]};
+  assign ctl_out_wake = {ctl_wake_q[0], ctl_wake_q[3:1]};
 
   // north: normalization beats, maxima first, the reciprocal beat stays in the port register
   always_ff @(posedge clk) begin

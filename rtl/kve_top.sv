@@ -122,7 +122,7 @@ module kve_top
   logic [63:0]            res_data [BANKS];
   logic                   nrm_valid;
   logic [127:0]           nrm_data;
-  logic [BANKS-1:0]       kv_valid;
+  logic [BANKS-1:0]       valid_seen;
   logic [BANKS-1:0]       kv_ready;
   logic [BANKS-1:0]       bank_keys;
   logic [BANKS-1:0]       bank_values;
@@ -262,15 +262,13 @@ module kve_top
   );
 
   // clock gate enables and wake
-  assign kv_valid = {kv3_valid, kv2_valid, kv1_valid, kv0_valid};
-
   kve_top_gating u_gating (
     .clk(clk),
     .reset_active(reset_active),
     .step_active(step_active),
     .bank_idle(bank_idle),
     .bank_released(bank_released),
-    .kv_valid(kv_valid),
+    .kv_valid(valid_seen),
     .merge_busy(merge_busy),
     .newest_pending(newest_request || newest_busy),
     .bank_enable(bank_enable),
@@ -453,11 +451,42 @@ module kve_top
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // ingress ready is masked from the first reset cycle, before the bank's own reset arrives
-  assign kv0_ready = kv_ready[0] && port_enable;
-  assign kv1_ready = kv_ready[1] && port_enable;
-  assign kv2_ready = kv_ready[2] && port_enable;
-  assign kv3_ready = kv_ready[3] && port_enable;
+  // ingress ready masked from the first reset cycle
+  kve_top_ingress u_ingress0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .kv_valid(kv0_valid),
+    .bank_ready(kv_ready[0]),
+    .kv_ready(kv0_ready),
+    .valid_seen(valid_seen[0])
+  );
+
+  kve_top_ingress u_ingress1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .kv_valid(kv1_valid),
+    .bank_ready(kv_ready[1]),
+    .kv_ready(kv1_ready),
+    .valid_seen(valid_seen[1])
+  );
+
+  kve_top_ingress u_ingress2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .kv_valid(kv2_valid),
+    .bank_ready(kv_ready[2]),
+    .kv_ready(kv2_ready),
+    .valid_seen(valid_seen[2])
+  );
+
+  kve_top_ingress u_ingress3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .kv_valid(kv3_valid),
+    .bank_ready(kv_ready[3]),
+    .kv_ready(kv3_ready),
+    .valid_seen(valid_seen[3])
+  );
 
   // merge
   kve_merge u_merge (
