@@ -26,6 +26,8 @@ module kve_merge_queue #(
   logic [ENTRIES-1:0][TAG_BITS-1:0] tag;
   logic [POINTER_BITS-1:0]          write_pointer;
   logic [POINTER_BITS-1:0]          read_pointer;
+  logic [POINTER_BITS-1:0]          read_next;
+  logic [3:0][63:0]                 head_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -50,7 +52,19 @@ module kve_merge_queue #(
     end
   end
 
-  assign head_data = data[read_pointer];
+  // The head entry is held in a register of its own, written as the storage would read in the
+  // next cycle, so that the read pointer's wide select ends at a register and not in the adders.
+  assign read_next = pop ? advance(read_pointer) : read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (push && write_pointer == read_next) begin
+      head_q <= push_data;
+    end else begin
+      head_q <= data[read_next];
+    end
+  end
+
+  assign head_data = head_q;
   assign head_tag = tag[read_pointer];
   assign next_tag = tag[advance(read_pointer)];
 
