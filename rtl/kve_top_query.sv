@@ -142,8 +142,10 @@ module kve_top_query (
     if (finish) begin
       pending_last_q <= code_last_q;
     end
-    if (code_valid_q) begin
-      word_q[128*half_q + GROUP*code_pass_q +: GROUP] <= code;
+    for (int group = 0; group < 256 / GROUP; group++) begin
+      if (code_valid_q && {half_q, code_pass_q} == (PASS_BITS + 1)'(group)) begin
+        word_q[GROUP*group +: GROUP] <= code;
+      end
     end
   end
 
