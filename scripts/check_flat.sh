@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# usage: scripts/check_flat.sh clock|timing
+# Flat analysis of the top with both partitions in sta. KVE_STAGE picks the databases and SPEF
+# files (default 6_final), and KVE_WORK is the folder for netlists and logs. Without a SPEF file
+# the analysis still runs on the netlists and prints its figures, and the check fails.
+set -uo pipefail
+kind=${1:-}
+case "$kind" in
+  clock) check_name=clock ;;
+  timing) check_name=flat_timing ;;
+  *) echo "CHECK FAIL flat: unknown analysis '$kind'"; exit 1 ;;
+esac
+level=kve_top
+source "$(dirname "$0")/gate_common.sh"
+
+require_tool openroad
+require_tool sta
+work=${KVE_WORK:-$root/build/checks/flat/$stage}
+mkdir -p "$work"
+
+missing=()
+for part in kve_merge kve_bank kve_top; do
+  spef=$root/build/flow/$part/results/$stage.spef
+  if [ -f "$spef" ]; then
+    export KVE_SPEF_$part="$spef"
+  else
+    export KVE_SPEF_$part=none
+    missing+=("$spef")
+  fi
+done
+level_netlists "$work"
+
+export KVE_ROOT=$root KVE_NETLISTS=$work FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+failures=()
+if [ "$kind" = clock ]; then
+  KVE_CORNERS=slow timeout 3600 sta -no_init -exit "$root/scripts/flat_clock.tcl" > "$work/clock.log" 2>&1
+  status=$?
+  [ $status -eq 124 ] && finish_fail "sta timed out after an hour, see $work/clock.log"
+  sed -n '/^level/,/^skew/p' "$work/clock.log"
+  result=$(grep -E '^CLOCK (PASS|FAIL)' "$work/clock.log" | tail -n 1)
+  [ -n "$result" ] || finish_fail "sta ended without a verdict (exit $status), see $work/clock.log"
+  [ "$result" = "CLOCK PASS" ] || failures+=("${result#CLOCK FAIL }")
+else
+  for mode in func shift; do
+    KVE_MODE=$mode KVE_CORNERS="slow fast" timeout 3600 sta -no_init -exit "$root/scripts/flat_timing.tcl" \
+      > "$work/timing_$mode.log" 2>&1
+    status=$?
+    [ $status -eq 124 ] && finish_fail "sta timed out after an hour in $mode mode, see $work/timing_$mode.log"
+    grep -E '^flat |^  ' "$work/timing_$mode.log"
+    result=$(grep -E '^FLAT (PASS|FAIL)' "$work/timing_$mode.log" | tail -n 1)
+    [ -n "$result" ] || finish_fail "sta ended without a verdict in $mode mode (exit $status), see $work/timing_$mode.log"
+    [ "$result" = "FLAT PASS" ] || failures+=("${result#FLAT FAIL }")
+  done
+fi
+
+for spef in "${missing[@]}"; do
+  failures=("missing file $spef" "${failures[@]}")
+done
+if [ ${#failures[@]} -gt 0 ]; then
+  reason=$(printf '%s, ' "${failures[@]}")
+  finish_fail "${reason%, }"
+fi
+echo "CHECK PASS $check_name"

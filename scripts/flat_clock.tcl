@@ -1,0 +1,56 @@
+# Insertion and skew of clk from its port to every register and macro clock pin, through the
+# partitions, at the slow corner. Delays are nominal: the derates of the constraints are taken
+# off, so that insertion is not counted 5% long.
+source [file join [file dirname [info script]] flat_design.tcl]
+set insertion_limit 595.0
+set skew_limit 100.0
+
+set clock_tree_built 1
+read_sdc $::env(KVE_ROOT)/constraints/kve_top_func.sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+# latest arrival of the rising edge at each sink, and the range of each level
+set arrivals {}
+set ranges {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  lappend arrivals [list $arrival $name]
+  set level top
+  regexp {^(u_bank[0-3]|u_merge)/} $name -> level
+  if {![dict exists $ranges $level]} {
+    dict set ranges $level [list $arrival $arrival 0]
+  }
+  lassign [dict get $ranges $level] low high count
+  dict set ranges $level [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+}
+if {![llength $arrivals]} {
+  puts "CLOCK FAIL clk reaches no register"
+  exit
+}
+
+puts [format "%-8s %7s %9s %9s %9s" level sinks earliest latest range]
+foreach level [lsort [dict keys $ranges]] {
+  lassign [dict get $ranges $level] low high count
+  puts [format "%-8s %7d %9.1f %9.1f %9.1f" $level $count $low $high [expr {$high - $low}]]
+}
+set sorted [lsort -real -index 0 $arrivals]
+lassign [lindex $sorted 0] earliest first
+lassign [lindex $sorted end] insertion last
+set skew [expr {$insertion - $earliest}]
+puts [format "insertion %.1f ps at %s" $insertion $last]
+puts [format "skew %.1f ps, earliest %.1f ps at %s" $skew $earliest $first]
+
+set failures {}
+if {$insertion > $insertion_limit} {
+  lappend failures [format "insertion %.1f ps over %.0f ps" $insertion $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  lappend failures [format "skew %.1f ps over %.0f ps" $skew $skew_limit]
+}
+if {[llength $failures]} {
+  puts "CLOCK FAIL [join $failures {, }]"
+} else {
+  puts "CLOCK PASS"
+}
