@@ -15,26 +15,34 @@ folders = RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results LOG_DIR=$(CURDIR)/$(BUILD)
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) $(call folders,$(1)) DONT_USE_CELLS='$(DONT_USE)'
 
-RTL := $(sort $(wildcard rtl/*.sv))
-COMMON := flow/common.mk $(STAGE)
+KVE_ROOT := $(CURDIR)
+include flow/sources.mk
+COMMON := flow/common.mk flow/sources.mk $(STAGE)
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,pre_floorplan.tcl scan_swap.tcl macro_util.tcl tapcell.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_stitch.tcl post_global_place.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl)
+PARTITION_VIEWS = $(foreach level,kve_bank kve_merge,$(addprefix $(BUILD)/$(level)/results/$(level),.lef _slow.lib _typical.lib _fast.lib))
+PARTITION_GDS = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/6_final.gds)
+STUBS := $(BUILD)/kve_top/stubs/kve_bank.sv $(BUILD)/kve_top/stubs/kve_merge.sv
 
-.PHONY: all ci-flow ci-flow-rejects check-floorplan-rejects
-all: kve_top-place
+.PHONY: all signoff kve_top-stubs ci-flow ci-flow-rejects check-floorplan-rejects
+all: kve_top-final
 
-# stages of a level, each rerun only when the content of its inputs changed
+# Stages of a level, each rerun only when the content of its inputs changed. Synthesis hashes the
+# level's own sources, configuration and constraints, the floorplan the synthesized netlist, and
+# each later stage the stamp of the one before and its own scripts. The top's floorplan and later
+# stages also hash the partitions' views, and its final stage their GDS.
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-final
 
 $(1)-synth:
-	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
-	  $(RTL) $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc) $(2)
+	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
+	  $(sources_$(1)) $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc) $(2)
 
 $(1)-floorplan: $(1)-synth
-	$(STAGE) $(BUILD)/$(1)/floorplan.stamp "$(call orfs,$(1)) do-floorplan" \
-	  $(BUILD)/$(1)/synth.stamp $(FLOORPLAN_SCRIPTS) flow/scripts/pdn_$(if $(filter kve_top,$(1)),top,partition).tcl \
-	  flow/$(1)/outline.tcl flow/$(1)/macros.tcl
+	$(STAGE) $(BUILD)/$(1)/floorplan.stamp "$(call orfs,$(1)) do-1_synth do-floorplan" \
+	  $(BUILD)/$(1)/results/1_synth.v $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc) $(FLOORPLAN_SCRIPTS) \
+	  flow/scripts/pdn_$(if $(filter kve_top,$(1)),top,partition).tcl flow/$(1)/outline.tcl flow/$(1)/macros.tcl $(3)
 
 $(1)-global-place: $(1)-floorplan
 	$(STAGE) $(BUILD)/$(1)/global-place.stamp "$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
@@ -43,12 +51,36 @@ $(1)-global-place: $(1)-floorplan
 $(1)-place: $(1)-global-place
 	$(STAGE) $(BUILD)/$(1)/place.stamp "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
 	  $(BUILD)/$(1)/global-place.stamp
+
+$(1)-cts: $(1)-place
+	$(STAGE) $(BUILD)/$(1)/cts.stamp "$(call orfs,$(1)) do-4_1_cts do-4_cts" \
+	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS)
+
+$(1)-global-route: $(1)-cts
+	$(STAGE) $(BUILD)/$(1)/global-route.stamp "$(call orfs,$(1)) do-5_1_grt" \
+	  $(BUILD)/$(1)/cts.stamp
+
+$(1)-route: $(1)-global-route
+	$(STAGE) $(BUILD)/$(1)/route.stamp "$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(BUILD)/$(1)/global-route.stamp
+
+$(1)-final: $(1)-route
+	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+	  $(BUILD)/$(1)/route.stamp $(4)
 endef
 
 $(eval $(call level,kve_bank))
 $(eval $(call level,kve_merge))
-$(eval $(call level,kve_top,$(BUILD)/kve_bank/abstract.stamp $(BUILD)/kve_merge/abstract.stamp))
-kve_top-synth: kve_bank-abstract kve_merge-abstract
+$(eval $(call level,kve_top,$(STUBS),$(PARTITION_VIEWS),$(PARTITION_GDS)))
+kve_top-synth: kve_top-stubs
+kve_top-floorplan: kve_bank-views kve_merge-views
+
+# The top's synthesis reads the partitions as black boxes from their port declarations alone, so
+# that it needs neither their other modules nor their views, and reruns only when a port changes.
+kve_top-stubs:
+	mkdir -p $(BUILD)/kve_top/stubs
+	for level in kve_bank kve_merge; do awk -f flow/scripts/port_stub.awk rtl/$$level.sv > $(BUILD)/kve_top/stubs/$$level.sv; done
+kve_top-final: kve_bank-final kve_merge-final
 
 # CI: the bank through global placement, held to its constraints in every mode, its macros and its supplies
 ci-flow: kve_bank-global-place
@@ -58,9 +90,10 @@ ci-flow: kve_bank-global-place
 	  tail -n 42 $(BUILD)/kve_bank/logs/ci_checks_$$mode.log | sed -n '/^ci checks/,$$p'; \
 	done; exit $$status
 
-# placed timing at both corners, and the partition's abstract: LEF and one Liberty view a corner
-define views
-.PHONY: $(1)-timing $(1)-abstract
+# Placed timing with estimated parasitics and ideal clocks, and the final report from the
+# extracted parasitics, each in one session a corner.
+define reports
+.PHONY: $(1)-timing $(1)-report
 $(1)-timing: $(1)-place
 	for corner in slow fast; do \
 	  KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=$$$$corner FLOW_HOME=$(FLOW_HOME) \
@@ -68,14 +101,38 @@ $(1)-timing: $(1)-place
 	  cat $(BUILD)/$(1)/reports/place_$$$$corner.txt; \
 	done
 
-$(1)-abstract: $(1)-place
-	$(STAGE) $(BUILD)/$(1)/abstract.stamp "grep -v '^set_driving_cell' $(BUILD)/$(1)/results/3_place.sdc > $(BUILD)/$(1)/results/abstract.sdc && \
-	  for corner in slow typical fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) flow/scripts/abstract.tcl > $(BUILD)/$(1)/logs/abstract_\$$$$corner.log 2>&1 || exit 1; done" \
-	  $(BUILD)/$(1)/place.stamp flow/scripts/abstract.tcl flow/scripts/libraries.tcl
+$(1)-report: $(1)-final
+	$(STAGE) $(BUILD)/$(1)/report.stamp "for corner in slow fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/report_final.tcl > $(BUILD)/$(1)/logs/final_\$$$$corner.log 2>&1 || exit 1; \
+	  cat $(BUILD)/$(1)/reports/final_\$$$$corner.txt; done" \
+	  $(BUILD)/$(1)/final.stamp flow/scripts/report_final.tcl flow/scripts/libraries.tcl constraints/$(1)_func.sdc
 endef
 
-$(foreach level,kve_bank kve_merge kve_top,$(eval $(call views,$(level))))
+$(foreach level,kve_bank kve_merge kve_top,$(eval $(call reports,$(level))))
+
+# Hand-off views of a routed partition: LEF, one Liberty view a corner, netlist, SPEF and SDC.
+# Each Liberty view is written in a session of its own, from constraints without set_driving_cell.
+define views
+.PHONY: $(1)-views
+$(1)-views: $(1)-final
+	$(STAGE) $(BUILD)/$(1)/views.stamp "grep -v '^set_driving_cell' $(BUILD)/$(1)/results/6_final.sdc > $(BUILD)/$(1)/results/views.sdc && \
+	  for corner in slow typical fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/$(1)/logs/views_\$$$$corner.log 2>&1 || exit 1; done && \
+	  cp $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/results/$(1).v && \
+	  cp $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/$(1).spef && \
+	  cp $(BUILD)/$(1)/results/6_final.sdc $(BUILD)/$(1)/results/$(1).sdc" \
+	  $(BUILD)/$(1)/final.stamp flow/scripts/views.tcl flow/scripts/libraries.tcl
+endef
+
+$(foreach level,kve_bank kve_merge,$(eval $(call views,$(level))))
+
+# every level to GDS, then the sign-off command on each, the partitions first because the
+# top's check of its levels reads their runs
+signoff: kve_bank-report kve_merge-report kve_top-report
+	status=0; for level in kve_bank kve_merge kve_top; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || status=1; \
+	done; exit $$status
+
 
 # floorplan and scan targets of a placed level, and a damaged bank database that the check must reject
 define check
@@ -91,7 +148,7 @@ check-floorplan-rejects: kve_bank-place
 	if KVE_LEVEL=kve_bank KVE_DATABASE=$(BUILD)/kve_bank/results/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a damaged database"; exit 1; fi
 
-# placement pictures for the run records
+# pictures of the placed and the final layout for the run records
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS_kve_bank := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
@@ -102,12 +159,17 @@ empty :=
 space := $(empty) $(empty)
 
 define picture
-.PHONY: $(1)-picture
+.PHONY: $(1)-picture $(1)-picture-final
 $(1)-picture: $(1)-place
 	KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) $(OPENROAD) flow/scripts/write_def.tcl > $(BUILD)/$(1)/logs/write_def.log 2>&1
 	klayout -zz -r flow/scripts/picture.py -rd def_file=$(BUILD)/$(1)/results/3_place.def \
 	  -rd lefs=$(subst $(space),$(comma),$(strip $(KIT_LEFS) $(MACRO_LEFS_$(1)))) \
 	  -rd layer_props=$(KIT)/KLayout/asap7.lyp -rd out=runs/$(1)_place.png > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+$(1)-picture-final: $(1)-final
+	klayout -zz -r flow/scripts/picture.py -rd def_file=$(BUILD)/$(1)/results/6_final.def \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(KIT_LEFS) $(MACRO_LEFS_$(1)))) \
+	  -rd layer_props=$(KIT)/KLayout/asap7.lyp -rd out=runs/$(1)_final.png > $(BUILD)/$(1)/logs/picture_final.log 2>&1
 endef
 
 $(foreach level,kve_bank kve_merge kve_top,$(eval $(call picture,$(level))))

@@ -1,9 +1,6 @@
 export DESIGN_NAME = kve_bank
 include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
 
-export VERILOG_FILES ?= $(KVE_ROOT)/rtl/kve_pkg.sv $(filter-out %/kve_pkg.sv,$(wildcard $(KVE_ROOT)/rtl/*.sv))
-export SDC_FILE = $(KVE_ROOT)/constraints/kve_bank_flow.sdc
-
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 

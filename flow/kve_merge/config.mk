@@ -1,12 +1,8 @@
 export DESIGN_NAME = kve_merge
 include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
 
-export VERILOG_FILES ?= $(KVE_ROOT)/rtl/kve_pkg.sv $(filter-out %/kve_pkg.sv,$(wildcard $(KVE_ROOT)/rtl/*.sv))
-export SDC_FILE = $(KVE_ROOT)/constraints/kve_merge_flow.sdc
-
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export GDS_ALLOW_EMPTY = fake.*
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -1,18 +1,14 @@
 export DESIGN_NAME = kve_top
 include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
 
-# The partitions come as cells of their abstracts' Liberty, so their own top modules stay out:
-# read as black boxes, the front end gives them the parameters of their generate blocks.
-export VERILOG_FILES ?= $(KVE_ROOT)/rtl/kve_pkg.sv $(filter-out %/kve_pkg.sv %/kve_bank.sv %/kve_merge.sv,$(wildcard $(KVE_ROOT)/rtl/*.sv))
-export SDC_FILE = $(KVE_ROOT)/constraints/kve_top_flow.sdc
-
-# the partitions are placed macros, from their abstracts
+# Synthesis reads the partitions as black boxes from their port declarations. From the floorplan
+# on they are macros, from their routed views, which need not exist yet while synthesis runs.
+export VERILOG_FILES += $(KVE_ROOT)/build/flow/kve_top/stubs/kve_bank.sv $(KVE_ROOT)/build/flow/kve_top/stubs/kve_merge.sv
+export SYNTH_BLACKBOXES = kve_bank kve_merge
 PARTITIONS = $(KVE_ROOT)/build/flow/kve_bank/results/kve_bank $(KVE_ROOT)/build/flow/kve_merge/results/kve_merge
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(addsuffix .lef,$(PARTITIONS))
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(addsuffix _slow.lib,$(PARTITIONS))
-
-# the front end parses the partitions' SRAM wrappers too, so their macros must be known cells
-export ADDITIONAL_LIBS += $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeregfile_128x64.lib)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(wildcard $(addsuffix _slow.lib,$(PARTITIONS)))
+export ADDITIONAL_GDS = $(addsuffix 6_final.gds,$(dir $(PARTITIONS)))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(addsuffix _slow.lib,$(PARTITIONS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(addsuffix _fast.lib,$(PARTITIONS))
 

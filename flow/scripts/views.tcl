@@ -1,15 +1,14 @@
-# Timing view of a placed partition at one corner (KVE_CORNER), in a session of its own so that
-# the view carries only that corner's delays, and its LEF once. The constraints are the placed
-# design's without set_driving_cell, which write_timing_model would count into every arc.
+# Hand-off views of a routed partition at one corner (KVE_CORNER), in a session of its own so that
+# the Liberty view carries only that corner's delays, and its LEF once.
 set level $::env(KVE_LEVEL)
 set corner $::env(KVE_CORNER)
 set results $::env(KVE_ROOT)/build/flow/$level/results
 
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 source $::env(KVE_ROOT)/flow/scripts/libraries.tcl
-read_sdc $results/abstract.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+read_sdc $results/views.sdc
+set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
