@@ -729,6 +729,85 @@ module kve_tb;
     return list_count(step);
   endfunction
 
+  // Ingress timing of a bank with no round or correction to run. After the last beat offered at
+  // edge E the bank counts 16 quiet cycles behind its kv_valid register and drops its kv_ready
+  // register, so kv_ready is seen high at edge E + 17 and low at E + 18. A beat offered to a
+  // parked bank at edge E passes the top's kvN_valid register and wake register, b forwarding
+  // registers and the bank's own ctl_wake register, and the bank's kv_ready register then rises:
+  // kv_ready is first seen high at edge E + 4 + b.
+  localparam int IDLE_READY_EDGES = 17;
+  localparam int WAKE_READY_EDGES = 4;
+
+  bit     ingress_timed = 1'b0;
+  longint offer_last [4];
+  longint offer_first [4];
+  bit     ready_seen [4];
+  bit     ready_before [4];
+  bit     valid_before [4];
+  bit     late_beat [4];
+  bit     wake_pending [4];
+  int     wakes_timed = 0;
+  int     parks_timed = 0;
+
+  always @(posedge sample) begin
+    longint edge_now;
+
+    edge_now = cycle + 1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!ingress_timed || !rst_n) begin
+        wake_pending[bank] = 1'b0;
+        ready_seen[bank] = 1'b0;
+        offer_last[bank] = edge_now;
+      end else begin
+        if (kv_valid[bank] && !valid_before[bank] && !ready_before[bank] && !wake_pending[bank]) begin
+          wake_pending[bank] = 1'b1;
+          offer_first[bank] = edge_now;
+        end
+        if (wake_pending[bank]) begin
+          if (kv_ready[bank] && edge_now != offer_first[bank] + WAKE_READY_EDGES + bank) begin
+            fail($sformatf("bank %0d: kv_ready rose at edge %0d after a beat was offered to the parked bank at edge %0d, expected %0d edges later",
+                           bank, edge_now, offer_first[bank], WAKE_READY_EDGES + bank));
+            wake_pending[bank] = 1'b0;
+          end else if (kv_ready[bank]) begin
+            wakes_timed++;
+            wake_pending[bank] = 1'b0;
+          end else if (edge_now == offer_first[bank] + WAKE_READY_EDGES + bank) begin
+            fail($sformatf("bank %0d: kv_ready still low %0d edges after a beat was offered to the parked bank at edge %0d",
+                           bank, WAKE_READY_EDGES + bank, offer_first[bank]));
+            wake_pending[bank] = 1'b0;
+          end
+        end
+        if (kv_ready[bank]) begin
+          ready_seen[bank] = 1'b1;
+        end
+        // A beat taken on the last edge with kv_ready high meets the stop in flight, so kv_ready is
+        // low for one edge and the count restarts.
+        if (kv_valid[bank]) begin
+          if (!valid_before[bank]) begin
+            late_beat[bank] = ready_seen[bank] && edge_now == offer_last[bank] + IDLE_READY_EDGES;
+          end
+          offer_last[bank] = edge_now;
+        end else if (late_beat[bank] && edge_now == offer_last[bank] + 1 && !kv_ready[bank]) begin
+          late_beat[bank] = 1'b0;
+        end else if (ready_seen[bank] && edge_now <= offer_last[bank] + IDLE_READY_EDGES && !kv_ready[bank]) begin
+          fail($sformatf("bank %0d: kv_ready fell at edge %0d, %0d edges after the last beat offered",
+                         bank, edge_now, edge_now - offer_last[bank]));
+          ready_seen[bank] = 1'b0;
+        end else if (ready_seen[bank] && edge_now == offer_last[bank] + IDLE_READY_EDGES + 1) begin
+          if (kv_ready[bank]) begin
+            fail($sformatf("bank %0d: kv_ready still high %0d edges after the last beat offered", bank,
+                           IDLE_READY_EDGES + 1));
+          end else begin
+            parks_timed++;
+          end
+          ready_seen[bank] = 1'b0;
+        end
+      end
+      ready_before[bank] = kv_ready[bank];
+      valid_before[bank] = kv_valid[bank];
+    end
+  end
+
   // status polling
   logic [31:0] status_value = '0;
 
@@ -1415,6 +1494,7 @@ module kve_tb;
       wait_cycles(100);
 
       // one bank at a time from the east, each offered a beat, a gap, and the next beat
+      ingress_timed = 1'b1;
       first = step_kv_first[step];
       for (int bank = 3; bank >= 0; bank--) begin
         gap = 12 + 4 * step + bank;
@@ -1439,6 +1519,7 @@ module kve_tb;
         end
         wait_cycles(40);
       end
+      ingress_timed = 1'b0;
       for (int bank = 0; bank < 4; bank++) begin
         kv_limit[bank] = step_kv_first[step + 1];
       end
@@ -1464,6 +1545,10 @@ module kve_tb;
       end
     end
     wait_case_done(case_budget());
+    note($sformatf("%0d wakes and %0d idle entries timed at the ingress", wakes_timed, parks_timed));
+    if (wakes_timed < 4 * case_steps || parks_timed < 4 * case_steps) begin
+      fail("the ingress timing checks saw too few wakes or idle entries");
+    end
   endtask
 
   // resets in each cycle of a newest-name transfer

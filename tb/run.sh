@@ -18,8 +18,8 @@ runs=(
   "+test=newest"
 )
 period_ns=1.176
-build=build/tb
-jobs=2
+build=${TB_BUILD:-build/tb}
+jobs=${TB_JOBS:-2}
 
 if [ $# -gt 0 ]; then
   chosen=()
