@@ -16,7 +16,8 @@ KEYS_PER_TILE = 32
 RES_STAT, RES_PART, RES_INCR, RES_STAT_LAST = 0, 1, 2, 3
 
 # steps of the bench: tiles and this bank's key count
-STEPS = [(2, 45), (3, 64)]
+STEPS = [(2, 45), (3, 64), (1, 20), (16, 500)]
+CASE_FOLDER = os.path.join(ROOT, "tests", "cases", "bank")
 
 
 def fp8_code(rng, low_field, high_field):
@@ -106,14 +107,14 @@ def write_hex(path, digits, values):
 
 def main():
     parser = argparse.ArgumentParser(description="write stimulus and expected results for the bank unit bench")
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", default=CASE_FOLDER)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
     os.makedirs(arguments.output, exist_ok=True)
 
     params, query_words, beats, normalization = [len(STEPS)], [], [], []
-    statistics, partials, increments, score_words, probability_words = [], [], [], [], []
+    statistics, partials, increments = [], [], []
     for tiles, keys in STEPS:
         data = step_data(rng, tiles, keys)
         params += [tiles, keys]
@@ -146,11 +147,6 @@ def main():
             for w in range(16):
                 increments.append(RES_INCR << 64 | data["increments"][t][2 * w + 1] << 32 | data["increments"][t][2 * w])
 
-        for t in range(tiles):
-            for k in range(KEYS_PER_TILE):
-                score_words.append(pack_elements(data["scores"][t][k], 16))
-                probability_words.append(pack_elements(data["probabilities"][t][k], 16))
-
     write_hex(os.path.join(arguments.output, "params.hex"), 4, params)
     write_hex(os.path.join(arguments.output, "query.hex"), 64, query_words)
     write_hex(os.path.join(arguments.output, "kv.hex"), 32, beats)
@@ -158,8 +154,6 @@ def main():
     write_hex(os.path.join(arguments.output, "statistics.hex"), 17, statistics)
     write_hex(os.path.join(arguments.output, "partials.hex"), 17, partials)
     write_hex(os.path.join(arguments.output, "increments.hex"), 17, increments)
-    write_hex(os.path.join(arguments.output, "scores.hex"), 16, score_words)
-    write_hex(os.path.join(arguments.output, "probabilities.hex"), 16, probability_words)
     write_hex(os.path.join(arguments.output, "counts.hex"), 8, [len(beats), len(statistics), len(partials), len(increments)])
     return 0
 

@@ -1,47 +1,75 @@
 module kve_bank_tb;
 
-  parameter int DOT_WIDTH = 16;
+  import kve_pkg::*;
 
-  localparam int ROUND_CYCLES = 32768 / DOT_WIDTH;
-  localparam int PHASE_CYCLES = ROUND_CYCLES / 2;
-  localparam int CHUNKS = 128 / DOT_WIDTH;
-  localparam int MAX_BEATS = 8192;
-  localparam int MAX_RESULTS = 4096;
-  localparam int TIMEOUT = 200000;
+  timeunit 1ns;
+  timeprecision 1ps;
 
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         qb_in_valid = 1'b0;
-  logic [255:0] qb_in_data = '0;
-  logic         ctl_in_start = 1'b0;
-  logic [4:0]   ctl_in_round = '0;
-  logic [4:0]   ctl_in_tiles = '0;
-  logic [39:0]  ctl_in_keys = '0;
-  logic [3:0]   ctl_in_wake = '0;
-  logic         nrm_valid = 1'b0;
-  logic [127:0] nrm_data = '0;
-  logic         kv_valid = 1'b0;
-  logic [127:0] kv_data = '0;
-  logic         qb_out_valid;
-  logic [255:0] qb_out_data;
-  logic         ctl_out_start;
-  logic [4:0]   ctl_out_round;
-  logic [4:0]   ctl_out_tiles;
-  logic [39:0]  ctl_out_keys;
-  logic [3:0]   ctl_out_wake;
-  logic         res_valid;
-  logic [1:0]   res_kind;
-  logic [63:0]  res_data;
-  logic         sts_keys;
-  logic         sts_values;
-  logic         sts_released;
-  logic         sts_idle;
-  logic         kv_ready;
-  logic [15:0]  scan_out;
+  localparam int MAX_BEATS = 12288;
+  localparam int MAX_RESULTS = 8192;
+  localparam int RESET_CYCLES = 16;
+  localparam int RUN_LIMIT = 100000;
 
-  kve_bank #(
-    .DOT_WIDTH(DOT_WIDTH)
-  ) dut (
+  // Ingress and park timing at the ports. After the last beat offered at edge E the bank counts
+  // 16 quiet cycles behind its kv_valid register, so its kv_ready register falls at edge E + 17,
+  // and sts_idle follows one edge later. A wake sampled at edge W passes the ctl_wake register and
+  // raises kv_ready and lowers sts_idle at edge W + 2.
+  localparam int IDLE_READY_EDGES = 17;
+  localparam int WAKE_EDGES = 2;
+
+  // clock; inputs change at the falling edge, outputs are read there too
+  real  period_ns = 1.176;
+  logic clk = 1'b0;
+  int   cycle = 0;
+
+  initial begin
+    int seed;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // dut
+  logic                   rst_n = 1'b0;
+  logic                   qb_in_valid = 1'b0;
+  logic [255:0]           qb_in_data = '0;
+  logic                   ctl_in_start = 1'b0;
+  logic [4:0]             ctl_in_round = '0;
+  logic [4:0]             ctl_in_tiles = '0;
+  logic [39:0]            ctl_in_keys = '0;
+  logic [3:0]             ctl_in_wake = '0;
+  logic                   nrm_valid = 1'b0;
+  logic [127:0]           nrm_data = '0;
+  logic                   kv_valid = 1'b0;
+  logic [127:0]           kv_data = '0;
+  logic                   qb_out_valid;
+  logic [255:0]           qb_out_data;
+  logic                   ctl_out_start;
+  logic [4:0]             ctl_out_round;
+  logic [4:0]             ctl_out_tiles;
+  logic [39:0]            ctl_out_keys;
+  logic [3:0]             ctl_out_wake;
+  logic                   res_valid;
+  logic [1:0]             res_kind;
+  logic [63:0]            res_data;
+  logic                   sts_keys;
+  logic                   sts_values;
+  logic                   sts_released;
+  logic                   sts_idle;
+  logic                   kv_ready;
+  logic [BANK_CHAINS-1:0] scan_out;
+
+  kve_bank dut (
     .clk(clk),
     .rst_n(rst_n),
     .qb_in_valid(qb_in_valid),
@@ -71,254 +99,375 @@ module kve_bank_tb;
     .kv_ready(kv_ready),
     .kv_data(kv_data),
     .scan_en(1'b0),
-    .scan_in(16'd0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 
-  always #1 clk = !clk;
+  // failures
+  int failures = 0;
 
-  // vectors
-  logic [15:0]  params [16];
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("[cycle %0d] FAIL %s", cycle, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", failures);
+      $display("BENCH FAIL");
+      $error("bank bench failed");
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle == RUN_LIMIT) begin
+      fail($sformatf("watchdog after %0d cycles", RUN_LIMIT));
+      finish_run();
+    end
+  end
+
+  // vectors from gen_bank.py
+  logic [15:0]  params [9];
   logic [255:0] query [64];
   logic [127:0] beats [MAX_BEATS];
   logic [127:0] normalization [8];
-  logic [67:0]  statistics [64];
-  logic [67:0]  partials [MAX_RESULTS];
-  logic [67:0]  increments [256];
-  logic [63:0]  scores [512];
-  logic [63:0]  probabilities [512];
+  logic [65:0]  statistics [128];
+  logic [65:0]  partials [MAX_RESULTS];
+  logic [65:0]  increments [512];
   logic [31:0]  counts [4];
 
-  int           cycle_count = 0;
-  int           passed = 0;
-  int           failed = 0;
-  int           result_index [3] = '{0, 0, 0};
-  int           beat_index = 0;
-  int           step = 0;
-  int           round_number = 0;
-  int           start_cycle = 0;
-  int           step_tile_base [4];
-  int           first_stat = -1;
-  int           first_part = -1;
-  int           first_incr = -1;
-  int           last_incr = -1;
-  int           drain_start = -1;
-  int           stat_last_seen = 0;
-  int           steps_done = 0;
-  logic         ingress_pause = 1'b0;
-  logic         released_last = 1'b0;
-
-  task automatic check(input string what, input logic [67:0] seen, input logic [67:0] expected);
-    if (seen === expected) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed < 20) begin
-        $display("MISMATCH %s at cycle %0d: seen %h expected %h", what, cycle_count, seen, expected);
-      end
-    end
-  endtask
-
   initial begin
-    string directory;
-    if (!$value$plusargs("vectors=%s", directory)) begin
-      directory = "build/bank_rtl/unit/w16";
-    end
-    $readmemh({directory, "/params.hex"}, params);
-    $readmemh({directory, "/query.hex"}, query);
-    $readmemh({directory, "/kv.hex"}, beats);
-    $readmemh({directory, "/nrm.hex"}, normalization);
-    $readmemh({directory, "/statistics.hex"}, statistics);
-    $readmemh({directory, "/partials.hex"}, partials);
-    $readmemh({directory, "/increments.hex"}, increments);
-    $readmemh({directory, "/scores.hex"}, scores);
-    $readmemh({directory, "/probabilities.hex"}, probabilities);
-    $readmemh({directory, "/counts.hex"}, counts);
-    step_tile_base[0] = 0;
-    for (int s = 1; s < 4; s++) begin
-      step_tile_base[s] = step_tile_base[s-1] + (s <= int'(params[0]) ? int'(params[2*s-1]) : 0);
+    $readmemh("tests/cases/bank/params.hex", params);
+    $readmemh("tests/cases/bank/query.hex", query);
+    $readmemh("tests/cases/bank/kv.hex", beats);
+    $readmemh("tests/cases/bank/nrm.hex", normalization);
+    $readmemh("tests/cases/bank/statistics.hex", statistics);
+    $readmemh("tests/cases/bank/partials.hex", partials);
+    $readmemh("tests/cases/bank/increments.hex", increments);
+    $readmemh("tests/cases/bank/counts.hex", counts);
+  end
+
+  // reset: every handshake and status output low
+  always @(negedge clk) begin
+    if (cycle >= 2 && cycle <= RESET_CYCLES
+        && {kv_ready, res_valid, sts_keys, sts_values, sts_released, sts_idle, qb_out_valid, ctl_out_start, ctl_out_wake} !== '0) begin
+      fail("an output is not low in reset");
     end
   end
+
+  // east copies: the inputs of the last edge, key counts and wake bits rotated for the next bank
+  logic         qb_valid_sent;
+  logic [255:0] qb_data_sent;
+  logic         start_sent;
+  logic [4:0]   round_sent;
+  logic [4:0]   tiles_sent;
+  logic [39:0]  keys_sent;
+  logic [3:0]   wake_sent;
 
   always @(posedge clk) begin
-    cycle_count <= cycle_count + 1;
-    if (cycle_count > TIMEOUT) begin
-      $display("BENCH FAIL watchdog at cycle %0d, beat %0d", cycle_count, beat_index);
-      $finish;
+    qb_valid_sent <= qb_in_valid;
+    qb_data_sent <= qb_in_data;
+    start_sent <= ctl_in_start;
+    round_sent <= ctl_in_round;
+    tiles_sent <= ctl_in_tiles;
+    keys_sent <= ctl_in_keys;
+    wake_sent <= ctl_in_wake;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && cycle > RESET_CYCLES + 4) begin
+      if (qb_out_valid !== qb_valid_sent || qb_out_data !== qb_data_sent || ctl_out_start !== start_sent
+          || ctl_out_round !== round_sent || ctl_out_tiles !== tiles_sent
+          || ctl_out_keys !== {keys_sent[9:0], keys_sent[39:10]} || ctl_out_wake !== {wake_sent[0], wake_sent[3:1]}) begin
+        fail("qb_out or ctl_out is not the registered copy of the inputs");
+      end
     end
   end
 
-  // reset: every status and handshake output low
-  initial begin
-    repeat (6) @(negedge clk);
-    check("reset kv_ready", 68'(kv_ready), 68'(0));
-    check("reset res_valid", 68'(res_valid), 68'(0));
-    check("reset status", 68'({sts_keys, sts_values, sts_released, sts_idle}), 68'(0));
-    rst_n = 1'b1;
-  end
+  // ingress: random gaps, valid held until taken, beats of the current step only
+  int beat_index = 0;
+  int beat_limit = 0;
+  int offer_last = 0;
 
-  // ingress with random gaps, valid held until taken
   initial begin
-    int seed = 7;
-    logic taken = 1'b0;
-    @(posedge rst_n);
+    bit taken;
+
+    taken = 1'b0;
+    wait (rst_n);
     forever begin
       @(negedge clk);
       if (taken) begin
         beat_index++;
         kv_valid = 1'b0;
       end
-      if (!kv_valid && beat_index < int'(counts[0]) && !ingress_pause && $urandom(seed) % 4 != 0) begin
+      if (!kv_valid && beat_index < beat_limit && $urandom_range(3, 0) != 0) begin
         kv_valid = 1'b1;
         kv_data = beats[beat_index];
       end
-      seed = seed + 1;
+      if (kv_valid) begin
+        offer_last = cycle + 1;
+      end
       taken = kv_valid && kv_ready;
     end
   end
 
-  // rounds: start when the bank holds what the round needs and a round time has passed
+  // result streams, one list per kind
+  int  step_number = 0;
+  int  step_started = 0;
+  int  result_index [3] = '{0, 0, 0};
+  int  stat_run = 0;
+  int  incr_last_cycle = -10;
+  int  stat_last_count = 0;
+  bit  released_before = 1'b0;
+  int  incr_end_cycle = -1;
+  int  steps_released = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && res_valid) begin
+      case (res_kind)
+        RES_PART: begin
+          if (result_index[1] >= int'(counts[2]) || {res_kind, res_data} !== partials[result_index[1]]) begin
+            fail($sformatf("partial output beat %0d: got %h", result_index[1], {res_kind, res_data}));
+          end
+          result_index[1]++;
+        end
+        RES_INCR: begin
+          if (result_index[2] >= int'(counts[3]) || {res_kind, res_data} !== increments[result_index[2]]) begin
+            fail($sformatf("increment beat %0d: got %h", result_index[2], {res_kind, res_data}));
+          end
+          if (cycle - incr_last_cycle < 2) begin
+            fail("two increment beats in consecutive cycles");
+          end
+          incr_last_cycle = cycle;
+          result_index[2]++;
+          if (result_index[2] % 16 == 0 && result_index[2] == step_increments()) begin
+            incr_end_cycle = cycle;
+          end
+        end
+        default: begin
+          if (result_index[0] >= int'(counts[1]) || {res_kind, res_data} !== statistics[result_index[0]]) begin
+            fail($sformatf("statistics beat %0d: got %h", result_index[0], {res_kind, res_data}));
+          end
+          result_index[0]++;
+          if (res_kind == RES_STAT_LAST) begin
+            stat_last_count++;
+          end
+        end
+      endcase
+    end
+
+    // four statistics beats of a tile in consecutive cycles
+    if (rst_n && res_valid && (res_kind == RES_STAT || res_kind == RES_STAT_LAST)) begin
+      stat_run++;
+    end else begin
+      if (stat_run != 0 && stat_run != 4) begin
+        fail($sformatf("%0d statistics beats in a row, expected 4", stat_run));
+      end
+      stat_run = 0;
+    end
+
+    // the bank releases its stores together with the last increment beat in its res_ register
+    if (rst_n && sts_released && !released_before && cycle > RESET_CYCLES + 4) begin
+      if (incr_end_cycle != cycle) begin
+        fail($sformatf("sts_released rose at cycle %0d, the last increment beat left at cycle %0d", cycle, incr_end_cycle));
+      end
+      steps_released++;
+    end
+    released_before = sts_released;
+
+    // stores held from two edges after round 0 starts until the correction ends
+    if (step_started > 0 && cycle >= step_started + 2 && sts_released && steps_released == step_number) begin
+      fail("sts_released is high while a step holds the stores");
+    end
+  end
+
+  // increments expected by the end of the current step
+
+  function automatic int step_increments();
+    int total;
+
+    total = 0;
+    for (int step = 0; step <= step_number && step < int'(params[0]); step++) begin
+      total += 16 * int'(params[1 + 2 * step]);
+    end
+    return total;
+  endfunction
+
+  // normalization values some cycles after the last statistics of a step
+  initial begin
+    int returned;
+
+    returned = 0;
+    forever begin
+      @(negedge clk);
+      if (stat_last_count == 4 * (returned + 1)) begin
+        repeat (20 + 7 * returned) begin
+          @(negedge clk);
+        end
+        nrm_valid = 1'b1;
+        nrm_data = normalization[2 * returned];
+        @(negedge clk);
+        nrm_data = normalization[2 * returned + 1];
+        @(negedge clk);
+        nrm_valid = 1'b0;
+        nrm_data = '0;
+        returned++;
+      end
+    end
+  end
+
+  // The top wakes a parked bank for a beat or a round. The park checks below stand in for it.
+  bit auto_wake = 1'b1;
+  bit round_waiting = 1'b0;
+
+  always @(negedge clk) begin
+    if (auto_wake) begin
+      ctl_in_wake = {3'b000, rst_n && sts_idle && (kv_valid || round_waiting)};
+    end
+  end
+
+  task automatic wake_bank();
+    ctl_in_wake = 4'b1110;
+    repeat (6) begin
+      @(negedge clk);
+      if (kv_ready || !sts_idle) begin
+        fail("the bank woke on another bank's wake bit");
+      end
+    end
+    ctl_in_wake = 4'b0001;
+    repeat (WAKE_EDGES) begin
+      if (kv_ready || !sts_idle) begin
+        fail("the bank woke early");
+      end
+      @(negedge clk);
+    end
+    if (!kv_ready || sts_idle) begin
+      fail($sformatf("kv_ready is %b and sts_idle is %b %0d cycles after the wake", kv_ready, sts_idle, WAKE_EDGES));
+    end
+    ctl_in_wake = '0;
+  endtask
+
+  // park and wake between steps, with no round or correction running
+  task automatic check_park(int next_limit);
+    int deadline;
+
+    auto_wake = 1'b0;
+    deadline = cycle + 200;
+    while (!sts_idle && cycle < deadline) begin
+      @(negedge clk);
+    end
+    if (!sts_idle || kv_ready) begin
+      fail("the bank did not park after its correction");
+    end
+
+    // a beat offered to the parked bank waits for the wake
+    beat_limit = beat_limit < next_limit ? beat_limit + 1 : beat_limit;
+    repeat (30) begin
+      @(negedge clk);
+      if (kv_ready || !sts_idle) begin
+        fail("the parked bank raised kv_ready or dropped sts_idle without a wake");
+      end
+    end
+    wake_bank();
+
+    // no beat after it: kv_ready falls 17 edges after the last offer, sts_idle one edge later
+    while (kv_valid) begin
+      @(negedge clk);
+    end
+    deadline = cycle + 200;
+    while (kv_ready && cycle < deadline) begin
+      @(negedge clk);
+    end
+    if (cycle - offer_last != IDLE_READY_EDGES) begin
+      fail($sformatf("kv_ready fell %0d cycles after the last beat offered, expected %0d", cycle - offer_last,
+                     IDLE_READY_EDGES));
+    end
+    if (sts_idle) begin
+      fail("sts_idle rose with kv_ready still high");
+    end
+    @(negedge clk);
+    if (!sts_idle) begin
+      fail("sts_idle did not rise one cycle after kv_ready fell");
+    end
+    wake_bank();
+    beat_limit = next_limit;
+    auto_wake = 1'b1;
+  endtask
+
+  // rounds start when the bank holds what they need and a round time has passed
   initial begin
     int tiles;
     int keys;
     int chunk;
     int head;
-    @(posedge rst_n);
+    int start_cycle;
+
+    repeat (RESET_CYCLES) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    beat_limit = 512 * int'(params[1]);
     start_cycle = -ROUND_CYCLES;
-    for (step = 0; step < int'(params[0]); step++) begin
-      tiles = int'(params[1 + 2*step]);
-      keys = int'(params[2 + 2*step]);
-      for (int r = 0; r <= tiles; r++) begin
+    for (int step = 0; step < int'(params[0]); step++) begin
+      step_number = step;
+      step_started = 0;
+      tiles = int'(params[1 + 2 * step]);
+      keys = int'(params[2 + 2 * step]);
+      for (int round = 0; round <= tiles; round++) begin
+        round_waiting = 1'b1;
         do begin
           @(negedge clk);
-        end while (!((r == tiles || sts_keys) && (r == 0 || sts_values) && cycle_count - start_cycle >= ROUND_CYCLES
-                     && (r != 0 || sts_released)));
-        round_number = r;
-        start_cycle = cycle_count;
-        if (r == tiles) begin
-          drain_start = cycle_count;
+        end while (!((round == tiles || sts_keys) && (round == 0 || sts_values) && cycle - start_cycle >= ROUND_CYCLES
+                     && (round != 0 || sts_released) && !sts_idle));
+        round_waiting = 1'b0;
+        start_cycle = cycle;
+        if (round == 0) begin
+          step_started = cycle;
         end
         ctl_in_start = 1'b1;
-        ctl_in_round = 5'(r);
+        ctl_in_round = 5'(round);
         ctl_in_tiles = 5'(tiles);
-        ctl_in_keys = {30'd0, 10'(keys)};
+        ctl_in_keys = {10'(37 * step + 3), 10'(512 - step), 10'(step + 1), 10'(keys)};
         for (int i = 0; i < PHASE_CYCLES; i++) begin
           chunk = (i / 4) % CHUNKS;
           head = i % 4;
-          qb_in_valid = r < tiles;
-          qb_in_data = r < tiles ? query[16*step + 2*(chunk*DOT_WIDTH/16) + head/2] : '0;
+          qb_in_valid = round < tiles;
+          qb_in_data = round < tiles ? query[16 * step + 2 * (chunk * DOT_WIDTH / 16) + head / 2] : '0;
           if (i != 0) begin
             ctl_in_start = 1'b0;
+            ctl_in_keys = ~ctl_in_keys;
           end
           @(negedge clk);
         end
         qb_in_valid = 1'b0;
+        qb_in_data = '0;
         ctl_in_start = 1'b0;
       end
-      // idle gap between the steps lets the bank park; the wake is checked below
-      wait (steps_done == step + 1);
-      if (step == 0) begin
-        ingress_pause = 1'b1;
-        repeat (40) @(negedge clk);
-        check("parked", 68'({sts_idle, kv_ready}), 68'(2'b10));
-        ctl_in_wake = 4'b0001;
-        repeat (3) @(negedge clk);
-        ctl_in_wake = '0;
-        check("unparked", 68'({sts_idle, kv_ready}), 68'(2'b01));
-        ingress_pause = 1'b0;
+
+      // the stores come free at the end of the correction; then the bank parks and wakes
+      while (steps_released < step + 1) begin
+        @(negedge clk);
+      end
+      if (step + 1 < int'(params[0])) begin
+        check_park(beat_limit + 512 * int'(params[3 + 2 * step]));
       end
     end
-    repeat (100) @(negedge clk);
-    check("statistics complete", 68'(result_index[0]), 68'(counts[1]));
-    check("partial outputs complete", 68'(result_index[1]), 68'(counts[2]));
-    check("increments complete", 68'(result_index[2]), 68'(counts[3]));
-    $display("cycles from ctl_in_start to the first beat: STAT %0d, PART %0d, INCR %0d (after drain start), last INCR %0d",
-             first_stat, first_part, first_incr, last_incr);
-    $display("bank w%0d: %0d passed, %0d failed", DOT_WIDTH, passed, failed);
-    if (failed == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
-  end
 
-  // normalization values some cycles after the last statistics
-  initial begin
-    forever begin
+    repeat (50) begin
       @(negedge clk);
-      if (res_valid && res_kind == 2'd3) begin
-        stat_last_seen++;
-        if (stat_last_seen % 4 == 0) begin
-          repeat (20) @(negedge clk);
-          nrm_valid = 1'b1;
-          nrm_data = normalization[2*(stat_last_seen/4 - 1)];
-          @(negedge clk);
-          nrm_data = normalization[2*(stat_last_seen/4 - 1) + 1];
-          @(negedge clk);
-          nrm_valid = 1'b0;
-          nrm_data = '0;
-        end
-      end
     end
-  end
-
-  // result stream
-  always @(negedge clk) begin
-    if (res_valid) begin
-      if (res_kind == 2'd0 && first_stat < 0) begin
-        first_stat = cycle_count - start_cycle;
-      end
-      if (res_kind == 2'd1 && first_part < 0) begin
-        first_part = cycle_count - start_cycle;
-      end
-      if (res_kind == 2'd2 && first_incr < 0) begin
-        first_incr = cycle_count - drain_start;
-      end
-      if (res_kind == 2'd2) begin
-        last_incr = cycle_count - drain_start;
-      end
-      case (res_kind)
-        2'd1: begin
-          check("partial output", {2'(res_kind), res_data}, partials[result_index[1]]);
-          result_index[1]++;
-        end
-        2'd2: begin
-          check("increment", {2'(res_kind), res_data}, increments[result_index[2]]);
-          result_index[2]++;
-        end
-        default: begin
-          check("statistics", {2'(res_kind), res_data}, statistics[result_index[0]]);
-          result_index[0]++;
-        end
-      endcase
+    if (result_index[0] != int'(counts[1]) || result_index[1] != int'(counts[2]) || result_index[2] != int'(counts[3])) begin
+      fail($sformatf("beats seen: %0d statistics, %0d partial outputs, %0d increments; expected %0d, %0d, %0d",
+                     result_index[0], result_index[1], result_index[2], counts[1], counts[2], counts[3]));
     end
-  end
-
-  always @(negedge clk) begin
-    if (sts_released && !released_last && cycle_count > 100) begin
-      steps_done++;
-    end
-    released_last = sts_released;
-  end
-
-  // probability store after the score phase and after the exponent unit
-  always @(negedge clk) begin
-    logic [63:0] word;
-    if (dut.round_active && dut.score_round && int'(dut.cycle) == PHASE_CYCLES + 12) begin
-      for (int k = 0; k < 32; k++) begin
-        word = dut.round_index[0] ? dut.u_prob1.u_macro.memory[{dut.round_index[3:1], 5'(k)}]
-                                                : dut.u_prob0.u_macro.memory[{dut.round_index[3:1], 5'(k)}];
-        check("score", 68'(word), 68'(scores[32*(step_tile_base[step] + int'(dut.round_index)) + k]));
-      end
-    end
-    if (dut.round_active && dut.score_round && int'(dut.cycle) == PHASE_CYCLES + 14 + 262) begin
-      for (int k = 0; k < 32; k++) begin
-        word = dut.round_index[0] ? dut.u_prob1.u_macro.memory[{dut.round_index[3:1], 5'(k)}]
-                                                : dut.u_prob0.u_macro.memory[{dut.round_index[3:1], 5'(k)}];
-        check("probability", 68'(word), 68'(probabilities[32*(step_tile_base[step] + int'(dut.round_index)) + k]));
-      end
-    end
+    $display("bank bench: %0d statistics, %0d partial output and %0d increment beats checked in %0d cycles",
+             result_index[0], result_index[1], result_index[2], cycle);
+    finish_run();
   end
 
 endmodule

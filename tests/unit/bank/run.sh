@@ -1,14 +1,21 @@
 #!/usr/bin/env bash
-# bank unit bench at 16 and 8 lanes; exits non-zero on any mismatch
+# bank bench at 16 lanes and, with a package copy that sets DOT_WIDTH to 8, at 8 lanes
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 out=build/bank_rtl/unit
 mkdir -p "$out"
-python3 tests/unit/bank/gen_bank.py --output "$out/vectors" --seed 1
+
+# the committed vectors must match their generator
+python3 tests/unit/bank/gen_bank.py --output "$out/vectors"
+for file in "$out"/vectors/*.hex; do
+  cmp -s "$file" "tests/cases/bank/$(basename "$file")" || { echo "tests/cases/bank differs from gen_bank.py"; exit 1; }
+done
+
+sed 's/DOT_WIDTH = 16;/DOT_WIDTH = 8;/' rtl/kve_pkg.sv > "$out/kve_pkg_w8.sv"
+grep -q "DOT_WIDTH = 8;" "$out/kve_pkg_w8.sv"
 
 sources=(
-  rtl/kve_pkg.sv
   rtl/kve_tables_pkg.sv
   rtl/kve_fix_to_float.sv
   rtl/kve_exp2diff.sv
@@ -33,9 +40,11 @@ sources=(
 
 status=0
 for width in 16 8; do
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 -Irtl --top-module kve_bank_tb \
-    -GDOT_WIDTH=$width -Mdir "$out/obj_w$width" "${sources[@]}" > "$out/build_w$width.log" 2>&1
-  "$out/obj_w$width/Vkve_bank_tb" +vectors="$out/vectors" | tee "$out/run_w$width.log"
-  tail -n 3 "$out/run_w$width.log" | grep -q "BENCH PASS" || status=1
+  package=rtl/kve_pkg.sv
+  [ "$width" = 8 ] && package="$out/kve_pkg_w8.sv"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module kve_bank_tb \
+    -Mdir "$out/obj_w$width" "$package" "${sources[@]}" > "$out/build_w$width.log" 2>&1
+  "$out/obj_w$width/Vkve_bank_tb" +period_ns=1.176 | tee "$out/run_w$width.log"
+  [ "$(tail -n 1 "$out/run_w$width.log")" = "BENCH PASS" ] || status=1
 done
 exit $status
