@@ -92,3 +92,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the physical flow"
+
+# the bank's own ports: exact result beats, east copies, release and park timing
+[[extra_bench]]
+top = "kve_bank_tb"
+files = ["tests/unit/bank/kve_bank_tb.sv"]
+plusargs = ["+seed=1"]
