@@ -1,16 +1,24 @@
-`timescale 1ns / 1ps
-
 module kve_merge_unit_tb;
 
-  localparam int MAX_EVENTS = 4096;
-  localparam int MAX_NAMES = 64;
-  localparam int MAX_STEPS = 4;
+  timeunit 1ns;
+  timeprecision 1ps;
 
+  localparam int MAX_EVENTS = 8192;
+  localparam int MAX_NAMES = 128;
+  localparam int MAX_STEPS = 8;
+
+  real  period_ns = 1.176;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   int   cycle = 0;
 
-  always #1 clk = !clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -28,7 +36,7 @@ module kve_merge_unit_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "build/merge_rtl/unit";
+      folder = "tests/cases/merge";
     end
     $readmemh({folder, "/meta.hex"}, meta);
     $readmemh({folder, "/events.hex"}, events);
@@ -255,6 +263,11 @@ module kve_merge_unit_tb;
     end
     $display("checked %0d nrm beats, %0d output beats, %0d eviction lists", nrm_count, out_count, evict_step);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 

@@ -4,14 +4,19 @@ cd "$(dirname "$0")/../../.."
 
 build=build/merge_rtl/unit
 mkdir -p "$build"
-python3 tests/unit/merge/merge_vectors.py "$build" --seed "${SEED:-1}"
+
+# the committed vectors must match their generator
+python3 tests/unit/merge/merge_vectors.py "$build/vectors"
+for file in "$build"/vectors/*.hex; do
+  cmp -s "$file" "tests/cases/merge/$(basename "$file")" || { echo "tests/cases/merge differs from merge_vectors.py"; exit 1; }
+done
 
 arithmetic=(rtl/kve_fp32_add.sv rtl/kve_fp32_mul_bf16.sv rtl/kve_fp32_mul_to_bf16.sv rtl/kve_exp2diff.sv rtl/kve_recip.sv)
 if [ -n "${ARITHMETIC:-}" ]; then
   read -r -a arithmetic <<< "$ARITHMETIC"
 fi
 
-verilator --binary --timing -j 3 -Wno-fatal --assert --top-module kve_merge_unit_tb \
+verilator --binary --timing -j 2 -Wno-fatal --assert --top-module kve_merge_unit_tb \
   -Mdir "$build/obj" -o unit_tb \
   rtl/kve_pkg.sv rtl/kve_tables_pkg.sv "${arithmetic[@]}" \
   rtl/kve_regfile_128x64.sv rtl/kve_sram_256x64.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x64.sv \
@@ -19,5 +24,5 @@ verilator --binary --timing -j 3 -Wno-fatal --assert --top-module kve_merge_unit
   rtl/kve_merge_names.sv rtl/kve_merge_scores.sv rtl/kve_merge_evict.sv rtl/kve_merge.sv \
   tests/unit/merge/kve_merge_unit_tb.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
-"$build/obj/unit_tb" +vectors="$build" | tee "$build/run.log"
-grep -q '^1 passed, 0 failed$' "$build/run.log"
+"$build/obj/unit_tb" +period_ns=1.176 | tee "$build/run.log"
+[ "$(tail -n 1 "$build/run.log")" = "BENCH PASS" ]
