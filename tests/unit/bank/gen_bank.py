@@ -6,17 +6,22 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from numerics import (BF16_NEG_INF, bf16_max, exp2diff, fix_to_bf16, fix_to_fp32, fp32_add,  # noqa: E402
-                      fp32_mul_bf16, fp32_mul_to_bf16, increment, recip, score_product, unpack,
-                      value_product)
+from numerics import (BF16_NEG_INF, bf16_max, bf16_to_float, exp2diff, fix_to_bf16, fix_to_fp32,  # noqa: E402
+                      float_to_bf16, fp32_add, fp32_mul_bf16, fp32_mul_to_bf16, increment, recip,
+                      score_product, unpack, value_product)
 
 HEADS = 4
 DIMS = 128
 KEYS_PER_TILE = 32
 RES_STAT, RES_PART, RES_INCR, RES_STAT_LAST = 0, 1, 2, 3
 
-# steps of the bench: tiles and this bank's key count
-STEPS = [(2, 45), (3, 64), (1, 20), (16, 500)]
+# Steps of the bench: tiles, this bank's key count, and whether merge's values come from a bank
+# elsewhere whose maximum lies 15 above this bank's, with L between 1,024 and 2,048.
+# That step brings increments down to 2^-40 and picks reciprocals whose correction factor
+# products are one carry from 2^-12 of the product away from a set guard bit.
+STEPS = [(2, 45, False), (3, 64, False), (1, 20, False), (16, 500, False), (2, 64, True)]
+FAR_ABOVE = 15.0
+RECIPROCAL_FIELD = 116
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases", "bank")
 
 
@@ -30,7 +35,21 @@ def probability_units(p_bf16):
     return significand << (exponent + 23) if significand else 0
 
 
-def step_data(rng, tiles, keys):
+def carrying_reciprocal(rng, factor):
+    # a reciprocal in [2^-11, 2^-10), so L up to 2,048, whose significand has bit 6 clear and whose
+    # significand product with the BF16 factor has a clear guard bit (22 or 23) above ones down to
+    # bit 11, where one exists
+    factor_significand = 128 | factor & 0x7F
+    for _ in range(1 << 16):
+        mantissa = rng.getrandbits(23) & ~(1 << 6)
+        product = factor_significand * (1 << 23 | mantissa)
+        guard = 22 + (product >> 31)
+        if product >> 11 & ((2 << (guard - 11)) - 1) == (1 << (guard - 11)) - 1:
+            break
+    return RECIPROCAL_FIELD << 23 | mantissa
+
+
+def step_data(rng, tiles, keys, far=False):
     query = [[fp8_code(rng, 3, 7) for _ in range(DIMS)] for _ in range(HEADS)]
     key_codes = [[[fp8_code(rng, 0, 7) for _ in range(DIMS)] for _ in range(KEYS_PER_TILE)] for _ in range(tiles)]
     value_codes = [[[rng.randrange(256) for _ in range(KEYS_PER_TILE)] for _ in range(DIMS)] for _ in range(tiles)]
@@ -78,8 +97,12 @@ def step_data(rng, tiles, keys):
         total = 0
         for t in range(tiles):
             total = fp32_add(total, fp32_mul_bf16(sums[t][h], exp2diff(maxima[t][h], maximum)))
+        if far:
+            maximum = float_to_bf16(bf16_to_float(maximum) + FAR_ABOVE)
+            reciprocals.append(carrying_reciprocal(rng, exp2diff(maxima[0][h], maximum)))
+        else:
+            reciprocals.append(recip(total))
         final_maxima.append(maximum)
-        reciprocals.append(recip(total))
 
     increments = []
     for t in range(tiles):
@@ -115,8 +138,8 @@ def main():
 
     params, query_words, beats, normalization = [len(STEPS)], [], [], []
     statistics, partials, increments = [], [], []
-    for tiles, keys in STEPS:
-        data = step_data(rng, tiles, keys)
+    for tiles, keys, far in STEPS:
+        data = step_data(rng, tiles, keys, far)
         params += [tiles, keys]
 
         # query words 2c + h/2: chunk c of heads h and h + 1

@@ -5,10 +5,10 @@ module kve_bank_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_BEATS = 12288;
+  localparam int MAX_BEATS = 16384;
   localparam int MAX_RESULTS = 8192;
   localparam int RESET_CYCLES = 16;
-  localparam int RUN_LIMIT = 100000;
+  localparam int RUN_LIMIT = 64 * ROUND_CYCLES;
 
   // Ingress and park timing at the ports. After the last beat offered at edge E the bank counts
   // 16 quiet cycles behind its kv_valid register, so its kv_ready register falls at edge E + 17,
@@ -132,10 +132,10 @@ module kve_bank_tb;
   end
 
   // vectors from gen_bank.py
-  logic [15:0]  params [9];
-  logic [255:0] query [64];
+  logic [15:0]  params [12];
+  logic [255:0] query [128];
   logic [127:0] beats [MAX_BEATS];
-  logic [127:0] normalization [8];
+  logic [127:0] normalization [16];
   logic [65:0]  statistics [128];
   logic [65:0]  partials [MAX_RESULTS];
   logic [65:0]  increments [512];

@@ -7,6 +7,7 @@ out=build/bank_rtl/unit
 mkdir -p "$out"
 
 # the committed vectors must match their generator
+rm -rf "$out/vectors"
 python3 tests/unit/bank/gen_bank.py --output "$out/vectors"
 for file in "$out"/vectors/*.hex; do
   cmp -s "$file" "tests/cases/bank/$(basename "$file")" || { echo "tests/cases/bank differs from gen_bank.py"; exit 1; }

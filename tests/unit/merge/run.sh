@@ -6,6 +6,7 @@ build=build/merge_rtl/unit
 mkdir -p "$build"
 
 # the committed vectors must match their generator
+rm -rf "$build/vectors"
 python3 tests/unit/merge/merge_vectors.py "$build/vectors"
 for file in "$build"/vectors/*.hex; do
   cmp -s "$file" "tests/cases/merge/$(basename "$file")" || { echo "tests/cases/merge differs from merge_vectors.py"; exit 1; }
