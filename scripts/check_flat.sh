@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/check_flat.sh clock|timing
-# Flat analysis of the top with both partitions in sta. KVE_STAGE picks the databases and SPEF
-# files (default 6_final), and KVE_WORK is the folder for netlists and logs. Without a SPEF file
-# the analysis still runs on the netlists and prints its figures, and the check fails.
+# KVE_STAGE picks the databases and SPEF files (default 6_final), and KVE_WORK is the folder for
+# netlists and logs. Without a SPEF file the analysis still runs on the netlists and prints its
+# figures, and the check fails.
 set -uo pipefail
 kind=${1:-}
 case "$kind" in

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/check_reset_x.sh
-# Four-state run of the top's netlist with both partitions' netlists. KVE_STAGE picks the
-# databases (default 6_final), KVE_DATABASE replaces the top's own, and KVE_WORK is the folder
-# for netlists, models and logs.
+# KVE_STAGE picks the databases (default 6_final), KVE_DATABASE replaces the top's own, and
+# KVE_WORK is the folder for netlists, models and logs.
 set -uo pipefail
 check_name=reset_x
 level=kve_top

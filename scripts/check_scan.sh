@@ -7,17 +7,19 @@ check_name=scan
 level=${1:-}
 source "$(dirname "$0")/gate_common.sh"
 
+bank=$(package_chains BANK_CHAINS)
+merge=$(package_chains MERGE_CHAINS)
+top_clk=$(package_chains TOP_CLK_CHAINS)
+top_axi=$(package_chains TOP_AXI_CHAINS)
+[ -n "$bank" ] && [ -n "$merge" ] && [ -n "$top_clk" ] && [ -n "$top_axi" ] ||
+  finish_fail "chain counts missing from rtl/kve_pkg.sv"
 case "$level" in
-  kve_bank) chains=$(package_chains BANK_CHAINS) ;;
-  kve_merge) chains=$(package_chains MERGE_CHAINS) ;;
-  kve_top) chains=$(package_chains SCAN_CHAINS) ;;
+  kve_bank) chains=$bank ;;
+  kve_merge) chains=$merge ;;
+  kve_top) chains=$((4 * bank + merge + top_clk + top_axi)) ;;
   *) finish_fail "unknown level '$level'" ;;
 esac
-if [ "$level" = kve_top ]; then
-  # SCAN_CHAINS is an expression in the package, so the top's count is added up here
-  chains=$(( 4 * $(package_chains BANK_CHAINS) + $(package_chains MERGE_CHAINS) \
-    + $(package_chains TOP_CLK_CHAINS) + $(package_chains TOP_AXI_CHAINS) ))
-fi
+
 require_tool openroad
 require_tool iverilog
 work=${KVE_WORK:-$root/build/checks/scan/$stage}

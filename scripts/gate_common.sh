@@ -1,4 +1,4 @@
-# Shared by the gate-level checks, which source it after setting check_name.
+# Shared by the checks' shell scripts, which source it after setting check_name and level.
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 stage=${KVE_STAGE:-6_final}
@@ -16,12 +16,9 @@ require_file() {
   [ -f "$1" ] || finish_fail "missing file $1"
 }
 
-# chain count of a level from the package
+# a chain count from the package, empty when it is not a plain number there
 package_chains() {
-  local count
-  count=$(sed -n "s/.*localparam int $1 = \([0-9]*\);.*/\1/p" "$root/rtl/kve_pkg.sv")
-  [ -n "$count" ] || finish_fail "no $1 in rtl/kve_pkg.sv"
-  echo "$count"
+  sed -n "s/.*localparam int $1 = \([0-9]*\);.*/\1/p" "$root/rtl/kve_pkg.sv"
 }
 
 # database of a level: KVE_DATABASE replaces the checked level's own

@@ -1,0 +1,225 @@
+Kangasala-KVE checks
+====================
+
+The project's own checks cover the targets that the sign-off command does not measure: scan shift
+through every chain, a four-state run from reset, the SLVT share, utilization at floorplan, idle
+power, clock insertion and skew through the hierarchy, and flat timing across the top and its
+partitions. Each check is a make target in ``checks.mk``, reads the flow's databases under
+``build/flow/LEVEL/results/`` and writes its netlists, models and logs under ``build/checks/``.
+Its last line is ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and it exits with a non-zero
+status on a miss. A check that cannot run, for a missing tool or file, a crash, a time-out or a
+tool output that it cannot read, fails.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - default input
+   * - ``make check-scan``
+     - scan shift through every chain of ``LEVEL``, or of every level
+     - ``6_final.odb`` of the level, and at the top of both partitions
+   * - ``make check-reset-x``
+     - four-state run of the top from unknown flops through both resets
+     - ``6_final.odb`` of every level
+   * - ``make check-slvt``
+     - SLVT share of ``LEVEL``, or of every level and of the whole design
+     - ``6_final.odb`` of every level
+   * - ``make check-utilization``
+     - utilization of ``LEVEL``, or of both partitions, at floorplan
+     - ``2_floorplan.odb`` of the partitions
+   * - ``make check-power``
+     - idle against busy standard-cell power in the workload run
+     - ``6_final.odb`` and ``6_final.spef`` of every level
+   * - ``make check-clock``
+     - insertion and skew of ``clk``, flat
+     - ``6_final.odb`` and ``6_final.spef`` of every level
+   * - ``make check-flat-timing``
+     - setup and hold in func and shift mode, flat
+     - ``6_final.odb`` and ``6_final.spef`` of every level
+   * - ``make checks``
+     - all of the above
+     -
+   * - ``make checks-rejects``
+     - every check on its bad input, failing if one is accepted
+     - as the check
+
+``CHECK_STAGE`` replaces ``6_final`` by another stage of the flow, for example
+``make checks CHECK_STAGE=3_place`` on the placed databases, and ``CHECK_FLOORPLAN_STAGE`` replaces
+``2_floorplan``. The scripts read the same settings from ``KVE_STAGE`` and ``KVE_LEVELS``, and
+``KVE_DATABASE`` replaces the database of the checked level, which is how the bad inputs are fed
+to them. The simulation and timing checks write each database's netlist with
+``scripts/write_netlist.tcl``, without taps, fill and decap, and reuse it until the database
+changes.
+
+Checks
+------
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/check_scan.sh LEVEL`` simulates the level's netlist in Icarus with the kit's cell models,
+at the top together with both partitions' netlists and the SRAM models of the testbench. The kit
+has Verilog models of its RVT cells only. The script renames them for LVT and SLVT and gives the
+flop outputs 10 ps of delay, so that a flop behind a clock gate, whose edge comes a delta cycle
+after the ungated one, still samples the old value of its neighbour. With ``scan_en`` high and
+both clocks at the shift period of 10 ns, ``scripts/scan_shift_tb.sv`` drives a different
+pseudo-random sequence into every ``scan_in`` for 350 cycles and records every ``scan_out``.
+
+The length of a chain is the one delay at which the sequence comes out whole. Because ``SDFH``
+has only ``QN``, a chain of odd length must return the sequence inverted and one of even length
+must return it true. The check passes when every chain returns its sequence, the number of chains
+equals the package's count (``BANK_CHAINS``, ``MERGE_CHAINS``, and at the top the sum over all
+partition copies, ``TOP_CLK_CHAINS`` and ``TOP_AXI_CHAINS``), no chain holds more than 250 flops,
+every chain has the polarity of its length, and the lengths add up to the number of scan flops in
+the netlists. A chain longer than 286 flops cannot be measured in 350 cycles and is reported as
+broken.
+
+Its bad input is made by ``tests/checks/scan_cut.tcl``, which leaves the ``SI`` of the hundredth
+flop of the bank's first chain unconnected. The check must report chain 0 as broken.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The register-transfer code does not elaborate in Icarus 13 (``iverilog -g2012``), so
+``scripts/check_reset_x.sh`` runs the top's netlist with both partitions' netlists and the same
+four-state cell models as the scan check. Icarus stops on three constructs of the source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - construct
+     - where
+     - Icarus 13
+   * - a bit or part select applied to a function call, such as ``prefix_add(a, b, c)[7:0]``
+     - 44 places in ``kve_exp2diff``, ``kve_fix_to_float``, ``kve_fp32_add``,
+       ``kve_fp32_mul_bf16``, ``kve_fp32_mul_to_bf16``, ``kve_quantize`` and ``kve_recip``
+     - syntax error
+   * - a function port of unpacked array type (``compress(input logic [15:0] in_rows [8])``),
+       and whole unpacked arrays assigned to each other inside it or in an ``always`` block
+     - ``compress`` in ``kve_fp32_mul_bf16``, ``kve_fp32_mul_to_bf16``, ``kve_quantize`` and
+       ``kve_recip``, the row tree in ``kve_exp2diff``
+     - not supported, type mismatch at elaboration
+   * - concurrent assertions (``assert property``)
+     - ``kve_merge``, ``kve_merge_queue``, ``kve_merge_scores``, ``kve_round_control``,
+       ``kve_top``, ``kve_top_output``
+     - not supported, skipped with ``-gno-assertions``
+
+Every flop, latch and SRAM word starts unknown. ``scripts/reset_x_tb.sv`` holds every input at a
+known idle value, keeps ``rst_n`` low for its minimum of 16 ``clk`` cycles and ``axi_rst_n`` low
+for its minimum of 4 ``axi_clk`` cycles, both from the start, as the specification's section
+*Clocks and resets* gives them. From edge L + 4 of the ``rst_n`` sequence on, the first edge out
+of reset, it samples every control output of the top at each falling edge of ``clk`` for 400
+cycles, which covers merge's clear of its score SRAMs. The check passes when all 29 bits are 0 or
+1 in every sample.
+
+.. list-table:: Control outputs
+   :header-rows: 1
+
+   * - interface
+     - outputs
+   * - query
+     - ``query_ready``
+   * - ingress
+     - ``kv0_ready`` to ``kv3_ready``
+   * - attention output
+     - ``out_valid``, ``out_last``
+   * - eviction list
+     - ``evict_valid``, ``evict_slot``, ``evict_last``
+   * - AXI4-Lite
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``,
+       ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp``
+
+Its bad input is made by ``tests/checks/reset_hold.tcl``, which feeds the register behind
+``out_valid`` its own value through an inverter instead of its next state, so that the reset no
+longer reaches it. The check must report ``out_valid`` as unknown.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/check_slvt.tcl`` counts, in each level's database, the standard cells whose master name
+ends in ``_SL``. Taps, fill and decap, the LEF classes CORE WELLTAP and CORE SPACER, carry no
+logic and come in every threshold, so they are left out of both counts. Tie cells are counted.
+Macros and partitions are counted through their own levels. The share of the whole design counts
+the top's own cells and each partition once for every instance of it at the top. The check passes
+when no level and not the whole design is above 28%.
+
+Its bad input is made by ``tests/checks/slvt_swap.tcl``, which swaps every fourth LVT or RVT cell
+of the bank to its SLVT twin.
+
+Utilization
+~~~~~~~~~~~
+
+``scripts/check_utilization.tcl`` divides the area of the standard cells, taps and fill left out,
+plus the macro area by the core area of ``2_floorplan.odb``, which holds the scan flops and
+precedes any repair. The targets are the flow document's (*Kangasala-KVE implementation flow*,
+section *Floorplan*): 54% for the bank and 52% for merge. The check passes within one point of
+the target.
+
+Its bad input is made by ``tests/checks/utilization_wide.tcl``, which draws the bank's core and
+die 20 um wider.
+
+Idle power
+~~~~~~~~~~
+
+``scripts/check_power.sh`` builds the top-level testbench in Verilator around the netlists of all
+three levels, with the kit's combinational models and two-state models of its sequential cells,
+which Verilator cannot read from the kit. The workload run (``+test=workload``) must pass on the
+netlists. It prints ``FIGURE busy_start_ns`` and ``busy_end_ns``, the value beats of tiles 3 and
+14 of the sustained workload, and ``idle_start_ns`` and ``idle_end_ns``, 3,000 cycles without
+traffic in which every bank has parked. The run is repeated for each window with
+``scripts/power_tb.sv`` around the bench, which writes the activity of the design between the two
+times to a SAIF file. ``scripts/power.vlt`` keeps the package, the testbench and the SRAM models
+out of the file and each level a module of its own.
+
+``scripts/power.tcl`` reads the flat design in sta at the typical corner with each level's SPEF
+and the functional constraints. OpenSTA's ``read_saif`` stops at a net name that holds the
+hierarchy divider, and synthesis names the nets that it takes out of a module so
+(``u_score/net4459``). The script therefore reads the SAIF file itself and sets each net's toggle
+density and duty on the pins of that net. More than 5% of unmatched names fail the check. It then
+sums the sequential, combinational and clock groups of ``report_power``, which leaves the SRAM
+macros out. The check passes when the idle window's standard-cell power is at most 15% of the
+busy window's.
+
+Its bad input is made by ``tests/checks/gates_open.tcl``, which ties the enable of every partition
+clock gate high.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_flat.sh clock`` reads the top's netlist with both partitions' netlists in sta,
+each level's SPEF on its own instances (``read_spef -path`` for every partition copy), and the
+top's functional constraints with the clocks propagated (``scripts/flat_design.tcl`` and
+``scripts/flat_clock.tcl``). At the slow corner, with the derates taken off, it takes the latest
+arrival of the rising edge of ``clk`` at every register and macro clock pin of all levels.
+Insertion is the latest of these arrivals and skew the difference between the latest and the
+earliest. The check passes at an insertion of at most 595 ps and a skew of at most 100 ps. It
+prints the range of each level and the two extreme pins.
+
+Its bad input is made by ``tests/checks/buffer_chain.tcl``, which puts ten buffers into bank 0's
+gated clock.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/check_flat.sh timing`` reads the same flat design once for each mode, with the top's
+constraints of that mode, the clocks propagated and the slow and fast corners loaded
+(``scripts/flat_timing.tcl``). Clocks, uncertainty, port budgets and derates are the constraints',
+and the partitions' SRAMs carry the 10% derate of the partitions' own constraints. It reports
+setup at the slow corner and hold at the slow and fast corners, WNS and TNS for each, and the ten
+worst paths of each whose start and end lie in different levels or partition copies. The check
+passes when no WNS is negative.
+
+Its bad input is made by ``tests/checks/buffer_chain.tcl``, which puts forty buffers into
+``res_valid[0]``, the result valid from bank 0 to merge.
+
+Missing inputs
+~~~~~~~~~~~~~~
+
+The power, clock and flat timing checks need each level's SPEF. Without one they still read the
+netlists and print their figures, which then rest on pin loads alone, and end with
+``CHECK FAIL name: missing file PATH``. The flat checks on a database before the clock tree
+measure an unbuffered clock, so their figures are meaningless there.
