@@ -5,7 +5,7 @@ module kve_merge_unit_tb;
 
   localparam int MAX_EVENTS = 8192;
   localparam int MAX_NAMES = 128;
-  localparam int MAX_STEPS = 8;
+  localparam int MAX_STEPS = 12;
 
   real  period_ns = 1.176;
   logic clk = 1'b0;

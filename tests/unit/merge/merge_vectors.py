@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import random
 import sys
@@ -10,6 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from numerics import (  # noqa: E402
     BF16_NEG_INF,
     bf16_max,
+    bf16_to_float,
     exp2diff,
     float_to_bf16,
     float_to_fp32,
@@ -49,6 +51,8 @@ STEPS = [
     dict(tiles=1, keys=(32, 32, 32, 32), recent=64, before=64, after=0, repeated=True),
     dict(tiles=2, keys=(64, 0, 0, 0), recent=0, before=0, after=0, halfway="bank 0"),
     dict(tiles=1, keys=(32, 32, 32, 32), recent=0, before=0, after=0, halfway="every bank"),
+    dict(tiles=2, keys=(64, 0, 64, 0), recent=0, before=0, after=0, carry=True),
+    dict(tiles=4, keys=(128, 128, 128, 128), recent=0, before=0, after=0, binades=True),
 ]
 
 def hex_line(value, digits):
@@ -108,6 +112,82 @@ def halfway_statistics(rng, head, tile, mode):
     return [(maximum, 0x3E800000, parts[b]) for b in range(BANKS)]
 
 
+def carrying_total(factor):
+    # an FP32 total whose product with the BF16 factor rounds up from a kept significand of all
+    # ones, so that the rounding carry runs through every place
+    factor_significand = 128 | factor & 0x7F
+    for low, high in ((0xFFFFFF80, 0xFFFFFFFF), (0x7FFFFFC0, 0x7FFFFFFF)):
+        significand = -(-low // factor_significand)
+        if significand < 1 << 24 and significand * factor_significand <= high:
+            return 137 << 23 | significand & 0x7FFFFF
+    return None
+
+
+def halfway_total(rng, factor):
+    # an FP32 total whose product with the BF16 factor lies exactly halfway between two FP32
+    # values with an even lower neighbour, so that it rounds down only with a clear sticky bit
+    factor_significand = 128 | factor & 0x7F
+    for _ in range(1 << 12):
+        significand = 1 << 23 | rng.getrandbits(23)
+        product = significand * factor_significand
+        place = 7 + (product >> 31)
+        if product & ((2 << place) - 1) == 1 << (place - 1):
+            return 137 << 23 | significand & 0x7FFFFF
+    return None
+
+
+def carry_statistics(rng, head):
+    # Tile 1 raises the maximum, so the running sum and bank 2's tile sum are scaled by factors
+    # below 1. The running sum's product rounds up from a kept significand of all ones. Bank 2's
+    # does the same for heads 0 and 1 and lies exactly halfway for heads 2 and 3.
+    first = float_to_bf16(2.0 + head)
+    while True:
+        raised = float_to_bf16(bf16_to_float(first) + rng.uniform(0.05, 0.95))
+        lower = float_to_bf16(bf16_to_float(raised) - rng.uniform(0.05, 0.95))
+        old_total = carrying_total(exp2diff(first, raised))
+        factor = exp2diff(lower, raised)
+        bank_total = carrying_total(factor) if head < 2 else halfway_total(rng, factor)
+        if old_total is not None and bank_total is not None:
+            break
+    masked = (BF16_NEG_INF, 0, [0] * DIMS)
+    partials = [float_to_fp32(rng.uniform(-4.0, 4.0)) for _ in range(DIMS)]
+    tile0 = [(first, fp32_add(old_total, 0xBF800000), partials), masked, (first, 0x3F800000, partials), masked]
+    tile1 = [(raised, 0x3F800000, partials), masked, (lower, bank_total, partials), masked]
+    return tile0, tile1
+
+
+def rounding_increment(rng, old_sum, lost):
+    # A larger increment whose sum with old_sum lies exactly halfway, or just above halfway
+    # through the sticky bit alone, with an even kept significand, so that only the old sum's
+    # trailing zeros decide the rounding.
+    significand = 1 << 23 | old_sum & 0x7FFFFF
+    zeros = (significand & -significand).bit_length() - 1
+    distance = zeros + 1
+    for place in range(zeros + 4, min(zeros + 12, 25)) if lost else ():
+        if significand >> (place - 3) & 7 == 4:
+            distance = place
+            break
+    increment = 1 << 23 | rng.getrandbits(22)
+    if (increment + (significand >> distance)) % 2:
+        increment ^= 1
+    return ((old_sum >> 23 & 0xFF) + distance) << 23 | increment & 0x7FFFFF
+
+
+def binade_maxima(rng, head):
+    # rising maxima, equal in every bank, near -2^-6 to -2^-17 for heads 0 and 2 (bits below
+    # 2^-10 dropped from a negative value) and 512 to 4,000 for heads 1 and 3, exact powers of two
+    # for heads 0 and 1
+    if head % 2 == 0:
+        values = [-(2.0 ** -(6 + 3.7 * tile)) for tile in range(4)]
+    else:
+        values = [600.0 * 1.85 ** tile for tile in range(4)]
+    if head < 2:
+        values = [2.0 ** round(math.log2(abs(value))) * (1 if value > 0 else -1) for value in values]
+    else:
+        values = [value * rng.uniform(0.97, 1.0) for value in values]
+    return [float_to_bf16(value) for value in values]
+
+
 def tied_increment(old_sum, target):
     # the smallest increment whose sum with old_sum rounds to target, if one exists
     guess = float_to_fp32(fp32_to_float(target) - fp32_to_float(old_sum))
@@ -146,6 +226,17 @@ def main():
         make = spread_statistics if step.get("spread") else tile_statistics
         statistics = [[[make(rng, rng.random() < 0.1 or head == step.get("masked_head")) for head in range(HEADS)]
                        for _ in range(tiles)] for _ in range(BANKS)]
+        if step.get("binades"):
+            # every factor is exactly 1, so any error in the fixed-point maximum changes L
+            for head in range(HEADS):
+                for tile, maximum in enumerate(binade_maxima(rng, head)):
+                    for b in range(BANKS):
+                        statistics[b][tile][head] = (maximum, 0x3F800000, statistics[b][tile][head][2])
+        if step.get("carry"):
+            for head in range(HEADS):
+                for tile, entries in enumerate(carry_statistics(rng, head)):
+                    for b, entry in enumerate(entries):
+                        statistics[b][tile][head] = entry
         if step.get("halfway"):
             for tile in range(tiles):
                 for head in range(HEADS):
@@ -216,22 +307,40 @@ def main():
                         increments[slot] = 0 if rng.random() < 0.03 else float_to_fp32(rng.uniform(0.0, 4.0))
         candidates = [BANK_SLOTS * b + k for b in range(BANKS) for k in range(96, 112)]
         if step.get("high_names"):
-            # slots 96 to 111 are fresh here and take small sums with 0 to 23 trailing zeros
-            for slot in candidates:
+            # Slots 96 to 111 are fresh here and take small sums with 0 to 23 trailing zeros. In
+            # bank 2 the sum has at most two more set bits, the lowest one and seven places above,
+            # and is larger than every other bank's.
+            for index, slot in enumerate(candidates):
                 zeros = rng.randrange(24)
                 significand = (rng.getrandbits(23 - zeros) << zeros) | 1 << 23
-                increments[slot] = rng.randint(87, 103) << 23 | significand & 0x7FFFFF
+                field = rng.randint(87, 95)
+                if slot // BANK_SLOTS == 2:
+                    zeros = (4, 5, 6, 7, 12, 13, 14, 15, 20)[index % 9]
+                    significand = 1 << 23 | (1 << zeros + 7 if zeros < 16 else 0) | 1 << zeros
+                    field = rng.randint(96, 100)
+                increments[slot] = field << 23 | significand & 0x7FFFFF
         if step.get("ties"):
-            # The candidates end lowest, in pairs of neighbours in sum order whose sums tie after
-            # rounding. The increments lie 0 to 22 binades above the old sums, so the old sum is
-            # the smaller operand and its trailing zeros decide the sticky bit.
+            # The candidates end lowest, in pairs whose sums tie after rounding. Each bank 2 slot
+            # pairs with a lower slot of bank 0 or 1 and ends lowest, with a sum that rounds at or
+            # just above a halfway point. The other pairs are neighbours in sum order. The
+            # increments lie above the old sums, so the old sum is the smaller operand and its
+            # trailing zeros decide the sticky bit.
             for slot in increments:
                 if slot not in candidates:
                     increments[slot] = float_to_fp32(rng.uniform(3.0, 4.0))
             candidates.sort(key=lambda slot: (sums[slot], slot))
-            for low, high in zip(candidates[0::2], candidates[1::2]):
-                field = max(sums[high] >> 23 & 0xFF, 80) + rng.randrange(23)
-                increments[high] = min(field, 126) << 23 | rng.getrandbits(23)
+            pairs = []
+            for high in [slot for slot in candidates if slot // BANK_SLOTS == 2 and sums[slot]]:
+                low = next((slot for slot in candidates if slot < BANK_SLOTS * 2 and sums[slot] <= sums[high]
+                            and all(slot not in pair for pair in pairs)), None)
+                if low is not None:
+                    pairs.append((low, high))
+            rest = [slot for slot in candidates if all(slot not in pair for pair in pairs)]
+            for index, (low, high) in enumerate(pairs + list(zip(rest[0::2], rest[1::2]))):
+                if index < len(pairs):
+                    increments[high] = rounding_increment(rng, sums[high], index % 9 < 8)
+                else:
+                    increments[high] = rng.randint(123, 126) << 23 | rng.getrandbits(23)
                 target = fp32_add(sums[high], increments[high])
                 tied = tied_increment(sums[low], target)
                 increments[low] = tied if tied is not None else increments[high]
