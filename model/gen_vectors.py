@@ -201,7 +201,7 @@ ALIGNED_TILES = [
 def case_tiles1(case):
     keys = (32, 32, 17, 32)
     floats = None
-    for step, (recent, name_count) in enumerate([(0, 20), (0, 24), (64, 24), (64, 10)]):
+    for step, (recent, name_count) in enumerate([(0, 20), (0, 24), (44, 24), (64, 10)]):
         floats = case.gaussian_query(previous=floats)
         case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 1))
         for bank, first, count, low, high, heads in ALIGNED_TILES[step]:

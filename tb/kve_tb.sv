@@ -238,8 +238,16 @@ module kve_tb;
   int out_stall = 0;
   int axi_stall = 0;
 
+  // out_ready stalls come in bursts of up to 48 cycles, long enough to fill the top's output queue
+  int out_hold = 0;
+
   always @(negedge clk) begin
-    out_ready = out_stall == 0 || $urandom_range(99, 0) >= out_stall;
+    if (out_hold > 0) begin
+      out_hold--;
+    end else if (out_stall > 0 && $urandom_range(99, 0) < out_stall) begin
+      out_hold = $urandom_range(48, 1);
+    end
+    out_ready = out_hold == 0;
   end
 
   // AXI4-Lite master, reset with the slave because both sit in the axi_clk domain. A handshake
@@ -298,9 +306,12 @@ module kve_tb;
       @(posedge axi_drive);
       if (address_done) begin
         s_axi_awvalid = 1'b0;
+        s_axi_awaddr = address ^ 12'h004;
       end
       if (data_done) begin
         s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~data;
+        s_axi_wstrb = ~strobe;
       end
       count++;
     end
@@ -364,6 +375,9 @@ module kve_tb;
     taken_cycle = cycle + 1;
     @(posedge axi_drive);
     s_axi_arvalid = 1'b0;
+
+    // the address is free once taken, so the response must not follow it
+    s_axi_araddr = address ^ 12'h004;
 
     forever begin
       s_axi_rready = axi_stall == 0 || $urandom_range(99, 0) >= axi_stall;
