@@ -54,7 +54,7 @@ $(1)-place: $(1)-global-place
 
 $(1)-cts: $(1)-place
 	$(STAGE) $(BUILD)/$(1)/cts.stamp "$(call orfs,$(1)) do-4_1_cts do-4_cts" \
-	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS)
+	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS) $(wildcard flow/$(1)/*_cts.tcl)
 
 $(1)-global-route: $(1)-cts
 	$(STAGE) $(BUILD)/$(1)/global-route.stamp "$(call orfs,$(1)) do-5_1_grt" \
@@ -66,7 +66,7 @@ $(1)-route: $(1)-global-route
 
 $(1)-final: $(1)-route
 	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-	  $(BUILD)/$(1)/route.stamp $(4)
+	  $(BUILD)/$(1)/route.stamp $(wildcard flow/$(1)/pre_final_report.tcl) $(4)
 endef
 
 $(eval $(call level,kve_bank))
@@ -102,7 +102,7 @@ $(1)-timing: $(1)-place
 	done
 
 $(1)-report: $(1)-final
-	$(STAGE) $(BUILD)/$(1)/report.stamp "for corner in slow fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	$(STAGE) $(BUILD)/$(1)/report.stamp "for corner in slow fast; do KVE_ROOT=$(CURDIR) KVE_BUILD=$(CURDIR)/$(BUILD) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/report_final.tcl > $(BUILD)/$(1)/logs/final_\$$$$corner.log 2>&1 || exit 1; \
 	  cat $(BUILD)/$(1)/reports/final_\$$$$corner.txt; done" \
 	  $(BUILD)/$(1)/final.stamp flow/scripts/report_final.tcl flow/scripts/libraries.tcl constraints/$(1)_func.sdc
@@ -116,7 +116,7 @@ define views
 .PHONY: $(1)-views
 $(1)-views: $(1)-final
 	$(STAGE) $(BUILD)/$(1)/views.stamp "grep -v '^set_driving_cell' $(BUILD)/$(1)/results/6_final.sdc > $(BUILD)/$(1)/results/views.sdc && \
-	  for corner in slow typical fast; do KVE_ROOT=$(CURDIR) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	  for corner in slow typical fast; do KVE_ROOT=$(CURDIR) KVE_BUILD=$(CURDIR)/$(BUILD) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/$(1)/logs/views_\$$$$corner.log 2>&1 || exit 1; done && \
 	  cp $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/results/$(1).v && \
 	  cp $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/$(1).spef && \
@@ -129,8 +129,8 @@ $(foreach level,kve_bank kve_merge,$(eval $(call views,$(level))))
 # every level to GDS, then the sign-off command on each, the partitions first because the
 # top's check of its levels reads their runs
 signoff: kve_bank-report kve_merge-report kve_top-report
-	status=0; for level in kve_bank kve_merge kve_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || status=1; \
+	status=0; for level in bank merge top; do \
+	  signoff run signoff/kve_$$level.toml --out build/signoff/$${level}_full -j $(THREADS) || status=1; \
 	done; exit $$status
 
 
@@ -175,6 +175,7 @@ endef
 $(foreach level,kve_bank kve_merge kve_top,$(eval $(call picture,$(level))))
 
 include ci.mk
+include checks.mk
 
 # the CI checks must reject constraints that match nothing or leave a port unconstrained
 ci-flow-rejects: kve_bank-global-place

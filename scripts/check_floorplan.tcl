@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# top: channels between partitions at most 12 um, and a 2:1 die
+# top: channels between partitions and below the banks at most 12 um, and a 2:1 die
 if {$level eq "kve_top"} {
   set boxes {}
   foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
@@ -121,6 +121,9 @@ if {$level eq "kve_top"} {
     lappend channels [expr {[[lindex $boxes $i] xMin] - [[lindex $boxes [expr {$i - 1}]] xMax]}]
   }
   lappend channels [expr {[[[$block findInst u_merge] getBBox] yMin] - [[lindex $boxes 0] yMax]}]
+  foreach box $boxes {
+    lappend channels [expr {[$box yMin] - [$core yMin]}]
+  }
   foreach channel $channels {
     if {$channel > 12000 || $channel < 0} {
       miss [format "channel of %.2f um, target at most 12 um" [microns $channel]]

@@ -1,10 +1,14 @@
 include = "signoff/kve_merge.limits.toml"
 design = "designs/kve_merge.json"
 
+# the flow's build folder, which -D flow=... points elsewhere for a trial run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/kve_merge/results/1_synth.v"
-odb = "build/flow/kve_merge/results/6_final.odb"
-gds = "build/flow/kve_merge/results/6_final.gds"
+synth = "$flow/kve_merge/results/1_synth.v"
+odb = "$flow/kve_merge/results/6_final.odb"
+gds = "$flow/kve_merge/results/6_final.gds"
 
 # partition port budgets, derived in the flow document
 [[timing.port]]

@@ -2,13 +2,15 @@ source $::env(KVE_ROOT)/flow/scripts/macro_util.tcl
 
 set channel 10.8
 
-# banks in a row along the south edge, bank 0 at the west
+# Banks in a row along the south edge, bank 0 at the west, one channel up. The channel under them
+# holds the ingress registers and port buffers, because the banks' views block M1 to M6 and a wire
+# from a south pin to a cell beside the bank could only pass under it.
 set x [expr {$core_left + $channel}]
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   set bank [[ord::get_db_block] findInst $name]
-  place_at $bank $x $core_bottom R0
+  place_at $bank $x [expr {$core_bottom + $channel}] R0
   set x [expr {$x + [macro_width $bank] + $channel}]
-  set bank_top [expr {$core_bottom + [macro_height $bank]}]
+  set bank_top [expr {$core_bottom + $channel + [macro_height $bank]}]
 }
 
 # merge centered above the banks, one channel up

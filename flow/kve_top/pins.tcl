@@ -5,9 +5,13 @@ proc span {name} {
   return [format "%.3f-%.3f" [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}]]
 }
 
-# query in the upper and attention output in the lower half of the west edge
-set_io_pin_constraint -pin_names [port_names {query_*}] -region left:[expr {$::die_height * 0.5}]-$::die_height
-set_io_pin_constraint -pin_names [port_names {out_*}] -region left:0-[expr {$::die_height * 0.5}]
+# Query in the upper and attention output in the lower half of the band above the banks, on the
+# west edge. Pins beside bank 0 would send both buses down the channel west of it, which also
+# carries the broadcast into bank 0.
+set band_bottom [expr {[[[[ord::get_db_block] findInst u_merge] getBBox] yMin] / double($::dbu)}]
+set band_middle [expr {($band_bottom + $::die_height) / 2}]
+set_io_pin_constraint -pin_names [port_names {query_*}] -region left:$band_middle-$::die_height
+set_io_pin_constraint -pin_names [port_names {out_*}] -region left:$band_bottom-$band_middle
 
 # ingress of each bank at the south edge under that bank
 foreach bank {0 1 2 3} {

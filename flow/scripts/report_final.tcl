@@ -1,8 +1,9 @@
 # functional mode, extracted parasitics, propagated clocks, one corner a session
 set level $::env(KVE_LEVEL)
 set corner $::env(KVE_CORNER)
-set results $::env(KVE_ROOT)/build/flow/$level/results
-set reports $::env(KVE_ROOT)/build/flow/$level/reports
+set build [expr {[info exists ::env(KVE_BUILD)] ? $::env(KVE_BUILD) : "$::env(KVE_ROOT)/build/flow"}]
+set results $build/$level/results
+set reports $build/$level/reports
 
 read_db $results/6_final.odb
 source $::env(KVE_ROOT)/flow/scripts/libraries.tcl
@@ -39,9 +40,9 @@ puts $out [format "cell_area_um2 %.1f" $cell_area]
 puts $out [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
 puts $out "max_slew_violations [sta::max_slew_violation_count]"
 puts $out "max_capacitance_violations [sta::max_capacitance_violation_count]"
-puts $out "max_fanout_violations [sta::max_fanout_violation_count]"
 close $out
 
+report_check_types -max_slew -max_capacitance -violators > $reports/final_${corner}_electrical.txt
 report_clock_skew > $reports/final_${corner}_skew.txt
 report_clock_latency -include_internal_latency >> $reports/final_${corner}_skew.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \

@@ -2,7 +2,8 @@
 # the Liberty view carries only that corner's delays, and its LEF once.
 set level $::env(KVE_LEVEL)
 set corner $::env(KVE_CORNER)
-set results $::env(KVE_ROOT)/build/flow/$level/results
+set build [expr {[info exists ::env(KVE_BUILD)] ? $::env(KVE_BUILD) : "$::env(KVE_ROOT)/build/flow"}]
+set results $build/$level/results
 
 read_db $results/6_final.odb
 source $::env(KVE_ROOT)/flow/scripts/libraries.tcl

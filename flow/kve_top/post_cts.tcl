@@ -1,0 +1,34 @@
+# macro clock pins on the nearest leaf of their clock's register tree
+set block [ord::get_db_block]
+foreach {iterm net_name} $::macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_leaf_*_$net_name" [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer of $net_name for [[$iterm getInst] getName]"
+  }
+  set leaf_net [[$nearest findITerm Y] getNet]
+  $iterm connect $leaf_net
+  puts [format "macro clock pin %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$leaf_net getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+}
+estimate_parasitics -placement
+
+# port delays follow the tree from here
+set ::clock_tree_built 1
+read_sdc $::env(KVE_FLOW_SDC)
+report_clock_latency -include_internal_latency
+repair_timing_helper
+detailed_placement
+check_placement -verbose
