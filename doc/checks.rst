@@ -172,14 +172,15 @@ netlists. It prints ``FIGURE busy_start_ns`` and ``busy_end_ns``, the value beat
 14 of the sustained workload, and ``idle_start_ns`` and ``idle_end_ns``, 3,000 cycles without
 traffic in which every bank has parked. The run is repeated for each window with
 ``scripts/power_tb.sv`` around the bench, which writes the activity of the design between the two
-times to a SAIF file. ``scripts/power.vlt`` keeps the package, the testbench and the SRAM models
-out of the file and each level a module of its own.
+times to a SAIF file. ``scripts/power.vlt`` keeps each level a module of its own, because merge's
+nets were missing from the activity file of a build that left the choice to Verilator.
 
 ``scripts/power.tcl`` reads the flat design in sta at the typical corner with each level's SPEF
 and the functional constraints. OpenSTA's ``read_saif`` stops at a net name that holds the
 hierarchy divider, and synthesis names the nets that it takes out of a module so
 (``u_score/net4459``). The script therefore reads the SAIF file itself and sets each net's toggle
-density and duty on the pins of that net. More than 5% of unmatched names fail the check. It then
+density and duty on the pins of that net. Only the levels' own nets count, not the ports of the
+SRAM models, and more than 5% of unmatched names fail the check. It then
 sums the sequential, combinational and clock groups of ``report_power``, which leaves the SRAM
 macros out. The check passes when the idle window's standard-cell power is at most 15% of the
 busy window's.

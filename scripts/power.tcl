@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 
 # OpenSTA's read_saif stops at a name that holds the divider, and every net that synthesis took
 # out of a module is named so (u_score/net4459). The file is therefore read here, and each net's
-# toggle count and time at 1 go onto the pins of that net. Only nets below the dut count.
+# toggle count and time at 1 go onto the pins of that net. Only the levels' own nets below the
+# dut count: an instance named with the divider is a cell or an SRAM model of a level.
 proc annotate {file seconds} {
   set blocks {}
   set found 0
@@ -17,7 +18,7 @@ proc annotate {file seconds} {
   set channel [open $file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) .*\(TC (\d+)\)} $line -> name low high toggles]} {
-      if {[lrange $blocks 0 3] ne {SAIFILE kve_power_tb bench dut}} {
+      if {[lrange $blocks 0 3] ne {SAIFILE kve_power_tb bench dut} || [string match */* $blocks]} {
         continue
       }
       set instances {}
