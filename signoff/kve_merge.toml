@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the physical flow"
+
+# merge's own ports: normalization beats, outputs and lists from crafted statistics and increments
+[[extra_bench]]
+top = "kve_merge_unit_tb"
+files = ["tests/unit/merge/kve_merge_unit_tb.sv"]
+plusargs = ["+seed=1"]

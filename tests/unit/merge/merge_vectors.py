@@ -315,7 +315,7 @@ def main():
                 significand = (rng.getrandbits(23 - zeros) << zeros) | 1 << 23
                 field = rng.randint(87, 95)
                 if slot // BANK_SLOTS == 2:
-                    zeros = (4, 5, 6, 7, 12, 13, 14, 15, 20)[index % 9]
+                    zeros = (4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 20)[index % 13]
                     significand = 1 << 23 | (1 << zeros + 7 if zeros < 16 else 0) | 1 << zeros
                     field = rng.randint(96, 100)
                 increments[slot] = field << 23 | significand & 0x7FFFFF
@@ -338,7 +338,7 @@ def main():
             rest = [slot for slot in candidates if all(slot not in pair for pair in pairs)]
             for index, (low, high) in enumerate(pairs + list(zip(rest[0::2], rest[1::2]))):
                 if index < len(pairs):
-                    increments[high] = rounding_increment(rng, sums[high], index % 9 < 8)
+                    increments[high] = rounding_increment(rng, sums[high], index % 4 != 3)
                 else:
                     increments[high] = rng.randint(123, 126) << 23 | rng.getrandbits(23)
                 target = fp32_add(sums[high], increments[high])
