@@ -75,7 +75,7 @@ must return it true. The check passes when every chain returns its sequence, the
 equals the package's count (``BANK_CHAINS``, ``MERGE_CHAINS``, and at the top the sum over all
 partition copies, ``TOP_CLK_CHAINS`` and ``TOP_AXI_CHAINS``), no chain holds more than 250 flops,
 every chain has the polarity of its length, and the lengths add up to the number of scan flops in
-the netlists. A chain longer than 286 flops cannot be measured in 350 cycles and is reported as
+the netlists. A chain longer than 285 flops cannot be measured in 350 cycles and is reported as
 broken.
 
 Its bad input is made by ``tests/checks/scan_cut.tcl``, which leaves the ``SI`` of the hundredth
@@ -180,9 +180,10 @@ and the functional constraints. OpenSTA's ``read_saif`` stops at a net name that
 hierarchy divider, and synthesis names the nets that it takes out of a module so
 (``u_score/net4459``). The script therefore reads the SAIF file itself and sets each net's toggle
 density and duty on the pins of that net. Only the levels' own nets count, not the ports of the
-SRAM models, and more than 5% of unmatched names fail the check. It then
-sums the sequential, combinational and clock groups of ``report_power``, which leaves the SRAM
-macros out. The check passes when the idle window's standard-cell power is at most 15% of the
+SRAM models, and more than 5% of unmatched names fail the check. Verilator counts a SAIF file's
+times from time 0, so the density divides the toggles by the window's length, and the duty is
+that of the run up to the window's end. The script then sums the sequential, combinational and
+clock groups of ``report_power``, which leaves the SRAM macros out. The check passes when the idle window's standard-cell power is at most 15% of the
 busy window's.
 
 Its bad input is made by ``tests/checks/gates_open.tcl``, which ties the enable of every partition

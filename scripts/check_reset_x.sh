@@ -27,5 +27,6 @@ grep -E 'unknown' "$work/$level.log"
 [ $status -eq 124 ] && finish_fail "simulation timed out after 30 minutes"
 result=$(grep -E '^RESET (PASS|FAIL)' "$work/$level.log" | tail -n 1)
 [ -n "$result" ] || finish_fail "the simulation ended without a verdict (exit $status), see $work/$level.log"
-[ "$result" = "RESET PASS" ] || finish_fail "${result#RESET FAIL }"
+unknown=$(sed -n 's/^\([^ ]*\) unknown in .*/\1/p' "$work/$level.log" | tr '\n' ' ')
+[ "$result" = "RESET PASS" ] || finish_fail "${result#RESET FAIL }: ${unknown% }"
 echo "CHECK PASS reset_x"
