@@ -22,10 +22,10 @@ check-reset-x:
 	@$(CHECK_ENV) scripts/check_reset_x.sh
 
 check-slvt:
-	@$(CHECK_ENV) $(if $(LEVEL),KVE_LEVELS=$(LEVEL)) $(CHECK_OPENROAD) scripts/check_slvt.tcl
+	@$(CHECK_ENV) $(if $(LEVEL),KVE_LEVELS='$(LEVEL)') $(CHECK_OPENROAD) scripts/check_slvt.tcl
 
 check-utilization:
-	@KVE_STAGE=$(CHECK_FLOORPLAN_STAGE) $(if $(LEVEL),KVE_LEVELS=$(LEVEL)) $(CHECK_OPENROAD) scripts/check_utilization.tcl
+	@KVE_STAGE=$(CHECK_FLOORPLAN_STAGE) $(if $(LEVEL),KVE_LEVELS='$(LEVEL)') $(CHECK_OPENROAD) scripts/check_utilization.tcl
 
 # idle against busy standard-cell power, from the workload run on the netlists
 check-power:
