@@ -222,13 +222,14 @@ def case_tiles1(case):
 
 def case_masked(case):
     floats = None
-    layout = [(70, 33, 0, 96), (0, 0, 0, 0), (1, 95, 64, 40)]
+    # two tiles a step: partly and wholly masked tiles in some banks, then a step with every key masked
+    layout = [(38, 1, 0, 64), (0, 0, 0, 0), (1, 63, 32, 40)]
     for keys in layout:
         floats = case.gaussian_query(previous=floats)
-        case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 3))
-        case.fill_masked(keys, 3, floats)
-        names = case.names(3, slots_below(keys, 3))
-        case.add_step(bf16_query(floats), 3, keys, 2, names)
+        case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 2))
+        case.fill_masked(keys, 2, floats)
+        names = case.names(3, slots_below(keys, 2))
+        case.add_step(bf16_query(floats), 2, keys, 2, names)
 
 
 def case_backtoback(case):
