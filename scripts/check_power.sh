@@ -16,7 +16,7 @@ mkdir -p "$work"
 
 missing=()
 for part in kve_merge kve_bank kve_top; do
-  spef=$root/build/flow/$part/results/$stage.spef
+  spef=$root/build/flow/$part/results/$(level_stage $part).spef
   if [ -f "$spef" ]; then
     export KVE_SPEF_$part="$spef"
   else

@@ -21,12 +21,18 @@ package_chains() {
   sed -n "s/.*localparam int $1 = \([0-9]*\);.*/\1/p" "$root/rtl/kve_pkg.sv"
 }
 
+# stage of a level: KVE_STAGE_kve_top and the like replace KVE_STAGE for one level
+level_stage() {
+  local name=KVE_STAGE_$1
+  echo "${!name:-$stage}"
+}
+
 # database of a level: KVE_DATABASE replaces the checked level's own
 level_database() {
   if [ "$1" = "$level" ] && [ -n "${KVE_DATABASE:-}" ]; then
     echo "$KVE_DATABASE"
   else
-    echo "$root/build/flow/$1/results/$stage.odb"
+    echo "$root/build/flow/$1/results/$(level_stage "$1").odb"
   fi
 }
 
