@@ -49,9 +49,10 @@ Running the checks
 
 ``CHECK_STAGE`` replaces ``6_final`` by another stage of the flow, for example
 ``make checks CHECK_STAGE=3_place`` on the placed databases, and ``CHECK_FLOORPLAN_STAGE`` replaces
-``2_floorplan``. The scripts read the same settings from ``KVE_STAGE`` and ``KVE_LEVELS``, and
-``KVE_DATABASE`` replaces the database of the checked level, which is how the bad inputs are fed
-to them. The simulation and timing checks write each database's netlist with
+``2_floorplan``. The scripts read the same settings from ``KVE_STAGE`` and ``KVE_LEVELS``.
+``KVE_STAGE_kve_top`` and the like set the stage of one level, so that the flat checks can read a
+top at ``4_cts`` beside routed partitions. ``KVE_DATABASE`` replaces the database of the checked
+level, which is how the bad inputs are fed to them. The simulation and timing checks write each database's netlist with
 ``scripts/write_netlist.tcl``, without taps, fill and decap, and reuse it until the database
 changes.
 
