@@ -3,17 +3,22 @@ Kangasala-KVE implementation flow
 
 The block is implemented hierarchically in ASAP7 with OpenROAD-flow-scripts (ORFS), driven by the
 project's own configuration files and Tcl hooks under ``flow/``. The banks and merge are hardened
-as partitions first. The top then places four copies of the bank and one merge as macros, from
-their abstracts, beside its own logic and the query SRAM. This document covers constraints,
-synthesis, scan, floorplan and placement. Clock tree, routing and sign-off follow in later stages.
+as partitions first, from synthesis to GDS. The top then places four copies of the bank and one
+merge as macros, from their routed views, beside its own logic and the query SRAM, and its GDS
+holds theirs.
 
 Running the flow
 ----------------
 
 Every stage is a make target. A stage runs again only when the content of one of its inputs has
-changed, so a change to a floorplan script reruns floorplan and placement and keeps synthesis.
-The inputs of a stage are hashed together with its command, and the hash of each stage is an input
-of the next one. Results are written under ``build/flow/LEVEL/``.
+changed. The inputs of a stage are hashed together with its command into a stamp, and the stamp of
+each stage is an input of the next one. Synthesis hashes the level's own sources, which are the
+files of its design description in ``designs/``, with its configuration and constraints. The
+floorplan hashes the synthesized netlist instead of the synthesis stamp, so an RTL change that
+leaves the netlist as it was stops there, and an RTL change in one level never reruns another. The
+top's synthesis hashes only its own modules and the partitions' port declarations, and its
+floorplan and later stages hash the partitions' views, so a partition that is routed again reruns
+the top from its floorplan. Results are written under ``build/flow/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
@@ -21,22 +26,39 @@ of the next one. Results are written under ``build/flow/LEVEL/``.
    * - target
      - result
    * - ``make LEVEL-synth``
-     - synthesized netlist ``results/1_synth.v`` and database ``results/1_synth.odb``
+     - synthesized netlist ``results/1_synth.v``
    * - ``make LEVEL-floorplan``
-     - scan flops, outline, macros, taps and power grid, ``results/2_floorplan.odb``
+     - database ``results/1_synth.odb``, then scan flops, outline, macros, taps and power grid,
+       ``results/2_floorplan.odb``
    * - ``make LEVEL-global-place``
      - global placement with stitched scan chains, ``results/3_3_place_gp.odb``
    * - ``make LEVEL-place``
      - repaired and legalized placement, ``results/3_place.odb``
+   * - ``make LEVEL-cts``
+     - clock tree and timing repair at both corners, ``results/4_cts.odb``
+   * - ``make LEVEL-global-route``
+     - global route and repair from its parasitics, ``results/5_1_grt.odb``
+   * - ``make LEVEL-route``
+     - detailed route and filler cells, ``results/5_route.odb``
+   * - ``make LEVEL-final``
+     - metal fill, ``results/6_final.odb``, its netlist, DEF and SPEF, and ``results/6_final.gds``
+   * - ``make LEVEL-report``
+     - final timing at the slow and fast corners from the extracted parasitics,
+       ``reports/final_CORNER.txt``
+   * - ``make LEVEL-views``
+     - a partition's hand-off views: ``results/LEVEL.lef``, ``LEVEL_slow.lib``,
+       ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, ``LEVEL.v``, ``LEVEL.spef`` and ``LEVEL.sdc``
    * - ``make LEVEL-timing``
      - placed timing at the slow and fast corners, ``reports/place_CORNER.txt``
-   * - ``make LEVEL-abstract``
-     - ``results/LEVEL.lef`` and one Liberty view a corner, ``results/LEVEL_slow.lib``,
-       ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``
    * - ``make LEVEL-check-floorplan``
      - the floorplan and scan check of the placed level
    * - ``make LEVEL-picture``
      - a placement picture in ``runs/``
+   * - ``make LEVEL-picture-final``
+     - a picture of the final layout in ``runs/``
+   * - ``make signoff``
+     - every level to GDS, then ``signoff run`` on the bank, merge and the top, with results under
+       ``build/signoff/bank_full/``, ``merge_full/`` and ``top_full/``
    * - ``make ci-flow``
      - the bank through global placement, held to the CI rules below
    * - ``make check-floorplan-rejects``
@@ -45,7 +67,7 @@ of the next one. Results are written under ``build/flow/LEVEL/``.
      - shows that the CI checks reject constraints that match nothing or leave a port free
 
 ``LEVEL`` is ``kve_bank``, ``kve_merge`` or ``kve_top``. ``THREADS`` sets the threads of each
-tool run (4 by default). The top's synthesis waits for both partition abstracts.
+tool run (4 by default). ``make signoff`` takes hours and is not part of ``make ci``.
 
 Constraints
 -----------
@@ -53,7 +75,10 @@ Constraints
 Each level has one SDC per sign-off mode, ``constraints/LEVEL_func.sdc`` and
 ``constraints/LEVEL_shift.sdc``, and a flow SDC, ``constraints/LEVEL_flow.sdc``, that the flow
 reads. The flow SDC is the functional one with ``scan_en`` left free, so that placement and repair
-see the chain paths as well as the capture paths. Times are in ps and capacitances in fF.
+see the chain paths as well as the capture paths. Its input delay is 0, so the scan enable's
+fan-out to every scan flop has a whole cycle: it settles during the slow shift cycles ahead of a
+capture, and sign-off holds it by case analysis in both modes. Times are in ps and capacitances
+in fF.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -144,9 +169,11 @@ buffered M4 to M7 wire at the slow corner, with the layer resistance and capacit
 platform (32 ohm and 0.17 fF per um), which is the longest channel route in the floorplan: the
 normalization return from the middle of merge to bank 0 and bank 3.
 
-The ingress is the one interface that passes through the top without a register. Its 600 ps
-budget at the top port is extended by 50 ps for the top's wire from the south pins to the bank
-edge above them, so the bank's ``kv_`` ports carry 650 ps.
+The bank's ``kv_`` ports carry 650 ps. The budget dates from an ingress that passed through the
+top without a register, whose 600 ps at the top port were extended by 50 ps for the top's wire
+from the south pins to the bank edge. Since commit a113d46 the top registers each ingress in the
+channel under its bank, so the top's side of these ports is a register and a wire of about 11 um,
+and the 650 ps leave it more than it needs.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +226,13 @@ flops and clock buffers are LVT. The adder map is empty and Yosys runs with ``-n
 final ABC mapping at 1,176 ps. ``SYNTH_HIERARCHICAL = 1`` with a minimum keep size of 0 keeps every
 module, which keeps instance names for the floorplan queries and the reports. ``DFFHQx4``, which
 has no scan twin, is added to ``DONT_USE_CELLS`` on make's command line, because the platform
-sets the list itself. At the top, ``kve_bank`` and ``kve_merge`` are black boxes.
+sets the list itself.
+
+At the top, ``kve_bank`` and ``kve_merge`` are black boxes. Their module headers are copied from
+the RTL with the ports alone (``flow/scripts/port_stub.awk``, into ``build/flow/kve_top/stubs/``),
+because the front end elaborates the body of a black box and would need every module of the
+partition. The top's synthesis therefore needs no partition view and can run before the
+partitions are placed. From the floorplan on, the partitions are the cells of their routed views.
 
 Scan
 ----
@@ -212,6 +245,8 @@ at a ``scan_in`` port that has no load in the RTL and ends at the ``scan_out`` p
 index, whose tie cell is removed. Flops are taken in serpentine order over 10 um bands and split
 evenly over the ports. ``SDFH`` has only ``QN``, so the data inverts at every stage. At the top, the
 first ``TOP_CLK_CHAINS`` free ports take ``clk`` and the next ``TOP_AXI_CHAINS`` take ``axi_clk``.
+The ports were buffered before global placement, while the chains were not yet stitched, so
+``flow/scripts/post_global_place.tcl`` puts a ``BUFx2_ASAP7_75t_R`` at each end of a new chain.
 
 .. list-table:: Scan flops and chains (RTL as of commit 083a3ff)
    :header-rows: 1
@@ -266,8 +301,8 @@ Bank
 
 The key and value columns each stack two 84 um SRAMs, one flush with the south edge and one
 flush with the north edge, at least 10 um apart, so the core is 179.28 um high. At 54%, the
-measured areas (5,736 um2 of standard cells and 7,022 um2 of SRAMs) give a core 131.81 um wide
-and a die of 136.13 by 183.60 um.
+measured areas of run 4 (5,733 um2 of standard cells and 7,022 um2 of SRAMs) give a core
+131.76 um wide and a die of 136.08 by 183.60 um.
 
 .. list-table::
    :header-rows: 1
@@ -294,10 +329,10 @@ Merge
 ~~~~~
 
 Merge is a strip centered above the banks, five times as wide as it is high, so that the front
-end and the AXI4-Lite registers fit beside it. At 52%, the measured areas (10,554 um2 of standard
-cells and 3,371 um2 of macros) give a core of 364.66 by 73.44 um and a die of 368.98 by 77.76 um.
-This is larger than the first estimate of the plan (250 by 51 um) because the synthesized merge
-holds 9,338 flops. The score
+end and the AXI4-Lite registers fit beside it. At 52%, the measured areas of run 4 (10,770 um2 of
+standard cells and 3,371 um2 of macros) give a core of 359.75 by 75.60 um and a die of 364.07 by
+79.92 um. This is larger than the first estimate of the plan (250 by 51 um) because the
+synthesized merge holds 9,594 flops. The score
 SRAMs stand along the north edge in two back-to-back pairs at a third and two thirds of the
 width, below the eviction pins. The accumulator register files stand back to back at the south
 edge, 20 um from the west edge so that the rows west of them keep their taps. The bank streams
@@ -309,17 +344,23 @@ Top
 ~~~
 
 The banks stand in a row along the south edge with a channel of 10.8 um west of bank 0, between
-the banks and east of bank 3. The same channel separates the banks from the band above them, in
-which merge is centered, the front end lies to the west and the AXI4-Lite registers to the east.
-The channel width is a multiple of 2.16 um and within the specification's 12 um. The die is
-twice as wide as it is high, and its width is four banks and five channels. With the banks
-above, four banks and five channels take 598.54 um, so the core is 600.48 um wide and the die 604.80 by
-302.40 um. The banks, the channel and merge stack to 272.16 um of the 298.08 um core height. The
-band above the banks is 103.68 um high. Merge spans 368.98 um in its middle, which leaves the
-front end and the AXI4-Lite registers regions of about 115 um by 104 um on either side. The
-query SRAM stands MY in the north-west corner. Query and output pins are on the west edge, each ingress on the
-south edge under its bank, clocks, resets and the eviction list on the north edge above merge,
-the AXI4-Lite slave on the north edge east of merge, and scan on the east edge.
+the banks, east of bank 3 and under the banks. The same channel separates the banks from the band
+above them, in which merge is centered, the front end lies to the west and the AXI4-Lite registers
+to the east. The channel width is a multiple of 2.16 um and within the specification's 12 um. The
+die is twice as wide as it is high, and its width is four banks and five channels: the core is
+598.32 um wide and the die 602.64 by 302.40 um. The channel under the banks, the banks, the
+channel above them and merge stack to 285.12 um of the 298.08 um core height, and the band above
+the banks is 92.88 um high. Merge spans 364.07 um in its middle, which leaves the front end and
+the AXI4-Lite registers regions of about 117 um by 93 um on either side.
+
+The channel under the banks holds the top's ingress registers and the port buffers of the ingress.
+A partition's view blocks M1 to M6 over its whole outline, so a wire from a south pin to a cell
+beside a bank would have to pass under the bank, where only M7 is free. The query SRAM stands MY
+in the north-west corner. Query pins are on the west edge in the upper half of the band and output
+pins in its lower half, not beside bank 0, so that the channel west of bank 0 carries only the
+broadcast. Each ingress is on the south edge under its bank, clocks, resets and the eviction list
+on the north edge above merge, the AXI4-Lite slave on the north edge east of merge, and scan on
+the east edge.
 
 Power grid
 ~~~~~~~~~~
@@ -328,7 +369,9 @@ A partition has M1 and M2 rails, M5 stripes at 5.4 um and M6 straps at 5.4 um, w
 supply pins. SRAMs bring their supplies on M4 and are reached by vias from the M5 stripes that
 cross them. The top has the same grid for its own cells, M7 straps at 10.8 um that join the
 partitions' M6 straps, and M8 and M9 straps at 25 um for supplies only, with M9 as the top's
-supply pins. The M6 to M7 and M8 to M9 vias use the cut pitches that the kit's spacing rules need.
+supply pins. The top's M5 stripes stop 1 um short of a partition's north and south edges (the halo
+of the partitions' macro grid): a stripe in line with a partition's M5 pin there left the router
+no access to the pin (DRT-0073 on ``u_merge/clk`` and ``u_bank1/clk``). The M6 to M7 and M8 to M9 vias use the cut pitches that the kit's spacing rules need.
 Taps stand every 25 um in every row.
 
 Routing layers
@@ -345,15 +388,51 @@ the buffers that timing-driven placement inserted to the supplies. Repair, detai
 the reports follow. The placed timing in ``make LEVEL-timing`` reads the func SDC at one corner a
 session with estimated parasitics and ideal clocks.
 
-Abstracts
-~~~~~~~~~
+Clock tree
+----------
 
-The abstract of a placed partition is its LEF, with every occupied layer blocked over the whole
-outline, and one Liberty view for each of the slow, typical and fast corners. Each view is
-written in a session that has only its own corner loaded, because a session with several corners
-gives every view the slow clock-to-output delays. The views are written from the placed
-design's constraints without ``set_driving_cell``, which ``write_timing_model`` would otherwise
-count into every arc.
+The tree is built from ``BUFx12_ASAP7_75t_L`` with clock wires estimated on M5
+(``set_wire_rc -clock -layer M5``), whose resistance is about a third of the platform's default
+for clocks. The tree builder gives macros a tree of their own, which clocks them ahead of the
+registers, so ``flow/scripts/pre_cts.tcl`` takes every macro clock pin off its net before the
+tree is built, and ``flow/scripts/post_cts.tcl`` connects it to the output of the nearest leaf
+buffer of the register tree after it. The SRAMs then see the registers' arrival.
+
+The flow's own repair in the tree stage is skipped (``SKIP_CTS_REPAIR_TIMING = 1``), because the
+port delays follow the mean clock arrival at the registers and change once the tree exists. The
+hook after the tree sets ``::clock_tree_built``, reads the flow SDC again (``KVE_FLOW_SDC``, since
+ORFS unsets ``SDC_FILE`` by then), and repairs setup and hold at the slow and fast corners together,
+followed by detailed placement. The hold margin is 15 ps. It covers the 4 to 6 ps by which hold
+inside a block reads worse in flat timing than alone, and what detailed routing takes after the
+last repair at global routing, which was 11 ps on the bank's worst scan input in run 4. Slew is
+repaired with a margin of 20%.
+
+Routing and final stage
+-----------------------
+
+Global routing uses the platform's layer adjustment of 0.25 on every routing layer and repairs
+slew, capacitance and timing from its own parasitics. ASAP7 has no antenna rules, so no antenna
+repair runs. Detailed routing, filler cells and metal fill follow. The final stage writes
+``6_final.odb``, its netlist, DEF and SPEF (OpenRCX with the platform's rules), and merges the
+GDS. The kit's SRAM and register file views have no layout, so their cells stay empty in the GDS
+(``GDS_ALLOW_EMPTY``). At the top, the partitions' ``6_final.gds`` are merged in.
+
+``make LEVEL-report`` times the final database in func mode with its SPEF, one corner a session,
+and writes the worst slacks, the total negative slacks, the cell count and area, the SLVT share and
+the slew, capacitance and fanout misses to ``reports/final_CORNER.txt``, with the worst paths and
+the clock skew and latency beside it.
+
+Views
+-----
+
+The views of a routed partition are written from ``6_final.odb``. The LEF blocks every occupied
+layer over the whole outline. There is one Liberty view for each of the slow, typical and fast
+corners, each written in a session that has only its own corner loaded, because a session with
+several corners gives every view the slow clock-to-output delays. The views are written with the
+SPEF and propagated clocks, so the clock tree's latency inside the partition is part of every arc
+and of the clock pin's ``clock_tree_path``. They are written from the final constraints without
+``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc. The
+netlist, SPEF and SDC are copies of the final stage's.
 
 Checks
 ------
@@ -378,7 +457,8 @@ edge and breaks a chain; ``make check-floorplan-rejects`` shows that the check r
 Not yet covered
 ---------------
 
-The clock tree, routing, parasitic extraction and the final views are not part of the flow yet.
-The abstracts are written from the placed partitions with ideal clocks, so figures that the top
-reads from them are estimates. The SRAM views are typical-only models, and timing through them is
-an estimate too.
+The flow SDC leaves ``scan_en`` free with the partition budget of 706 ps, so placement and repair
+time the scan enable's fan-out to every scan flop within the rest of a 1,176 ps cycle. Sign-off
+times ``scan_en`` in neither mode, since case analysis holds it in both, and the worst paths of
+the flow's own repair are these. The SRAM views are typical-only models, and timing through them
+is an estimate.

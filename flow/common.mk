@@ -18,7 +18,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
 
 # floorplan hooks
 export PRE_FLOORPLAN_TCL = $(KVE_ROOT)/flow/scripts/pre_floorplan.tcl

@@ -1,11 +1,15 @@
 Runs
 ====
 
-Each row is one run of the flow on one level. Timing is from placement, in func mode, with
-estimated parasitics and ideal clocks: setup at the slow corner, hold at the fast corner before
-hold repair. Overflow is the smallest total routing overflow that global placement reported. No
-run has been routed yet, so there is no DRC count. Area is the placed standard cell area without
-taps. Where every path meets, WNS is 0 and the worst slack stands in parentheses. The records beside this table give cause and fix for the runs that decided something.
+Each row is one run of the flow on one level. For runs that stopped at placement, timing is from
+placement, in func mode, with estimated parasitics and ideal clocks: setup at the slow corner,
+hold at the fast corner before hold repair. For routed runs it is from the final report, with
+extracted parasitics and propagated clocks, after hold repair. Overflow is the smallest total
+routing overflow that global placement reported, and the global router's overflow follows it
+after a slash. DRC is the detailed router's count of violations at its end. Area is the standard
+cell area without taps, at the last stage reached. Where every path meets, WNS is 0 and the worst
+slack stands in parentheses. The records beside this table give cause and fix for the runs that
+decided something.
 
 .. list-table::
    :header-rows: 1

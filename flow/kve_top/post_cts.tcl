@@ -1,11 +1,13 @@
-# macro clock pins on the nearest leaf of their clock's register tree
+# The query SRAM on the nearest leaf of its clock's register tree. With the partitions on the same
+# clock, the tree builder names the register tree after the clock net with _regs.
 set block [ord::get_db_block]
 foreach {iterm net_name} $::macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nearest ""
   set nearest_distance 0
   foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_$net_name" [$inst getName]]} {
+    set name [$inst getName]
+    if {![string match "clkbuf_leaf_*_$net_name" $name] && ![string match "clkbuf_leaf_*_${net_name}_regs" $name]} {
       continue
     }
     lassign [$inst getLocation] x y

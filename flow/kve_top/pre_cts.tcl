@@ -20,3 +20,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "macro clock pin [$inst getName]/[get_property $pin lib_pin_name] leaves the tree"
   }
 }
+

@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions bring their supplies as M6 straps, joined to the top's M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {kve_bank kve_merge} -halo {0 0 0 0}
+# Partitions bring their supplies as M6 straps, joined to the top's M7 straps. The top's M5
+# stripes stop 1 um short of a partition's north and south edges: a stripe in line with an M5 pin
+# there left the router no access to it (DRT-0073).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {kve_bank kve_merge} -halo {0 1 0 1}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # the query SRAM brings VDD and VSS on M4, reached from the M5 stripes that cross it
