@@ -33,6 +33,8 @@ LIST_LENGTH = 32
 ROUND = 2048
 
 # bank 0 timing of one round: partial outputs in pairs every 8 cycles, statistics in a gap between them
+# (at 1991 as a bank sends them, or earlier in the stream where a step says so, which holds more
+# partial output beats in merge's queue while the statistics are folded)
 PART_START = 1100
 STAT_START = 1991
 INCR_START = 2200
@@ -49,7 +51,7 @@ STEPS = [
          high_names=True),
     dict(tiles=4, keys=(128, 128, 128, 120), recent=6, before=3, after=0, spread=True, ties=True, neighbours=True),
     dict(tiles=1, keys=(32, 32, 32, 32), recent=64, before=64, after=0, repeated=True),
-    dict(tiles=2, keys=(64, 0, 0, 0), recent=0, before=0, after=0, halfway="bank 0"),
+    dict(tiles=2, keys=(64, 0, 0, 0), recent=0, before=0, after=0, halfway="bank 0", stat_start=1600),
     dict(tiles=1, keys=(32, 32, 32, 32), recent=0, before=0, after=0, halfway="every bank"),
     dict(tiles=2, keys=(64, 0, 64, 0), recent=0, before=0, after=0, carry=True),
     dict(tiles=4, keys=(128, 128, 128, 128), recent=0, before=0, after=0, binades=True),
@@ -264,7 +266,7 @@ def main():
                     for b in range(BANKS):
                         maximum, total, _ = statistics[b][r][head]
                         data |= (maximum << 48 | total) << (64 * b)
-                    events.append((start + STAT_START + head, kind, data))
+                    events.append((start + step.get("stat_start", STAT_START) + head, kind, data))
 
         # merge reference: running maximum, sums and accumulators
         maxima = [BF16_NEG_INF] * HEADS
