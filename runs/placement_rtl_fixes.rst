@@ -36,5 +36,6 @@ The top's worst path is the AXI4-Lite write address to ``s_axi_wready`` with 1,0
 and 1,060 ps of output budget, which leaves 232 ps inside the top for a path from pin to pin. It
 has 38.1 ps of slack at placement and is the first to watch after routing.
 
-Hold at the fast corner before hold repair was 0 at every level in this run. Cells: bank 43,209,
+Hold was reported at the slow corner only, where it is 0 at every level. The fast corner was not
+run for this record. Cells: bank 43,209,
 merge 78,452, top 13,817 own cells. SLVT: 22.9%, 21.2% and 27.1%.
