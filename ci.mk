@@ -46,7 +46,22 @@ ci-early-kve_bank ci-early-kve_merge: ci-early-%:
 	@$(call ci_result,early $*,$(MAKE) --no-print-directory $*-place && signoff run signoff/$*.toml --early build/flow/$*/results/3_place.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_$*)
 
 ci-early-kve_top:
-	@$(call ci_result,early kve_top,$(MAKE) --no-print-directory kve_top-synth && signoff run signoff/kve_top.toml --early build/flow/kve_top/results/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_kve_top)
+	@$(call ci_result,early kve_top,$(MAKE) --no-print-directory kve_top-synth ci-partition-views && signoff run signoff/kve_top.toml --early build/flow/kve_top/results/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_kve_top)
+
+# Views of the placed partitions, written only where no routed views exist, so that the top's early
+# check times the paths through them.
+.PHONY: ci-partition-views
+ci-partition-views:
+	for level in kve_bank kve_merge; do \
+	  results=build/flow/$$level/results; \
+	  if [ ! -f $$results/6_final.odb ]; then \
+	    grep -v '^set_driving_cell' $$results/3_place.sdc > $$results/placed_views.sdc || exit 1; \
+	    for corner in slow typical fast; do \
+	      KVE_ROOT=$(CURDIR) KVE_LEVEL=$$level KVE_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	        $(OPENROAD) flow/scripts/placed_views.tcl > $$results/placed_views_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	  fi; \
+	done
 
 # A lane that stops before its check writes no line, so the count of lines is held to the full set.
 ci-summary:
