@@ -56,6 +56,7 @@
       "rtl/kve_sram_64x256.sv",
       "rtl/kve_top.sv",
       "rtl/kve_top_gating.sv",
+      "rtl/kve_top_ingress.sv",
       "rtl/kve_top_newest.sv",
       "rtl/kve_top_output.sv",
       "rtl/kve_top_query.sv",

@@ -199,7 +199,8 @@ registered inside the partition.
      - out
      - 1
      - north
-     - probability SRAMs and tile maxima free (no correction pending or running)
+     - probability SRAMs and tile maxima free (no correction pending or running). It rises in
+       the cycle in which the bank's last ``INCR`` beat of the step is valid on ``res_``.
    * - ``sts_idle``
      - out
      - 1

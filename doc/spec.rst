@@ -466,6 +466,12 @@ A bank becomes idle after 16 cycles with no round, no correction and no ingress 
 It first drops ``kv_ready``, and one cycle later, with no beat in flight, it raises ``sts_idle``.
 It keeps ``kv_ready`` low until the top has restarted its clock and says so on ``ctl_wake``.
 
+Counted in rising edges of ``clk``, ``kvN_ready`` is still high at the 17th edge after the last
+beat was offered and low from the 18th. A beat offered to parked bank ``b`` sees ``kvN_ready`` rise
+at the (4 + ``b``)th edge after ``kvN_valid`` rises: one edge for the top's valid register, one for
+the gate enable and wake registers, ``b`` for the banks west of it, and two inside the bank, which
+acts on ``ctl_wake`` two edges after it arrives.
+
 Interfaces
 ----------
 
