@@ -351,7 +351,10 @@ die is twice as wide as it is high, and its width is four banks and five channel
 598.32 um wide and the die 602.64 by 302.40 um. The channel under the banks, the banks, the
 channel above them and merge stack to 285.12 um of the 298.08 um core height, and the band above
 the banks is 92.88 um high. Merge spans 364.07 um in its middle, which leaves the front end and
-the AXI4-Lite registers regions of about 117 um by 93 um on either side.
+the AXI4-Lite registers regions of about 117 um by 93 um on either side. Every partition stands
+at an x that is a multiple of the M5 track pitch (0.048 um) and of the site width (0.054 um), so
+that the M5 pins on its north and south edges lie on the top's M5 tracks. Merge, centered on the
+site grid alone in run 4, left the router no access to ``u_merge/clk`` (DRT-0073).
 
 The channel under the banks holds the top's ingress registers and the port buffers of the ingress.
 A partition's view blocks M1 to M6 over its whole outline, so a wire from a south pin to a cell
@@ -369,9 +372,7 @@ A partition has M1 and M2 rails, M5 stripes at 5.4 um and M6 straps at 5.4 um, w
 supply pins. SRAMs bring their supplies on M4 and are reached by vias from the M5 stripes that
 cross them. The top has the same grid for its own cells, M7 straps at 10.8 um that join the
 partitions' M6 straps, and M8 and M9 straps at 25 um for supplies only, with M9 as the top's
-supply pins. The top's M5 stripes stop 1 um short of a partition's north and south edges (the halo
-of the partitions' macro grid): a stripe in line with a partition's M5 pin there left the router
-no access to the pin (DRT-0073 on ``u_merge/clk`` and ``u_bank1/clk``). The M6 to M7 and M8 to M9 vias use the cut pitches that the kit's spacing rules need.
+supply pins. The M6 to M7 and M8 to M9 vias use the cut pitches that the kit's spacing rules need.
 Taps stand every 25 um in every row.
 
 Routing layers
@@ -397,6 +398,11 @@ for clocks. The tree builder gives macros a tree of their own, which clocks them
 registers, so ``flow/scripts/pre_cts.tcl`` takes every macro clock pin off its net before the
 tree is built, and ``flow/scripts/post_cts.tcl`` connects it to the output of the nearest leaf
 buffer of the register tree after it. The SRAMs then see the registers' arrival.
+
+At the top, only the query SRAM leaves the clock net (``flow/kve_top/pre_cts.tcl``). The
+partitions stay on their clock gates, and the tree builder puts the gates on a macro tree and the
+top's registers on a register tree (``clk_regs``), which it delays to the partitions' internal
+latency from their views. ``axi_clk`` gets a tree of its own, which is not balanced to ``clk``.
 
 The flow's own repair in the tree stage is skipped (``SKIP_CTS_REPAIR_TIMING = 1``), because the
 port delays follow the mean clock arrival at the registers and change once the tree exists. The
@@ -457,8 +463,14 @@ edge and breaks a chain; ``make check-floorplan-rejects`` shows that the check r
 Not yet covered
 ---------------
 
-The flow SDC leaves ``scan_en`` free with the partition budget of 706 ps, so placement and repair
-time the scan enable's fan-out to every scan flop within the rest of a 1,176 ps cycle. Sign-off
-times ``scan_en`` in neither mode, since case analysis holds it in both, and the worst paths of
-the flow's own repair are these. The SRAM views are typical-only models, and timing through them
-is an estimate.
+The SRAM views are typical-only models, and timing through them is an estimate. The register
+names of a memory that Yosys widens (``u_maxima.tile`` in the bank) do not match the RTL's, which
+the sign-off check of the final netlist against the RTL needs. The partition grid gives merge,
+which is 79.92 um high, a static drop of 0.67% against the specification's 0.5%. The KLayout DRC
+deck has not been run on any level.
+
+The top's clock tree is not yet balanced as the specification's clock plan asks. The ``axi_clk``
+tree is built on its own at 160 to 390 ps, against about 560 ps for the ``clk`` registers, and a
+few leaves of the ``clk`` register tree hang on long repeated wires, up to 230 ps after the rest.
+``axi_clk`` needs delay at its root, and those leaves a shorter branch. The top's hold repair
+after the tree is allowed half of the instances as buffers because of them.

@@ -114,6 +114,76 @@ decided something.
      - 2,773.5
      - not routed
      - 1,905
+   * - 4
+     - kve_bank
+     - a113d46
+     - GDS
+     - 0 (+94.7)
+     - 0
+     - -1.2
+     - 373.6 / 0
+     - 0
+     - 6,018
+   * - 4
+     - kve_merge
+     - 1e0e55c
+     - GDS
+     - 0 (+10.2)
+     - 0
+     - -1.8 (slow corner)
+     - 165.8 / 0
+     - 0
+     - 11,097
+   * - 4
+     - kve_top
+     - e578e1a
+     - global route, stopped: DRT-0073 on u_merge/clk
+     -
+     -
+     -
+     - 2,360
+     -
+     -
+   * - 5
+     - kve_top
+     - e578e1a
+     - global route, stopped: DRT-0073 on u_bank1/clk
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 6
+     - kve_top
+     - e578e1a
+     - global route, stopped: DRT-0073 on u_merge/clk
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 5
+     - kve_bank
+     - a113d46, flow of commit ba7de1b
+     - GDS
+     - 0 (+65.9)
+     - 0
+     - -3.8
+     - 392.8 / 0
+     - 0
+     - 6,111
+   * - 7
+     - kve_top
+     - e578e1a
+     - global route
+     - -295.6 (flow SDC, global route)
+     -
+     - -217.4 (global route)
+     - 2,352.6 / 0
+     -
+     -
 
 Records:
 
@@ -124,5 +194,13 @@ Records:
 * ``partitions_place.rst``: bank and merge placement, worst paths and causes.
 * ``top_place.rst``: top placement, the scan port exception and the top's functional misses.
 * ``early_signoff.rst``: early sign-off of the placed levels, and the port entries it needs.
+* ``top_congestion.rst``: the cause of the top's placement overflow, from a trial global route.
+* ``partitions_route.rst``: bank and merge to GDS, judged at global routing, and their sign-off.
+* ``top_route.rst``: the top from the partitions' routed views: pin access, clock tree and
+  global routing.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``.
+Final layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``.
+
+Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
+``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.

@@ -13,9 +13,11 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   set bank_top [expr {$core_bottom + $channel + [macro_height $bank]}]
 }
 
-# merge centered above the banks, one channel up
+# Merge centered above the banks, one channel up. Its x is a multiple of 0.432 um, which is both
+# the M5 track pitch (0.048 um) and the site width (0.054 um) many times over: off the M5 tracks,
+# the router found no access to the M5 pins on its south edge (DRT-0073 on u_merge/clk).
 set merge [[ord::get_db_block] findInst u_merge]
-set merge_x [expr {round((($core_left + $core_right - [macro_width $merge]) / 2) / 0.054) * 0.054}]
+set merge_x [expr {round((($core_left + $core_right - [macro_width $merge]) / 2) / 0.432) * 0.432}]
 place_at $merge $merge_x [expr {$bank_top + $channel}] R0
 
 # query SRAM in the north-west corner of the front end, mirrored so that its pins face east

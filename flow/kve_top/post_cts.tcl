@@ -31,6 +31,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(KVE_FLOW_SDC)
 report_clock_latency -include_internal_latency
-repair_timing_helper
+# Registers that the tree reaches through long repeated wires are clocked up to 230 ps after the
+# rest (see the top's run record), and the hold repair of their port and scan paths needs more
+# buffers than the resizer's default share of a fifth of the instances.
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
