@@ -9,7 +9,7 @@ module kve_bank_maxima (
 
   logic        shift;
   logic        enter;
-  logic [63:0] tile [16];
+  logic [15:0][63:0] tile;
 
   // The move is registered because it fans out to all 1,024 bits. The pushed maxima stay valid for
   // the rest of the round, and the correction leaves a cycle after each rotation.

@@ -114,7 +114,16 @@ module kve_merge (
   assign aligned_kind[3] = res_kind[3];
   assign aligned_data[3] = res_data[3];
 
-  aligned_streams: assert property (@(posedge clk) disable iff (reset)
+  // assertions only: a state from before the first reset is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  aligned_streams: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     (aligned_valid == '0 || aligned_valid == '1)
     && (aligned_valid == '0 || aligned_kind[0] == aligned_kind[3] && aligned_kind[1] == aligned_kind[3]
     && aligned_kind[2] == aligned_kind[3]))
@@ -244,7 +253,7 @@ module kve_merge (
     .sums(sums)
   );
 
-  datapath_owner: assert property (@(posedge clk) disable iff (reset)
+  datapath_owner: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(sum_select && fold_busy))
     else $error("increments arrive while the fold datapath is in use");
 
@@ -292,7 +301,7 @@ module kve_merge (
     .write_data(acc_write_data)
   );
 
-  accumulator_owner: assert property (@(posedge clk) disable iff (reset)
+  accumulator_owner: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(output_active && (fold_read_enable != '0 || acc_write_enable != '0)))
     else $error("partial outputs arrive while the output reads the accumulators");
 
@@ -504,7 +513,7 @@ module kve_merge (
     end
   end
 
-  normalization_bound: assert property (@(posedge clk) disable iff (reset)
+  normalization_bound: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     normalization_age <= 5'd26 && !(nrm_valid && reciprocal_beat && normalization_age == 5'd0))
     else $error("normalization values later than 26 cycles after the last statistics beat");
 

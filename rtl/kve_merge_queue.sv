@@ -68,7 +68,16 @@ module kve_merge_queue #(
   assign head_tag = tag[read_pointer];
   assign next_tag = tag[advance(read_pointer)];
 
-  queue_room: assert property (@(posedge clk) disable iff (reset)
+  // assertions only: a state from before the first reset is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_room: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(push && !pop && count == COUNT_BITS'(ENTRIES)))
     else $error("beat queue overflow");
 

@@ -252,8 +252,17 @@ module kve_merge_scores (
 
   assign busy = state != RUN || incr_stage != '0 || incr_word != 8'd0;
 
+  // assertions only: a state from before the first reset is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // increment beats only between boundaries
-  increment_time: assert property (@(posedge clk) disable iff (reset)
+  increment_time: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(incr_push && state != RUN))
     else $error("increment beat outside the increment window");
 

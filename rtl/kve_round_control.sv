@@ -144,8 +144,17 @@ module kve_round_control
   assign ctl_tiles = tiles_q;
   assign ctl_keys = keys_q;
 
+  // assertions only: a state from before the first reset is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a round starts only while every bank reports what that round needs
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !start_q[0]
     || ((round_q == tiles_q || $past(&bank_keys))
         && (round_q == 5'd0 || $past(&bank_values))

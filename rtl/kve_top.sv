@@ -232,7 +232,16 @@ module kve_top
     .read_data(query_word)
   );
 
-  assert property (@(posedge clk) disable iff (reset_active) !(read_enable && write_enable));
+  // assertions only: a state from before the first reset is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_active) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset_active || !reset_seen) !(read_enable && write_enable));
 
   // round controller
   kve_round_control u_round (

@@ -106,7 +106,16 @@ module kve_top_output (
   assign evict_slot = evict_slot_q;
   assign evict_last = evict_last_q;
 
+  // assertions only: a state from before the first reset is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the room flag keeps merge from sending into a full queue
-  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || count_q != 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || pop || count_q != 3'(DEPTH));
 
 endmodule

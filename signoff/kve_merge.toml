@@ -53,3 +53,10 @@ reason = "scan flops are swapped and stitched in the physical flow"
 top = "kve_merge_unit_tb"
 files = ["tests/unit/merge/kve_merge_unit_tb.sv"]
 plusargs = ["+seed=1"]
+
+# The four result streams arrive aligned, so merge takes the beat kind from bank 3 alone. The
+# other kinds are compared with it only by the aligned_streams assertion of the RTL.
+[[allow]]
+what = "unread_input"
+names = ["res0_kind", "res1_kind", "res2_kind"]
+reason = "the banks' result streams are aligned beat for beat, so the kind of bank 3 stands for all four; the assertion aligned_streams compares them in simulation"

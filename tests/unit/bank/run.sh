@@ -46,6 +46,6 @@ for width in 16 8; do
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module kve_bank_tb \
     -Mdir "$out/obj_w$width" "$package" "${sources[@]}" > "$out/build_w$width.log" 2>&1
   "$out/obj_w$width/Vkve_bank_tb" +period_ns=1.176 | tee "$out/run_w$width.log"
-  [ "$(tail -n 1 "$out/run_w$width.log")" = "BENCH PASS" ] || status=1
+  [ "$(grep -v -e "^- " -e "^$" "$out/run_w$width.log" | tail -n 1)" = "BENCH PASS" ] || status=1
 done
 exit $status
