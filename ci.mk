@@ -23,11 +23,11 @@ ci_result = if $(2); then echo "PASS $(1)" >> $(SIGNOFF_OUT)/results.txt; else e
 ci-unit:
 	@$(call ci_result,unit arithmetic benches,COUNT=20000 tests/unit/run.sh > $(SIGNOFF_OUT)/unit.log 2>&1)
 
-# function checks of the RTL and the bench, mutants included, at every level
+# function checks of the RTL and the bench, coverage and mutants included, at every level
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
-	@$(call ci_result,signoff function $*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/function_$*.log 2>&1)
+	@$(call ci_result,signoff function $*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/function_$*.log 2>&1)
 	@tail -n 12 $(SIGNOFF_OUT)/function_$*.log
 
 # the bank through global placement with its own checks, then placed and held to the floorplan targets
