@@ -174,3 +174,50 @@ reads the RTL with memories inferred and mapped word by word (``current[24][1]``
 would lose its partner. The check's names need the memory without the widening of
 ``memory_share``, which the flow's synthesis script has no setting for, or ``tile`` written as a
 packed vector in the RTL.
+
+Bank run 5
+----------
+
+Run: ``make BUILD=build/flow5 kve_bank-views kve_bank-report`` with the fixes above, then the
+same sign-off run with ``-D flow=build/flow5``. With the scan enable no longer critical, global
+placement took 131 seconds against 336, and the tree stage found no setup violation. The hold
+margin of 15 ps took 2,856 hold buffers in the tree stage against 1,655.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 5
+   * - worst setup slack, slow corner (ps)
+     - +94.7
+     - +65.9
+   * - worst hold slack, fast corner (ps)
+     - -1.2
+     - -3.8
+   * - slew misses, slow corner
+     - 2
+     - 0
+   * - scan ports without a buffer
+     - 20
+     - 0
+   * - cell area (um2)
+     - 6,018
+     - 6,111
+   * - failed sign-off checks, DRC deck aside
+     - mutants, gatesim, rtl, slack, electrical, record
+     - gatesim, rtl, slack, record
+
+``electrical`` passed. The one hold miss moved to an SRAM input::
+
+    fail hold/func/FF: -0.003768 ns (at least 0), u_ingress/write_data[63]$_DFF_P_/QN to
+    u_key0/u_macro/wd_in[63]; 1 of 11261 endpoints miss
+
+The repair at global routing aimed at 15 ps on every hold path, and after detailed routing this
+one had -3.8 ps. A hold repair on the routed database, with the extracted parasitics, is the next step rather
+than a larger margin. ``rtl`` failed again, now on 626 of 4,866 registers (``u_score.slot[0]``,
+``res_data``), which is not yet understood. ``mutants`` passed once the pending row was gone.
+
+The DRC deck passed on bank run 5 (``signoff run signoff/kve_bank.toml -D flow=build/flow5
+--only drc``, 3 of 3 items, 10 minutes). Its 16,278 markers lie in 14 rules that the kit's stock
+blocks break too, which sign-off does not judge.
