@@ -114,8 +114,10 @@ known idle value, keeps ``rst_n`` low for its minimum of 16 ``clk`` cycles and `
 for its minimum of 4 ``axi_clk`` cycles, both from the start, as the specification's section
 *Clocks and resets* gives them. From edge L + 4 of the ``rst_n`` sequence on, the first edge out
 of reset, it samples every control output of the top at each falling edge of ``clk`` for 400
-cycles, which covers merge's clear of its score SRAMs. The check passes when all 29 bits are 0 or
-1 in every sample.
+cycles, which covers merge's clear of its score SRAMs. The check passes when all 18 bits are 0 or
+1 in every sample. ``evict_slot`` is the eviction list's payload, qualified by ``evict_valid``, and is not
+judged: the top's output register takes merge's slot in every cycle, which is unknown until merge
+emits its first list.
 
 .. list-table:: Control outputs
    :header-rows: 1
@@ -129,7 +131,7 @@ cycles, which covers merge's clear of its score SRAMs. The check passes when all
    * - attention output
      - ``out_valid``, ``out_last``
    * - eviction list
-     - ``evict_valid``, ``evict_slot``, ``evict_last``
+     - ``evict_valid``, ``evict_last``
    * - AXI4-Lite
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``,
        ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp``

@@ -79,14 +79,13 @@ module kve_reset_x_tb;
     end
   end
 
-  // control outputs, one bit each
-  wire [28:0] control = {query_ready, kv_ready, out_valid, out_last, evict_valid, evict_slot, evict_last,
+  // Control outputs, one bit each. evict_slot is the list's payload, qualified by evict_valid, so
+  // it is not judged: it holds merge's slot, which is unknown until merge emits its first list.
+  wire [17:0] control = {query_ready, kv_ready, out_valid, out_last, evict_valid, evict_last,
                          s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                          s_axi_rvalid, s_axi_rresp};
-  string names [29] = '{"query_ready", "kv3_ready", "kv2_ready", "kv1_ready", "kv0_ready", "out_valid",
-                        "out_last", "evict_valid", "evict_slot[10]", "evict_slot[9]", "evict_slot[8]",
-                        "evict_slot[7]", "evict_slot[6]", "evict_slot[5]", "evict_slot[4]",
-                        "evict_slot[3]", "evict_slot[2]", "evict_slot[1]", "evict_slot[0]", "evict_last",
+  string names [18] = '{"query_ready", "kv3_ready", "kv2_ready", "kv1_ready", "kv0_ready", "out_valid",
+                        "out_last", "evict_valid", "evict_last",
                         "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp[1]",
                         "s_axi_bresp[0]", "s_axi_arready", "s_axi_rvalid", "s_axi_rresp[1]",
                         "s_axi_rresp[0]"};
@@ -95,11 +94,11 @@ module kve_reset_x_tb;
   // L + 4 of the specification's sequence, and every control output is judged at each falling
   // edge from then on.
   initial begin
-    int unknown [29];
-    int first [29];
+    int unknown [18];
+    int first [18];
     int misses;
 
-    for (int bit_index = 0; bit_index < 29; bit_index++) begin
+    for (int bit_index = 0; bit_index < 18; bit_index++) begin
       unknown[bit_index] = 0;
       first[bit_index] = -1;
     end
@@ -112,8 +111,8 @@ module kve_reset_x_tb;
 
     for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
       @(negedge clk);
-      for (int bit_index = 0; bit_index < 29; bit_index++) begin
-        if (control[28 - bit_index] !== 1'b0 && control[28 - bit_index] !== 1'b1) begin
+      for (int bit_index = 0; bit_index < 18; bit_index++) begin
+        if (control[17 - bit_index] !== 1'b0 && control[17 - bit_index] !== 1'b1) begin
           unknown[bit_index]++;
           if (first[bit_index] < 0) begin
             first[bit_index] = cycle;
@@ -123,14 +122,14 @@ module kve_reset_x_tb;
     end
 
     misses = 0;
-    for (int bit_index = 0; bit_index < 29; bit_index++) begin
+    for (int bit_index = 0; bit_index < 18; bit_index++) begin
       if (unknown[bit_index] > 0) begin
         $display("%0s unknown in %0d of %0d cycles after reset, first in cycle %0d", names[bit_index],
                  unknown[bit_index], WATCH_CYCLES, first[bit_index]);
         misses++;
       end
     end
-    $display("control outputs: %0d of 29 bits unknown after reset, %0d cycles watched", misses, WATCH_CYCLES);
+    $display("control outputs: %0d of 18 bits unknown after reset, %0d cycles watched", misses, WATCH_CYCLES);
     if (misses > 0) begin
       $display("RESET FAIL %0d unknown control outputs", misses);
     end else begin
