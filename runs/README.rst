@@ -177,13 +177,13 @@ decided something.
    * - 7
      - kve_top
      - e578e1a
-     - global route
-     - -295.6 (flow SDC, global route)
-     -
-     - -217.4 (global route)
+     - GDS
+     - -188.2
+     - -5,385.5
+     - -100.4
      - 2,352.6 / 0
-     -
-     -
+     - 0
+     - 2,734
 
 Records:
 
@@ -200,7 +200,7 @@ Records:
   global routing.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``.
-Final layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``.
+Final layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png``.
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
 ``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.

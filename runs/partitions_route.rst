@@ -218,6 +218,7 @@ one had -3.8 ps. A hold repair on the routed database, with the extracted parasi
 than a larger margin. ``rtl`` failed again, now on 626 of 4,866 registers (``u_score.slot[0]``,
 ``res_data``), which is not yet understood. ``mutants`` passed once the pending row was gone.
 
-The DRC deck passed on bank run 5 (``signoff run signoff/kve_bank.toml -D flow=build/flow5
+The DRC deck passed on bank run 4, on merge run 4 (``--only drc``, 19,760 markers in the same 14 rules) and on
+bank run 5 (``signoff run signoff/kve_bank.toml -D flow=build/flow5
 --only drc``, 3 of 3 items, 10 minutes). Its 16,278 markers lie in 14 rules that the kit's stock
 blocks break too, which sign-off does not judge.

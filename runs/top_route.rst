@@ -81,3 +81,39 @@ With global routing parasitics, setup missed by 379 ps before repair and 296 ps 
 builder balances each clock on its own. The top's ``axi_clk`` tree needs delay at its root to
 reach the ``clk`` registers' arrival, as the specification's clock plan asks, and the leaves that
 the tree builder reached through long wires need a shorter branch.
+
+Detailed routing of the top took 47 minutes (14 GB) and ended with no violation.
+
+Final stage and report of run 7. The GDS (235 MB) holds the partitions' ``6_final.gds``. The
+kit's SRAM and register file views are empty cells in it (``GDS_ALLOW_EMPTY``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, final database, func mode
+     - slow corner
+     - fast corner
+   * - worst setup slack (ps)
+     - -188.2
+     - +68.3
+   * - setup TNS (ps)
+     - -5,385.5
+     - 0
+   * - worst hold slack (ps)
+     - +15.1
+     - -100.4
+   * - hold TNS (ps)
+     - 0
+     - -644.5
+   * - slew misses
+     - 60
+     - 55
+   * - cells, taps excluded
+     - 23,856
+     - 23,856
+
+The top does not meet timing. The causes are those of the clock tree above: the ``axi_clk`` tree
+is not balanced to ``clk``, and the ``clk`` register tree has leaves up to 230 ps late. The final
+report's clock figures
+(``reports/final_slow_skew.txt``) show ``u_gating/bank_enable[2]`` clocked at 795 ps and the clock
+gate of bank 2 at 336 ps.
