@@ -117,3 +117,18 @@ is not balanced to ``clk``, and the ``clk`` register tree has leaves up to 230 p
 report's clock figures
 (``reports/final_slow_skew.txt``) show ``u_gating/bank_enable[2]`` clocked at 795 ps and the clock
 gate of bank 2 at 336 ps.
+
+Sign-off of run 7, ``signoff run signoff/kve_top.toml --only timing,layout`` (the rest of the
+run did not fit before this record was written), confirmed the final report::
+
+    fail setup/func/SS: -0.18824 ns (at least 0), u_axi/scale[7]$_SDFFE_PN0P_/QN to
+    u_query/gen_quantize[1].u_quantize/code[0]$_DFF_P_/D; 116 of 7024 endpoints miss
+    fail hold/func/FF: -0.10039 ns (at least 0), kv3_valid to u_ingress3/valid_seen$_DFF_P_/D;
+    95 of 7166 endpoints miss
+    fail output_setup/func/SS: -0.007448 ns (at least 0), u_ingress3/enable_q$_DFF_P_/QN to kv3_ready
+    fail slew/func/SS: 60 pins over; worst wire7588/A 0.4662 ns (at most 0.32)
+
+The worst setup path runs from an ``axi_clk`` register to a ``clk`` register, and the worst hold
+path into an ingress register on a late leaf, as the clock tree above predicts. The slew misses
+are on repeaters of long wires. ``placement``, ``grid``, ``parasitics``, ``corners`` and ``power``
+passed.
