@@ -128,7 +128,16 @@ run did not fit before this record was written), confirmed the final report::
     fail output_setup/func/SS: -0.007448 ns (at least 0), u_ingress3/enable_q$_DFF_P_/QN to kv3_ready
     fail slew/func/SS: 60 pins over; worst wire7588/A 0.4662 ns (at most 0.32)
 
+The run ended with 11 checks passed and ``slack``, ``clocks`` and ``electrical`` failed;
+``routing``, ``macros``, ``sdc``, ``constrained`` and ``ir`` passed. ``clocks`` failed on::
+
+    fail port_skew/func/SS/clk: 0.30095 ns (at most 0.0588), u_ingress3/valid_seen$_DFF_P_/CLK at
+    0.9655, mean 0.6646; 19 of 1319 port registers over
+    fail slew/func/TT: 218.03 ps (at most 60), u_axi/keys_q[0][25]$_SDFFCE_PN0P_/CLK; 108 of 2079 pins over
+
+The function, logic, DRC and LVS groups and the project checks were not run on the top.
+
 The worst setup path runs from an ``axi_clk`` register to a ``clk`` register, and the worst hold
 path into an ingress register on a late leaf, as the clock tree above predicts. The slew misses
-are on repeaters of long wires. ``placement``, ``grid``, ``parasitics``, ``corners`` and ``power``
-passed.
+are on repeaters of long wires, and the clock slew misses on the ``axi_clk`` tree's 13 buffers,
+which drive up to 24 registers each over the east region.
