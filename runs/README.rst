@@ -195,11 +195,14 @@ Records:
 * ``top_place.rst``: top placement, the scan port exception and the top's functional misses.
 * ``early_signoff.rst``: early sign-off of the placed levels, and the port entries it needs.
 * ``top_congestion.rst``: the cause of the top's placement overflow, from a trial global route.
+* ``placement_rtl_fixes.rst``: placed timing of every level after the top's ingress registers
+  and merge's registered queue head.
 * ``partitions_route.rst``: bank and merge to GDS, judged at global routing, and their sign-off.
 * ``top_route.rst``: the top from the partitions' routed views: pin access, clock tree and
   global routing.
 
-Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``.
+Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
+layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png``.
 Final layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png``.
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with

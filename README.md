@@ -8,36 +8,47 @@ slots outside a recent window for eviction. It is built in ASAP7 at 850 MHz (1,1
 level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition (`kve_merge`),
 31 SRAM macros in all.
 
-![kve_bank after placement](runs/kve_bank_place.png)
+![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. It is placed at every level; clock trees, routing and GDS have
-not been built yet. What is closed and open is listed below.
+The design is **not signed off**. Every level is routed to GDS without router violations, and the
+top's GDS contains the partitions'. Bank and merge have had a full `signoff run`, the top its
+timing and layout groups. The top misses timing because its clock trees are not balanced. What is
+closed and open is listed below and in `signoff/pending`.
+
+RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit message.
 
 ## Targets and measured results
 
-The figures come from the runs named in the table. Bench and mutant figures are from `make ci`
-on commit abe4009, cell counts from the synthesis of that commit, and placed figures from run 3
-of `runs/README.rst` on commit 083a3ff. "Bench" is `signoff run signoff/kve_top.toml --only
-lock,design,bench`. "Placed" is `make LEVEL-timing` after `make LEVEL-place` (slow corner,
-estimated parasitics, ideal clocks, scan flops, 5% derates and 35 ps uncertainty).
+The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
+commit 110dc2f. Run numbers are those of `runs/README.rst`, whose records give the reports.
+Routed partition figures rest on RTL older than the freeze (bank a113d46, merge 1e0e55c): the
+freeze changed only assertion guards and the packing of one bank register array.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | bench, `+test=workload` |
-| decode step, 16 tiles | none (printed) | 35,551 cycles | bench, `+test=workload` |
-| normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | bench |
-| bench runs | 12 runs pass | 12 of 12 pass | bench |
-| mutants, bank | 26 of 30 and 14 of 20 caught | 25 of 30, one control survivor: open (commit 98ea780) | `signoff run signoff/kve_bank.toml --only mutants` |
-| mutants, merge | 26 of 30 and 14 of 20 caught | 20 of 30, three control survivors: open | `signoff run signoff/kve_merge.toml --only mutants` |
-| bank cells | planned 21,000, synthesized at most 63,000 | 43,121 (40,276 without buffers and ties) | `make kve_bank-synth` |
-| merge cells | planned 22,000, synthesized at most 66,000 | 76,696 (70,478 without buffers and ties): over | `make kve_merge-synth` |
-| top own cells | planned 10,000 | about 10,200 | `make kve_top-synth` |
-| bank placed setup WNS | within 59 ps of the period | 0 ps (worst slack +110.8) | placed, run 3 (commit 083a3ff) |
-| merge placed setup WNS | within 59 ps | -51.4 ps | placed, run 3 |
-| top placed setup WNS | within 59 ps | -234.4 ps: open | placed, run 3 |
-| SLVT share | at most 28% of cells | bank 22.9%, merge 21.2%, top 26.2% (placed) | placed |
-| scan chains | at most 250 flops | 23, 40, 9 and 1 chains planned at at most 240 (bank, merge, top clk, top axi_clk) | `make LEVEL-floorplan` |
-| setup and hold with parasitics, skew, insertion, IR drop, idle power, DRC, LVS | the specification's | not run | |
+| tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
+| decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
+| normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 57 to 102 s together in `signoff`, 36 s of CPU in `tb/run.sh`: over | CI |
+| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level (bank 29 of 30, merge 28 of 30, top 26 of 30) | CI |
+| coverage | 90% of lines and branches at each level | lines 99.8, 99.5, 99.6%; branches 99.5, 98.3, 98.8% (bank, merge, top) | `signoff run --only coverage`, commit 6bfeb33 |
+| bank cells | planned 21,000, synthesized at most 63,000 | 43,209 | run 4 |
+| merge cells | planned 22,000, synthesized at most 66,000 | 74,139 logic cells: over | run 4, sign-off `size` |
+| placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
+| bank routed, setup SS / hold FF | met / met | +65.9 ps / -3.8 ps on one SRAM input | run 5 |
+| merge routed, setup SS / hold | met / met | +10.2 ps / -1.8 ps (slow corner) on two scan inputs | run 4 |
+| top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps | run 7 |
+| flat timing | met | func setup -133.7 ps at SS, hold -124.0 ps at SS | `make check-flat-timing`, top run 7 with partitions of run 4 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 402.6 ps and 137.9 ps: skew over | `make check-clock`, same databases |
+| SLVT share | at most 28% of cells | bank 22.0%, merge 20.7%, top 16.2%, all 21.2% | `make check-slvt`, same databases |
+| utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
+| scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
+| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
+| idle power | at most 15% of full load | 9.5% (estimate: placed, no clock tree) | `make check-power CHECK_STAGE=3_place` |
+| IR drop | at most 0.5% at the partitions | bank passes; merge 0.67% on VDD | run 4 sign-off |
+| DRC | no class of error beyond a stock block's | bank and merge pass | runs 4 and 5, `--only drc` |
+| full `signoff run` | SIGNOFF PASS at every level | not passed; misses in `signoff/pending` | runs 4, 5 and 7 |
 
 ## Using it
 
@@ -49,19 +60,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the arithmetic unit benches, `signoff run ... --only lock,design,bench,mutants` at every
-level, the bank's flow through global placement with its checks, the floorplan and scan check of
-the placed bank (and that check rejecting a damaged database), and `signoff run --early` on every
-level. It ends with a line `N passed, N failed`.
+It runs, side by side, the arithmetic unit benches, `signoff run ... --only
+lock,design,bench,coverage,mutants` at every level, the bank's flow through global placement with
+its checks, the floorplan and scan check of the placed bank (and that check rejecting a damaged
+database), and `signoff run --early` on every level. It ends with a line `N passed, N failed, N
+not run`. A clean-clone run took 27 minutes before coverage joined it.
 
 Other entry points:
 
 | command | what it does |
 |---|---|
+| `make signoff` | rebuilds every level to GDS and runs `signoff run` at each (hours; outside CI) |
+| `make checks`, `make checks-rejects` | the project's own checks, and each on its bad input (see *Kangasala-KVE checks*) |
+| `make LEVEL-final`, `make LEVEL-views` | the flow of one level to GDS, and a partition's hand-off views |
 | `tb/run.sh [TEST ...]` | builds the top-level bench with Verilator and runs its runs |
 | `tests/unit/run.sh` | arithmetic unit benches against the bit-exact model |
 | `python3 model/gen_vectors.py --all` | writes the test vectors under `tests/cases/` |
-| `make LEVEL-place`, `make LEVEL-timing`, `make LEVEL-abstract` | the flow per level, see *Kangasala-KVE implementation flow* |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before
 building. Every result is rebuilt from the committed files.
@@ -72,35 +86,39 @@ building. Every result is rebuilt from the committed files.
 * `doc/interface.rst`: ports, partition interfaces and AXI4-Lite registers.
 * `doc/model.rst`: the bit-exact reference model and the vector format.
 * `doc/flow.rst`: constraints, budgets, floorplan and flow.
+* `doc/checks.rst`: the project's own checks.
 * `doc/design_review.rst`: the review table.
-* `runs/`: run records and placement pictures.
+* `runs/`: run table, run records and layout pictures.
 
 ## Status
 
-Closed: the specification, the model, the RTL of every level at full size, the self-checking
-bench (12 runs, all passing on the RTL), constraints by level and mode, and synthesis, scan swap,
-floorplan, power grid and placement of every level.
+Closed: the specification, the model, the RTL of every level at full size (frozen), the bench
+with mutants and coverage passing at every level, constraints by level and mode, synthesis,
+scan, floorplan, power grid and placement of every level with placed timing met, bank and merge
+routed to GDS with their views and met setup, the top routed to GDS with the partitions inside,
+the DRC deck on bank and merge, and the project's checks for scan shift, the four-state reset,
+SLVT share and utilization.
 
 Open, each listed in `signoff/pending` or below:
 
-* Mutants. At the top the check cannot run: the netlist that `signoff` simulates for it writes
-  one part-select (from the query word assembly) in a form that Verilator reads as zero, so the
-  bench fails with no mutant on. This is a fault of the tool and is listed as a `tool:` row in
-  `signoff/pending`. The partition-level mutant checks stand in for the shared units and the
-  partitions; the top's own modules have no mutant check. At the bank, 25 of 30 mutants are
-  caught (26 needed) and one control mutant survives. At merge, 20 of 30 are caught and
-  three control mutants survive.
-* Merge is over its synthesized-size limit (76,696 cells against 66,000). The shared
-  floating-point units (about 32,000 cells) and the 32-entry sorted eviction list (12,300) are
-  the largest parts.
-* The top misses placed timing by 234 ps (ready outputs gated at the top, see the run record
-  `runs/top_place.rst`), and its global placement ends with a routing overflow of 2,773.
-* The early check of the top finds 33 bank inputs fed by constant zeros from the bank west of
-  them unconstrained (`signoff/pending`).
-* Clock trees, routing, GDS, the full `signoff run` at every level, flat timing, coverage, gate
-  simulation and the project's own scripts for skew, insertion, SLVT share, idle power, scan shift
-  and the four-state run have not been run. The shared arithmetic units do not elaborate in
-  Icarus, so the four-state run needs them rewritten first.
+* The top's clock trees. The tree builder balances `clk` and `axi_clk` apart, so the `axi_clk`
+  registers are clocked 200 to 400 ps before the `clk` registers and the partitions, and some `clk`
+  leaves hang on long repeated wires. Setup (-188 ps), hold (-100 ps), port register skew and the
+  flat skew (137.9 ps) all follow from it (`runs/top_route.rst`).
+* Hold at the partitions: a few picoseconds on one SRAM input (bank) and on two scan inputs
+  (merge), for a hold repair on the routed databases.
+* Merge's IR drop (0.67%) and clock pin slew (64 ps at 6 pins), and its size (74,139 cells
+  against 66,000; the function is not cut to meet it).
+* The freeze commit changed the bank's tile maxima into a packed array and guarded the
+  assertions until reset; bank and merge have not been routed and signed off again since, so the
+  `rtl` and `gatesim` rows stay open until they are.
+* The top has had only its timing and layout groups of `signoff run`; the function, logic, DRC,
+  LVS and project groups have not been run there. `make signoff` has not been run end to end.
+* The idle power figure (9.5%) rests on the placed databases without a clock tree; the check on
+  the routed databases had not finished when these figures were taken.
+* The bench takes longer than 40 s in `signoff`, mostly for the workload's two 16-tile steps.
+* The register-transfer code does not elaborate in Icarus (part selects of function results and
+  unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
 * A slot named newest in the one or two cycles before its eviction entry leaves is still
   listed (see the review table, S3).
 * The ECO that keeps slots 0 to 3 off the eviction list has not been started.
