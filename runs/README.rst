@@ -203,7 +203,6 @@ Records:
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
 layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png``.
-Final layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png``.
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
 ``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.
