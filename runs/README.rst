@@ -184,6 +184,16 @@ decided something.
      - 2,352.6 / 0
      - 0
      - 2,734
+   * - 6
+     - kve_bank
+     - d185cd1 (freeze)
+     - GDS
+     - 0 (+56.7)
+     - 0
+     - -4.3
+     - 297.2 / 0
+     - 0
+     - 6,111
 
 Records:
 
@@ -198,6 +208,8 @@ Records:
 * ``placement_rtl_fixes.rst``: placed timing of every level after the top's ingress registers
   and merge's registered queue head.
 * ``partitions_route.rst``: bank and merge to GDS, judged at global routing, and their sign-off.
+* ``bank_freeze.rst``: the bank rebuilt from the frozen RTL, with its gate simulation and RTL
+  comparison.
 * ``top_route.rst``: the top from the partitions' routed views: pin access, clock tree and
   global routing.
 

@@ -22,8 +22,9 @@ or a failing test, written in its commit message.
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
 commit 110dc2f. Run numbers are those of `runs/README.rst`, whose records give the reports.
-Routed partition figures rest on RTL older than the freeze (bank a113d46, merge 1e0e55c): the
-freeze changed only assertion guards and the packing of one bank register array.
+Bank run 6 is built from the frozen RTL. Merge run 4 and the partition views that top run 7 reads
+rest on RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion
+guards and the packing of one bank register array.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +37,7 @@ freeze changed only assertion guards and the packing of one bank register array.
 | bank cells | planned 21,000, synthesized at most 63,000 | 43,209 | run 4 |
 | merge cells | planned 22,000, synthesized at most 66,000 | 74,139 logic cells: over | run 4, sign-off `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
-| bank routed, setup SS / hold FF | met / met | +65.9 ps / -3.8 ps on one SRAM input | run 5 |
+| bank routed, setup SS / hold FF | met / met | +56.7 ps / -4.3 ps on one SRAM input | run 6, frozen RTL |
 | merge routed, setup SS / hold | met / met | +10.2 ps / -1.8 ps (slow corner) on two scan inputs | run 4 |
 | top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps | run 7 |
 | flat timing | met | func setup -133.7 ps at SS, hold -124.0 ps at SS | `make check-flat-timing`, top run 7 with partitions of run 4 |
@@ -45,10 +46,10 @@ freeze changed only assertion guards and the packing of one bank register array.
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
-| idle power | at most 15% of full load | 9.5% (estimate: placed, no clock tree) | `make check-power CHECK_STAGE=3_place` |
+| idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner) | `make check-power`, top run 7 with partitions of run 4 |
 | IR drop | at most 0.5% at the partitions | bank passes; merge 0.67% on VDD | run 4 sign-off |
 | DRC | no class of error beyond a stock block's | bank and merge pass | runs 4 and 5, `--only drc` |
-| full `signoff run` | SIGNOFF PASS at every level | not passed; misses in `signoff/pending` | runs 4, 5 and 7 |
+| full `signoff run` | SIGNOFF PASS at every level | not passed; misses in `signoff/pending` | runs 4 to 7 |
 
 ## Using it
 
@@ -109,13 +110,11 @@ Open, each listed in `signoff/pending` or below:
   (merge), for a hold repair on the routed databases.
 * Merge's IR drop (0.67%) and clock pin slew (64 ps at 6 pins), and its size (74,139 cells
   against 66,000; the function is not cut to meet it).
-* The freeze commit changed the bank's tile maxima into a packed array and guarded the
-  assertions until reset; bank and merge have not been routed and signed off again since, so the
-  `rtl` and `gatesim` rows stay open until they are.
+* The RTL comparison of the bank still finds 114 of 5,314 registers differing or unpaired
+  (`res_data`, `u_score.partial_even` and others, run 6), for a reason not yet understood. Gate
+  simulation passes on the bank since the freeze; merge has not been rebuilt since.
 * The top has had only its timing and layout groups of `signoff run`; the function, logic, DRC,
   LVS and project groups have not been run there. `make signoff` has not been run end to end.
-* The idle power figure (9.5%) rests on the placed databases without a clock tree; the check on
-  the routed databases had not finished when these figures were taken.
 * The bench takes longer than 40 s in `signoff`, mostly for the workload's two 16-tile steps.
 * The register-transfer code does not elaborate in Icarus (part selects of function results and
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
