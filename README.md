@@ -21,7 +21,7 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
-commit 110dc2f. Run numbers are those of `runs/README.rst`, whose records give the reports.
+commit 8c72576, which passed all 10 items in 27 minutes. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 6 is built from the frozen RTL. Merge run 4 and the partition views that top run 7 reads
 rest on RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion
 guards and the packing of one bank register array.
@@ -31,9 +31,9 @@ guards and the packing of one bank register array.
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 57 to 102 s together in `signoff`, 36 s of CPU in `tb/run.sh`: over | CI |
-| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level (bank 29 of 30, merge 28 of 30, top 26 of 30) | CI |
-| coverage | 90% of lines and branches at each level | lines 99.8, 99.5, 99.6%; branches 99.5, 98.3, 98.8% (bank, merge, top) | `signoff run --only coverage`, commit 6bfeb33 |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 62 to 72 s together in `signoff`, 36 s of CPU in `tb/run.sh`: over | CI |
+| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 26 and 18 | CI |
+| coverage | 90% of lines and branches at each level | lines 99.8, 99.5, 99.6%; branches 99.5, 98.3, 98.8% (bank, merge, top) | CI |
 | bank cells | planned 21,000, synthesized at most 63,000 | 43,209 | run 4 |
 | merge cells | planned 22,000, synthesized at most 66,000 | 74,139 logic cells: over | run 4, sign-off `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
@@ -65,7 +65,7 @@ It runs, side by side, the arithmetic unit benches, `signoff run ... --only
 lock,design,bench,coverage,mutants` at every level, the bank's flow through global placement with
 its checks, the floorplan and scan check of the placed bank (and that check rejecting a damaged
 database), and `signoff run --early` on every level. It ends with a line `N passed, N failed, N
-not run`. A clean-clone run took 27 minutes before coverage joined it.
+not run`. A clean-clone run took 27 minutes on commit 8c72576.
 
 Other entry points:
 
