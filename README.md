@@ -21,7 +21,8 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
-commit 8c72576, which passed all 10 items in 27 minutes. Run numbers are those of `runs/README.rst`, whose records give the reports.
+commit 8c72576, which passed all 10 items in 27 minutes; a second on 0387d39, which differs only
+in documents and pending rows, passed them in 17 minutes. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 6 is built from the frozen RTL. Merge run 4 and the partition views that top run 7 reads
 rest on RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion
 guards and the packing of one bank register array.
@@ -65,7 +66,7 @@ It runs, side by side, the arithmetic unit benches, `signoff run ... --only
 lock,design,bench,coverage,mutants` at every level, the bank's flow through global placement with
 its checks, the floorplan and scan check of the placed bank (and that check rejecting a damaged
 database), and `signoff run --early` on every level. It ends with a line `N passed, N failed, N
-not run`. A clean-clone run took 27 minutes on commit 8c72576.
+not run`. Clean-clone runs took 17 to 27 minutes, depending on the machine's load.
 
 Other entry points:
 
