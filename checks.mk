@@ -40,7 +40,7 @@ check-flat-timing:
 
 # Each bad input is made from a database at CHECK_STAGE by a script in tests/checks/, and the
 # check must fail on it, with the fault named here somewhere in its output.
-CHECK_REJECTS := scan reset-x slvt utilization power clock flat-timing
+CHECK_REJECTS := scan reset-x slvt utilization power clock flat-timing parasitics
 
 reject = log=$(CHECK_BUILD)/rejects/$(1).log; \
   if $(2) > $$log 2>&1; then echo "the $(1) check accepted its bad input, see $$log"; exit 1; fi; \
@@ -92,3 +92,9 @@ reject-flat-timing:
 	@$(call damage,buffer_chain,$(top_database),KVE_NET='res_valid[0]' KVE_BUFFERS=40); \
 	  $(call reject,flat_timing,KVE_DATABASE=$(CHECK_BUILD)/rejects/buffer_chain.odb KVE_WORK=$(CHECK_BUILD)/rejects/flat_timing \
 	    $(CHECK_ENV) scripts/check_flat.sh timing,func setup slow WNS)
+
+# every tenth net of the top renamed, so that the top's SPEF misses them
+reject-parasitics:
+	@$(call damage,net_rename,$(top_database)); \
+	  $(call reject,parasitics,KVE_DATABASE=$(CHECK_BUILD)/rejects/net_rename.odb KVE_WORK=$(CHECK_BUILD)/rejects/parasitics \
+	    $(CHECK_ENV) scripts/check_flat.sh clock,of its drivers unannotated)

@@ -53,8 +53,9 @@ Running the checks
 ``KVE_STAGE_kve_top`` and the like set the stage of one level, so that the flat checks can read a
 top at ``4_cts`` beside routed partitions. ``KVE_DATABASE`` replaces the database of the checked
 level, which is how the bad inputs are fed to them. The simulation and timing checks write each database's netlist with
-``scripts/write_netlist.tcl``, without taps, fill and decap, and reuse it until the database
-changes.
+``scripts/write_netlist.tcl``, without taps, fill and decap, and reuse it while the database's
+path, size and time stay those recorded beside it, so that an older database brought back also
+gets a new netlist.
 
 Checks
 ------
@@ -192,17 +193,39 @@ busy window's.
 Its bad input is made by ``tests/checks/gates_open.tcl``, which ties the enable of every partition
 clock gate high.
 
+Flat parasitics
+~~~~~~~~~~~~~~~
+
+The power, clock and flat timing checks share ``scripts/flat_design.tcl``. It reads the top's
+netlist with both partitions' netlists in sta and puts each level's SPEF on its own instances,
+the top's on the top and the partitions' with ``read_spef -path`` on every copy. All SPEF files
+are read into one named set of parasitics (``read_spef -name flat``), and each corner is a scene
+that uses it (``define_scene -spef flat``). In OpenSTA 3.1 a ``read_spef -corner`` replaces what the
+scene holds, so that only the last file read keeps its wires. Figures of these checks that were
+taken with one ``read_spef -corner`` for each file carry merge's wires alone.
+
+After reading, the script counts for the top and for every partition copy the drivers whose net
+carries no parasitics, from ``report_parasitic_annotation``. Outputs on no net, such as those
+of the dummy clock loads, are left out. A share above 1% fails the clock and flat timing checks
+with ``COPY with N% of its drivers unannotated``, and the power check only writes the shares
+into its log. On the routed databases the top has 22 unused input ports without parasitics and
+every partition copy has none. ``scripts/check_flat.sh`` also fails on every SPEF warning that a
+net, pin or instance is not found. The warning that a pin is not connected to its net is
+accepted, because bank 3's last outputs of the bank chain (``qb_out_valid``,
+``ctl_out_start``) are open at the top.
+
+Its bad input is made by ``tests/checks/net_rename.tcl``, which renames every tenth signal net of
+the top that is not on a port. The clock check must then fail on the top's share.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/check_flat.sh clock`` reads the top's netlist with both partitions' netlists in sta,
-each level's SPEF on its own instances (``read_spef -path`` for every partition copy), and the
-top's functional constraints with the clocks propagated (``scripts/flat_design.tcl`` and
-``scripts/flat_clock.tcl``). At the slow corner, with the derates taken off, it takes the latest
-arrival of the rising edge of ``clk`` at every register and macro clock pin of all levels.
-Insertion is the latest of these arrivals and skew the difference between the latest and the
-earliest. The check passes at an insertion of at most 595 ps and a skew of at most 100 ps. It
-prints the range of each level and the two extreme pins.
+``scripts/check_flat.sh clock`` reads the flat design with the top's functional constraints and
+the clocks propagated (``scripts/flat_clock.tcl``). At the slow corner, with the derates taken
+off, it takes the latest arrival of the rising edge of ``clk`` at every register and macro clock
+pin of all levels. Insertion is the latest of these arrivals and skew the difference between the
+latest and the earliest. The check passes at an insertion of at most 595 ps and a skew of at most
+100 ps. It prints the range of each level and the two extreme pins.
 
 Its bad input is made by ``tests/checks/buffer_chain.tcl``, which puts ten buffers into bank 0's
 gated clock.
@@ -211,7 +234,7 @@ Flat timing
 ~~~~~~~~~~~
 
 ``scripts/check_flat.sh timing`` reads the same flat design once for each mode, with the top's
-constraints of that mode, the clocks propagated and the slow and fast corners loaded
+constraints of that mode, the clocks propagated and a scene for the slow and the fast corner
 (``scripts/flat_timing.tcl``). Clocks, uncertainty, port budgets and derates are the constraints',
 and the partitions' SRAMs carry the 10% derate of the partitions' own constraints. It reports
 setup at the slow corner and hold at the slow and fast corners, WNS and TNS for each, and the ten

@@ -31,12 +31,25 @@ done
 level_netlists "$work"
 
 export KVE_ROOT=$root KVE_NETLISTS=$work FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+# A SPEF name that sta cannot find in the netlist leaves its wires out without stopping the run.
+# An open partition output at the top gives only a warning that its pin is on no net, which is kept.
+spef_misses() {
+  local misses
+  misses=$(grep -cE '^Warning [0-9]+: .*\.spef line [0-9]+, .* not found\.$' "$1")
+  if [ "$misses" -gt 0 ]; then
+    failures+=("$misses SPEF names not found in the netlists, first: $(grep -m 1 -oE '[^ ]+\.spef line [0-9]+, .* not found' "$1")")
+  fi
+}
+
 failures=()
 if [ "$kind" = clock ]; then
   KVE_CORNERS=slow timeout 3600 sta -no_init -exit "$root/scripts/flat_clock.tcl" > "$work/clock.log" 2>&1
   status=$?
   [ $status -eq 124 ] && finish_fail "sta timed out after an hour, see $work/clock.log"
+  grep -E '^parasitics ' "$work/clock.log"
   sed -n '/^level/,/^skew/p' "$work/clock.log"
+  spef_misses "$work/clock.log"
   result=$(grep -E '^CLOCK (PASS|FAIL)' "$work/clock.log" | tail -n 1)
   [ -n "$result" ] || finish_fail "sta ended without a verdict (exit $status), see $work/clock.log"
   [ "$result" = "CLOCK PASS" ] || failures+=("${result#CLOCK FAIL }")
@@ -46,7 +59,8 @@ else
       > "$work/timing_$mode.log" 2>&1
     status=$?
     [ $status -eq 124 ] && finish_fail "sta timed out after an hour in $mode mode, see $work/timing_$mode.log"
-    grep -E '^flat |^  ' "$work/timing_$mode.log"
+    grep -E '^parasitics |^flat |^  ' "$work/timing_$mode.log"
+    [ $mode = func ] && spef_misses "$work/timing_$mode.log"
     result=$(grep -E '^FLAT (PASS|FAIL)' "$work/timing_$mode.log" | tail -n 1)
     [ -n "$result" ] || finish_fail "sta ended without a verdict in $mode mode (exit $status), see $work/timing_$mode.log"
     [ "$result" = "FLAT PASS" ] || failures+=("${result#FLAT FAIL }")

@@ -42,7 +42,7 @@ set skew [expr {$insertion - $earliest}]
 puts [format "insertion %.1f ps at %s" $insertion $last]
 puts [format "skew %.1f ps, earliest %.1f ps at %s" $skew $earliest $first]
 
-set failures {}
+set failures $parasitic_failures
 if {$insertion > $insertion_limit} {
   lappend failures [format "insertion %.1f ps over %.0f ps" $insertion $insertion_limit]
 }

@@ -13,15 +13,7 @@ set single_view [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile
 set_timing_derate -early -cell_delay 0.90 $single_view
 set_timing_derate -late -cell_delay 1.10 $single_view
 
-proc level_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^(u_bank[0-3]|u_merge)/} $name -> instance]} {
-    return $instance
-  }
-  return top
-}
-
-set failures {}
+set failures $parasitic_failures
 foreach {side corner} {max slow min slow min fast} {
   set check [dict get {max setup min hold} $side]
   set wns [worst_slack -corner $corner -$side]
@@ -36,7 +28,7 @@ foreach {side corner} {max slow min slow min fast} {
   foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
     set from [get_property $path_end startpoint]
     set to [get_property $path_end endpoint]
-    if {[level_of $from] eq [level_of $to]} {
+    if {[level_copy [get_full_name $from]] eq [level_copy [get_full_name $to]]} {
       continue
     }
     puts [format "  %8.1f ps  %s -> %s" [get_property $path_end slack] [get_full_name $from] [get_full_name $to]]

@@ -36,13 +36,18 @@ level_database() {
   fi
 }
 
-# netlist of a database, rewritten only when the database is newer
+# The netlist of a database, rewritten when the database's path, size or time differs from the
+# one it was written from. A run restored from elsewhere can bring an older database back, which a
+# comparison of times alone would miss.
 write_netlist() {
-  local database=$1 netlist=$2
+  local database=$1 netlist=$2 source
   require_file "$database"
-  if [ ! -f "$netlist" ] || [ "$database" -nt "$netlist" ]; then
+  source=$(stat -L -c '%n %s %Y' "$database")
+  if [ ! -f "$netlist" ] || [ "$(cat "$netlist.source" 2> /dev/null)" != "$source" ]; then
+    rm -f "$netlist.source"
     KVE_DATABASE=$database KVE_NETLIST=$netlist openroad -no_init -exit -threads 1 \
       "$root/scripts/write_netlist.tcl" > "$netlist.log" 2>&1 || finish_fail "write_verilog failed, see $netlist.log"
+    echo "$source" > "$netlist.source"
   fi
 }
 
