@@ -33,7 +33,7 @@ all: kve_top-final
 # each later stage the stamp of the one before and its own scripts. The top's floorplan and later
 # stages also hash the partitions' views, and its final stage their GDS.
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final
 
 $(1)-synth:
 	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
@@ -64,9 +64,13 @@ $(1)-route: $(1)-global-route
 	$(STAGE) $(BUILD)/$(1)/route.stamp "$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
 	  $(BUILD)/$(1)/global-route.stamp
 
-$(1)-final: $(1)-route
+$(1)-eco: $(1)-route
+	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco" \
+	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl
+
+$(1)-final: $(1)-eco
 	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-	  $(BUILD)/$(1)/route.stamp $(wildcard flow/$(1)/pre_final_report.tcl) $(4)
+	  $(BUILD)/$(1)/eco.stamp $(wildcard flow/$(1)/pre_final_report.tcl) $(4)
 endef
 
 $(eval $(call level,kve_bank))

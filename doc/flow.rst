@@ -40,6 +40,9 @@ the top from its floorplan. Results are written under ``build/flow/LEVEL/``.
      - global route and repair from its parasitics, ``results/5_1_grt.odb``
    * - ``make LEVEL-route``
      - detailed route and filler cells, ``results/5_route.odb``
+   * - ``make LEVEL-eco``
+     - hold repair on the routed database from extracted parasitics, ``results/5_route.odb``, with
+       the router's own database kept as ``results/5_route_base.odb``
    * - ``make LEVEL-final``
      - metal fill, ``results/6_final.odb``, its netlist, DEF and SPEF, and ``results/6_final.gds``
    * - ``make LEVEL-report``
@@ -422,6 +425,23 @@ repair runs. Detailed routing, filler cells and metal fill follow. The final sta
 ``6_final.odb``, its netlist, DEF and SPEF (OpenRCX with the platform's rules), and merges the
 GDS. The kit's SRAM and register file views have no layout, so their cells stay empty in the GDS
 (``GDS_ALLOW_EMPTY``). At the top, the partitions' ``6_final.gds`` are merged in.
+
+The hold repair before routing works from estimated parasitics, so a few paths can still miss hold
+once the layout is extracted. The ECO stage between routing and the final stage
+(``flow/scripts/eco_hold.tcl``) extracts the routed database with OpenRCX and the platform's rules,
+reads the result for the slow and the fast corner, and repairs hold with a margin of 10 ps, and
+setup as well if the hold repair breaks it. Only new and resized cells are legalized, while every
+other cell is locked. Global routing gives the changed nets new guides. The detailed router could
+not route the changed nets among the existing wiring on ASAP7 (it counted over a million violations
+and crashed), so every signal net is routed again from its guide, which takes about as long as the
+first detailed route. The stage stops with an error when the router leaves a violation, and it
+writes the slacks before and after at both corners and the count of added cells to
+``reports/5_4_eco.txt``.
+
+The final stage reads ``5_route.odb`` by name, so the ECO stage writes its result under that name
+and keeps the router's database as ``5_route_base.odb``. It records the checksum of what it wrote
+and repairs the base again whenever ``5_route.odb`` still has that checksum, so that a repaired
+database is never repaired a second time.
 
 ``make LEVEL-report`` times the final database in func mode with its SPEF, one corner a session,
 and writes the worst slacks, the total negative slacks, the cell count and area, the SLVT share and
