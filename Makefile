@@ -54,7 +54,7 @@ $(1)-place: $(1)-global-place
 
 $(1)-cts: $(1)-place
 	$(STAGE) $(BUILD)/$(1)/cts.stamp "$(call orfs,$(1)) do-4_1_cts do-4_cts" \
-	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS) $(wildcard flow/$(1)/*_cts.tcl)
+	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS) $(wildcard flow/$(1)/*_cts.tcl flow/$(1)/clock_*.tcl)
 
 $(1)-global-route: $(1)-cts
 	$(STAGE) $(BUILD)/$(1)/global-route.stamp "$(call orfs,$(1)) do-5_1_grt" \

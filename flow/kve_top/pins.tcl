@@ -18,10 +18,16 @@ foreach bank {0 1 2 3} {
   set_io_pin_constraint -pin_names [port_names "kv${bank}_*"] -region bottom:[span u_bank$bank]
 }
 
-# clocks, resets and the eviction list at the north edge above merge, AXI4-Lite above its registers
+# Resets and the eviction list at the north edge above merge, AXI4-Lite above its registers. The
+# clk pin stands on the die's center line above the clock root, so that its feed crosses merge
+# straight on M7. In run 7 the router took the feed round merge on M4 (399 um, 148 ps, 466 ps slew).
+# axi_clk enters above its own registers.
 set merge_span [span u_merge]
-set_io_pin_constraint -pin_names [port_names {clk rst_n axi_clk axi_rst_n evict_*}] -region top:$merge_span
-set_io_pin_constraint -pin_names [port_names {s_axi_*}] -region top:[lindex [split $merge_span -] 1]-$::die_width
+set merge_right [lindex [split $merge_span -] 1]
+set center [expr {$::die_width / 2}]
+set_io_pin_constraint -pin_names clk -region top:[expr {$center - 1.0}]-[expr {$center + 1.0}]
+set_io_pin_constraint -pin_names [port_names {rst_n axi_rst_n evict_*}] -region top:$merge_span
+set_io_pin_constraint -pin_names [port_names {axi_clk s_axi_*}] -region top:$merge_right-$::die_width
 
 # scan at the east edge
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region right:*

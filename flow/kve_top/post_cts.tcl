@@ -27,13 +27,54 @@ foreach {iterm net_name} $::macro_clock_pins {
 }
 estimate_parasitics -placement
 
+# Clock balancing through the hierarchy. The tree builder balances each clock on its own and
+# reaches the registers beside the ports through long branches, and bank 3's clock pin lies 290 um
+# from the root. The register leaves are balanced first, then the target is the top's registers'
+# median or, if later, the latest partition's registers less 25 ps; the register tree's root, the
+# other partitions' clock pins and the axi_clk root get delay buffers up to it.
+source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
+set_propagated_clock [all_clocks]
+balance_clock clk [balance_median clk] 30 40
+set target [balance_median clk]
+foreach entry [balance_partition_pins] {
+  set target [expr {max($target, [lindex $entry 1] - 25.0)}]
+}
+puts [format "balance: target %.1f ps" $target]
+
+set register_root [[ord::get_db_block] findInst clkbuf_regs_0_clk]
+if {$register_root eq "NULL"} {
+  error "no root buffer clkbuf_regs_0_clk of the register tree"
+}
+set count [balance_delay [$register_root findITerm A] {balance_median clk} [expr {$target - 10.0}] 12]
+puts [format "balance: register tree %d delay buffers, median %.1f ps" $count [balance_median clk]]
+foreach entry [balance_partition_pins] {
+  set iterm [lindex $entry 0]
+  set driver [balance_driver [$iterm getNet]]
+  set input [expr {[balance_is_buffer [$driver getInst]] ? "A" : "CLK"}]
+  set count [balance_delay [[$driver getInst] findITerm $input] [list balance_partition_arrival $iterm] \
+    [expr {$target - 15.0}] 12]
+  puts [format "balance: %s %d delay buffers, registers at %.1f ps" [[$iterm getInst] getName] $count \
+    [balance_partition_arrival $iterm]]
+}
+
+set axi_loads [[[[ord::get_db_block] findBTerm axi_clk] getNet] getITerms]
+if {[llength $axi_loads] != 1} {
+  error "the axi_clk port drives [llength $axi_loads] pins, not one root buffer"
+}
+set count [balance_delay [lindex $axi_loads 0] {balance_median axi_clk} [expr {$target - 10.0}] 40]
+puts [format "balance: axi_clk root %d delay buffers, median %.1f ps" $count [balance_median axi_clk]]
+balance_clock axi_clk $target 30 40
+global_connect
+estimate_parasitics -placement
+
 # port delays follow the tree from here
 set ::clock_tree_built 1
 read_sdc $::env(KVE_FLOW_SDC)
 report_clock_latency -include_internal_latency
-# Registers that the tree reaches through long repeated wires are clocked up to 230 ps after the
-# rest (see the top's run record), and the hold repair of their port and scan paths needs more
-# buffers than the resizer's default share of a fifth of the instances.
+estimate_parasitics -placement
+
+# The hold repair of the port and scan paths needs more buffers than the resizer's default share
+# of a fifth of the instances (RSZ-0060 in run 7).
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
