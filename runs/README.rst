@@ -212,6 +212,9 @@ Records:
   comparison.
 * ``top_route.rst``: the top from the partitions' routed views: pin access, clock tree and
   global routing.
+* ``merge_run5.rst``: merge rebuilt from the frozen RTL with a denser M5 grid, and its sign-off.
+* ``top_clock_plan.rst``: the causes of the top's clock skew in run 7 and the balancing after
+  the tree.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
 layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png``.

@@ -11,8 +11,9 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
 The design is **not signed off**. Every level is routed to GDS without router violations, and the
-top's GDS contains the partitions'. Bank and merge have had a full `signoff run`, the top its
-timing and layout groups. The top misses timing because its clock trees are not balanced. What is
+top's GDS contains the partitions'. Bank and merge have had a full `signoff run` (merge run 5
+passes timing, IR and gate simulation), the top its timing and layout groups. The top misses
+timing because its clock trees in run 7 are not balanced; the balanced plan has no routed run yet. What is
 closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -23,9 +24,10 @@ or a failing test, written in its commit message.
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
 commit 8c72576, which passed all 10 items in 27 minutes; a second on 0387d39, which differs only
 in documents and pending rows, passed them in 17 minutes. Run numbers are those of `runs/README.rst`, whose records give the reports.
-Bank run 6 is built from the frozen RTL. Merge run 4 and the partition views that top run 7 reads
-rest on RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion
-guards and the packing of one bank register array.
+Bank run 6 and merge run 5 are built from the frozen RTL. Top run 7 reads partition views of
+RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
+the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
+made them read every level's parasitics; until then they had timed merge's wires alone.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,16 +41,17 @@ guards and the packing of one bank register array.
 | merge cells | planned 22,000, synthesized at most 66,000 | 74,139 logic cells: over | run 4, sign-off `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, setup SS / hold FF | met / met | +56.7 ps / -4.3 ps on one SRAM input | run 6, frozen RTL |
-| merge routed, setup SS / hold | met / met | +10.2 ps / -1.8 ps (slow corner) on two scan inputs | run 4 |
+| bank after the ECO stage, setup SS / hold FF | met / met | +66.4 ps / +0.3 ps (15 hold buffers) | run 6 with `make kve_bank-eco`, in a copy of its build folder |
+| merge routed, setup SS / hold FF | met / met | +15.6 ps / +4.6 ps | run 5 sign-off |
 | top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps | run 7 |
-| flat timing | met | func setup -133.7 ps at SS, hold -124.0 ps at SS | `make check-flat-timing`, top run 7 with partitions of run 4 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 402.6 ps and 137.9 ps: skew over | `make check-clock`, same databases |
+| flat timing | met | func setup -188.2 ps at SS, func hold -81.5 ps at FF, shift hold -100.4 ps at FF | `make check-flat-timing` after 4ea977b, top run 7, bank run 6, merge run 4 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 975.0 ps and 330.4 ps: both over | `make check-clock`, same databases |
 | SLVT share | at most 28% of cells | bank 22.0%, merge 20.7%, top 16.2%, all 21.2% | `make check-slvt`, same databases |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
-| idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner) | `make check-power`, top run 7 with partitions of run 4 |
-| IR drop | at most 0.5% at the partitions | bank passes; merge 0.67% on VDD | run 4 sign-off |
+| idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
+| IR drop | at most 0.5% at the partitions | bank passes; merge 0.32% on VDD | run 5 sign-off (run 4: 0.67%) |
 | DRC | no class of error beyond a stock block's | bank and merge pass | runs 4 and 5, `--only drc` |
 | full `signoff run` | SIGNOFF PASS at every level | not passed; misses in `signoff/pending` | runs 4 to 7 |
 
@@ -103,17 +106,22 @@ SLVT share and utilization.
 
 Open, each listed in `signoff/pending` or below:
 
-* The top's clock trees. The tree builder balances `clk` and `axi_clk` apart, so the `axi_clk`
-  registers are clocked 200 to 400 ps before the `clk` registers and the partitions, and some `clk`
-  leaves hang on long repeated wires. Setup (-188 ps), hold (-100 ps), port register skew and the
-  flat skew (137.9 ps) all follow from it (`runs/top_route.rst`).
-* Hold at the partitions: a few picoseconds on one SRAM input (bank) and on two scan inputs
-  (merge), for a hold repair on the routed databases.
-* Merge's IR drop (0.67%) and clock pin slew (64 ps at 6 pins), and its size (74,139 cells
-  against 66,000; the function is not cut to meet it).
-* The RTL comparison of the bank still finds 114 of 5,314 registers differing or unpaired
-  (`res_data`, `u_score.partial_even` and others, run 6), for a reason not yet understood. Gate
-  simulation passes on the bank since the freeze; merge has not been rebuilt since.
+* The top's clock trees. In run 7 the `clk` feed ran round merge on M4, the H-tree reached the
+  port registers through branches from the far side of the die, and `axi_clk` was balanced on its
+  own; setup (-188 ps), hold (-100 ps), port register skew and the flat insertion (975 ps) and
+  skew (330 ps) follow from it. The clock plan of fcfc16b balances the trees at the tree stage,
+  but its runs stopped at global routing on DRT-0073 at the clock pins of banks 1 to 3, cause not
+  yet found (`runs/top_clock_plan.rst`).
+* The bank's hold miss (-4.3 ps) is repaired by the new ECO stage on a copy of run 6; `build/flow`
+  has not been rebuilt through it, and merge and the top have not run it.
+* Merge's slew (5 pins at SS, 42 at FF), clock pin slew (88 ps at 7 pins) and size (74,138 cells
+  against 66,000; the function is not cut to meet it), run 5.
+* The RTL comparison of the bank finds 114 of 5,314 registers differing or unpaired (run 6):
+  synthesis widens the array `u_score.slot` into one word and merges two equal bits of the
+  exponent register, and the registers that read them fail with them. A synthesis hook that keeps
+  both restored their names in a trial synthesis and is not yet in the flow.
+* The power check reads through the flat design script and was last run before its parasitics
+  were fixed; it needs a rerun.
 * The top has had only its timing and layout groups of `signoff run`; the function, logic, DRC,
   LVS and project groups have not been run there. `make signoff` has not been run end to end.
 * The bench takes longer than 40 s in `signoff`, mostly for the workload's two 16-tile steps.
