@@ -44,6 +44,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Slew and capacitance read from the extracted wires: the flow's repairs before routing saw only
+# estimates, and a partition's slowest pins came out up to 4% over Liberty's limit.
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+
+# A level's own edits, such as splitting clock leaves (flow/LEVEL/eco.tcl)
+set level_eco $::env(KVE_ROOT)/flow/$::env(DESIGN_NAME)/eco.tcl
+if {[file exists $level_eco]} {
+  source $level_eco
+}
+
 # The margin covers the 4 to 6 ps by which hold inside a block reads worse in flat timing, and the
 # few ps by which a new detailed route moves it.
 repair_timing -hold -hold_margin 10 -verbose
