@@ -99,8 +99,12 @@ if {$busy <= 0} {
 }
 set ratio [expr {100.0 * $idle / $busy}]
 puts [format "idle standard-cell power %.1f%% of the busy window's" $ratio]
+set failures $parasitic_failures
 if {$ratio > 15.0} {
-  puts [format "POWER FAIL idle at %.1f%% of full load, limit 15%%" $ratio]
+  lappend failures [format "idle at %.1f%% of full load, limit 15%%" $ratio]
+}
+if {[llength $failures]} {
+  puts "POWER FAIL [join $failures {; }]"
 } else {
   puts "POWER PASS"
 }

@@ -18,15 +18,16 @@ foreach bank {0 1 2 3} {
   set_io_pin_constraint -pin_names [port_names "kv${bank}_*"] -region bottom:[span u_bank$bank]
 }
 
-# Resets and the eviction list at the north edge above merge, AXI4-Lite above its registers. The
-# clk pin stands on the die's center line above the clock root, so that its feed crosses merge
-# straight on M7. In run 7 the router took the feed round merge on M4 (399 um, 148 ps, 466 ps slew).
-# axi_clk enters above its own registers.
-set merge_span [span u_merge]
-set merge_right [lindex [split $merge_span -] 1]
-set center [expr {$::die_width / 2}]
-set_io_pin_constraint -pin_names clk -region top:[expr {$center - 1.0}]-[expr {$center + 1.0}]
-set_io_pin_constraint -pin_names [port_names {rst_n axi_rst_n evict_*}] -region top:$merge_span
+# Resets and the eviction list at the north edge above merge, AXI4-Lite above its registers, and
+# axi_clk above its own registers. The clk pin stands at the north end of the channel west of
+# merge. Global routing never crosses a partition on M7, so a feed from the die's center line went
+# round merge (437 um, 324 ps at the slow corner in a trial global route) and came 290 ps later
+# than the tree builder had assumed. The feed now runs down that channel to the root (pre_cts.tcl).
+set merge_span [split [span u_merge] -]
+set merge_left [lindex $merge_span 0]
+set merge_right [lindex $merge_span 1]
+set_io_pin_constraint -pin_names clk -region top:[expr {$merge_left - 8.0}]-[expr {$merge_left - 3.0}]
+set_io_pin_constraint -pin_names [port_names {rst_n axi_rst_n evict_*}] -region top:$merge_left-$merge_right
 set_io_pin_constraint -pin_names [port_names {axi_clk s_axi_*}] -region top:$merge_right-$::die_width
 
 # scan at the east edge

@@ -108,6 +108,14 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Extraction drops the router's patches (min-area and end-cap wires), so the database is written
+# first. Bank's first ECO run wrote it after extraction and failed sign-off on 14,026 M2 min-area
+# and 15,231 V1 enclosure markers.
+write_db $results/5_route.odb
+set checksum [open $checksum_file w]
+puts $checksum [lindex [exec sha256sum $results/5_route.odb] 0]
+close $checksum
+
 report_slack after
 set line "cells added $added, resized $resized, nets routed again $rerouted, router violations $violations"
 puts $summary $line
@@ -116,8 +124,3 @@ close $summary
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/5_4_eco_hold_$corner.txt
 }
-
-write_db $results/5_route.odb
-set checksum [open $checksum_file w]
-puts $checksum [lindex [exec sha256sum $results/5_route.odb] 0]
-close $checksum
