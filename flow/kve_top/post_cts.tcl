@@ -41,10 +41,17 @@ foreach entry [balance_partition_pins] {
 }
 puts [format "balance: target %.1f ps" $target]
 
-set register_root [[ord::get_db_block] findInst clkbuf_regs_0_clk]
-if {$register_root eq "NULL"} {
-  error "no root buffer clkbuf_regs_0_clk of the register tree"
+# the tree builder names the register tree after the net at its root, the last feed buffer's
+set register_roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_regs_0_clk* [$inst getName]]} {
+    lappend register_roots $inst
+  }
 }
+if {[llength $register_roots] != 1} {
+  error "[llength $register_roots] root buffers clkbuf_regs_0_clk* of the register tree, not one"
+}
+set register_root [lindex $register_roots 0]
 set count [balance_delay [$register_root findITerm A] {balance_median clk} [expr {$target - 10.0}] 12]
 puts [format "balance: register tree %d delay buffers, median %.1f ps" $count [balance_median clk]]
 foreach entry [balance_partition_pins] {
