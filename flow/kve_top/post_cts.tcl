@@ -1,4 +1,4 @@
-# The query SRAM on the nearest leaf of its clock's register tree. With the partitions on the same
+# The query SRAM above the nearest leaf of its clock's register tree. With the partitions on the same
 # clock, the tree builder names the register tree after the clock net with _regs.
 set block [ord::get_db_block]
 foreach {iterm net_name} $::macro_clock_pins {
@@ -20,7 +20,10 @@ foreach {iterm net_name} $::macro_clock_pins {
   if {$nearest eq ""} {
     error "no leaf buffer of $net_name for [[$iterm getInst] getName]"
   }
-  set leaf_net [[$nearest findITerm Y] getNet]
+  # One level above the leaf, so that the SRAM is clocked a buffer ahead of the registers that
+  # write it. On the leaf itself its 256 data inputs took about 1,300 hold buffers beside its pins
+  # (50 ps of hold at every corner), whose wires overflowed M6 over it at global routing.
+  set leaf_net [[$nearest findITerm A] getNet]
   $iterm connect $leaf_net
   puts [format "macro clock pin %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$leaf_net getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
