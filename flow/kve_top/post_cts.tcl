@@ -20,13 +20,23 @@ foreach {iterm net_name} $::macro_clock_pins {
   if {$nearest eq ""} {
     error "no leaf buffer of $net_name for [[$iterm getInst] getName]"
   }
-  # One level above the leaf, so that the SRAM is clocked a buffer ahead of the registers that
-  # write it. On the leaf itself its 256 data inputs took about 1,300 hold buffers beside its pins
-  # (50 ps of hold at every corner), whose wires overflowed M6 over it at global routing.
-  set leaf_net [[$nearest findITerm A] getNet]
+  # The SRAM gets a leaf buffer of its own beside its clock pin, fed from the nearest leaf's
+  # input. Hung on a tree net directly, its pin's load slowed the edge by 104 ps at the fast
+  # corner, so that its 256 data inputs took 12 hold buffers each (50 ps of hold at every corner),
+  # whose wires overflowed M6 beside it at global routing.
+  set parent_net [[$nearest findITerm A] getNet]
+  set name [[$iterm getInst] getName]_clock
+  regsub -all {/} $name _ name
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+  set leaf_net [odb::dbNet_create $block $name]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $parent_net
+  [$leaf findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
-  puts [format "macro clock pin %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$leaf_net getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+  $leaf setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $leaf setPlacementStatus PLACED
+  puts [format "macro clock pin %s/%s on %s from %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $name [$parent_net getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
 }
 estimate_parasitics -placement
 

@@ -1,0 +1,74 @@
+Top clock feed and global routing of the clock plan
+===================================================
+
+The first runs of the clock plan (commit fcfc16b) stopped at global routing on DRT-0073 for the
+clock pins of banks 1 to 3. The banks stood 146.772 um apart, which is no multiple of the M5 track
+pitch of 0.048 um, so banks 1 to 3 sat 0.036 um off the tracks that bank 0's M5 ``clk`` pin lies
+on (M5 tracks from x = 0.012 um; bank 1's pin center at x = 275.712 um). Each bank now stands a
+multiple of 0.432 um east of bank 0 (commit bf1ac9c), and pin access passed.
+
+Trial global routes
+-------------------
+
+A trial global route of the plan's tree stage (``build/topdev``, OpenROAD on ``4_cts.odb`` with
+``estimate_parasitics -global_routing``, slow corner, no repair) gave these arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - ``clk`` registers, median (ps)
+     - partition clock pins (ps)
+     - ``axi_clk`` registers, median (ps)
+     - feed, ``wire7661/Y`` to ``wire7660/Y`` (ps)
+   * - placement estimate
+     - 619.2
+     - not read
+     - 592.2
+     - not read
+   * - global route, clock layers M4 to M7
+     - 980.6
+     - 695.0 to 777.0
+     - 563.0
+     - 448.9
+   * - global route, clock layers M5 to M7
+     - 835.1
+     - 564.2 to 628.0
+     - 536.3
+     - 324.1
+
+The ``clk`` register tree and the partitions' registers (pin arrival plus the views' internal
+latency of 225 and 264 ps) stayed within about 20 ps of each other, but both came some 300 ps
+after ``axi_clk``. The feed from the pin on the die's center line to the root went round merge
+on M4, or on M5 and M6, from x = 115 to 299 um, because global routing gives a partition no M7
+capacity: no M7 guide of any net lay over merge or a bank, and with the side channels of merge
+closed the router ran out of iterations rather than cross it. The plan's straight feed across
+merge on M7 is therefore not available with this router.
+
+Fix
+---
+
+The ``clk`` pin now stands at the north end of the channel west of merge, and
+``flow/kve_top/pre_cts.tcl`` replaces the placement's repair buffers on the port net by three
+BUFx12f feed buffers at most 95 um apart, down that channel and along the channel under merge, so
+that the estimate of each wire holds after routing (commit d00e2d5). The tree stage of run 8 then
+balanced to a target of 591.5 ps (bank 3's registers at 613.1 ps set it)::
+
+    clk feed: clk_feed_07615 at 115.2 um 293.8 um drives clk_feed_07610
+    clk feed: clk_feed_17616 at 115.2 um 202.0 um drives clk_feed_07610
+    clk feed: clk_feed_27617 at 208.3 um 202.0 um drives clk_feed_07610
+    balance: target 591.5 ps
+    balance: register tree 2 delay buffers, median 592.0 ps
+    balance: axi_clk root 10 delay buffers, median 592.7 ps
+
+Run 8 stopped at global routing with overflow::
+
+    M6              875353        106066           12.12%             9 /  0 / 11877
+    Total          7635938        722065            9.46%            11 /  1 / 12020
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The tree stage had placed 3,274 of its 5,405 hold buffers within 80 um of the query SRAM (4,126
+and 2,466 in the trial), whose inputs need 50 ps of hold at every corner, and M6 is the only
+horizontal layer over the SRAM for the query nets from the west edge. The SRAM's clock pin now
+hangs one level above its nearest register leaf, so that it is clocked a buffer ahead of the
+registers that write it.
