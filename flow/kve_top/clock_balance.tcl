@@ -121,7 +121,7 @@ proc balance_clock {clock target late early} {
     set original [$input getNet]
     set name [$leaf getName]_branch
     set branch [odb::dbInst_create $block $master $name]
-    set branch_net [odb::dbNet_create $block $name]
+    set branch_net [odb::dbNet_create $block ${name}_net]
     $branch_net setSigType CLOCK
     [$branch findITerm Y] connect $branch_net
     $input disconnect
@@ -149,7 +149,7 @@ proc balance_clock {clock target late early} {
       $input disconnect
       $input connect $original
       delete_instance [get_cells [string map {[ \[ ] \]} $name]]
-      delete_net [get_nets [string map {[ \[ ] \]} $name]]
+      delete_net [get_nets [string map {[ \[ ] \]} ${name}_net]]
       puts [format "balance: %s at %.1f ps, no earlier branch serves better" [$leaf getName] $arrival]
       continue
     }

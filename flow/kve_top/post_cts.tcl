@@ -28,7 +28,7 @@ foreach {iterm net_name} $::macro_clock_pins {
   set name [[$iterm getInst] getName]_clock
   regsub -all {/} $name _ name
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
-  set leaf_net [odb::dbNet_create $block $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $parent_net
   [$leaf findITerm Y] connect $leaf_net

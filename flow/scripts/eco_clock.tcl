@@ -101,7 +101,8 @@ proc eco_clock_split_leaves {max_slew_ps} {
     }
     set name [$leaf getName]_split
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    # a net named as its driver gives a netlist that Yosys rejects
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $net
