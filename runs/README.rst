@@ -194,6 +194,36 @@ decided something.
      - 297.2 / 0
      - 0
      - 6,111
+   * - 6 ECO
+     - kve_bank
+     - d00e2d5 (flow)
+     - GDS
+     - 0 (+64.6)
+     - 0
+     - +7.0
+     - 297.2 / 0
+     - 0
+     - 6,119
+   * - 5 ECO
+     - kve_merge
+     - d00e2d5 (flow)
+     - GDS
+     - 0 (+15.6 before the ECO)
+     - 0
+     - +2.4 (the ECO's own report)
+     - not rerun / 0
+     - 0
+     - not read
+   * - 8
+     - kve_top
+     - 1388f5b (flow)
+     - global route, failed
+     - -75.1 (tree stage)
+     - not read
+     - met at the tree stage
+     - 2,434.5 / 12,691
+     - not routed
+     - not read
 
 Records:
 
@@ -221,3 +251,10 @@ layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_fina
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
 ``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.
+* ``top_clock_feed.rst``: the clk feed round merge in trial global routes, the feed in the
+  channels, and run 8's overflow at global routing.
+* ``partition_eco.rst``: bank and merge through the ECO stage, the patches that extraction
+  dropped, and the partitions' sign-off after it.
+
+``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
+command writes it, and it is committed as written.

@@ -69,6 +69,21 @@ Run 8 stopped at global routing with overflow::
 
 The tree stage had placed 3,274 of its 5,405 hold buffers within 80 um of the query SRAM (4,126
 and 2,466 in the trial), whose inputs need 50 ps of hold at every corner, and M6 is the only
-horizontal layer over the SRAM for the query nets from the west edge. The SRAM's clock pin now
-hangs one level above its nearest register leaf, so that it is clocked a buffer ahead of the
-registers that write it.
+horizontal layer over the SRAM for the query nets from the west edge. Hanging the SRAM's clock pin one level higher made it worse (6,666 hold buffers): the tree net's
+driver was slowed by the SRAM's pin, whose edge came 104 ps after the write registers at the fast
+corner, so that each of the 256 data inputs took 12 hold buffers in a chain. The SRAM now has a
+BUFx16f leaf of its own beside its pin, fed from the nearest leaf's input (commit 1388f5b). Its
+inputs then took about 7 hold buffers each (1,572 chained buffers against 2,726), but global
+routing still overflowed::
+
+    M3             1774471        156699            8.83%             0 /  1 / 141
+    M6              875353        106385           12.15%             8 /  0 / 12550
+    Total          7635938        723241            9.47%             8 /  1 / 12691
+
+The router's segments (``write_global_route_segments`` in a trial) put up to 14 M6 wires a gcell
+in the channel between the banks and merge (``nrm_data`` and ``res_data``, the buses between merge
+and the banks), and M6 wires along the channel under banks 2 and 3 toward the east edge. The
+141 on M3 are one chain of the placement's repair buffers (``wire7541`` above merge to
+``wire7540`` below it) that the router could not take round merge. Raising the channel's M4 and
+M6 capacity in a trial removed the first part and left 9,105 on M6. The top stays at this stage;
+the channels' capacity and the repair chain across merge are the next work.

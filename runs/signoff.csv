@@ -1,0 +1,38 @@
+name,figure,value
+kve_bank,bench_busy_end_ns,34071.1
+kve_bank,bench_busy_start_ns,7578.14
+kve_bank,bench_dot_width,16
+kve_bank,bench_idle_end_ns,90125.7
+kve_bank,bench_idle_start_ns,86597.7
+kve_bank,bench_round_cycles,2048
+kve_bank,bench_step_cycles,35551
+kve_bank,cell_area_um2,6118.67
+kve_bank,core_area_um2,23602.6
+kve_bank,die_area_um2,24964.5
+kve_bank,excepted_endpoints,46
+kve_bank,exceptions,4
+kve_bank,hold_slack_ns,0.007018
+kve_bank,period_ns,1.176
+kve_bank,power_mw,49.3337
+kve_bank,setup_slack_ns,0.064588
+kve_bank,synth_cells,43469
+kve_bank,timed_endpoints,23290
+kve_bank,wire_length_um,339064
+kve_merge,bench_busy_end_ns,34071.1
+kve_merge,bench_busy_start_ns,7578.14
+kve_merge,bench_dot_width,16
+kve_merge,bench_idle_end_ns,90125.7
+kve_merge,bench_idle_start_ns,86597.7
+kve_merge,bench_round_cycles,2048
+kve_merge,bench_step_cycles,35551
+kve_merge,cell_area_um2,11321.5
+kve_merge,core_area_um2,27205.1
+kve_merge,die_area_um2,29104.9
+kve_merge,excepted_endpoints,80
+kve_merge,exceptions,4
+kve_merge,hold_slack_ns,0.002392
+kve_merge,period_ns,1.176
+kve_merge,setup_slack_ns,0.019688
+kve_merge,synth_cells,80786
+kve_merge,timed_endpoints,40122
+kve_merge,wire_length_um,466174

@@ -10,11 +10,14 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. Every level is routed to GDS without router violations, and the
-top's GDS contains the partitions'. Bank and merge have had a full `signoff run` (merge run 5
-passes timing, IR and gate simulation), the top its timing and layout groups. The top misses
-timing because its clock trees in run 7 are not balanced; the balanced plan has no routed run yet. What is
-closed and open is listed below and in `signoff/pending`.
+The design is **not signed off**. Bank and merge have been through the ECO stage and a full
+`signoff run` after it: the bank is open only on its RTL comparison. Merge passes timing,
+electrical, clocks, DRC and LVS, but its final netlist holds three clock buffers named like their
+nets, which Yosys rejects, so its netlist checks could not run; the flow is fixed and merge is
+being rerun. The top's routed run 7 misses
+timing because its clock trees are not balanced. Run 8 of the balanced clock plan stopped at
+global routing on M6 overflow in the channels, so the plan has no routed run. What is closed and
+open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit message.
@@ -41,9 +44,9 @@ made them read every level's parasitics; until then they had timed merge's wires
 | merge cells | planned 22,000, synthesized at most 66,000 | 74,139 logic cells: over | run 4, sign-off `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, setup SS / hold FF | met / met | +56.7 ps / -4.3 ps on one SRAM input | run 6, frozen RTL |
-| bank after the ECO stage, setup SS / hold FF | met / met | +66.4 ps / +0.3 ps (15 hold buffers) | run 6 with `make kve_bank-eco`, in a copy of its build folder |
-| merge routed, setup SS / hold FF | met / met | +15.6 ps / +4.6 ps | run 5 sign-off |
-| top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps | run 7 |
+| bank after the ECO stage, setup SS / hold FF | met / met | +64.6 ps / +7.0 ps (20 hold buffers, 1 slew buffer) | run 6 ECO sign-off, `runs/partition_eco.rst` |
+| merge routed, setup SS / hold FF | met / met | +15.6 ps / +4.6 ps before the ECO stage, slack passes after it | run 5 sign-off, run 5 ECO sign-off |
+| top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps; run 8 not routed (12,691 global route overflow) | run 7, run 8 |
 | flat timing | met | func setup -188.2 ps at SS, func hold -81.5 ps at FF, shift hold -100.4 ps at FF | `make check-flat-timing` after 4ea977b, top run 7, bank run 6, merge run 4 |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 975.0 ps and 330.4 ps: both over | `make check-clock`, same databases |
 | SLVT share | at most 28% of cells | bank 22.0%, merge 20.7%, top 16.2%, all 21.2% | `make check-slvt`, same databases |
@@ -52,7 +55,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
 | idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
 | IR drop | at most 0.5% at the partitions | bank passes; merge 0.32% on VDD | run 5 sign-off (run 4: 0.67%) |
-| DRC | no class of error beyond a stock block's | bank and merge pass | runs 4 and 5, `--only drc` |
+| DRC | no class of error beyond a stock block's | bank and merge pass | bank run 6 ECO and merge run 5 ECO sign-off |
 | full `signoff run` | SIGNOFF PASS at every level | not passed; misses in `signoff/pending` | runs 4 to 7 |
 
 ## Using it
@@ -109,21 +112,25 @@ Open, each listed in `signoff/pending` or below:
 * The top's clock trees. In run 7 the `clk` feed ran round merge on M4, the H-tree reached the
   port registers through branches from the far side of the die, and `axi_clk` was balanced on its
   own; setup (-188 ps), hold (-100 ps), port register skew and the flat insertion (975 ps) and
-  skew (330 ps) follow from it. The clock plan of fcfc16b balances the trees at the tree stage,
-  but its runs stopped at global routing on DRT-0073 at the clock pins of banks 1 to 3, cause not
-  yet found (`runs/top_clock_plan.rst`).
-* The bank's hold miss (-4.3 ps) is repaired by the new ECO stage on a copy of run 6; `build/flow`
-  has not been rebuilt through it, and merge and the top have not run it.
-* Merge's slew (5 pins at SS, 42 at FF), clock pin slew (88 ps at 7 pins) and size (74,138 cells
-  against 66,000; the function is not cut to meet it), run 5.
+  skew (330 ps) follow from it. The clock plan balances the trees at the tree stage. Its
+  DRT-0073 stop was the banks' offset from the M5 tracks (fixed), and global routing showed that
+  the router gives a partition no M7 capacity, so the feed now runs in the channels
+  (`runs/top_clock_feed.rst`). Run 8 then stopped at global routing with 12,691 overflow, most of
+  it on M6 in the channel under merge and the channel under banks 2 and 3, and one repair chain
+  across merge. Not yet fixed.
+* Merge after its ECO stage: the leaf split named three buffers and their nets alike, so
+  gatesim, equiv, rtl, structure, crossings, power and IR could not read the netlist and the
+  three nets read as partly annotated; one M2 corner-spacing marker; and its size (74,138 cells
+  against 66,000; the function is not cut to meet it).
 * The RTL comparison of the bank finds 114 of 5,314 registers differing or unpaired (run 6):
   synthesis widens the array `u_score.slot` into one word and merges two equal bits of the
   exponent register, and the registers that read them fail with them. A synthesis hook that keeps
   both restored their names in a trial synthesis and is not yet in the flow.
 * The power check reads through the flat design script and was last run before its parasitics
-  were fixed; it needs a rerun.
-* The top has had only its timing and layout groups of `signoff run`; the function, logic, DRC,
-  LVS and project groups have not been run there. `make signoff` has not been run end to end.
+  were fixed; it needs a rerun on a routed top. The flat timing and clock figures are of top run 7.
+* The top has had its function group (design, bench, coverage, mutants: all pass), timing and
+  layout groups of `signoff run`; logic, DRC, LVS and the project groups have not been run there.
+  `make signoff` has not been run end to end.
 * The bench takes longer than 40 s in `signoff`, mostly for the workload's two 16-tile steps.
 * The register-transfer code does not elaborate in Icarus (part selects of function results and
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
