@@ -80,10 +80,13 @@ routing still overflowed::
     M6              875353        106385           12.15%             8 /  0 / 12550
     Total          7635938        723241            9.47%             8 /  1 / 12691
 
-The router's segments (``write_global_route_segments`` in a trial) put up to 14 M6 wires a gcell
-in the channel between the banks and merge (``nrm_data`` and ``res_data``, the buses between merge
-and the banks), and M6 wires along the channel under banks 2 and 3 toward the east edge. The
-141 on M3 are one chain of the placement's repair buffers (``wire7541`` above merge to
-``wire7540`` below it) that the router could not take round merge. Raising the channel's M4 and
-M6 capacity in a trial removed the first part and left 9,105 on M6. The top stays at this stage;
-the channels' capacity and the repair chain across merge are the next work.
+The router's segments (``write_global_route_segments`` in a trial) put up to 14 M6 wires a
+gcell in the channel between the banks and merge (``nrm_data`` and ``res_data``, the buses between
+merge and the banks), and M6 wires along the channel under banks 2 and 3 toward the east edge.
+But two trials with the channels' M4 and M6 capacity raised by region adjustments still ended
+with 9,105 and 14,819 on M6 (those runs also reported resources of 63 and 125 million on M4 and
+M6, so the adjustments did not act as meant), and the same segments put 3,620 gcell lengths of
+M6 and 1,690 of M5 over the query SRAM, mostly the ``query_word`` nets. Where the M6 overflow lies
+is therefore not settled: the channels and the query SRAM are both candidates. The 141 on M3 are
+one chain of the placement's repair buffers (``wire7541`` above merge to ``wire7540`` below it)
+that the router could not take round merge. The top stays at this stage.

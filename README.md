@@ -16,7 +16,7 @@ electrical, clocks, DRC and LVS, but its final netlist holds three clock buffers
 nets, which Yosys rejects, so its netlist checks could not run; the flow is fixed and merge is
 being rerun. The top's routed run 7 misses
 timing because its clock trees are not balanced. Run 8 of the balanced clock plan stopped at
-global routing on M6 overflow in the channels, so the plan has no routed run. What is closed and
+global routing on M6 overflow, so the plan has no routed run. What is closed and
 open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -117,8 +117,9 @@ Open, each listed in `signoff/pending` or below:
   DRT-0073 stop was the banks' offset from the M5 tracks (fixed), and global routing showed that
   the router gives a partition no M7 capacity, so the feed now runs in the channels
   (`runs/top_clock_feed.rst`). Run 8 then stopped at global routing with 12,691 overflow, most of
-  it on M6 in the channel under merge and the channel under banks 2 and 3, and one repair chain
-  across merge. Not yet fixed.
+  it on M6 (the channels under merge and under banks 2 and 3 and the query SRAM carry the most
+  M6 wire; where the overflow lies is not settled), and one repair chain across merge. Not yet
+  fixed.
 * Merge after its ECO stage: the leaf split named three buffers and their nets alike, so
   gatesim, equiv, rtl, structure, crossings, power and IR could not read the netlist and the
   three nets read as partly annotated; one M2 corner-spacing marker; and its size (74,138 cells
