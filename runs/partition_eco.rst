@@ -86,4 +86,15 @@ Every check that reads the final netlist stopped in Yosys::
 
 ``flow/scripts/eco_clock.tcl`` named each new buffer and its output net alike. It names the net
 with ``_net`` since commit 25a2811, as do the top's branch buffers and the query SRAM's leaf, and
-merge is being taken through the ECO stage again.
+merge was taken through the ECO stage again (same slacks and cell counts). Its sign-off
+(``build/signoff/merge_run5eco3``, ``--record``) then passed gatesim, equiv, rtl, structure,
+crossings, parasitics, power and IR as well::
+
+    setup/func/SS 0.019688 ns, hold/func/FF 0.002392 ns
+    drop/VDD 0.31643 % (at most 0.5), 2.21 mV at u_acc0/u_macro (26.34, 19.104)
+    fail slew/func/TT: 67.481 ps (at most 60), u_evict/list_count[3]$_SDFFE_PP0P_/CLK; 2 of 9594 pins over
+
+With the split nets now annotated, one of them shows its fault: ``clkbuf_leaf_44_clk_split``
+took two registers and both clock pins of the register file ``u_acc0`` up to 35 um apart, because
+the split halves a leaf by position along one axis. It is left open, with the M2 marker and the
+size.

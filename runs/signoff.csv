@@ -32,6 +32,7 @@ kve_merge,excepted_endpoints,80
 kve_merge,exceptions,4
 kve_merge,hold_slack_ns,0.002392
 kve_merge,period_ns,1.176
+kve_merge,power_mw,52.1057
 kve_merge,setup_slack_ns,0.019688
 kve_merge,synth_cells,80786
 kve_merge,timed_endpoints,40122

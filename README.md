@@ -11,10 +11,9 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
 The design is **not signed off**. Bank and merge have been through the ECO stage and a full
-`signoff run` after it: the bank is open only on its RTL comparison. Merge passes timing,
-electrical, clocks, DRC and LVS, but its final netlist holds three clock buffers named like their
-nets, which Yosys rejects, so its netlist checks could not run; the flow is fixed and merge is
-being rerun. The top's routed run 7 misses
+`signoff run` after it: the bank is open only on its RTL comparison. Merge, rerun through the
+ECO stage after a net naming fault was fixed, is open on its size, one router marker and 67.5 ps
+of clock slew on two pins below a split clock leaf. The top's routed run 7 misses
 timing because its clock trees are not balanced. Run 8 of the balanced clock plan stopped at
 global routing on M6 overflow, so the plan has no routed run. What is closed and
 open is listed below and in `signoff/pending`.
@@ -46,7 +45,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, setup SS / hold FF | met / met | +56.7 ps / -4.3 ps on one SRAM input | run 6, frozen RTL |
 | bank after the ECO stage, setup SS / hold FF | met / met | +64.6 ps / +7.0 ps (20 hold buffers, 1 slew buffer) | run 6 ECO sign-off, `runs/partition_eco.rst` |
-| merge routed, setup SS / hold FF | met / met | +15.6 ps / +4.6 ps before the ECO stage, slack passes after it | run 5 sign-off, run 5 ECO sign-off |
+| merge routed, setup SS / hold FF | met / met | +19.7 ps / +2.4 ps (run 5: +15.6 / +4.6 before the ECO stage) | run 5 ECO sign-off, `runs/partition_eco.rst` |
 | top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps; run 8 not routed (12,691 global route overflow) | run 7, run 8 |
 | flat timing | met | func setup -188.2 ps at SS, func hold -81.5 ps at FF, shift hold -100.4 ps at FF | `make check-flat-timing` after 4ea977b, top run 7, bank run 6, merge run 4 |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 975.0 ps and 330.4 ps: both over | `make check-clock`, same databases |
@@ -120,10 +119,10 @@ Open, each listed in `signoff/pending` or below:
   it on M6 (the channels under merge and under banks 2 and 3 and the query SRAM carry the most
   M6 wire; where the overflow lies is not settled), and one repair chain across merge. Not yet
   fixed.
-* Merge after its ECO stage: the leaf split named three buffers and their nets alike, so
-  gatesim, equiv, rtl, structure, crossings, power and IR could not read the netlist and the
-  three nets read as partly annotated; one M2 corner-spacing marker; and its size (74,138 cells
-  against 66,000; the function is not cut to meet it).
+* Merge after its ECO stage: 67.5 ps of clock pin slew at the typical corner on two pins, below
+  a split leaf to which the split moved a register file's clock pins 35 um away from its other
+  sinks; one M2 corner-spacing marker; and its size (74,138 cells against 66,000; the function is
+  not cut to meet it).
 * The RTL comparison of the bank finds 114 of 5,314 registers differing or unpaired (run 6):
   synthesis widens the array `u_score.slot` into one word and merges two equal bits of the
   exponent register, and the registers that read them fail with them. A synthesis hook that keeps
