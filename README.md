@@ -25,7 +25,7 @@ or a failing test, written in its commit message.
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
 commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 24fb531 (the partitions'
-ECO runs and top run 8; later commits change only documents), passed all 10 in 33 minutes, beside
+ECO runs and top run 8; later commits change only documents, pending rows and the recorded figures), passed all 10 in 33 minutes, beside
 a 12-thread detailed route on the same machine. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 6 and merge run 5 are built from the frozen RTL. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
