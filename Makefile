@@ -37,7 +37,7 @@ define level
 
 $(1)-synth:
 	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
-	  $(sources_$(1)) $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc) $(2)
+	  $(sources_$(1)) $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc flow/$(1)/synth_*.tcl) $(2)
 
 $(1)-floorplan: $(1)-synth
 	$(STAGE) $(BUILD)/$(1)/floorplan.stamp "$(call orfs,$(1)) do-1_synth do-floorplan" \

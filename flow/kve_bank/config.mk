@@ -9,3 +9,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export PDN_TCL = $(KVE_ROOT)/flow/scripts/pdn_partition.tcl
 export KVE_SCAN_DOMAINS = clk *
+
+# keeps the names of two registers that synthesis would merge (see the hook)
+export SYNTH_CANONICALIZE_TCL = $(KVE_ROOT)/flow/kve_bank/synth_canonicalize.tcl
