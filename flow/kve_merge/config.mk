@@ -19,3 +19,6 @@ export KVE_PDN_M5_PITCH = 2.7
 # drove 14 sinks: smaller leaf clusters.
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 25
+
+# control and storage modules mapped for area, to stay within the cell limit
+export SYNTH_SCRIPT = $(KVE_ROOT)/flow/kve_merge/synth_mapping.tcl
