@@ -224,6 +224,36 @@ decided something.
      - 2,434.5 / 12,691
      - not routed
      - not read
+   * - 7
+     - kve_bank
+     - f044fe6 (flow)
+     - GDS, after the ECO stage
+     - 0 (+44.6, sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - not read / 0
+     - 0
+     - 6,146
+   * - 6
+     - kve_merge
+     - f044fe6 (flow)
+     - GDS, after the ECO stage
+     - -15.7 (the ECO's own report; -36.4 before it)
+     - -72.3
+     - -4.8 (the ECO's own report)
+     - not read / 0
+     - 0
+     - not read
+   * - trials A to C
+     - kve_top
+     - 0c72ffe (flow), views of the partitions' tree stage
+     - global route
+     - not read
+     - not read
+     - met at the tree stage
+     - not read / 0, 33,983 and 34,009
+     - not routed
+     - not read
 
 Records:
 
@@ -255,6 +285,8 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   channels, and run 8's overflow at global routing.
 * ``partition_eco.rst``: bank and merge through the ECO stage, the patches that extraction
   dropped, and the partitions' sign-off after it.
+* ``top_channel.rst``: trial global routes of the top, the M6 overflow in the channel under
+  merge, the crossing of merge and the reset path.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.
