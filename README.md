@@ -10,13 +10,14 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. Bank and merge have been through the ECO stage and a full
-`signoff run` after it: the bank is open only on its RTL comparison. Merge, rerun through the
-ECO stage after a net naming fault was fixed, is open on its size, one router marker and 67.5 ps
-of clock slew on two pins below a split clock leaf. The top's routed run 7 misses
-timing because its clock trees are not balanced. Run 8 of the balanced clock plan stopped at
-global routing on M6 overflow, so the plan has no routed run. What is closed and
-open is listed below and in `signoff/pending`.
+The design is **not signed off**. Bank run 7, rebuilt with a synthesis hook that keeps two
+register names, passes every check of its full `signoff run` but a pending row that the run made
+stale (removed since). Merge run 6, synthesized with an area mapping that brings it within the
+size check, comes out of its ECO stage 15.7 ps short of setup at the slow corner and 4.8 ps short
+of hold at the fast corner. The top's routed run 7 misses timing because its clock trees are not
+balanced. Run 8 of the balanced clock plan stopped at global routing on M6 overflow in the
+channel under merge (`runs/top_channel.rst`), and run 9 repeats it on the new partition views.
+What is closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit message.
@@ -24,10 +25,11 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
-commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 24fb531 (the partitions'
-ECO runs and top run 8; later commits change only documents, pending rows and the recorded figures), passed all 10 in 33 minutes, beside
-a 12-thread detailed route on the same machine. Run numbers are those of `runs/README.rst`, whose records give the reports.
-Bank run 6 and merge run 5 are built from the frozen RTL. Top run 7 reads partition views of
+commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 3484f61 (bank run 7 and
+merge run 6 flows; later commits change only documents, pending rows, the recorded figures and
+merge's ECO script, which CI does not run), passed all 10 items in 82 minutes, on a machine busy with merge's detailed route, the bank's
+sign-off run and trial global routes of the top. Run numbers are those of `runs/README.rst`, whose records give the reports.
+Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
 the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
 made them read every level's parasitics; until then they had timed merge's wires alone.
@@ -40,12 +42,12 @@ made them read every level's parasitics; until then they had timed merge's wires
 | bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 62 to 72 s together in `signoff`, 36 s of CPU in `tb/run.sh`: over | CI |
 | mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 26 and 18 | CI |
 | coverage | 90% of lines and branches at each level | lines 99.8, 99.5, 99.6%; branches 99.5, 98.3, 98.8% (bank, merge, top) | CI |
-| bank cells | planned 21,000, synthesized at most 63,000 | 43,209 | run 4 |
-| merge cells | planned 22,000, synthesized at most 66,000 | 74,139 logic cells: over | run 4, sign-off `size` |
+| bank cells | the plan's limit 42,000 (the size check's bar: 63,000) | 40,993 logic cells | run 7, sign-off `size` |
+| merge cells | the plan's limit 44,000 (the size check's bar: 66,000) | 64,257 logic cells: over the plan's limit, within the size check's | run 6, sign-off `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
-| bank routed, setup SS / hold FF | met / met | +56.7 ps / -4.3 ps on one SRAM input | run 6, frozen RTL |
-| bank after the ECO stage, setup SS / hold FF | met / met | +64.6 ps / +7.0 ps (20 hold buffers, 1 slew buffer) | run 6 ECO sign-off, `runs/partition_eco.rst` |
-| merge routed, setup SS / hold FF | met / met | +19.7 ps / +2.4 ps (run 5: +15.6 / +4.6 before the ECO stage) | run 5 ECO sign-off, `runs/partition_eco.rst` |
+| bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
+| bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5`) |
+| merge routed, setup SS / hold FF | met / met | -36.4 ps / +4.8 ps before the ECO stage, -15.7 ps / -4.8 ps after it (the stage's report); run 5 with the speed mapping: +19.7 ps / +2.4 ps | run 6 |
 | top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps; run 8 not routed (12,691 global route overflow) | run 7, run 8 |
 | flat timing | met | func setup -188.2 ps at SS, func hold -81.5 ps at FF, shift hold -100.4 ps at FF | `make check-flat-timing` after 4ea977b, top run 7, bank run 6, merge run 4 |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 975.0 ps and 330.4 ps: both over | `make check-clock`, same databases |
@@ -55,8 +57,8 @@ made them read every level's parasitics; until then they had timed merge's wires
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
 | idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
 | IR drop | at most 0.5% at the partitions | bank passes; merge 0.32% on VDD | run 5 sign-off (run 4: 0.67%) |
-| DRC | no class of error beyond a stock block's | bank and merge pass | bank run 6 ECO and merge run 5 ECO sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | not passed; misses in `signoff/pending` | runs 4 to 7 |
+| DRC | no class of error beyond a stock block's | bank and merge pass | bank run 7 and merge run 5 ECO sign-off |
+| full `signoff run` | SIGNOFF PASS at every level | bank: 27 checks pass, failed only on the stale RTL row; merge and top not passed; misses in `signoff/pending` | bank run 7, merge run 5, top run 7 |
 
 ## Using it
 
@@ -72,7 +74,7 @@ It runs, side by side, the arithmetic unit benches, `signoff run ... --only
 lock,design,bench,coverage,mutants` at every level, the bank's flow through global placement with
 its checks, the floorplan and scan check of the placed bank (and that check rejecting a damaged
 database), and `signoff run --early` on every level. It ends with a line `N passed, N failed, N
-not run`. Clean-clone runs took 17 to 27 minutes, depending on the machine's load.
+not run`. Clean-clone runs took 17 to 33 minutes on a quiet machine and 82 beside detailed routing and sign-off runs.
 
 Other entry points:
 
@@ -116,17 +118,25 @@ Open, each listed in `signoff/pending` or below:
   DRT-0073 stop was the banks' offset from the M5 tracks (fixed), and global routing showed that
   the router gives a partition no M7 capacity, so the feed now runs in the channels
   (`runs/top_clock_feed.rst`). Run 8 then stopped at global routing with 12,691 overflow, most of
-  it on M6 (the channels under merge and under banks 2 and 3 and the query SRAM carry the most
-  M6 wire; where the overflow lies is not settled), and one repair chain across merge. Not yet
-  fixed.
-* Merge after its ECO stage: 67.5 ps of clock pin slew at the typical corner on two pins, below
-  a split leaf to which the split moved a register file's clock pins 35 um away from its other
-  sinks; one M2 corner-spacing marker; and its size (74,138 cells against 66,000; the function is
-  not cut to meet it).
-* The RTL comparison of the bank finds 114 of 5,314 registers differing or unpaired (run 6):
-  synthesis widens the array `u_score.slot` into one word and merges two equal bits of the
-  exponent register, and the registers that read them fail with them. A synthesis hook that keeps
-  both restored their names in a trial synthesis and is not yet in the flow.
+  it on M6, and one repair chain across merge. Trial builds (`runs/top_channel.rst`) put all of
+  the M6 excess in the channel under merge, where the router keeps the `nrm_data` and `res_data`
+  links on M6 and leaves M4 empty in some netlists and not in others, and found that it gives no
+  vertical capacity over a partition, M7 included. The committed flow routed with no overflow in
+  one trial and is kept for run 9; the cause is not fixed.
+* The reset entry registers beside the banks' ingress miss setup by up to 287.7 ps at global
+  routing in a trial: `rst_n` enters on the north edge above merge, 60% of the period goes to the
+  outside by the flow's own budget, and the wire round merge to the south channel is about 550 um.
+* Merge run 6 misses setup by 15.7 ps at the slow corner and hold by 4.8 ps at the fast corner
+  (an SRAM data input) after its ECO stage, which repaired setup only where hold repair broke it.
+  The area mapping that brought it within the size check (74,139 to 64,257 cells) cost that
+  margin: placement met setup by +21.6 ps, global routing by +0.4 ps. Merge's ECO script now
+  repairs setup too; a trial of it on run 6 is not yet read. Its sign-off run on run 6 is not
+  yet read either, so its clock slew (67.5 ps in run 5; run 6's leaf split, now by two clusters
+  of pin positions, split two leaves of 77 ps at the slow corner) and router marker rows still
+  give run 5's figures.
+* Merge has 64,257 logic cells against the plan's limit of 44,000. The locked limits give that
+  limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
+  `signoff/pending`).
 * The power check reads through the flat design script and was last run before its parasitics
   were fixed; it needs a rerun on a routed top. The flat timing and clock figures are of top run 7.
 * The top has had its function group (design, bench, coverage, mutants: all pass), timing and
