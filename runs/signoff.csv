@@ -6,18 +6,18 @@ kve_bank,bench_idle_end_ns,90125.7
 kve_bank,bench_idle_start_ns,86597.7
 kve_bank,bench_round_cycles,2048
 kve_bank,bench_step_cycles,35551
-kve_bank,cell_area_um2,6118.67
-kve_bank,core_area_um2,23602.6
-kve_bank,die_area_um2,24964.5
+kve_bank,cell_area_um2,6145.92
+kve_bank,core_area_um2,23670.3
+kve_bank,die_area_um2,25033.9
 kve_bank,excepted_endpoints,46
 kve_bank,exceptions,4
-kve_bank,hold_slack_ns,0.007018
+kve_bank,hold_slack_ns,0.008489
 kve_bank,period_ns,1.176
-kve_bank,power_mw,49.3337
-kve_bank,setup_slack_ns,0.064588
-kve_bank,synth_cells,43469
-kve_bank,timed_endpoints,23290
-kve_bank,wire_length_um,339064
+kve_bank,power_mw,49.4149
+kve_bank,setup_slack_ns,0.044552
+kve_bank,synth_cells,43764
+kve_bank,timed_endpoints,23294
+kve_bank,wire_length_um,341593
 kve_merge,bench_busy_end_ns,34071.1
 kve_merge,bench_busy_start_ns,7578.14
 kve_merge,bench_dot_width,16

@@ -10,9 +10,9 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. Bank run 7, rebuilt with a synthesis hook that keeps two
-register names, passes every check of its full `signoff run` but a pending row that the run made
-stale (removed since). Merge run 6, synthesized with an area mapping that brings it within the
+The design is **not signed off**. The bank is: run 7, rebuilt with a synthesis hook that keeps
+two register names, gives SIGNOFF PASS in a full `signoff run --record`
+(`build/signoff/bank_s5_record`). Merge run 6, synthesized with an area mapping that brings it within the
 size check, comes out of its ECO stage 15.7 ps short of setup at the slow corner and 4.8 ps short
 of hold at the fast corner. The top's routed run 7 misses timing because its clock trees are not
 balanced. Run 8 of the balanced clock plan stopped at global routing on M6 overflow in the
@@ -46,7 +46,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | merge cells | the plan's limit 44,000 (the size check's bar: 66,000) | 64,257 logic cells: over the plan's limit, within the size check's | run 6, sign-off `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
-| bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5`) |
+| bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
 | merge routed, setup SS / hold FF | met / met | -36.4 ps / +4.8 ps before the ECO stage, -15.7 ps / -4.8 ps after it (the stage's report); run 5 with the speed mapping: +19.7 ps / +2.4 ps | run 6 |
 | top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps; run 8 not routed (12,691 global route overflow) | run 7, run 8 |
 | flat timing | met | func setup -188.2 ps at SS, func hold -81.5 ps at FF, shift hold -100.4 ps at FF | `make check-flat-timing` after 4ea977b, top run 7, bank run 6, merge run 4 |
@@ -58,7 +58,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
 | IR drop | at most 0.5% at the partitions | bank passes; merge 0.32% on VDD | run 5 sign-off (run 4: 0.67%) |
 | DRC | no class of error beyond a stock block's | bank and merge pass | bank run 7 and merge run 5 ECO sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank: 27 checks pass, failed only on the stale RTL row; merge and top not passed; misses in `signoff/pending` | bank run 7, merge run 5, top run 7 |
+| full `signoff run` | SIGNOFF PASS at every level | bank: SIGNOFF PASS (27 pass, 7 not applicable); merge and top not passed; misses in `signoff/pending` | bank run 7, merge run 6, top run 7 |
 
 ## Using it
 
