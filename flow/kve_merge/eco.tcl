@@ -4,7 +4,3 @@
 # 75 ps at the slow corner are split.
 source $::env(KVE_ROOT)/flow/scripts/eco_clock.tcl
 eco_clock_split_leaves 75
-
-# Merge with the area mapping of commit f044fe6 came out of routing 36.4 ps short of setup at the
-# slow corner, and the stage repairs setup only where hold repair broke it.
-repair_timing -setup -setup_margin 5 -verbose
