@@ -44,12 +44,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Setup is repaired first, while the extracted parasitics stand: repair_design goes over to
-# estimates, after which repair_timing read merge run 6's -36.4 ps at the slow corner as +7.2 ps.
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 5 -verbose
-}
-
 # Slew and capacitance read from the extracted wires: the flow's repairs before routing saw only
 # estimates, and a partition's slowest pins came out up to 4% over Liberty's limit.
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
