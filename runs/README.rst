@@ -254,6 +254,26 @@ decided something.
      - not read / 0, 33,983 and 34,009
      - not routed
      - not read
+   * - 9
+     - kve_top
+     - 930f03c (flow)
+     - global route, failed
+     - -104.2 (tree stage)
+     - not read
+     - met at the tree stage
+     - not read / 29,703
+     - not routed
+     - not read
+   * - 10
+     - kve_top
+     - repeaters every 45 um before global routing
+     - global route, failed
+     - -104.2 (tree stage)
+     - not read
+     - met at the tree stage
+     - not read / 936
+     - not routed
+     - not read
 
 Records:
 

@@ -127,3 +127,48 @@ Outcome
 Neither change of trials B and C was kept: run 9 of the top uses the flow of trial A. The M6
 assignment in the channel, the vertical crossing of partitions and the reset path stay open
 under ``kve_top:slack``.
+
+Run 9 and repeaters along the links
+-----------------------------------
+
+Run 9 took the committed flow to global routing on the routed views of bank run 7 and merge run
+6 (``make kve_top-global-route``, eight threads). It overflowed as run 8 did::
+
+    M3             1862142        154980            8.32%             0 /  1 / 133
+    M6              921352        130933           14.21%             9 /  0 / 29567
+    Total          8023251        719051            8.96%            11 /  1 / 29703
+
+Trial routes of run 9's tree stage, with ``repair_design -max_wire_length`` and a legalization
+ahead of ``pin_access`` and global routing, cut the links into nets whose pins lie in the
+channel's rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeaters at most
+     - buffers added
+     - M6 demand
+     - M6 overflow
+   * - none (run 9)
+     - 0
+     - 130,933
+     - 29,567
+   * - 80 um
+     - 2,368
+     - 42,575
+     - 1,999
+   * - 60 um
+     - 3,533
+     - 47,175
+     - 1,754
+   * - 45 um
+     - 5,195
+     - 40,636
+     - 801
+
+The 45 um setting went into ``flow/kve_top/pre_global_route.tcl``, and the global routing stage
+of run 10 gave the trial's figures (M6 801, total 936). The rest of the M6 overflow lies under
+the middle of merge's south edge (x = 235 to 382 um, y = 204 to 207 um), where merge's ``nrm``
+and bank links leave its pins. The 133 on M3 are again a repair chain along a scan wire across
+merge, from ``u_query/word_q[56]`` in the front end along the north band to x = 286 um and down
+over merge (``wire13115`` to ``wire13114``). Run 10 stops at global routing.

@@ -13,3 +13,11 @@ if {[info commands ::kve_detailed_placement_base] eq ""} {
     ::kve_detailed_placement_base {*}$args
   }
 }
+
+# Links between partition pins that run along the channel under merge went to M6 alone in global
+# routing and overflowed it there (runs/top_channel.rst). Repeaters at most 45 um apart give them
+# pins in the channel's rows, and the router then spreads them over M2 and M4 (M6 overflow
+# 29,567 in run 9, 1,999 at 80 um, 801 at 45 um in trial routes of its tree stage).
+estimate_parasitics -placement
+repair_design -max_wire_length 45
+detailed_placement

@@ -10,13 +10,15 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. The bank is: run 7, rebuilt with a synthesis hook that keeps
-two register names, gives SIGNOFF PASS in a full `signoff run --record`
-(`build/signoff/bank_s5_record`). Merge run 6, synthesized with an area mapping that brings it within the
-size check, comes out of its ECO stage 15.7 ps short of setup at the slow corner and 4.8 ps short
-of hold at the fast corner. The top's routed run 7 misses timing because its clock trees are not
-balanced. Run 8 of the balanced clock plan stopped at global routing on M6 overflow in the
-channel under merge (`runs/top_channel.rst`), and run 9 repeats it on the new partition views.
+The design is **not signed off**, but its bank partition is: bank run 7, rebuilt with a
+synthesis hook that keeps two register names, gives SIGNOFF PASS in a full `signoff run
+--record` (`build/signoff/bank_s5_record`). Merge run 6, synthesized with an area mapping that
+brings it within the size check, is open only on its slack in its sign-off: 15.7 ps short of
+setup at the slow corner and 4.8 ps short of hold at the fast corner. The top's routed run 7
+misses timing because its clock trees are not balanced. Runs 8 and 9 of the balanced clock plan
+stopped at global routing on M6 overflow in the channel under merge (`runs/top_channel.rst`).
+Repeaters along the long links before global routing brought run 10 from 29,703 to 936
+overflow; it is not routed yet.
 What is closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -48,7 +50,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
 | merge routed, setup SS / hold FF | met / met | -36.4 ps / +4.8 ps before the ECO stage, -15.7 ps / -4.8 ps after it (the stage's report); run 5 with the speed mapping: +19.7 ps / +2.4 ps | run 6 |
-| top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps; run 8 not routed (12,691 global route overflow) | run 7, run 8 |
+| top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps; runs 8 to 10 not routed (12,691, 29,703 and 936 global route overflow) | runs 7 to 10 |
 | flat timing | met | func setup -188.2 ps at SS, func hold -81.5 ps at FF, shift hold -100.4 ps at FF | `make check-flat-timing` after 4ea977b, top run 7, bank run 6, merge run 4 |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 975.0 ps and 330.4 ps: both over | `make check-clock`, same databases |
 | SLVT share | at most 28% of cells | bank 22.0%, merge 20.7%, top 16.2%, all 21.2% | `make check-slvt`, same databases |
@@ -122,18 +124,19 @@ Open, each listed in `signoff/pending` or below:
   the M6 excess in the channel under merge, where the router keeps the `nrm_data` and `res_data`
   links on M6 and leaves M4 empty in some netlists and not in others, and found that it gives no
   vertical capacity over a partition, M7 included. The committed flow routed with no overflow in
-  one trial and is kept for run 9; the cause is not fixed.
+  one trial but overflowed by 29,703 in run 9 on the routed partition views. Repeaters at most
+  45 um apart, inserted before global routing, brought run 10 to 936 (M6 801 under merge's south
+  pins, and M3 133 on one scan wire's repair chain across merge). Not routed.
 * The reset entry registers beside the banks' ingress miss setup by up to 287.7 ps at global
   routing in a trial: `rst_n` enters on the north edge above merge, 60% of the period goes to the
   outside by the flow's own budget, and the wire round merge to the south channel is about 550 um.
 * Merge run 6 misses setup by 15.7 ps at the slow corner and hold by 4.8 ps at the fast corner
-  (an SRAM data input) after its ECO stage, which repaired setup only where hold repair broke it.
-  The area mapping that brought it within the size check (74,139 to 64,257 cells) cost that
-  margin: placement met setup by +21.6 ps, global routing by +0.4 ps. Merge's ECO script now
-  repairs setup too; a trial of it on run 6 is not yet read. Its sign-off run on run 6 is not
-  yet read either, so its clock slew (67.5 ps in run 5; run 6's leaf split, now by two clusters
-  of pin positions, split two leaves of 77 ps at the slow corner) and router marker rows still
-  give run 5's figures.
+  (an SRAM data input) in its sign-off (`build/signoff/merge_s5`). The area mapping that brought
+  it within the size check (74,139 to 64,257 cells) cost that margin: placement met setup by
+  +21.6 ps, global routing by +0.4 ps. The ECO stage repairs setup only where its hold repair
+  broke it; a setup repair on the extracted parasitics reached +6.0 ps in a trial session, but the
+  stage's repair_design then stopped on RSZ-0074, so it is not in the flow. Run 6 closed merge's
+  clock slew (the leaf split now cuts by two clusters of pin positions) and its router marker.
 * Merge has 64,257 logic cells against the plan's limit of 44,000. The locked limits give that
   limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
   `signoff/pending`).
