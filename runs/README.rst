@@ -305,6 +305,8 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   channels, and run 8's overflow at global routing.
 * ``partition_eco.rst``: bank and merge through the ECO stage, the patches that extraction
   dropped, and the partitions' sign-off after it.
+* ``partitions_rebuild.rst``: bank run 7 and merge run 6, with the bank's synthesis hook and
+  merge's area mapping, and their sign-off.
 * ``top_channel.rst``: trial global routes of the top, the M6 overflow in the channel under
   merge, the crossing of merge and the reset path.
 
