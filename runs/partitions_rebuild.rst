@@ -18,7 +18,7 @@ names. Merge's final ABC call maps its control and storage modules for area
      - merge run 5
      - merge run 6
    * - logic cells (size check)
-     - 43,469 synthesized
+     - 43,469 (all cells; logic cells not read)
      - 40,993
      - 74,139
      - 64,257
