@@ -28,8 +28,8 @@ or a failing test, written in its commit message.
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
 commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 3484f61 (bank run 7 and
-merge run 6 flows; later commits change only documents, pending rows, the recorded figures and
-merge's ECO script, which CI does not run), passed all 10 items in 82 minutes, on a machine busy with merge's detailed route, the bank's
+merge run 6 flows; later commits change only documents, pictures, pending rows, the recorded figures and
+the top's global routing hook, which CI does not run), passed all 10 items in 82 minutes, on a machine busy with merge's detailed route, the bank's
 sign-off run and trial global routes of the top. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
