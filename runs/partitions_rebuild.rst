@@ -41,7 +41,7 @@ names. Merge's final ABC call maps its control and storage modules for area
      - open on rtl
      - SIGNOFF PASS
      - open on size, routing, clocks
-     - open on slack
+     - open on slack and record
 
 Bank, ``signoff run signoff/kve_bank.toml --record`` (``build/signoff/bank_s5_record``)::
 
@@ -54,7 +54,10 @@ Merge, ``signoff run signoff/kve_merge.toml`` (``build/signoff/merge_s5``)::
 
 The clock check of merge passed with the leaf split by two clusters of pin positions (two leaves
 of 77 ps at the slow corner split), and its routing check passed; both runs failed those checks
-only on their pending rows, which are removed. The area mapping cost merge its setup margin. The
+only on their pending rows, which are removed. Merge's record check failed on six figures that
+run 6 moved away from run 5's in ``runs/signoff.csv`` (the area mapping shrank the die), which is
+listed in ``signoff/pending`` until merge is recorded again. DRC, LVS, IR, equivalence, the RTL
+comparison, gate simulation and mutants passed. The area mapping cost merge its setup margin. The
 ECO stage does not repair setup that fails before it: a setup repair on the extracted
 parasitics, ahead of the stage's ``repair_design``, took run 6 from -36.4 to +6.0 ps in a trial
 session, but ``repair_design`` then stopped on RSZ-0074 (no global route to a resized gate's

@@ -13,8 +13,9 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 The design is **not signed off**, but its bank partition is: bank run 7, rebuilt with a
 synthesis hook that keeps two register names, gives SIGNOFF PASS in a full `signoff run
 --record` (`build/signoff/bank_s5_record`). Merge run 6, synthesized with an area mapping that
-brings it within the size check, is open only on its slack in its sign-off: 15.7 ps short of
-setup at the slow corner and 4.8 ps short of hold at the fast corner. The top's routed run 7
+brings it within the size check, fails in its sign-off only on its slack (15.7 ps short of setup
+at the slow corner and 4.8 ps short of hold at the fast corner) and on its recorded figures,
+which are still run 5's. The top's routed run 7
 misses timing because its clock trees are not balanced. Runs 8 and 9 of the balanced clock plan
 stopped at global routing on M6 overflow in the channel under merge (`runs/top_channel.rst`).
 Repeaters along the long links before global routing brought run 10 from 29,703 to 936
