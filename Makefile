@@ -57,8 +57,8 @@ $(1)-cts: $(1)-place
 	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS) $(wildcard flow/$(1)/*_cts.tcl flow/$(1)/clock_*.tcl)
 
 $(1)-global-route: $(1)-cts
-	$(STAGE) $(BUILD)/$(1)/global-route.stamp "$(call orfs,$(1)) do-5_1_grt$(if $(wildcard flow/$(1)/pre_global_route.tcl), PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/pre_global_route.tcl)" \
-	  $(BUILD)/$(1)/cts.stamp $(wildcard flow/$(1)/pre_global_route.tcl)
+	$(STAGE) $(BUILD)/$(1)/global-route.stamp "$(call orfs,$(1)) do-5_1_grt$(if $(wildcard flow/$(1)/pre_global_route.tcl), PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/pre_global_route.tcl)$(if $(wildcard flow/$(1)/post_global_route.tcl), POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/post_global_route.tcl)" \
+	  $(BUILD)/$(1)/cts.stamp $(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/post_global_route.tcl)
 
 $(1)-route: $(1)-global-route
 	$(STAGE) $(BUILD)/$(1)/route.stamp "$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \

@@ -172,3 +172,51 @@ the middle of merge's south edge (x = 235 to 382 um, y = 204 to 207 um), where m
 and bank links leave its pins. The 133 on M3 are again a repair chain along a scan wire across
 merge, from ``u_query/word_q[56]`` in the front end along the north band to x = 286 um and down
 over merge (``wire13115`` to ``wire13114``). Run 10 stops at global routing.
+
+The global router's top layer
+-----------------------------
+
+A probe on run 10's tree-stage database (``4_cts.odb``) marked every signal net special, so that
+global routing skipped it, and routed one new net from a buffer at (303.5, 290.0) um north of
+merge to one at (303.5, 198.0) um south of it, with the flow's layer settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal layers given to global routing
+     - M7 resources (original / derated)
+     - route of the probe net
+     - overflow
+   * - M2 to M7 (the flow's)
+     - 1,349,417 / 910,579
+     - M3 straight over merge
+     - 133 gcells on M3
+   * - M2 to M9
+     - not printed / 1,884,265
+     - M7 over merge
+     - 0
+   * - M2 to M8, M8 adjusted to 1.0 (no capacity)
+     - 2,654,791 / 1,884,265
+     - M7 over merge
+     - 0
+
+With M7 as its top layer, global routing counts about half of M7's tracks and none over a
+partition, although merge's view obstructs only M1 to M6 and the top's M7 straps over merge are
+normal (two 0.544 um straps every 10.8 um). Neither the database nor the views hold an obstruction
+on M7. Vertical capacity over the partitions was therefore zero on every layer, so every net between
+the north band and the channel under merge went round merge, and every scan wire whose repair chain
+crossed merge overflowed on M3.
+
+The top's pre-global-route hook now gives global routing M2 to M8 with no capacity on M8, and a
+post-global-route hook sets M7 as the top layer again for detailed routing, after checking that no
+guide lies on M8. The same probe script on run 10's tree stage with the full netlist (``pin_access``
+and ``global_route -congestion_iterations 30``, the flow's sequence, without the 45 um repeaters)
+routed with no overflow on any layer::
+
+    M6              921352         83551            9.07%             0 /  0 /  0
+    M7             1884265         13214            0.70%             0 /  0 /  0
+    M8                   0             0            0.00%             0 /  0 /  0
+    Total          8996937        720836            8.01%             0 /  0 /  0
+
+The 45 um repeaters are taken out of the hook again: they were a cure for the missing M7, and cost
+5,195 buffers on wires that global routing now takes over the partitions.

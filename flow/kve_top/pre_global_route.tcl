@@ -14,10 +14,12 @@ if {[info commands ::kve_detailed_placement_base] eq ""} {
   }
 }
 
-# Links between partition pins that run along the channel under merge went to M6 alone in global
-# routing and overflowed it there (runs/top_channel.rst). Repeaters at most 45 um apart give them
-# pins in the channel's rows, and the router then spreads them over M2 and M4 (M6 overflow
-# 29,567 in run 9, 1,999 at 80 um, 801 at 45 um in trial routes of its tree stage).
-estimate_parasitics -placement
-repair_design -max_wire_length 45
-detailed_placement
+# Global routing gives its top layer about half of its tracks, and none over a hardened block: with
+# M7 on top, a single net from north of merge to south of it crossed merge on M3 over 133 gcells of
+# no capacity, and with M8 or M9 as the top layer the same net went over merge on M7 (the probe is
+# in runs/top_channel.rst). Links that could not cross merge crowded M6 in the channel under it.
+# M8 is therefore given to global routing with no capacity, so that it carries nothing and M7 gets
+# its tracks; post_global_route.tcl sets M7 as the top layer again for detailed routing, which
+# reads its layers from the database.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment M8 1.0
