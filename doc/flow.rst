@@ -218,7 +218,13 @@ mode the setup of paths from ``scan_in`` and to ``scan_out`` is excluded: with `
 low every scan flop captures ``D``, so nothing on a scan input reaches a register and a scan
 output carries no functional data. The same paths are timed in shift mode, and their hold checks
 stay in both modes. At the top, the stitch gives ``axi_clk`` the last chain, so the ends of that
-chain are timed on ``axi_clk`` and no scan path crosses between the clocks. There is no other
+chain are timed on ``axi_clk`` and no scan path crosses between the clocks.
+
+The top's flow SDC alone excludes the setup of every path from ``scan_en``. Sign-off holds
+``scan_en`` by case analysis in both modes, so it times no path from it; in the flow, top run 11's
+global routing stage missed setup from ``scan_en`` by up to 216 ps at 1,778 endpoints (the wire
+across the die, and merge's own fan-out behind its pin), and its setup repair spent 30 minutes on
+them while 85 other endpoints stayed open. The hold of those paths stays timed. There is no other
 false path and no multicycle path.
 
 Synthesis
