@@ -28,6 +28,9 @@ STUBS := $(BUILD)/kve_top/stubs/kve_bank.sv $(BUILD)/kve_top/stubs/kve_merge.sv
 .PHONY: all signoff kve_top-stubs ci-flow ci-flow-rejects check-floorplan-rejects
 all: kve_top-final
 
+# Levels whose ECO stage takes a second round on the parasitics of its own route (eco_timing.tcl)
+ECO_TIMING_LEVELS := kve_merge
+
 # Stages of a level, each rerun only when the content of its inputs changed. Synthesis hashes the
 # level's own sources, configuration and constraints, the floorplan the synthesized netlist, and
 # each later stage the stamp of the one before and its own scripts. The top's floorplan and later
@@ -65,8 +68,9 @@ $(1)-route: $(1)-global-route
 	  $(BUILD)/$(1)/global-route.stamp
 
 $(1)-eco: $(1)-route
-	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco" \
-	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl)
+	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)" \
+	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl) \
+	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl)
 
 $(1)-final: $(1)-eco
 	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \

@@ -2,6 +2,10 @@ include = "signoff/kve_top.limits.toml"
 design = "designs/kve_top.json"
 patience = 4
 
+# Both clocks come from one source outside the block, axi_clk rising on every other rising edge of
+# clk (the specification, Clocks and resets), so every path between them is timed as synchronous.
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/flow/kve_top/results/1_synth.v"
 odb = "build/flow/kve_top/results/6_final.odb"
@@ -85,3 +89,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the physical flow"
+
+# The func SDC excludes the setup of paths from scan_in (the flow description, Exceptions), so the
+# ports count as asynchronous there. With scan_en held at 0 every scan flop captures D: a scan input
+# reaches only the SI pins of the chains' first flops, here behind the partitions' scan_in pins,
+# and no register takes its value. Shift mode times the same paths.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only unselected SI pins with scan_en held at 0; timed in shift mode"
+
