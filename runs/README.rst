@@ -309,6 +309,8 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   merge's area mapping, and their sign-off.
 * ``top_channel.rst``: trial global routes of the top, the M6 overflow in the channel under
   merge, the crossing of merge and the reset path.
+* ``top_run11.rst``: the top routed to GDS and signed off in full (run 11), and merge's second ECO
+  round (run 6b).
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

@@ -105,6 +105,16 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
+Latest (commit 5feba02): the top is routed to GDS for the first time with the clock plan (run 11,
+`runs/top_run11.rst`): global routing with no overflow after the router was given M8 at no
+capacity, so that M7 crosses the partitions (`runs/top_channel.rst`). Its full `signoff run`
+passes 21 checks, drc and lvs among them, and misses setup by 17.4 ps on `rst_n` (2 endpoints)
+with hold met; clocks, electrical, IR drop (5.5% against 2.5%), gate simulation (merge's
+`aligned_streams` assertion in 12 of 24 runs), structure, crossings and levels are open, each in
+`signoff/pending`. Merge run 6b (the ECO stage's second round) meets hold and misses setup by
+15.0 ps. Clean-clone `make ci` on fae54d8 passed 10 of 10. The table below is partly older; where
+it differs, the run records and `signoff/pending` are newer.
+
 Closed: the specification, the model, the RTL of every level at full size (frozen), the bench
 with mutants and coverage passing at every level, constraints by level and mode, synthesis,
 scan, floorplan, power grid and placement of every level with placed timing met, bank and merge
