@@ -21,20 +21,25 @@ COMMON := flow/common.mk flow/sources.mk $(STAGE)
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,pre_floorplan.tcl scan_swap.tcl macro_util.tcl tapcell.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_stitch.tcl post_global_place.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl)
-PARTITION_VIEWS = $(foreach level,kve_bank kve_merge,$(addprefix $(BUILD)/$(level)/results/$(level),.lef _slow.lib _typical.lib _fast.lib))
+PARTITION_LEFS = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/$(level).lef)
+PARTITION_TIMING = $(foreach level,kve_bank kve_merge,$(addprefix $(BUILD)/$(level)/results/$(level),_slow.lib _typical.lib _fast.lib))
 PARTITION_GDS = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/6_final.gds)
 STUBS := $(BUILD)/kve_top/stubs/kve_bank.sv $(BUILD)/kve_top/stubs/kve_merge.sv
 
 .PHONY: all signoff kve_top-stubs ci-flow ci-flow-rejects check-floorplan-rejects
 all: kve_top-final
 
-# Levels whose ECO stage takes a second round on the parasitics of its own route (eco_timing.tcl)
+# Levels whose ECO stage takes a second round on the parasitics of its own route (eco_timing.tcl),
+# and levels that end it with threshold-voltage swaps, which change no geometry (eco_vt.tcl)
 ECO_TIMING_LEVELS := kve_merge
+ECO_VT_LEVELS := kve_merge kve_top
 
 # Stages of a level, each rerun only when the content of its inputs changed. Synthesis hashes the
 # level's own sources, configuration and constraints, the floorplan the synthesized netlist, and
-# each later stage the stamp of the one before and its own scripts. The top's floorplan and later
-# stages also hash the partitions' views, and its final stage their GDS.
+# each later stage the stamp of the one before and its own scripts. The top's floorplan also hashes
+# the partitions' abstracts, its ECO stage their timing views and its final stage their GDS. A
+# partition's ECO that changes only its timing therefore reruns the top from the ECO stage, which
+# repairs against the new views; the stages before it read the views only for their own repairs.
 define level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final
 
@@ -68,9 +73,9 @@ $(1)-route: $(1)-global-route
 	  $(BUILD)/$(1)/global-route.stamp
 
 $(1)-eco: $(1)-route
-	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)" \
+	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt)" \
 	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl) \
-	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl)
+	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl) $(5)
 
 $(1)-final: $(1)-eco
 	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
@@ -79,7 +84,7 @@ endef
 
 $(eval $(call level,kve_bank))
 $(eval $(call level,kve_merge))
-$(eval $(call level,kve_top,$(STUBS),$(PARTITION_VIEWS),$(PARTITION_GDS)))
+$(eval $(call level,kve_top,$(STUBS),$(PARTITION_LEFS),$(PARTITION_GDS),$(PARTITION_TIMING)))
 kve_top-synth: kve_top-stubs
 kve_top-floorplan: kve_bank-views kve_merge-views
 

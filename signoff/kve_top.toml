@@ -100,3 +100,16 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only unselected SI pins with scan_en held at 0; timed in shift mode"
 
+
+# The AXI responses are always OKAY, and the read data bits that no register and no bit of the ID
+# word sets read as zero (the interface description, AXI4-Lite registers).
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]", "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "AXI responses are always OKAY and these read data bits are zero in every register"
+
+# Registers are 32-bit words at word addresses, and no register field lies above bit 15.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "word addresses ignore the byte offset, and no writable field lies above bit 15"

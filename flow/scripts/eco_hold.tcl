@@ -97,6 +97,29 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set violations [drt::detailed_route_num_drvs]
+
+# Top run 12 ended with one short that the router kept through 50 iterations, between a partition
+# and the wire to its pin. The nets named in the report lose their wires and are routed again once
+# among the others.
+if {$violations > 0} {
+  set retry {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $reports/5_4_eco_drc.rpt]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $retry $net] < 0} {
+      lappend retry $net
+    }
+  }
+  puts "eco: $violations violations after detailed routing, [llength $retry] nets routed again"
+  foreach net $retry {
+    odb::dbWire_destroy [$net getWire]
+  }
+  file rename -force $reports/5_4_eco_drc.rpt $reports/5_4_eco_drc_first.rpt
+  detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
 if {$violations > 0} {
   error "detailed routing after the ECO left $violations violations, see $reports/5_4_eco_drc.rpt"
 }
