@@ -451,12 +451,17 @@ module kve_tb;
     axi_rst_n = 1'b1;
   endtask
 
+  // Assertions stay off until rst_n has reached every partition, because a port register's
+  // power-up value can look like an earlier reset to the modules behind it.
+  initial $assertoff;
+
   task automatic power_on();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES) begin
       @(posedge axi_drive);
     end
+    $asserton;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
   endtask
