@@ -5,6 +5,10 @@
 # The R, L and SL flavors of an ASAP7 cell share its outline and pin shapes, so a swap needs no
 # placement or routing, only a new GDS. Each swap is checked against the library's geometry, and
 # one that would break hold at the fast corner is taken back.
+#
+# Extraction rewrites the routed wires in the database (merge run 6c, written after it, lost 17 M2
+# wires in its GDS), so this session only chooses the swaps and writes them to a list, and
+# eco_vt_apply.tcl makes them on the database as routed.
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -99,6 +103,7 @@ set setup_margin 8.0
 set hold_floor [expr {min(5.0, [worst_slack -corner $fast -min])}]
 set slvt_limit 27.0
 set swaps 0
+set swapped {}
 set refused {}
 set geometry {}
 
@@ -143,6 +148,7 @@ for {set pass 1} {$pass <= 60} {incr pass} {
       $inst swapMaster $from
       dict set refused [$inst getName] 1
     } else {
+      dict set swapped [$inst getName] $inst
       incr swaps
       incr changed
     }
@@ -160,13 +166,14 @@ foreach key [dict keys $geometry] {
   }
 }
 
-write_db $results/5_route.odb
-set checksum [open $results/5_route_eco.sha256 w]
-puts $checksum [lindex [exec sha256sum $results/5_route.odb] 0]
-close $checksum
+set list [open $results/5_6_eco_vt_swaps.txt w]
+dict for {name inst} $swapped {
+  puts $list "$name [[$inst getMaster] getName]"
+}
+close $list
 
 report_slack after
-set line [format "threshold-voltage swaps %d, refused for hold %d, SLVT share %.1f%%" $swaps [dict size $refused] [slvt_share]]
+set line [format "threshold-voltage swaps %d on %d cells, refused for hold %d, SLVT share %.1f%%" $swaps [dict size $swapped] [dict size $refused] [slvt_share]]
 puts $summary $line
 puts $line
 close $summary
