@@ -59,7 +59,7 @@ else
       > "$work/timing_$mode.log" 2>&1
     status=$?
     [ $status -eq 124 ] && finish_fail "sta timed out after an hour in $mode mode, see $work/timing_$mode.log"
-    grep -E '^parasitics |^flat |^  ' "$work/timing_$mode.log"
+    grep -E '^parasitics |^reference |^flat |^  ' "$work/timing_$mode.log"
     [ $mode = func ] && spef_misses "$work/timing_$mode.log"
     result=$(grep -E '^FLAT (PASS|FAIL)' "$work/timing_$mode.log" | tail -n 1)
     [ -n "$result" ] || finish_fail "sta ended without a verdict in $mode mode (exit $status), see $work/timing_$mode.log"
