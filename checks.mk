@@ -6,10 +6,10 @@ CHECK_BUILD := build/checks
 CHECK_OPENROAD := openroad -no_init -exit -threads 1
 CHECK_ENV := KVE_STAGE=$(CHECK_STAGE) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
-.PHONY: checks checks-rejects check-scan check-reset-x check-slvt check-utilization check-power check-clock check-flat-timing
+.PHONY: checks checks-rejects check-scan check-reset-x check-slvt check-utilization check-power check-clock check-flat-timing check-ir
 
 checks:
-	@$(MAKE) --no-print-directory -k check-scan check-reset-x check-slvt check-utilization check-power check-clock check-flat-timing
+	@$(MAKE) --no-print-directory -k check-scan check-reset-x check-slvt check-utilization check-power check-clock check-flat-timing check-ir
 
 # scan shift through every chain, of LEVEL or of every level
 check-scan:
@@ -38,9 +38,18 @@ check-clock:
 check-flat-timing:
 	@$(CHECK_ENV) scripts/check_flat.sh timing
 
+# Static drop of the top with the partitions' power spread over their supply pins, since the
+# sign-off's solver puts an abstract's power on one column of nodes. The partitions' power is the
+# top's sign-off figure on the workload (run 11) and their own drop that of their sign-off (bank
+# run 7, merge run 6), each the worse of VDD and VSS.
+IR_POWER ?= kve_merge 0.05155 kve_bank 0.04941
+IR_INTERNAL ?= kve_merge 0.316 kve_bank 0.403
+check-ir:
+	@$(CHECK_ENV) KVE_IR_POWER='$(IR_POWER)' KVE_IR_INTERNAL='$(IR_INTERNAL)' scripts/check_ir.sh
+
 # Each bad input is made from a database at CHECK_STAGE by a script in tests/checks/, and the
 # check must fail on it, with the fault named here somewhere in its output.
-CHECK_REJECTS := scan reset-x slvt utilization power clock flat-timing parasitics
+CHECK_REJECTS := scan reset-x slvt utilization power clock flat-timing parasitics ir
 
 reject = log=$(CHECK_BUILD)/rejects/$(1).log; \
   if $(2) > $$log 2>&1; then echo "the $(1) check accepted its bad input, see $$log"; exit 1; fi; \
@@ -92,6 +101,12 @@ reject-flat-timing:
 	@$(call damage,buffer_chain,$(top_database),KVE_NET='res_valid[0]' KVE_BUFFERS=40); \
 	  $(call reject,flat_timing,KVE_DATABASE=$(CHECK_BUILD)/rejects/buffer_chain.odb KVE_WORK=$(CHECK_BUILD)/rejects/flat_timing \
 	    $(CHECK_ENV) scripts/check_flat.sh timing,func setup slow WNS)
+
+# each partition's power on one column of nodes, as the sign-off's solver places it
+reject-ir:
+	@mkdir -p $(CHECK_BUILD)/rejects; \
+	  $(call reject,ir,KVE_IR_LOAD=point KVE_WORK=$(CHECK_BUILD)/rejects/ir KVE_IR_POWER='$(IR_POWER)' \
+	    KVE_IR_INTERNAL='$(IR_INTERNAL)' $(CHECK_ENV) scripts/check_ir.sh,with its own drop)
 
 # every tenth net of the top renamed, so that the top's SPEF misses them
 reject-parasitics:

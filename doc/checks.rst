@@ -40,6 +40,9 @@ Running the checks
    * - ``make check-flat-timing``
      - setup and hold in func and shift mode, flat
      - ``6_final.odb`` and ``6_final.spef`` of every level
+   * - ``make check-ir``
+     - static drop of the top with the partitions' power spread over their supply pins
+     - ``6_final.odb`` and ``6_final.sdc`` of the top
    * - ``make checks``
      - all of the above
      -
@@ -236,13 +239,36 @@ Flat timing
 ``scripts/check_flat.sh timing`` reads the same flat design once for each mode, with the top's
 constraints of that mode, the clocks propagated and a scene for the slow and the fast corner
 (``scripts/flat_timing.tcl``). Clocks, uncertainty, port budgets and derates are the constraints',
-and the partitions' SRAMs carry the 10% derate of the partitions' own constraints. It reports
-setup at the slow corner and hold at the slow and fast corners, WNS and TNS for each, and the ten
-worst paths of each whose start and end lie in different levels or partition copies. The check
-passes when no WNS is negative.
+and the partitions' SRAMs carry the 10% derate of the partitions' own constraints. The port
+delays refer to the top's own register nearest the mean clock arrival at the slow corner, as in
+the top's sign-off, where the partitions are views; the partitions' registers arrive later and
+would move every port's launch with them. It reports setup at the slow corner and hold at the
+slow and fast corners, WNS and TNS for each, the three worst paths, and the ten worst paths whose
+start and end lie in different levels or partition copies. The check passes when no WNS is
+negative.
 
 Its bad input is made by ``tests/checks/buffer_chain.tcl``, which puts forty buffers into
 ``res_valid[0]``, the result valid from bank 0 to merge.
+
+Static IR drop at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's solver puts the power of a partition, which the top holds as an abstract, on one
+column of nodes of its supply pins, so that the drop it reports at a partition comes from a few
+short M6 wires that carry the whole partition's current. ``make check-ir``
+(``scripts/check_ir.sh`` with ``scripts/ir_drop.tcl``) stands in for the top. It places a small
+M6 sink on every crossing of a top M7 strap with a partition's M6 supply strap, spreads the
+partition's power evenly over them, and solves VDD and VSS with the M9 straps as ideal sources.
+The top's own cells take their power from the typical corner at an activity of 0.1, and the
+SRAMs the specification's 4 mW per ``fakeram_256x128`` and 2 mW per other macro. ``IR_POWER``
+gives each partition's power (default: the top's sign-off figures on the workload) and
+``IR_INTERNAL`` its own drop (default: its own sign-off). The check fails when the top's cells
+drop more than 2.5%, or a partition's pins more than 2.5%, or a partition's pins and its own drop
+together more than 3%, the architecture's split of the limit. The M9 straps are ideal, so the
+spreading between bumps is not counted.
+
+Its bad input is ``KVE_IR_LOAD=point``, which puts each partition's power on its instance as the
+sign-off's solver does.
 
 Missing inputs
 ~~~~~~~~~~~~~~

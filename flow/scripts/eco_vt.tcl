@@ -3,8 +3,9 @@
 # Each routing of every signal net in the earlier rounds moved setup slack by up to 20 ps, and merge
 # run 6b lost to its final route the 21 ps that sizing had gained (-15.0 ps at the slow corner).
 # The R, L and SL flavors of an ASAP7 cell share its outline and pin shapes, so a swap needs no
-# placement or routing, only a new GDS. Each swap is checked against the library's geometry, and
-# one that would break hold at the fast corner is taken back.
+# placement or routing, only a new GDS. Each swap is checked against the library's geometry.
+# Setup misses take faster flavors unless hold at the fast corner breaks, and hold misses that the
+# buffer repair before left take slower flavors unless setup at the slow corner breaks.
 #
 # Extraction rewrites the routed wires in the database (merge run 6c, written after it, lost 17 M2
 # wires in its GDS), so this session only chooses the swaps and writes them to a list, and
@@ -37,13 +38,16 @@ proc report_slack {stage} {
 }
 report_slack before
 
-# the next faster flavor, or none
-proc faster_master {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base flavor]} {
+# the next faster (or slower) flavor, or none
+proc next_master {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavor]} {
     return NULL
   }
-  set next [dict get {R L L SL} $flavor]
-  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  set steps [dict get {faster {R L L SL} slower {SL L L R}} $direction]
+  if {![dict exists $steps $flavor]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $steps $flavor]]
 }
 
 proc pin_shapes {master} {
@@ -99,62 +103,89 @@ proc slvt_share {} {
   return [expr {100.0 * $slvt / max($cells, 1)}]
 }
 
-set setup_margin 8.0
-set hold_floor [expr {min(5.0, [worst_slack -corner $fast -min])}]
-set slvt_limit 27.0
+# the cells of the failing paths, gathered first since a swap invalidates the paths found
+proc path_cells {side corner margin} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 5 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# One pass of swaps in one direction. A swap is taken back when the other check's worst slack
+# falls below its floor.
+proc swap_pass {cells direction guard_corner guard_side guard_floor} {
+  set changed 0
+  foreach inst $cells {
+    if {[dict exists $::refused [$inst getName]] || [[$inst getMaster] isSequential] || [is_clock_cell $inst] ||
+        [$inst isDoNotTouch]} {
+      continue
+    }
+    set from [$inst getMaster]
+    set to [next_master $from $direction]
+    if {$to eq "NULL" || ![usable $to]} {
+      continue
+    }
+    set key "[$from getName] [$to getName]"
+    if {![dict exists $::geometry $key]} {
+      dict set ::geometry $key [same_geometry $from $to]
+    }
+    if {![dict get $::geometry $key]} {
+      continue
+    }
+    $inst swapMaster $to
+    if {[worst_slack -corner $guard_corner -$guard_side] < $guard_floor} {
+      $inst swapMaster $from
+      dict set ::refused [$inst getName] 1
+    } else {
+      dict set ::swapped [$inst getName] $inst
+      incr ::swaps
+      incr changed
+    }
+  }
+  return $changed
+}
+
 set swaps 0
 set swapped {}
 set refused {}
 set geometry {}
 
+# setup, by faster flavors
+set setup_margin 8.0
+set hold_floor [expr {min(5.0, [worst_slack -corner $fast -min])}]
+set slvt_limit 27.0
 for {set pass 1} {$pass <= 60} {incr pass} {
   if {[worst_slack -corner $slow -max] >= $setup_margin || [slvt_share] >= $slvt_limit} {
     break
   }
-  # the cells of the failing paths, gathered first since a swap invalidates the paths found
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -corner $slow -group_path_count 5 -endpoint_path_count 1 -slack_max $setup_margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst ne "NULL" && [lsearch -exact $candidates $inst] < 0} {
-          lappend candidates $inst
-        }
-      }
-    }
-  }
-
-  set changed 0
-  foreach inst $candidates {
-    if {[dict exists $refused [$inst getName]] || [[$inst getMaster] isSequential] || [is_clock_cell $inst] ||
-        [$inst isDoNotTouch]} {
-      continue
-    }
-    set from [$inst getMaster]
-    set to [faster_master $from]
-    if {$to eq "NULL" || ![usable $to]} {
-      continue
-    }
-    set key "[$from getName] [$to getName]"
-    if {![dict exists $geometry $key]} {
-      dict set geometry $key [same_geometry $from $to]
-    }
-    if {![dict get $geometry $key]} {
-      continue
-    }
-    $inst swapMaster $to
-    if {[worst_slack -corner $fast -min] < $hold_floor} {
-      $inst swapMaster $from
-      dict set refused [$inst getName] 1
-    } else {
-      dict set swapped [$inst getName] $inst
-      incr swaps
-      incr changed
-    }
-  }
-  puts [format "eco vt: pass %d, %d swaps, slow setup %.1f ps, fast hold %.1f ps, SLVT %.1f%%" $pass $changed \
+  set changed [swap_pass [path_cells max $slow $setup_margin] faster $fast min $hold_floor]
+  puts [format "eco vt: setup pass %d, %d swaps, slow setup %.1f ps, fast hold %.1f ps, SLVT %.1f%%" $pass $changed \
     [worst_slack -corner $slow -max] [worst_slack -corner $fast -min] [slvt_share]]
+  if {$changed == 0} {
+    break
+  }
+}
+
+# hold, by slower flavors, where the hold repair before left a miss
+set hold_margin 2.0
+set setup_floor [expr {min(2.0, [worst_slack -corner $slow -max])}]
+set refused {}
+for {set pass 1} {$pass <= 60} {incr pass} {
+  if {[worst_slack -corner $fast -min] >= $hold_margin} {
+    break
+  }
+  set changed [swap_pass [path_cells min $fast $hold_margin] slower $slow max $setup_floor]
+  puts [format "eco vt: hold pass %d, %d swaps, slow setup %.1f ps, fast hold %.1f ps" $pass $changed \
+    [worst_slack -corner $slow -max] [worst_slack -corner $fast -min]]
   if {$changed == 0} {
     break
   }
@@ -173,7 +204,7 @@ dict for {name inst} $swapped {
 close $list
 
 report_slack after
-set line [format "threshold-voltage swaps %d on %d cells, refused for hold %d, SLVT share %.1f%%" $swaps [dict size $swapped] [dict size $refused] [slvt_share]]
+set line [format "threshold-voltage swaps %d on %d cells, SLVT share %.1f%%" $swaps [dict size $swapped] [slvt_share]]
 puts $summary $line
 puts $line
 close $summary
