@@ -25,15 +25,15 @@ kve_merge,bench_idle_end_ns,90125.7
 kve_merge,bench_idle_start_ns,86597.7
 kve_merge,bench_round_cycles,2048
 kve_merge,bench_step_cycles,35551
-kve_merge,cell_area_um2,11321.5
-kve_merge,core_area_um2,27205.1
-kve_merge,die_area_um2,29104.9
+kve_merge,cell_area_um2,10311.8
+kve_merge,core_area_um2,25080.9
+kve_merge,die_area_um2,26927.5
 kve_merge,excepted_endpoints,80
 kve_merge,exceptions,4
-kve_merge,hold_slack_ns,0.002392
+kve_merge,hold_slack_ns,0.010211
 kve_merge,period_ns,1.176
-kve_merge,power_mw,52.1057
-kve_merge,setup_slack_ns,0.019688
-kve_merge,synth_cells,80786
+kve_merge,power_mw,51.5582
+kve_merge,setup_slack_ns,0.017391
+kve_merge,synth_cells,69931
 kve_merge,timed_endpoints,40122
-kve_merge,wire_length_um,466174
+kve_merge,wire_length_um,422523
