@@ -1,0 +1,351 @@
+source $::env(KVE_ROOT)/flow/scripts/eco_clock.tcl
+
+# New and changed nets get parasitics from their placement, with clock wires on M5 as in the tree
+# stage, and every other net keeps its extracted ones. The stage sets no source, which leaves a new
+# net without wire, and estimate_parasitics would replace the extracted parasitics of every net, so
+# the source is set alone.
+set_wire_rc -clock -layer M5
+est::set_parasitics_src placement
+
+proc top_clock_update {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+  sta::delays_invalid
+}
+
+proc top_clock_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc top_clock_is_register_pin {iterm} {
+  return [expr {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
+    && [get_property [eco_clock_pin $iterm] is_register_clock]}]
+}
+
+# mean arrival of the register clock pins that a buffer drives, or -1 for none
+proc top_clock_sink_arrival {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[top_clock_is_register_pin $iterm]} {
+      set sum [expr {$sum + [get_property [eco_clock_pin $iterm] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : -1}]
+}
+
+# a buffer in front of input pins, on a net of its own
+proc top_clock_insert {loads master location name} {
+  set block [ord::get_db_block]
+  set net [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$buffer eq "NULL"} {
+    error "eco clock: an instance named $name exists already"
+  }
+  # a net named as its driver gives a netlist that Yosys rejects
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  top_clock_update [list $net $output]
+  return $buffer
+}
+
+# The free spot nearest to a share of the way along a wire, outside the macros and their keep-out.
+# A spot off the shortest route counts its detour twice, so that a wire across a bank finds the
+# channel beside it.
+proc top_clock_spot {from to share} {
+  set block [ord::get_db_block]
+  set step [$block getDbUnitsPerMicron]
+  set margin [expr {3 * $step}]
+  set reach [expr {20 * $step}]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set aim_x [expr {$x0 + $share * ($x1 - $x0)}]
+  set aim_y [expr {$y0 + $share * ($y1 - $y0)}]
+  set best [list [expr {round($aim_x)}] [expr {round($aim_y)}]]
+  set best_score {}
+  set left [expr {max(min($x0, $x1) - $reach, [$core xMin] + $margin)}]
+  set right [expr {min(max($x0, $x1) + $reach, [$core xMax] - $margin)}]
+  set bottom [expr {max(min($y0, $y1) - $reach, [$core yMin] + $margin)}]
+  set top [expr {min(max($y0, $y1) + $reach, [$core yMax] - $margin)}]
+  for {set x $left} {$x <= $right} {incr x $step} {
+    for {set y $bottom} {$y <= $top} {incr y $step} {
+      set free 1
+      foreach box $boxes {
+        lassign $box box_left box_bottom box_right box_top
+        if {$x > $box_left && $x < $box_right && $y > $box_bottom && $y < $box_top} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set first [expr {abs($x - $x0) + abs($y - $y0)}]
+      set second [expr {abs($x - $x1) + abs($y - $y1)}]
+      set score [expr {2 * ($first + $second - $length) + abs($first - $share * $length)
+        + 0.1 * hypot($x - $aim_x, $y - $aim_y)}]
+      if {$best_score eq {} || $score < $best_score} {
+        set best_score $score
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+# registers on paths from the inputs or to the outputs through the top's own logic
+proc top_clock_port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach direction {input output} {
+    set seen {}
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      # scan_en is held in both sign-off modes, and scan_in reaches only the first flop of a chain
+      if {[string tolower [$bterm getIoType]] ne $direction || $name in $clock_ports
+          || $name eq "scan_en" || [string match scan_in* $name]} {
+        continue
+      }
+      lappend queue [$bterm getNet]
+    }
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {($direction eq "input" && ![$iterm isInputSignal])
+            || ($direction eq "output" && ![$iterm isOutputSignal]) || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[dict exists $registers [$inst getName]]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {($direction eq "input" && [$next isOutputSignal])
+              || ($direction eq "output" && [$next isInputSignal])} {
+            lappend queue [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# mean arrival of a clock's registers
+proc top_clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# earliest and latest port register of a leaf
+proc top_clock_range {leaf ports} {
+  set low {}
+  set high {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $ports [[$iterm getInst] getName]]} {
+      set arrival [get_property [eco_clock_pin $iterm] arrival_max_rise]
+      if {$low eq {} || $arrival < $low} {
+        set low $arrival
+      }
+      if {$high eq {} || $arrival > $high} {
+        set high $arrival
+      }
+    }
+  }
+  return [list $low $high]
+}
+
+proc top_clock_port_leaves {clock ports} {
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $ports [[$iterm getInst] getName]]} {
+      set driver [eco_clock_driver [$iterm getNet]]
+      if {$driver ne "NULL" && [top_clock_is_buffer [$driver getInst]]} {
+        dict set leaves [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Long clock wires get repeaters. In run 12 the leaves that the tree stage moved onto earlier
+# branches hang on wires of 130 to 350 um, with 87 to 284 ps at their inputs at the slow corner, and
+# run 11 read 428 ps at sign-off on one of them. Every signal net is routed again after this stage,
+# so each wire above 150 ps is cut into parts of at most 150 um, which read 130 ps at most in run 12.
+set repeater_slew 150.0
+set span [expr {150 * $dbu}]
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set loads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [top_clock_is_buffer [$iterm getInst]]
+        && [get_property [eco_clock_pin $iterm] slew_max] > $repeater_slew} {
+      lappend loads $iterm
+    }
+  }
+}
+set repeated 0
+foreach load $loads {
+  set slew [get_property [eco_clock_pin $load] slew_max]
+  set arrival [top_clock_sink_arrival [$load getInst]]
+  set name [[$load getInst] getName]
+  set end $load
+  for {set count 0} {$count < 4} {incr count} {
+    set from [eco_clock_center [eco_clock_driver [$end getNet]]]
+    set to [eco_clock_center $end]
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set parts [expr {int(ceil($length / double($span)))}]
+    if {$parts < 2} {
+      break
+    }
+    set spot [top_clock_spot $from $to [expr {($parts - 1) / double($parts)}]]
+    set buffer [top_clock_insert [list $end] $repeater $spot ${name}_eco_repeater_$count]
+    set end [$buffer findITerm A]
+    incr repeated
+  }
+  puts [format "eco clock: %s %d repeaters, input slew %.1f ps, %.1f before, first repeater %.1f, registers at %.1f ps, %.1f before" \
+    $name $count [get_property [eco_clock_pin $load] slew_max] $slew [get_property [eco_clock_pin $end] slew_max] \
+    [top_clock_sink_arrival [$load getInst]] $arrival]
+}
+puts "eco clock: $repeated repeaters on long clock wires"
+
+# Registers far from their leaf get a buffer beside them. The axi_clk leaves stand above merge, 40
+# to 60 um from their registers, whose clock pins read 72 to 123 ps at the slow corner in run 12,
+# and 149 ps at the typical corner in run 11 against a limit of 60 ps. The slow corner reads 1 to
+# 3 ps above the typical one, and the leaves of the clk tree stay under 33 ps.
+set register_slew 45.0
+set leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set regrouped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [eco_clock_driver $net]
+  if {$driver eq "NULL" || ![top_clock_is_buffer [$driver getInst]]} {
+    continue
+  }
+  set registers {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[top_clock_is_register_pin $iterm]} {
+      lappend registers $iterm
+      set worst [expr {max($worst, [get_property [eco_clock_pin $iterm] slew_max])}]
+    }
+  }
+  if {$worst <= $register_slew} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [eco_clock_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center [list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
+  if {[llength $registers] == 1} {
+    set spot [top_clock_spot [eco_clock_center $driver] $center 0.5]
+    set buffer [top_clock_insert $registers $repeater $spot [[$driver getInst] getName]_eco_repeater]
+  } else {
+    set buffer [top_clock_insert $registers $leaf_buffer $center [[$driver getInst] getName]_eco_near]
+  }
+  set after 0.0
+  foreach iterm $registers {
+    set after [expr {max($after, [get_property [eco_clock_pin $iterm] slew_max])}]
+  }
+  incr regrouped
+  puts [format "eco clock: %s takes %d registers of %s, clock pin slew %.1f ps, %.1f before" \
+    [$buffer getName] [llength $registers] [[$driver getInst] getName] $after $worst]
+}
+puts "eco clock: $regrouped leaves get a buffer beside their registers"
+
+# Early port registers get delay buffers at their leaf's input. The limit is 5% of the period from
+# the mean at every corner, 58.8 ps for clk, and run 11 missed it by 22 ps at the slow corner with
+# the ingress registers under the banks. Arrivals here are late ones, 5% above the midpoint that
+# the limit reads. A late leaf is only reported, because a late leaf of run 12 fed from further up
+# the tree loaded the shared net there and made the other leaves on it late instead.
+set window 30.0
+set target 10.0
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ports [top_clock_port_registers]
+foreach clock {clk axi_clk} {
+  foreach leaf [top_clock_port_leaves $clock $ports] {
+    set mean [top_clock_mean $clock]
+    lassign [top_clock_range $leaf $ports] low high
+    if {$low >= $mean - $window} {
+      continue
+    }
+    set count 0
+    while {$low < $mean - $target && $count < 8} {
+      top_clock_insert [list [$leaf findITerm A]] $delay_buffer [$leaf getLocation] [$leaf getName]_eco_delay_$count
+      incr count
+      lassign [top_clock_range $leaf $ports] low high
+    }
+    puts [format "eco clock: %s %d delay buffers, port registers %.1f to %.1f ps from the mean" \
+      [$leaf getName] $count [expr {$low - $mean}] [expr {$high - $mean}]]
+  }
+
+  set mean [top_clock_mean $clock]
+  foreach leaf [top_clock_port_leaves $clock $ports] {
+    lassign [top_clock_range $leaf $ports] low high
+    if {$low < $mean - $window || $high > $mean + $window} {
+      puts [format "eco clock: %s port registers %.1f to %.1f ps from the mean" \
+        [$leaf getName] [expr {$low - $mean}] [expr {$high - $mean}]]
+    }
+  }
+}
