@@ -274,6 +274,46 @@ decided something.
      - not read / 936
      - not routed
      - not read
+   * - 11
+     - kve_top
+     - 28a1937 (flow)
+     - GDS, after the ECO stage
+     - -17.4 (sign-off)
+     - -34.5
+     - met (sign-off)
+     - not read / 0
+     - 0
+     - not read
+   * - 6b
+     - kve_merge
+     - fae54d8 (flow)
+     - GDS, after the ECO stage's second round
+     - -15.0 (sign-off, timing only)
+     - -88.2
+     - +10.6 (the ECO's own report)
+     - not read / 0
+     - 0
+     - not read
+   * - 6c
+     - kve_merge
+     - 60c4249 (flow)
+     - GDS, after threshold-voltage swaps
+     - 0 (+17.4, sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - not read / 0
+     - 0
+     - 10,312
+   * - 12
+     - kve_top
+     - 8799b26 (flow); ECO stage stopped
+     - GDS from the routed database with threshold-voltage swaps only
+     - -23.4 (sign-off)
+     - -56.8
+     - -14.0 (sign-off)
+     - not read / 0
+     - 0 before the ECO, 1 after it
+     - not read
 
 Records:
 
@@ -311,6 +351,8 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   merge, the crossing of merge and the reset path.
 * ``top_run11.rst``: the top routed to GDS and signed off in full (run 11), and merge's second ECO
   round (run 6b).
+* ``top_run12.rst``: merge's threshold-voltage ECO and sign-off pass (run 6c), the top's ECO
+  route that kept one short (run 12), and the causes of the gate-level, IR and flat timing misses.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

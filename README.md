@@ -10,16 +10,14 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**, but its bank partition is: bank run 7, rebuilt with a
-synthesis hook that keeps two register names, gives SIGNOFF PASS in a full `signoff run
---record` (`build/signoff/bank_s5_record`). Merge run 6, synthesized with an area mapping that
-brings it within the size check, fails in its sign-off only on its slack (15.7 ps short of setup
-at the slow corner and 4.8 ps short of hold at the fast corner) and on its recorded figures,
-which are still run 5's. The top's routed run 7
-misses timing because its clock trees are not balanced. Runs 8 and 9 of the balanced clock plan
-stopped at global routing on M6 overflow in the channel under merge (`runs/top_channel.rst`).
-Repeaters along the long links before global routing brought run 10 from 29,703 to 936
-overflow; it is not routed yet.
+The design is **not signed off**, but both partitions are. Bank run 7 gives SIGNOFF PASS in a
+full `signoff run --record` (`build/signoff/bank_s5_record`), and merge run 6c, whose ECO stage
+now ends with threshold-voltage swaps that change no wire, gives SIGNOFF PASS in its own
+(`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 12, is routed to GDS with
+the partitions inside, but its ECO stage stopped on one router short at a pin of merge, so its
+sign-off (`build/signoff/top_s7`) ran on the routed database with threshold-voltage swaps only:
+it misses setup by 23.4 ps on `rst_n`, hold by 14.0 ps at the fast corner, port skew and clock
+slew, and has that short (`runs/top_run12.rst`).
 What is closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -28,10 +26,9 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
-commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 3484f61 (bank run 7 and
-merge run 6 flows; later commits change only documents, pictures, pending rows, the recorded figures and
-the top's global routing hook, which CI does not run), passed all 10 items in 82 minutes, on a machine busy with merge's detailed route, the bank's
-sign-off run and trial global routes of the top. Run numbers are those of `runs/README.rst`, whose records give the reports.
+commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 3abb86e (merge run 6c's flow and record, the bench's assertion window), passed all
+10 items in about 58 minutes beside sign-off runs; later commits change documents, pending rows,
+pictures and the top's clock ECO script, which CI does not run. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
 the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
@@ -50,18 +47,18 @@ made them read every level's parasitics; until then they had timed merge's wires
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
-| merge routed, setup SS / hold FF | met / met | -36.4 ps / +4.8 ps before the ECO stage, -15.7 ps / -4.8 ps after it (the stage's report); run 5 with the speed mapping: +19.7 ps / +2.4 ps | run 6 |
-| top routed, setup SS / hold FF | met / met | -188.2 ps / -100.4 ps; runs 8 to 10 not routed (12,691, 29,703 and 936 global route overflow) | runs 7 to 10 |
-| flat timing | met | func setup -188.2 ps at SS, func hold -81.5 ps at FF, shift hold -100.4 ps at FF | `make check-flat-timing` after 4ea977b, top run 7, bank run 6, merge run 4 |
+| merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
+| top routed, setup SS / hold FF | met / met | -23.4 ps / -14.0 ps, before the ECO stage's hold repair, which stopped on one router short | run 12 sign-off (`build/signoff/top_s7`) |
+| flat timing | met | func setup -23.5 ps at SS (`rst_n`), func and shift hold -15.8 ps at FF | `make check-flat-timing` at 3d0ae17, top run 12, bank run 7, merge run 6c |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 975.0 ps and 330.4 ps: both over | `make check-clock`, same databases |
 | SLVT share | at most 28% of cells | bank 22.0%, merge 20.7%, top 16.2%, all 21.2% | `make check-slvt`, same databases |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
 | idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
-| IR drop | at most 0.5% at the partitions | bank passes; merge 0.32% on VDD | run 5 sign-off (run 4: 0.67%) |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 12 |
 | DRC | no class of error beyond a stock block's | bank and merge pass | bank run 7 and merge run 5 ECO sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank: SIGNOFF PASS (27 pass, 7 not applicable); merge and top not passed; misses in `signoff/pending` | bank run 7, merge run 6, top run 7 |
+| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); top not passed, misses in `signoff/pending` | bank run 7, merge run 6c, top run 12 |
 
 ## Using it
 
@@ -105,14 +102,14 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (commit 5feba02): the top is routed to GDS for the first time with the clock plan (run 11,
-`runs/top_run11.rst`): global routing with no overflow after the router was given M8 at no
-capacity, so that M7 crosses the partitions (`runs/top_channel.rst`). Its full `signoff run`
-passes 21 checks, drc and lvs among them, and misses setup by 17.4 ps on `rst_n` (2 endpoints)
-with hold met; clocks, electrical, IR drop (5.5% against 2.5%), gate simulation (merge's
-`aligned_streams` assertion in 12 of 24 runs), structure, crossings and levels are open, each in
-`signoff/pending`. Merge run 6b (the ECO stage's second round) meets hold and misses setup by
-15.0 ps. Clean-clone `make ci` on fae54d8 passed 10 of 10. The table below is partly older; where
+Latest (figures of the commits up to 3abb86e, runs in `runs/top_run12.rst`): merge run 6c
+passes its full sign-off. Top run 12 was signed off on its routed database with
+threshold-voltage swaps only (`build/signoff/top_s7`): SIGNOFF FAIL with 20 checks passed, drc
+and lvs among them. Structure, crossings and gate simulation pass their own items there (the
+bench enables assertions once `rst_n` has reached every partition) and failed only on their
+stale pending rows, now removed; `--only levels` afterwards passed on both partitions' runs. The top's static drop check is a tool matter: its solver puts each
+partition's power on one column of nodes, and `make check-ir` stands in (0.71% on the top's own
+cells, 0.85% at worst at a partition with its own drop). The table below is partly older; where
 it differs, the run records and `signoff/pending` are newer.
 
 Closed: the specification, the model, the RTL of every level at full size (frozen), the bench
@@ -124,38 +121,28 @@ SLVT share and utilization.
 
 Open, each listed in `signoff/pending` or below:
 
-* The top's clock trees. In run 7 the `clk` feed ran round merge on M4, the H-tree reached the
-  port registers through branches from the far side of the die, and `axi_clk` was balanced on its
-  own; setup (-188 ps), hold (-100 ps), port register skew and the flat insertion (975 ps) and
-  skew (330 ps) follow from it. The clock plan balances the trees at the tree stage. Its
-  DRT-0073 stop was the banks' offset from the M5 tracks (fixed), and global routing showed that
-  the router gives a partition no M7 capacity, so the feed now runs in the channels
-  (`runs/top_clock_feed.rst`). Run 8 then stopped at global routing with 12,691 overflow, most of
-  it on M6, and one repair chain across merge. Trial builds (`runs/top_channel.rst`) put all of
-  the M6 excess in the channel under merge, where the router keeps the `nrm_data` and `res_data`
-  links on M6 and leaves M4 empty in some netlists and not in others, and found that it gives no
-  vertical capacity over a partition, M7 included. The committed flow routed with no overflow in
-  one trial but overflowed by 29,703 in run 9 on the routed partition views. Repeaters at most
-  45 um apart, inserted before global routing, brought run 10 to 936 (M6 801 under merge's south
-  pins, and M3 133 on one scan wire's repair chain across merge). Not routed.
-* The reset entry registers beside the banks' ingress miss setup by up to 287.7 ps at global
-  routing in a trial: `rst_n` enters on the north edge above merge, 60% of the period goes to the
-  outside by the flow's own budget, and the wire round merge to the south channel is about 550 um.
-* Merge run 6 misses setup by 15.7 ps at the slow corner and hold by 4.8 ps at the fast corner
-  (an SRAM data input) in its sign-off (`build/signoff/merge_s5`). The area mapping that brought
-  it within the size check (74,139 to 64,257 cells) cost that margin: placement met setup by
-  +21.6 ps, global routing by +0.4 ps. The ECO stage repairs setup only where its hold repair
-  broke it; a setup repair on the extracted parasitics reached +6.0 ps in a trial session, but the
-  stage's repair_design then stopped on RSZ-0074, so it is not in the flow. Run 6 closed merge's
-  clock slew (the leaf split now cuts by two clusters of pin positions) and its router marker.
+* The top's ECO stage. After the hold repair (90 buffers) its detailed route kept one M6 short
+  between merge's obstruction and the wire to merge's west-edge pin `out_data[178]`, also when that
+  net was routed anew; the route stage had left the same short without a marker of its own. So
+  the top misses hold by 14.0 ps at the fast corner and has 28 slew misses.
+* The top's clocks: the ingress entry registers' leaf arrives about 100 ps before the mean of the
+  port registers, which gives the port skew (91.8 ps against 58.8) and the 23.4 ps setup miss on
+  `rst_n`; the `axi_clk` leaves give 119.9 ps of clock slew at the typical corner (60 allowed).
+  The top's clock ECO (`flow/kve_top/eco.tcl`: repeaters on long clock wires, buffers beside
+  slow axi_clk loads, delay buffers on early port leaves) estimated 39.3 ps of port skew, 36 ps of
+  clock slew and +16.5 ps of setup on run 12 in a session of its own, with placement estimates for
+  its new nets; it has not yet run in the flow. Flat insertion and skew are 634.7 and 174.0 ps.
+* The partitions' timing views are written with no transition at their clock pin (about 127 ps
+  arrives there), so their clock-to-output arcs are about 19 ps short.
+* The reset guard of the assertions in merge's queue and scores, the round control and the
+  top's output cannot tell a register's power-up value from a reset; the bench holds assertions
+  off until `rst_n` has reached every partition.
+* The top has no recorded run: run 12's power check gave merge 0 W, since merge's own sign-off had
+  not ended, so its figures were not committed.
 * Merge has 64,257 logic cells against the plan's limit of 44,000. The locked limits give that
   limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
   `signoff/pending`).
-* The power check reads through the flat design script and was last run before its parasitics
-  were fixed; it needs a rerun on a routed top. The flat timing and clock figures are of top run 7.
-* The top has had its function group (design, bench, coverage, mutants: all pass), timing and
-  layout groups of `signoff run`; logic, DRC, LVS and the project groups have not been run there.
-  `make signoff` has not been run end to end.
+* `make signoff` has not been run end to end.
 * The bench takes longer than 40 s in `signoff`, mostly for the workload's two 16-tile steps.
 * The register-transfer code does not elaborate in Icarus (part selects of function results and
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
