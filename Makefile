@@ -84,7 +84,7 @@ endef
 
 $(eval $(call level,kve_bank))
 $(eval $(call level,kve_merge))
-$(eval $(call level,kve_top,$(STUBS),$(PARTITION_LEFS),$(PARTITION_GDS),$(PARTITION_TIMING)))
+$(eval $(call level,kve_top,$(STUBS),$(PARTITION_LEFS),$(PARTITION_GDS),$(PARTITION_TIMING) flow/scripts/clock_budget.tcl))
 kve_top-synth: kve_top-stubs
 kve_top-floorplan: kve_bank-views kve_merge-views
 
@@ -134,7 +134,7 @@ $(1)-views: $(1)-final
 	  cp $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/results/$(1).v && \
 	  cp $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/$(1).spef && \
 	  cp $(BUILD)/$(1)/results/6_final.sdc $(BUILD)/$(1)/results/$(1).sdc" \
-	  $(BUILD)/$(1)/final.stamp flow/scripts/views.tcl flow/scripts/libraries.tcl
+	  $(BUILD)/$(1)/final.stamp flow/scripts/views.tcl flow/scripts/libraries.tcl flow/scripts/clock_budget.tcl
 endef
 
 $(foreach level,kve_bank kve_merge,$(eval $(call views,$(level))))

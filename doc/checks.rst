@@ -230,6 +230,12 @@ pin of all levels. Insertion is the latest of these arrivals and skew the differ
 latest and the earliest. The check passes at an insertion of at most 595 ps and a skew of at most
 100 ps. It prints the range of each level and the two extreme pins.
 
+The partitions' timing views are written with a transition at their ``clk`` pin of 25, 20 and
+15 ps at the slow, typical and fast corner (``flow/scripts/clock_budget.tcl``), since the clock
+tree inside a partition adds its input edge to every arc. The views stage records the transition
+that this gives at the cells behind ``clk`` at each corner, and the check fails where the flat
+design gives any of them a slower edge at the slow corner.
+
 Its bad input is made by ``tests/checks/buffer_chain.tcl``, which puts ten buffers into bank 0's
 gated clock.
 

@@ -389,6 +389,12 @@ Routing layers
 
 Partitions route signals on M2 to M6, the top on M2 to M7. M8 and M9 carry only supplies.
 
+At the top, a routing obstruction 0.3 um wide on M5 and M6 runs along every macro edge that has
+M4 pins, over the span of those pins (``flow/kve_top/pre_global_route.tcl``). The pins are 84 nm
+deep, and in run 12 the router reached one of merge's by a via stack 132 nm from the edge whose
+M6 stub lay 43 nm inside merge's obstruction, a short that it kept through every later iteration.
+The pins are still reached on M4 across the strip.
+
 Placement
 ---------
 
@@ -464,7 +470,16 @@ several corners gives every view the slow clock-to-output delays. The views are 
 SPEF and propagated clocks, so the clock tree's latency inside the partition is part of every arc
 and of the clock pin's ``clock_tree_path``. They are written from the final constraints without
 ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc. The
-netlist, SPEF and SDC are copies of the final stage's.
+clock port is given the transition that the top delivers to a partition's ``clk`` pin: 25, 20 and
+15 ps at the slow, typical and fast corner, which a BUFx16f beside the pin gives with margin
+(``flow/scripts/clock_budget.tcl``). With no transition there, bank's clock-to-output arcs read
+19.4 ps short of flat timing in top run 12, where up to 150 ps arrived; 25 ps at the slow corner
+adds 5.3 ps to them. The transition that results at the cells behind ``clk`` is written beside
+each view (``results/LEVEL_CORNER_clock.txt``) for the flat clock check. The netlist, SPEF and SDC
+are copies of the final stage's.
+
+The top keeps its side of that budget in its ECO stage (``flow/kve_top/eco.tcl``), which puts a
+BUFx16f beside each partition ``clk`` pin that reads slower than 25 ps at the slow corner.
 
 Checks
 ------

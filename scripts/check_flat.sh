@@ -49,6 +49,7 @@ if [ "$kind" = clock ]; then
   [ $status -eq 124 ] && finish_fail "sta timed out after an hour, see $work/clock.log"
   grep -E '^parasitics ' "$work/clock.log"
   sed -n '/^level/,/^skew/p' "$work/clock.log"
+  grep -E '^transition ' "$work/clock.log"
   spef_misses "$work/clock.log"
   result=$(grep -E '^CLOCK (PASS|FAIL)' "$work/clock.log" | tail -n 1)
   [ -n "$result" ] || finish_fail "sta ended without a verdict (exit $status), see $work/clock.log"

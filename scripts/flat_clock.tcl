@@ -42,7 +42,33 @@ set skew [expr {$insertion - $earliest}]
 puts [format "insertion %.1f ps at %s" $insertion $last]
 puts [format "skew %.1f ps, earliest %.1f ps at %s" $skew $earliest $first]
 
-set failures $parasitic_failures
+# The partitions' timing views were written with the budget's transition at their clk pin, so a
+# slower edge makes their arcs optimistic. The cells behind each clk pin are held to the transition
+# that they had when the view was written.
+set transition_failures {}
+foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_merge} {
+  set level [get_property [get_cells $partition] ref_name]
+  set view $::env(KVE_ROOT)/build/flow/$level/results/${level}_slow_clock.txt
+  if {![file exists $view]} {
+    lappend transition_failures "no clock transition of the $level view ($view)"
+    continue
+  }
+  set limit [lindex [split [string trim [read [open $view]]]] 1]
+  set worst 0.0
+  set loads 0
+  foreach pin [get_pins -of_objects [get_nets $partition/clk]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      incr loads
+    }
+  }
+  puts [format "transition %-8s %6.1f ps at %d pins behind clk, view %.1f ps" $partition $worst $loads $limit]
+  if {!$loads || $worst > $limit} {
+    lappend transition_failures [format "%s clk transition %.1f ps over its view's %.1f ps" $partition $worst $limit]
+  }
+}
+
+set failures [concat $parasitic_failures $transition_failures]
 if {$insertion > $insertion_limit} {
   lappend failures [format "insertion %.1f ps over %.0f ps" $insertion $insertion_limit]
 }

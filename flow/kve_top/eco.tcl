@@ -220,6 +220,32 @@ proc top_clock_port_leaves {clock ports} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Partition clock pins slower than the transition that the partitions' timing views were written
+# with get a buffer beside them. In run 12 the gates of banks 2 and 3 stood 58 and 96 um from their
+# partition's clk pin, which read 125 and 150 ps at the slow corner, and bank 0's pin 59 ps.
+source $::env(KVE_ROOT)/flow/scripts/clock_budget.tcl
+set clock_budget [dict get $::kve_partition_clock_transition slow]
+set partition_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {kve_bank kve_merge}} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set slew [get_property [eco_clock_pin $iterm] slew_max]
+  if {$slew <= $clock_budget} {
+    continue
+  }
+  set driver [eco_clock_driver [$iterm getNet]]
+  set spot [top_clock_spot [eco_clock_center $driver] [eco_clock_center $iterm] 1.0]
+  set buffer [top_clock_insert [list $iterm] $partition_buffer $spot [$inst getName]_eco_clock]
+  incr buffered
+  puts [format "eco clock: %s clk pin %.1f ps, %.1f before, against the views' %.1f ps; buffer input %.1f ps" \
+    [$inst getName] [get_property [eco_clock_pin $iterm] slew_max] $slew $clock_budget \
+    [get_property [eco_clock_pin [$buffer findITerm A]] slew_max]]
+}
+puts "eco clock: $buffered partition clock pins buffered"
+
 # Long clock wires get repeaters. In run 12 the leaves that the tree stage moved onto earlier
 # branches hang on wires of 130 to 350 um, with 87 to 284 ps at their inputs at the slow corner, and
 # run 11 read 428 ps at sign-off on one of them. Every signal net is routed again after this stage,
