@@ -62,9 +62,9 @@ foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_merge} {
       incr loads
     }
   }
-  puts [format "transition %-8s %6.1f ps at %d pins behind clk, view %.1f ps" $partition $worst $loads $limit]
+  puts [format "transition %-8s %7.2f ps at %d pins behind clk, view %.1f ps" $partition $worst $loads $limit]
   if {!$loads || $worst > $limit} {
-    lappend transition_failures [format "%s clk transition %.1f ps over its view's %.1f ps" $partition $worst $limit]
+    lappend transition_failures [format "%s clk transition %.2f ps over its view's %.1f ps" $partition $worst $limit]
   }
 }
 

@@ -220,6 +220,112 @@ proc top_clock_port_leaves {clock ports} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Partition pins on M4 sit on the east and west edges, 84 nm deep. In run 12 the detailed router
+# reached merge's out_data[178] by a via stack 132 nm from the edge and left an M6 stub 43 nm inside
+# merge's obstruction, a short that it kept through every later iteration and a second route of the
+# net. An M6 obstruction 0.3 um wide, reaching 1 um above and below each such pin, keeps the via to M6 far enough from the
+# edge, and the pin is still reached on M4. The obstructions stop 0.1 um short of supply wires and
+# vias, since the router cannot move those. The route after this stage reads them; a first attempt with
+# M5 and M6 strips along whole edges before global routing left 490 violations, most of them
+# between the strips and supply shapes or on M5.
+set keepout_width [expr {round(0.3 * $dbu)}]
+set keepout_margin [expr {round(0.1 * $dbu)}]
+set keepout_reach [expr {round(1.0 * $dbu)}]
+
+# spans of y left after taking out one interval
+proc eco_keepout_cut {spans low high} {
+  set left {}
+  foreach span $spans {
+    lassign $span y0 y1
+    if {$high <= $y0 || $low >= $y1} {
+      lappend left $span
+      continue
+    }
+    if {$low > $y0} {
+      lappend left [list $y0 $low]
+    }
+    if {$high < $y1} {
+      lappend left [list $high $y1]
+    }
+  }
+  return $left
+}
+set m6 [[ord::get_db_tech] findLayer M6]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {kve_bank kve_merge}} {
+    set box [$inst getBBox]
+    lappend edges [$box xMin] [$box xMax]
+  }
+}
+set supplies {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach edge $edges {
+        if {[$shape xMin] < $edge + $keepout_width + $keepout_margin && [$shape xMax] > $edge - $keepout_width - $keepout_margin} {
+          lappend supplies [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          break
+        }
+      }
+    }
+  }
+}
+set keepouts 0
+set skipped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {kve_bank kve_merge}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set on_m4 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M4"} {
+          set on_m4 1
+        }
+      }
+    }
+    set pin [$iterm getBBox]
+    if {!$on_m4} {
+      continue
+    } elseif {[$pin xMin] == [$box xMin]} {
+      set x0 [expr {[$box xMin] - $keepout_width}]
+      set x1 [$box xMin]
+    } elseif {[$pin xMax] == [$box xMax]} {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + $keepout_width}]
+    } else {
+      continue
+    }
+    set spans [list [list [expr {[$pin yMin] - $keepout_reach}] [expr {[$pin yMax] + $keepout_reach}]]]
+    foreach supply $supplies {
+      lassign $supply sx0 sy0 sx1 sy1
+      if {$sx0 < $x1 + $keepout_margin && $sx1 > $x0 - $keepout_margin} {
+        set spans [eco_keepout_cut $spans [expr {$sy0 - $keepout_margin}] [expr {$sy1 + $keepout_margin}]]
+      }
+    }
+    if {![llength $spans]} {
+      incr skipped
+    }
+    foreach span $spans {
+      lassign $span y0 y1
+      if {$y1 - $y0 >= $keepout_margin} {
+        odb::dbObstruction_create $block $m6 $x0 $y0 $x1 $y1
+        incr keepouts
+      }
+    }
+  }
+}
+puts "eco keep-out: $keepouts M6 obstructions beside partition pins, $skipped pins without one for supply shapes"
+
 # Partition clock pins slower than the transition that the partitions' timing views were written
 # with get a buffer beside them. In run 12 the gates of banks 2 and 3 stood 58 and 96 um from their
 # partition's clk pin, which read 125 and 150 ps at the slow corner, and bank 0's pin 59 ps.

@@ -39,7 +39,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 62 to 72 s together in `signoff`, 36 s of CPU in `tb/run.sh`: over | CI |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 176 to 246 s together as `signoff` counts them (the sum of each run's CPU seconds, with other jobs on the machine): over | `signoff run --only bench` on f4f7bab |
 | mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 26 and 18 | CI |
 | coverage | 90% of lines and branches at each level | lines 99.8, 99.5, 99.6%; branches 99.5, 98.3, 98.8% (bank, merge, top) | CI |
 | bank cells | the plan's limit 42,000 (the size check's bar: 63,000) | 40,993 logic cells | run 7, sign-off `size` |
@@ -143,7 +143,11 @@ Open, each listed in `signoff/pending` or below:
   limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
   `signoff/pending`).
 * `make signoff` has not been run end to end.
-* The bench takes longer than 40 s in `signoff`, mostly for the workload's two 16-tile steps.
+* The bench takes 176 to 246 s of CPU in `signoff` against 40 s. A profile of the workload and
+  axi runs put about 95% of the time in the design itself and 69% in the bit-level arithmetic
+  functions of the frozen RTL (`prefix_add`, `compress`), which the simulator expands bit by bit;
+  the bench's own code takes about 1%. The workload's two 16-tile steps alone take 30 to 60 s, so
+  the limit cannot be met without recoding that RTL.
 * The register-transfer code does not elaborate in Icarus (part selects of function results and
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
 * A slot named newest in the one or two cycles before its eviction entry leaves is still
