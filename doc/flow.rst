@@ -389,11 +389,13 @@ Routing layers
 
 Partitions route signals on M2 to M6, the top on M2 to M7. M8 and M9 carry only supplies.
 
-At the top, a routing obstruction 0.3 um wide on M5 and M6 runs along every macro edge that has
-M4 pins, over the span of those pins (``flow/kve_top/pre_global_route.tcl``). The pins are 84 nm
-deep, and in run 12 the router reached one of merge's by a via stack 132 nm from the edge whose
-M6 stub lay 43 nm inside merge's obstruction, a short that it kept through every later iteration.
-The pins are still reached on M4 across the strip.
+At the top, the ECO stage puts an M6 obstruction 0.3 um wide beside every partition pin on M4,
+reaching 1 um above and below the pin and stopping 0.1 um short of supply wires and vias
+(``flow/kve_top/eco.tcl``). The pins are 84 nm deep, and in run 12 the router reached one of
+merge's by a via stack 132 nm from the edge whose M6 stub lay 43 nm inside merge's obstruction, a
+short that it kept through every later iteration. The pins are still reached on M4. Strips on M5
+and M6 along whole edges before global routing were tried first and left 490 violations against
+supply shapes and on M5.
 
 Placement
 ---------
