@@ -221,18 +221,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Partition pins on M4 sit on the east and west edges, 84 nm deep. In run 12 the detailed router
-# reached merge's out_data[178] by a via stack 132 nm from the edge and left an M6 stub 43 nm inside
-# merge's obstruction, a short that it kept through every later iteration and a second route of the
-# net. An M6 obstruction 0.3 um wide, reaching 1 um above and below each such pin, keeps the via to M6 far enough from the
-# edge, and the pin is still reached on M4. The obstructions stop 0.1 um short of supply wires and
-# vias, since the router cannot move those. The route after this stage reads them; a first attempt with
-# M5 and M6 strips along whole edges before global routing left 490 violations, most of them
-# between the strips and supply shapes or on M5.
-set keepout_width [expr {round(0.3 * $dbu)}]
+# left an M6 shape 43 nm inside merge's obstruction beside out_data[178], and in run 13 beside
+# out_valid, where the same shape also met the end of a VDD strap. Such a shape is the landing of a
+# via from an M7 wire at the partition's edge, which is free to run there because M7 crosses the
+# partitions, or of a via from M5 next to the pin. The router kept each through every later
+# iteration and a second route of the net. Beside each such pin, from 1 um below it to 1 um above
+# it, M6 is therefore obstructed for 0.3 um outside the edge and M7 for 0.4 um on either side of
+# it. The pin is still reached on M4. The obstructions stop 0.1 um short of supply wires and vias,
+# since the router cannot move those. Strips on M5 and M6 along whole edges before global routing
+# were tried first and left 490 violations against supply shapes and on M5.
 set keepout_margin [expr {round(0.1 * $dbu)}]
 set keepout_reach [expr {round(1.0 * $dbu)}]
+set keepout_layers [dict create M6 [list [expr {round(0.3 * $dbu)}] 0] M7 [list [expr {round(0.4 * $dbu)}] [expr {round(0.4 * $dbu)}]]]
 
-# spans of y left after taking out one interval
+# spans left after taking out one interval
 proc eco_keepout_cut {spans low high} {
   set left {}
   foreach span $spans {
@@ -250,7 +252,7 @@ proc eco_keepout_cut {spans low high} {
   }
   return $left
 }
-set m6 [[ord::get_db_tech] findLayer M6]
+
 set edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in {kve_bank kve_merge}} {
@@ -258,6 +260,7 @@ foreach inst [$block getInsts] {
     lappend edges [$box xMin] [$box xMax]
   }
 }
+set near [expr {round(0.6 * $dbu)}]
 set supplies {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -265,18 +268,24 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] ne "M6"} {
-        continue
+      if {[$shape isVia]} {
+        set layer via
+      } else {
+        set layer [[$shape getTechLayer] getName]
+        if {![dict exists $keepout_layers $layer]} {
+          continue
+        }
       }
       foreach edge $edges {
-        if {[$shape xMin] < $edge + $keepout_width + $keepout_margin && [$shape xMax] > $edge - $keepout_width - $keepout_margin} {
-          lappend supplies [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape xMin] < $edge + $near && [$shape xMax] > $edge - $near} {
+          lappend supplies [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
           break
         }
       }
     }
   }
 }
+
 set keepouts 0
 set skipped 0
 foreach inst [$block getInsts] {
@@ -297,34 +306,53 @@ foreach inst [$block getInsts] {
     if {!$on_m4} {
       continue
     } elseif {[$pin xMin] == [$box xMin]} {
-      set x0 [expr {[$box xMin] - $keepout_width}]
-      set x1 [$box xMin]
+      set edge [$box xMin]
+      set outward -1
     } elseif {[$pin xMax] == [$box xMax]} {
-      set x0 [$box xMax]
-      set x1 [expr {[$box xMax] + $keepout_width}]
+      set edge [$box xMax]
+      set outward 1
     } else {
       continue
     }
-    set spans [list [list [expr {[$pin yMin] - $keepout_reach}] [expr {[$pin yMax] + $keepout_reach}]]]
-    foreach supply $supplies {
-      lassign $supply sx0 sy0 sx1 sy1
-      if {$sx0 < $x1 + $keepout_margin && $sx1 > $x0 - $keepout_margin} {
-        set spans [eco_keepout_cut $spans [expr {$sy0 - $keepout_margin}] [expr {$sy1 + $keepout_margin}]]
+    dict for {layer_name extent} $keepout_layers {
+      lassign $extent outside inside
+      set x0 [expr {min($edge + $outward * $outside, $edge - $outward * $inside)}]
+      set x1 [expr {max($edge + $outward * $outside, $edge - $outward * $inside)}]
+      # supply shapes cut a keep-out across the layer's direction: M6 straps in y, M7 straps in x
+      set horizontal [expr {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "HORIZONTAL"}]
+      set y0 [expr {[$pin yMin] - $keepout_reach}]
+      set y1 [expr {[$pin yMax] + $keepout_reach}]
+      set spans [list [expr {$horizontal ? [list $y0 $y1] : [list $x0 $x1]}]]
+      foreach supply $supplies {
+        lassign $supply layer sx0 sy0 sx1 sy1
+        if {($layer eq $layer_name || $layer eq "via") && $sx0 < $x1 + $keepout_margin && $sx1 > $x0 - $keepout_margin
+            && $sy0 < $y1 + $keepout_margin && $sy1 > $y0 - $keepout_margin} {
+          if {$horizontal} {
+            set spans [eco_keepout_cut $spans [expr {$sy0 - $keepout_margin}] [expr {$sy1 + $keepout_margin}]]
+          } else {
+            set spans [eco_keepout_cut $spans [expr {$sx0 - $keepout_margin}] [expr {$sx1 + $keepout_margin}]]
+          }
+        }
       }
-    }
-    if {![llength $spans]} {
-      incr skipped
-    }
-    foreach span $spans {
-      lassign $span y0 y1
-      if {$y1 - $y0 >= $keepout_margin} {
-        odb::dbObstruction_create $block $m6 $x0 $y0 $x1 $y1
+      if {![llength $spans]} {
+        incr skipped
+      }
+      foreach span $spans {
+        lassign $span low high
+        if {$high - $low < $keepout_margin} {
+          continue
+        }
+        if {$horizontal} {
+          odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $x0 $low $x1 $high
+        } else {
+          odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] $low $y0 $high $y1
+        }
         incr keepouts
       }
     }
   }
 }
-puts "eco keep-out: $keepouts M6 obstructions beside partition pins, $skipped pins without one for supply shapes"
+puts "eco keep-out: $keepouts M6 and M7 obstructions beside partition pins, $skipped pin sides without one for supply shapes"
 
 # Partition clock pins slower than the transition that the partitions' timing views were written
 # with get a buffer beside them. In run 12 the gates of banks 2 and 3 stood 58 and 96 um from their
