@@ -314,6 +314,36 @@ decided something.
      - not read / 0
      - 0 before the ECO, 1 after it
      - not read
+   * - 13
+     - kve_top
+     - f4f7bab (flow); M5 and M6 strips along the partitions' pin edges before global routing
+     - detailed route, stopped at iteration 14
+     -
+     -
+     -
+     - not read / 0
+     - 490
+     - not read
+   * - 13
+     - kve_top
+     - 52e9ae8 (flow); run 12's route, ECO stage with M6 keep-outs and the clock ECO
+     - ECO stage, stopped
+     -
+     -
+     -
+     - not read / 0
+     - 4, and 8 after the retry
+     - not read
+   * - 13c
+     - kve_top
+     - 9c98265 (flow); M7 keep-outs added
+     - GDS
+     - 0 (+20.0, the ECO stage's report; sign-off met)
+     - 0
+     - -12.7 (sign-off)
+     - not read / 0
+     - 0 after the ECO
+     - not read
 
 Records:
 
@@ -353,6 +383,9 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   round (run 6b).
 * ``top_run12.rst``: merge's threshold-voltage ECO and sign-off pass (run 6c), the top's ECO
   route that kept one short (run 12), and the causes of the gate-level, IR and flat timing misses.
+
+* ``top_run13.rst``: partition views with a clock transition, the top's pin keep-outs, its first
+  completed ECO stage (run 13c) and its sign-off.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

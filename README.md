@@ -11,13 +11,13 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
 The design is **not signed off**, but both partitions are. Bank run 7 gives SIGNOFF PASS in a
-full `signoff run --record` (`build/signoff/bank_s5_record`), and merge run 6c, whose ECO stage
-now ends with threshold-voltage swaps that change no wire, gives SIGNOFF PASS in its own
-(`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 12, is routed to GDS with
-the partitions inside, but its ECO stage stopped on one router short at a pin of merge, so its
-sign-off (`build/signoff/top_s7`) ran on the routed database with threshold-voltage swaps only:
-it misses setup by 23.4 ps on `rst_n`, hold by 14.0 ps at the fast corner, port skew and clock
-slew, and has that short (`runs/top_run12.rst`).
+full `signoff run --record` (`build/signoff/bank_s5_record`), and merge run 6c gives SIGNOFF PASS
+in its own (`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 13, is the
+first whose ECO stage completed: hold repair, a clock ECO and keep-outs beside the partitions'
+pins, with a detailed route that ended with no violation. Its sign-off
+(`build/signoff/top_s8`) meets setup at every corner and passes routing, port skew and gate
+simulation, and misses hold by 12.7 ps on 3 endpoints at the fast corner, clock slew by 2.3 ps on
+one pin and slew on 6 pins (`runs/top_run13.rst`).
 What is closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -48,9 +48,9 @@ made them read every level's parasitics; until then they had timed merge's wires
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
 | merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
-| top routed, setup SS / hold FF | met / met | -23.4 ps / -14.0 ps, before the ECO stage's hold repair, which stopped on one router short | run 12 sign-off (`build/signoff/top_s7`) |
-| flat timing | met | func setup -23.5 ps at SS (`rst_n`), func and shift hold -15.8 ps at FF | `make check-flat-timing` at 3d0ae17, top run 12, bank run 7, merge run 6c |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 975.0 ps and 330.4 ps: both over | `make check-clock`, same databases |
+| top routed, setup SS / hold FF | met / met | met / -12.7 ps on 3 endpoints (-7.2 ps at TT) | run 13 sign-off (`build/signoff/top_s8`) |
+| flat timing | met | func setup +10.2 ps at SS; func and shift hold -13.7 ps at FF (`u_output` scan paths), and -9.4 ps at FF from `kv0_data` into bank 0 | `make check-flat-timing` at 9c98265, top run 13, bank run 7, merge run 6c |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 607.0 ps (over) and 80.5 ps | `make check-clock`, same databases |
 | SLVT share | at most 28% of cells | bank 22.0%, merge 20.7%, top 16.2%, all 21.2% | `make check-slvt`, same databases |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
@@ -102,43 +102,35 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (figures of the commits up to 3abb86e, runs in `runs/top_run12.rst`): merge run 6c
-passes its full sign-off. Top run 12 was signed off on its routed database with
-threshold-voltage swaps only (`build/signoff/top_s7`): SIGNOFF FAIL with 20 checks passed, drc
-and lvs among them. Structure, crossings and gate simulation pass their own items there (the
-bench enables assertions once `rst_n` has reached every partition) and failed only on their
-stale pending rows, now removed; `--only levels` afterwards passed on both partitions' runs. The top's static drop check is a tool matter: its solver puts each
-partition's power on one column of nodes, and `make check-ir` stands in (0.71% on the top's own
-cells, 0.85% at worst at a partition with its own drop). The table below is partly older; where
-it differs, the run records and `signoff/pending` are newer.
+Latest (figures of the commits up to 9c98265, runs in `runs/top_run13.rst`): the partitions'
+views carry a clock transition at `clk`, and the top's ECO stage completed for the first time
+(run 13). Its sign-off (`build/signoff/top_s8`) passes setup at every corner, routing, port skew,
+gate simulation, structure and crossings, and misses hold at the fast corner on 3 endpoints
+(-12.7 ps), clock slew on one pin (62.3 ps against 60) and slew on 6 pins. The top's static drop
+check is a tool matter (retried with signoff 1.6d, unchanged), and `make check-ir` stands in.
+The table below is partly older; where it differs, the run records and `signoff/pending` are
+newer.
 
 Closed: the specification, the model, the RTL of every level at full size (frozen), the bench
 with mutants and coverage passing at every level, constraints by level and mode, synthesis,
 scan, floorplan, power grid and placement of every level with placed timing met, bank and merge
-routed to GDS with their views and met setup, the top routed to GDS with the partitions inside,
-the DRC deck on bank and merge, and the project's checks for scan shift, the four-state reset,
+routed to GDS with their views and met setup, the top routed to GDS with the partitions inside
+and through its ECO stage with no router violation and met setup, the DRC deck on bank and merge, and the project's checks for scan shift, the four-state reset,
 SLVT share and utilization.
 
 Open, each listed in `signoff/pending` or below:
 
-* The top's ECO stage. After the hold repair (90 buffers) its detailed route kept one M6 short
-  between merge's obstruction and the wire to merge's west-edge pin `out_data[178]`, also when that
-  net was routed anew; the route stage had left the same short without a marker of its own. So
-  the top misses hold by 14.0 ps at the fast corner and has 28 slew misses.
-* The top's clocks: the ingress entry registers' leaf arrives about 100 ps before the mean of the
-  port registers, which gives the port skew (91.8 ps against 58.8) and the 23.4 ps setup miss on
-  `rst_n`; the `axi_clk` leaves give 119.9 ps of clock slew at the typical corner (60 allowed).
-  The top's clock ECO (`flow/kve_top/eco.tcl`: repeaters on long clock wires, buffers beside
-  slow axi_clk loads, delay buffers on early port leaves) estimated 39.3 ps of port skew, 36 ps of
-  clock slew and +16.5 ps of setup on run 12 in a session of its own, with placement estimates for
-  its new nets; it has not yet run in the flow. Flat insertion and skew are 634.7 and 174.0 ps.
-* The partitions' timing views are written with no transition at their clock pin (about 127 ps
-  arrives there), so their clock-to-output arcs are about 19 ps short.
+* Top hold at the fast corner: 3 endpoints from `u_output/entry_q[1]` to `entry_q[0]` miss by
+  up to 12.7 ps, because the capture leaf arrives 76 ps after the launch leaf. The ECO stage's hold
+  repair met them with placement estimates for the new clock nets, and the top does not take a
+  second repair round on its own route. Flat timing also reads -9.4 ps of hold at the fast corner
+  from `kv0_data` into bank 0's ingress registers, which the sign-off does not see.
+* Top slew: 6 pins over 320 ps at the slow corner (worst 369.1 ps), and one clock pin at 62.3 ps
+  at the typical corner (60 allowed).
+* Flat clock insertion is 607.0 ps against 595 (skew 80.5 ps passes).
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
-* The top has no recorded run: run 12's power check gave merge 0 W, since merge's own sign-off had
-  not ended, so its figures were not committed.
 * Merge has 64,257 logic cells against the plan's limit of 44,000. The locked limits give that
   limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
   `signoff/pending`).
