@@ -51,12 +51,12 @@ made them read every level's parasitics; until then they had timed merge's wires
 | top routed, setup SS / hold FF | met / met | met / -12.7 ps on 3 endpoints (-7.2 ps at TT) | run 13 sign-off (`build/signoff/top_s8`) |
 | flat timing | met | func setup +10.2 ps at SS; func and shift hold -13.7 ps at FF (`u_output` scan paths), and -9.4 ps at FF from `kv0_data` into bank 0 | `make check-flat-timing` at 9c98265, top run 13, bank run 7, merge run 6c |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 607.0 ps (over) and 80.5 ps | `make check-clock`, same databases |
-| SLVT share | at most 28% of cells | bank 22.0%, merge 20.7%, top 16.2%, all 21.2% | `make check-slvt`, same databases |
+| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 20.2%, all 22.0% | `make check-slvt` on top run 13, bank run 7, merge run 6c |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
 | idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
-| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 12 |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 13 |
 | DRC | no class of error beyond a stock block's | bank and merge pass | bank run 7 and merge run 5 ECO sign-off |
 | full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); top not passed, misses in `signoff/pending` | bank run 7, merge run 6c, top run 12 |
 
