@@ -111,7 +111,14 @@ and the top's ECO stage does not repair again on its own route.
 Sign-off
 --------
 
-``signoff run signoff/kve_top.toml --record -j 12`` (``build/signoff/top_s8``):
+``signoff run signoff/kve_top.toml --record -j 12`` (``build/signoff/top_s8``) ends::
+
+    PASS  drc          3 of 3 items passed, 5786 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF FAIL kve_top (not signed off): 25 passed; failed: clocks, electrical; open: ir, slack
+
+Its figures are in ``runs/signoff.csv`` (power 259.4 mW with both partitions' runs present).
+
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +128,7 @@ Sign-off
      - run 13c
    * - setup at SS
      - -23.4 ps (``rst_n``)
-     - met at every corner
+     - met at every corner, +10.2 ps worst
    * - hold at FF
      - -14.0 ps, 20 endpoints
      - -12.7 ps, 3 endpoints (-7.2 ps at TT)
@@ -131,6 +138,9 @@ Sign-off
    * - routing
      - one M6 short
      - pass (6 of 6 items)
+   * - drc, lvs
+     - pass
+     - pass
    * - port skew, clock slew
      - 91.8 ps, 119.9 ps
      - port skew passes; clock slew 62.3 ps at TT on ``u_ingress1/valid_seen``, 1 of 2,079 pins

@@ -15,7 +15,8 @@ full `signoff run --record` (`build/signoff/bank_s5_record`), and merge run 6c g
 in its own (`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 13, is the
 first whose ECO stage completed: hold repair, a clock ECO and keep-outs beside the partitions'
 pins, with a detailed route that ended with no violation. Its sign-off
-(`build/signoff/top_s8`) meets setup at every corner and passes routing, port skew and gate
+(`build/signoff/top_s8`, recorded) ends SIGNOFF FAIL with 25 checks passed, DRC and LVS among
+them. It meets setup at every corner (+10.2 ps) and passes routing, port skew and gate
 simulation, and misses hold by 12.7 ps on 3 endpoints at the fast corner, clock slew by 2.3 ps on
 one pin and slew on 6 pins (`runs/top_run13.rst`).
 What is closed and open is listed below and in `signoff/pending`.
@@ -26,9 +27,7 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
-commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 3abb86e (merge run 6c's flow and record, the bench's assertion window), passed all
-10 items in about 58 minutes beside sign-off runs; later commits change documents, pending rows,
-pictures and the top's clock ECO script, which CI does not run. Run numbers are those of `runs/README.rst`, whose records give the reports.
+commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 52e9ae8 (the partitions' views with a clock transition, the top's ECO keep-outs), passed all 10 items in about 65 minutes beside place-and-route runs; later commits change the top's ECO script, documents, pending rows and records, which CI does not run. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
 the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
@@ -48,7 +47,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
 | merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
-| top routed, setup SS / hold FF | met / met | met / -12.7 ps on 3 endpoints (-7.2 ps at TT) | run 13 sign-off (`build/signoff/top_s8`) |
+| top routed, setup SS / hold FF | met / met | +10.2 ps / -12.7 ps on 3 endpoints (-7.2 ps at TT) | run 13 sign-off (`build/signoff/top_s8`) |
 | flat timing | met | func setup +10.2 ps at SS; func and shift hold -13.7 ps at FF (`u_output` scan paths), and -9.4 ps at FF from `kv0_data` into bank 0 | `make check-flat-timing` at 9c98265, top run 13, bank run 7, merge run 6c |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 607.0 ps (over) and 80.5 ps | `make check-clock`, same databases |
 | SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 20.2%, all 22.0% | `make check-slvt` on top run 13, bank run 7, merge run 6c |
@@ -58,7 +57,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
 | IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 13 |
 | DRC | no class of error beyond a stock block's | bank and merge pass | bank run 7 and merge run 5 ECO sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); top not passed, misses in `signoff/pending` | bank run 7, merge run 6c, top run 12 |
+| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); top SIGNOFF FAIL with 25 passed (drc and lvs among them), failed clocks and electrical, open ir and slack | bank run 7, merge run 6c, top run 13 (`build/signoff/top_s8`, recorded) |
 
 ## Using it
 
