@@ -33,6 +33,10 @@ all: kve_top-final
 # and levels that end it with threshold-voltage swaps, which change no geometry (eco_vt.tcl)
 ECO_TIMING_LEVELS := kve_merge
 ECO_VT_LEVELS := kve_merge kve_top
+# Levels that take the second round (eco_timing.tcl, then the threshold-voltage swaps again) as a
+# stage of its own after the ECO stage, so that it restarts from the first round's saved database.
+# The top's first round takes 60 to 85 minutes, most of it in detailed routing.
+ECO_ROUND2_LEVELS := kve_top
 
 # Stages of a level, each rerun only when the content of its inputs changed. Synthesis hashes the
 # level's own sources, configuration and constraints, the floorplan the synthesized netlist, and
@@ -41,7 +45,7 @@ ECO_VT_LEVELS := kve_merge kve_top
 # partition's ECO that changes only its timing therefore reruns the top from the ECO stage, which
 # repairs against the new views; the stages before it read the views only for their own repairs.
 define level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-eco2 $(1)-final
 
 $(1)-synth:
 	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
@@ -75,11 +79,15 @@ $(1)-route: $(1)-global-route
 $(1)-eco: $(1)-route
 	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply)" \
 	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl) \
-	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
+	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl)) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
 
-$(1)-final: $(1)-eco
+$(1)-eco2: $(1)-eco
+	$(STAGE) $(BUILD)/$(1)/eco2.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_timing$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_vt_apply)" \
+	  $(BUILD)/$(1)/eco.stamp flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
+
+$(1)-final: $(1)-$(if $(filter $(1),$(ECO_ROUND2_LEVELS)),eco2,eco)
 	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
-	  $(BUILD)/$(1)/eco.stamp $(wildcard flow/$(1)/pre_final_report.tcl) $(4)
+	  $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_ROUND2_LEVELS)),eco2,eco).stamp $(wildcard flow/$(1)/pre_final_report.tcl) $(4)
 endef
 
 $(eval $(call level,kve_bank))
@@ -189,6 +197,7 @@ $(foreach level,kve_bank kve_merge kve_top,$(eval $(call picture,$(level))))
 
 include ci.mk
 include checks.mk
+include eco.mk
 
 # the CI checks must reject constraints that match nothing or leave a port unconstrained
 ci-flow-rejects: kve_bank-global-place

@@ -452,6 +452,22 @@ first detailed route. The stage stops with an error when the router leaves a vio
 writes the slacks before and after at both corners and the count of added cells to
 ``reports/5_4_eco.txt``.
 
+Routing every net again moves slack and slew by itself. Merge and the top therefore take a second
+round (``flow/scripts/eco_timing.tcl``) on parasitics extracted from the first round's route. It
+repairs hold with the same margin, and setup by sizing and threshold-voltage swaps alone, and
+routes every signal net again. A level's own edits in that round are in
+``flow/LEVEL/eco_timing.tcl``. The top's renames the delay buffers that the tree stage put ahead
+of the partition clock gates, and extracts again, because OpenROAD could not match their names in
+a SPEF file and timed the nets around them without wires (24 ps early at ``u_bank0/clk`` at the
+fast corner in run 13c). It then repairs slew, which its first round had left over the limit on 6
+pins, moves a clock buffer that drives one distant register beside it, and repairs hold at the
+partitions' inputs with 6 ps more uncertainty, which flat timing reads there beyond the views. Merge
+runs the second round inside its ECO stage. The top runs it as a stage of its own
+(``make kve_top-eco2``), so that a change to it restarts from the first round's saved database,
+which takes 60 to 85 minutes to make. Both levels end each round with threshold-voltage swaps
+chosen on the extracted route (``flow/scripts/eco_vt.tcl``), which change no geometry and are made
+on the routed database as it stands (``flow/scripts/eco_vt_apply.tcl``).
+
 The final stage reads ``5_route.odb`` by name, so the ECO stage writes its result under that name
 and keeps the router's database as ``5_route_base.odb``. It records the checksum of what it wrote
 and repairs the base again whenever ``5_route.odb`` still has that checksum, so that a repaired

@@ -49,17 +49,23 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# A level's own edits in this round (flow/LEVEL/eco_timing.tcl), such as repairs of slew
+set level_eco $::env(KVE_ROOT)/flow/$::env(DESIGN_NAME)/eco_timing.tcl
+if {[file exists $level_eco]} {
+  source $level_eco
+}
+
 # Hold first, with the margin of the first round; then setup, which must not undo it.
 repair_timing -hold -hold_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_pin_swap -verbose
 
-# Only new and resized cells move (as in the first round).
+# Only new, resized and moved cells move (as in the first round).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
+      [dict get $locations $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
