@@ -1,0 +1,41 @@
+# Late change to merge, made as an ECO on its routed database: slots 0 to 3 are never eligible for
+# the eviction list. The frozen RTL and scripts stay as they are. The change to the RTL, the
+# benches and the model is eco/first_tokens.patch, applied to a copy of the sources, which is
+# synthesized as the flow does it for the equivalence check. flow/eco/first_tokens.tcl makes the
+# change on a copy of merge's final database, and the flow's final stage and views follow.
+ECO_BUILD := build/eco
+ECO_PATCH := eco/first_tokens.patch
+ECO_COPIED := rtl tb tests model doc
+ECO_FROZEN := $(BUILD)/kve_merge/results
+ECO_RESULTS := $(ECO_BUILD)/kve_merge/results
+sources_kve_merge_eco = $(call design_files,kve_merge_eco)
+eco_orfs = $(subst $(CURDIR)/$(BUILD)/,$(CURDIR)/$(ECO_BUILD)/,$(call orfs,kve_merge))
+
+.PHONY: kve_merge-first-tokens kve_merge-first-tokens-sources kve_merge-first-tokens-synth kve_merge-first-tokens-route kve_merge-first-tokens-final
+
+kve_merge-first-tokens-sources:
+	$(STAGE) $(ECO_BUILD)/sources.stamp "rm -rf $(ECO_BUILD)/src && mkdir -p $(ECO_BUILD)/src && \
+	  git ls-files $(ECO_COPIED) | xargs cp --parents -t $(ECO_BUILD)/src && patch -s -d $(ECO_BUILD)/src -p1 < $(ECO_PATCH)" \
+	  $(ECO_PATCH) $(shell git ls-files $(ECO_COPIED))
+
+kve_merge-first-tokens-synth: kve_merge-first-tokens-sources
+	$(STAGE) $(ECO_BUILD)/kve_merge/synth.stamp "$(eco_orfs) VERILOG_FILES='$(addprefix $(CURDIR)/,$(sources_kve_merge_eco))' do-yosys-canonicalize do-yosys && \
+	  cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.v" \
+	  $(sources_kve_merge_eco) $(COMMON) flow/kve_merge/config.mk $(wildcard constraints/kve_merge_*.sdc flow/kve_merge/synth_*.tcl)
+
+kve_merge-first-tokens-route: kve_merge-final kve_merge-first-tokens-synth
+	$(STAGE) $(ECO_BUILD)/kve_merge/route.stamp "mkdir -p $(ECO_RESULTS) && cp $(ECO_FROZEN)/6_final.odb $(ECO_RESULTS)/frozen.odb && \
+	  cp $(ECO_FROZEN)/6_final.sdc $(ECO_RESULTS)/frozen.sdc && cp $(ECO_FROZEN)/6_final.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/first_tokens.tcl RUN_LOG_NAME_STEM=5_eco_first_tokens" \
+	  $(ECO_FROZEN)/6_final.odb $(ECO_FROZEN)/6_final.sdc flow/eco/first_tokens.tcl
+
+kve_merge-first-tokens-final: kve_merge-first-tokens-route
+	$(STAGE) $(ECO_BUILD)/kve_merge/final.stamp "$(eco_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
+	  $(ECO_BUILD)/kve_merge/route.stamp
+
+# the flow's views recipe, on the ECO's build folder
+$(eval $(subst kve_merge-final,kve_merge-first-tokens-final,$(subst kve_merge-views,kve_merge-first-tokens-views,$(subst $(BUILD),$(ECO_BUILD),$(call views,kve_merge)))))
+
+# The outline and pins are kept, so the abstract must equal the frozen one.
+kve_merge-first-tokens: kve_merge-first-tokens-views
+	cmp $(ECO_FROZEN)/kve_merge.lef $(ECO_RESULTS)/kve_merge.lef
