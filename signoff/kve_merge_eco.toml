@@ -11,12 +11,12 @@ synth = "$eco/kve_merge/results/1_synth.v"
 odb = "$eco/kve_merge/results/6_final.odb"
 gds = "$eco/kve_merge/results/6_final.gds"
 
-# Slots 0 to 3 leave the eviction list, so the eligibility register's next state is the one
-# change of logic. Outline, pins and ports stay for the top, and no placed cell of the frozen
-# database moves.
+# Outline, pins and ports stay for the top, and no placed cell of the frozen database moves.
 [frozen]
 start = "$flow/kve_merge/results/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement", "logic"]
+except = ["u_eligibility.eligible"]
+reason = "the late change: slots 0 to 3 are never eligible, so the register's next state is also held low while slot[10:2] is zero"
 
 # partition port budgets, derived in the flow document
 [[timing.port]]

@@ -75,15 +75,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slots 0 to 3 are never eligible: the next state is held low while slot[10:2] is zero.
-proc add_gate {master_name name inputs output} {
+# Slots 0 to 3 are never eligible: the next state is held low while slot[10:2] is zero, as
+# (slot[6:2] != 0 || slot[10:7] != 0) && next state.
+proc add_gate {master_name name pins nets output} {
   global block register_x register_y
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  foreach pin {A B C D E} net $inputs {
-    if {$net ne ""} {
-      [$inst findITerm $pin] connect $net
-    }
+  foreach pin $pins net $nets {
+    [$inst findITerm $pin] connect $net
   }
   [$inst findITerm Y] connect $output
   $inst setLocation $register_x $register_y
@@ -95,9 +94,9 @@ set later_low [odb::dbNet_create $block u_eligibility/later_slot_low]
 set later_high [odb::dbNet_create $block u_eligibility/later_slot_high]
 set eligible_next [odb::dbNet_create $block u_eligibility/eligible_next]
 set added [list \
-  [add_gate OR5x1_ASAP7_75t_R u_eligibility/later_slot_low_or [lrange $slot_copies 0 4] $later_low] \
-  [add_gate OR4x1_ASAP7_75t_R u_eligibility/later_slot_high_or [lrange $slot_copies 5 8] $later_high] \
-  [add_gate AND3x1_ASAP7_75t_R u_eligibility/eligible_next_and [list $next_state $later_low $later_high] $eligible_next]]
+  [add_gate OR5x1_ASAP7_75t_R u_eligibility/later_slot_low_or {A B C D E} [lrange $slot_copies 0 4] $later_low] \
+  [add_gate OR4x1_ASAP7_75t_R u_eligibility/later_slot_high_or {A B C D} [lrange $slot_copies 5 8] $later_high] \
+  [add_gate OA21x2_ASAP7_75t_R u_eligibility/eligible_next_gate {A1 A2 B} [list $later_low $later_high $next_state] $eligible_next]]
 [$register findITerm D] disconnect
 [$register findITerm D] connect $eligible_next
 global_connect
