@@ -344,6 +344,16 @@ decided something.
      - not read / 0
      - 0 after the ECO
      - not read
+   * - 14
+     - kve_top
+     - 2844dbc (flow); run 13c, second ECO round with the clock gate delay buffers renamed
+     - GDS
+     - 0 (+23.3, the second round's report; sign-off met)
+     - 0
+     - 0 (+7.1, the second round's report; sign-off met)
+     - not read / 0
+     - 0 after the second round
+     - not read
 
 Records:
 
@@ -386,6 +396,8 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
 
 * ``top_run13.rst``: partition views with a clock transition, the top's pin keep-outs, its first
   completed ECO stage (run 13c) and its sign-off.
+* ``top_run14.rst``: the clock nets that no OpenROAD session annotated, the top's second ECO
+  round, and its sign-off and flat checks.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

@@ -45,15 +45,15 @@ kve_top,bench_idle_end_ns,90125.7
 kve_top,bench_idle_start_ns,86597.7
 kve_top,bench_round_cycles,2048
 kve_top,bench_step_cycles,35551
-kve_top,cell_area_um2,2393.32
+kve_top,cell_area_um2,2420.85
 kve_top,core_area_um2,178991
 kve_top,die_area_um2,182892
 kve_top,excepted_endpoints,284
 kve_top,exceptions,4
-kve_top,hold_slack_ns,-0.01266
+kve_top,hold_slack_ns,0.008361
 kve_top,period_ns,1.176
-kve_top,power_mw,259.368
-kve_top,setup_slack_ns,0.010171
+kve_top,power_mw,259.387
+kve_top,setup_slack_ns,0.012379
 kve_top,synth_cells,12385
 kve_top,timed_endpoints,14818
-kve_top,wire_length_um,407791
+kve_top,wire_length_um,407842

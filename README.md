@@ -12,13 +12,14 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 The design is **not signed off**, but both partitions are. Bank run 7 gives SIGNOFF PASS in a
 full `signoff run --record` (`build/signoff/bank_s5_record`), and merge run 6c gives SIGNOFF PASS
-in its own (`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 13, is the
-first whose ECO stage completed: hold repair, a clock ECO and keep-outs beside the partitions'
-pins, with a detailed route that ended with no violation. Its sign-off
-(`build/signoff/top_s8`, recorded) ends SIGNOFF FAIL with 25 checks passed, DRC and LVS among
-them. It meets setup at every corner (+10.2 ps) and passes routing, port skew and gate
-simulation, and misses hold by 12.7 ps on 3 endpoints at the fast corner, clock slew by 2.3 ps on
-one pin and slew on 6 pins (`runs/top_run13.rst`).
+in its own (`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 14, adds a
+second ECO round on its own route to run 13c (`runs/top_run14.rst`). Its sign-off
+(`build/signoff/top_s9`, recorded) ends SIGNOFF OPEN with 28 checks passed, DRC and LVS among
+them (setup +12.4 ps, hold +8.4 ps). The one open check is `ir`, whose pending row is a fault of
+the command's solver at a hard partition (`make check-ir` stands in and passes). Flat timing passes
+across the hierarchy. Still missed are the flat clock insertion (606.2 ps against 595 ps), the
+plan's merge cell count and the bench time. The late change to slots 0 to 3 is built as an ECO on
+merge (`doc/eco.rst`) and not yet signed off at the top.
 What is closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -47,17 +48,17 @@ made them read every level's parasitics; until then they had timed merge's wires
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
 | merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
-| top routed, setup SS / hold FF | met / met | +10.2 ps / -12.7 ps on 3 endpoints (-7.2 ps at TT) | run 13 sign-off (`build/signoff/top_s8`) |
-| flat timing | met | func setup +10.2 ps at SS; func and shift hold -13.7 ps at FF (`u_output` scan paths), and -9.4 ps at FF from `kv0_data` into bank 0 | `make check-flat-timing` at 9c98265, top run 13, bank run 7, merge run 6c |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 607.0 ps (over) and 80.5 ps | `make check-clock`, same databases |
-| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 20.2%, all 22.0% | `make check-slvt` on top run 13, bank run 7, merge run 6c |
+| top routed, setup SS / hold FF | met / met | +12.4 ps / +8.4 ps | run 14 sign-off (`build/signoff/top_s9`) |
+| flat timing | met | func setup +11.2 ps at SS; hold +29.9 ps at SS and +5.5 ps at FF (func), +6.0 ps at FF (shift): met | `make check-flat-timing` at 2844dbc, top run 14, bank run 7, merge run 6c |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 606.2 ps (over) and 80.8 ps | `make check-clock`, same databases |
+| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 19.9%, all 21.9% | `make check-slvt` on top run 14, bank run 7, merge run 6c |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
 | idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
-| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 13 |
-| DRC | no class of error beyond a stock block's | bank and merge pass | bank run 7 and merge run 5 ECO sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); top SIGNOFF FAIL with 25 passed (drc and lvs among them), failed clocks and electrical, open ir and slack | bank run 7, merge run 6c, top run 13 (`build/signoff/top_s8`, recorded) |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 14 |
+| DRC | no class of error beyond a stock block's | bank, merge and top pass | bank run 7, merge run 5 ECO and top run 14 sign-off |
+| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row) | bank run 7, merge run 6c, top run 14 (`build/signoff/top_s9`, recorded) |
 
 ## Using it
 
