@@ -6,7 +6,7 @@ CHECK_BUILD := build/checks
 CHECK_OPENROAD := openroad -no_init -exit -threads 1
 CHECK_ENV := KVE_STAGE=$(CHECK_STAGE) FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
-.PHONY: checks checks-rejects check-scan check-reset-x check-slvt check-utilization check-power check-clock check-flat-timing check-ir
+.PHONY: checks checks-rejects check-scan check-reset-x check-slvt check-utilization check-power check-clock check-flat-timing check-flat-first-tokens check-ir
 
 checks:
 	@$(MAKE) --no-print-directory -k check-scan check-reset-x check-slvt check-utilization check-power check-clock check-flat-timing check-ir
@@ -37,6 +37,13 @@ check-clock:
 
 check-flat-timing:
 	@$(CHECK_ENV) scripts/check_flat.sh timing
+
+# both flat analyses again with merge's ECO database (make kve_merge-first-tokens)
+check-flat-first-tokens:
+	@status=0; for kind in timing clock; do \
+	  KVE_RESULTS_kve_merge=$(CURDIR)/$(ECO_RESULTS) KVE_WORK=$(CHECK_BUILD)/flat/first_tokens \
+	    $(CHECK_ENV) scripts/check_flat.sh $$kind || status=1; \
+	done; exit $$status
 
 # Static drop of the top with the partitions' power spread over their supply pins, since the
 # sign-off's solver puts an abstract's power on one column of nodes. The partitions' power is the

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/check_flat.sh clock|timing
-# KVE_STAGE picks the databases and SPEF files (default 6_final), and KVE_WORK is the folder for
-# netlists and logs. Without a SPEF file the analysis still runs on the netlists and prints its
+# KVE_STAGE picks the databases and SPEF files (default 6_final), KVE_RESULTS_LEVEL a level's
+# results folder other than the flow's, and KVE_WORK the folder for netlists and logs. Without a SPEF file the analysis still runs on the netlists and prints its
 # figures, and the check fails.
 set -uo pipefail
 kind=${1:-}
@@ -20,7 +20,7 @@ mkdir -p "$work"
 
 missing=()
 for part in kve_merge kve_bank kve_top; do
-  spef=$root/build/flow/$part/results/$(level_stage $part).spef
+  spef=$(level_results $part)/$(level_stage $part).spef
   if [ -f "$spef" ]; then
     export KVE_SPEF_$part="$spef"
   else

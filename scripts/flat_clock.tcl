@@ -48,7 +48,11 @@ puts [format "skew %.1f ps, earliest %.1f ps at %s" $skew $earliest $first]
 set transition_failures {}
 foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_merge} {
   set level [get_property [get_cells $partition] ref_name]
-  set view $::env(KVE_ROOT)/build/flow/$level/results/${level}_slow_clock.txt
+  set results $::env(KVE_ROOT)/build/flow/$level/results
+  if {[info exists ::env(KVE_RESULTS_$level)]} {
+    set results $::env(KVE_RESULTS_$level)
+  }
+  set view $results/${level}_slow_clock.txt
   if {![file exists $view]} {
     lappend transition_failures "no clock transition of the $level view ($view)"
     continue

@@ -27,12 +27,19 @@ level_stage() {
   echo "${!name:-$stage}"
 }
 
+# results folder of a level: KVE_RESULTS_kve_merge and the like replace the flow's, for a level
+# built elsewhere such as by an ECO
+level_results() {
+  local name=KVE_RESULTS_$1
+  echo "${!name:-$root/build/flow/$1/results}"
+}
+
 # database of a level: KVE_DATABASE replaces the checked level's own
 level_database() {
   if [ "$1" = "$level" ] && [ -n "${KVE_DATABASE:-}" ]; then
     echo "$KVE_DATABASE"
   else
-    echo "$root/build/flow/$1/results/$(level_stage "$1").odb"
+    echo "$(level_results "$1")/$(level_stage "$1").odb"
   fi
 }
 
