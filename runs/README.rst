@@ -354,6 +354,16 @@ decided something.
      - not read / 0
      - 0 after the second round
      - not read
+   * - ECO 1
+     - kve_merge
+     - run 6c's final database; e4e2fd8 patch (slots 0 to 3 never eligible), 8d6ef7d (ECO script)
+     - GDS, 3 cells added by the ECO
+     - 0 (+17.2, sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - not rerun / not read
+     - 0 after the ECO
+     - 10,312
 
 Records:
 
@@ -398,6 +408,8 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   completed ECO stage (run 13c) and its sign-off.
 * ``top_run14.rst``: the clock nets that no OpenROAD session annotated, the top's second ECO
   round, and its sign-off and flat checks.
+* ``merge_eco1.rst``: the late change to merge as an ECO on run 6c's database, the benches on the
+  frozen RTL, the first build that the equivalence check rejected, and the second build's sign-off.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.
