@@ -124,3 +124,20 @@ and gatesim, rtl, power, ir and drc the final netlist, layout and GDS; drc alone
 in run 6c's sign-off. ``signoff/pending`` has no row for the ECO configuration, because none of
 its checks failed. What was not run is listed here, and a whole run of
 ``signoff run signoff/kve_merge_eco.toml --out build/signoff/merge_eco3 -j 4`` is the next step.
+
+Flat timing with the ECO
+------------------------
+
+``make check-flat-first-tokens`` times the top of run 14 flat with bank run 7 and this ECO's
+merge database (the second build), with the same clocks, uncertainty and derates as before. It
+reads the same figures as with the frozen merge::
+
+    flat func setup slow: WNS 11.2 ps, TNS 0.0 ps
+    flat func hold fast: WNS 5.5 ps, TNS 0.0 ps
+    flat shift hold fast: WNS 6.0 ps, TNS 0.0 ps
+    CHECK PASS flat_timing
+    insertion 606.2 ps at u_bank3/qb_out_data[92]$_DFF_P_/CLK
+    CHECK FAIL clock: insertion 606.2 ps over 595 ps
+
+The insertion miss is the frozen design's (see ``signoff/pending``). The top has not been signed
+off with the ECO's merge views and GDS: its GDS is not yet merged with the ECO's.
