@@ -55,7 +55,9 @@ Running the checks
 ``2_floorplan``. The scripts read the same settings from ``KVE_STAGE`` and ``KVE_LEVELS``.
 ``KVE_STAGE_kve_top`` and the like set the stage of one level, so that the flat checks can read a
 top at ``4_cts`` beside routed partitions. ``KVE_DATABASE`` replaces the database of the checked
-level, which is how the bad inputs are fed to them. The simulation and timing checks write each database's netlist with
+level, which is how the bad inputs are fed to them. ``KVE_RESULTS_kve_merge`` and the like name a
+level's results folder other than the flow's, and ``make check-flat-first-tokens`` reruns both
+flat checks so with merge's ECO (``build/eco/kve_merge/results``). The simulation and timing checks write each database's netlist with
 ``scripts/write_netlist.tcl``, without taps, fill and decap, and reuse it while the database's
 path, size and time stay those recorded beside it, so that an older database brought back also
 gets a new netlist.

@@ -82,6 +82,7 @@ Other entry points:
 |---|---|
 | `make signoff` | rebuilds every level to GDS and runs `signoff run` at each (hours; outside CI) |
 | `make checks`, `make checks-rejects` | the project's own checks, and each on its bad input (see *Kangasala-KVE checks*) |
+| `make kve_merge-first-tokens`, `make check-flat-first-tokens` | merge's ECO for slots 0 to 3, and flat timing and clock with it |
 | `make LEVEL-final`, `make LEVEL-views` | the flow of one level to GDS, and a partition's hand-off views |
 | `tb/run.sh [TEST ...]` | builds the top-level bench with Verilator and runs its runs |
 | `tests/unit/run.sh` | arithmetic unit benches against the bit-exact model |
@@ -97,37 +98,34 @@ building. Every result is rebuilt from the committed files.
 * `doc/model.rst`: the bit-exact reference model and the vector format.
 * `doc/flow.rst`: constraints, budgets, floorplan and flow.
 * `doc/checks.rst`: the project's own checks.
+* `doc/eco.rst`: merge's ECO for slots 0 to 3.
 * `doc/design_review.rst`: the review table.
 * `runs/`: run table, run records and layout pictures.
 
 ## Status
 
-Latest (figures of the commits up to 9c98265, runs in `runs/top_run13.rst`): the partitions'
-views carry a clock transition at `clk`, and the top's ECO stage completed for the first time
-(run 13). Its sign-off (`build/signoff/top_s8`) passes setup at every corner, routing, port skew,
-gate simulation, structure and crossings, and misses hold at the fast corner on 3 endpoints
-(-12.7 ps), clock slew on one pin (62.3 ps against 60) and slew on 6 pins. The top's static drop
-check is a tool matter (retried with signoff 1.6d, unchanged), and `make check-ir` stands in.
-The table below is partly older; where it differs, the run records and `signoff/pending` are
-newer.
+Latest (figures of the commits up to de14cce, runs in `runs/top_run14.rst` and
+`runs/merge_eco1.rst`): the top takes a second ECO round on its own route (run 14). Its sign-off
+(`build/signoff/top_s9`) ends SIGNOFF OPEN with 28 checks passed, setup +12.4 ps and hold +8.4 ps,
+and only `ir` open on its `tool:` row (retried with signoff 1.6d, unchanged), for which
+`make check-ir` stands in and passes. Flat timing passes, with the frozen merge and with merge's
+ECO. The table below is partly older; where it differs, the run records and `signoff/pending`
+are newer.
 
 Closed: the specification, the model, the RTL of every level at full size (frozen), the bench
 with mutants and coverage passing at every level, constraints by level and mode, synthesis,
 scan, floorplan, power grid and placement of every level with placed timing met, bank and merge
 routed to GDS with their views and met setup, the top routed to GDS with the partitions inside
-and through its ECO stage with no router violation and met setup, the DRC deck on bank and merge, and the project's checks for scan shift, the four-state reset,
-SLVT share and utilization.
+and through both ECO rounds with setup and hold met, DRC and LVS on every level, flat timing, and
+the project's checks for scan shift, the four-state reset, SLVT share, utilization and IR drop.
 
 Open, each listed in `signoff/pending` or below:
 
-* Top hold at the fast corner: 3 endpoints from `u_output/entry_q[1]` to `entry_q[0]` miss by
-  up to 12.7 ps, because the capture leaf arrives 76 ps after the launch leaf. The ECO stage's hold
-  repair met them with placement estimates for the new clock nets, and the top does not take a
-  second repair round on its own route. Flat timing also reads -9.4 ps of hold at the fast corner
-  from `kv0_data` into bank 0's ingress registers, which the sign-off does not see.
-* Top slew: 6 pins over 320 ps at the slow corner (worst 369.1 ps), and one clock pin at 62.3 ps
-  at the typical corner (60 allowed).
-* Flat clock insertion is 607.0 ps against 595 (skew 80.5 ps passes).
+* Flat clock insertion is 606.2 ps against 595 (skew 80.8 ps passes). The top's registers are
+  balanced to the partitions', bank 3's arriving last, so the fix reruns the top from its tree
+  stage.
+* The top has not been signed off with merge's ECO (its GDS is not yet merged with the ECO's), and
+  merge's ECO sign-off is listed in `runs/merge_eco1.rst`.
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
@@ -144,4 +142,6 @@ Open, each listed in `signoff/pending` or below:
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
 * A slot named newest in the one or two cycles before its eviction entry leaves is still
   listed (see the review table, S3).
-* The ECO that keeps slots 0 to 3 off the eviction list has not been started.
+* The ECO that keeps slots 0 to 3 off the eviction list (`doc/eco.rst`, `make kve_merge-first-tokens`)
+  is built on merge; the repository's specification still states the frozen rule, and the new one
+  is in the patch.
