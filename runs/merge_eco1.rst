@@ -141,3 +141,26 @@ reads the same figures as with the frozen merge::
 
 The insertion miss is the frozen design's (see ``signoff/pending``). The top has not been signed
 off with the ECO's merge views and GDS: its GDS is not yet merged with the ECO's.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/kve_merge_eco.toml --out build/signoff/merge_eco3 -j 10`` on the second
+build::
+
+    PASS  equiv        6 of 6 items passed, 353 s
+    PASS  slack        36 of 36 items passed, 435 s
+    PASS  frozen       8 of 8 items passed, 532 s
+    PASS  lvs          7 of 7 items passed, 678 s
+    PASS  coverage     3 of 3 items passed, 1775 s
+    PASS  gatesim      24 of 24 items passed, 2273 s
+    PASS  ir           2 of 2 items passed, 2326 s
+    PASS  drc          3 of 3 items passed, 2326 s
+    PASS  mutants      2 of 2 items passed, 3214 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for kve_merge_eco: run once with --record, and commit it
+    SIGNOFF FAIL kve_merge_eco (not signed off): 28 passed; failed: record; not applicable: antenna, rebuilt, levels, goals, faults
+
+Every check of the ECO passes but ``record``: the run was made without ``--record``, so the
+figures table has no row for the ECO configuration (setup +17.2 ps, hold +10.2 ps, 51.6 mW,
+10,312 um2 of cells). It is listed in ``signoff/pending`` until a whole run with ``--record``.

@@ -124,8 +124,9 @@ Open, each listed in `signoff/pending` or below:
 * Flat clock insertion is 606.2 ps against 595 (skew 80.8 ps passes). The top's registers are
   balanced to the partitions', bank 3's arriving last, so the fix reruns the top from its tree
   stage.
-* The top has not been signed off with merge's ECO (its GDS is not yet merged with the ECO's), and
-  merge's ECO sign-off is listed in `runs/merge_eco1.rst`.
+* Merge's ECO passes 28 checks of its sign-off (`build/signoff/merge_eco3`, equiv, frozen, DRC
+  and LVS among them) and fails only `record`, having been run without `--record`. The top has not
+  been signed off with it (its GDS is not yet merged with the ECO's).
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
