@@ -28,7 +28,7 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
-commit 8c72576, which passed all 10 items in 27 minutes. The latest, on 52e9ae8 (the partitions' views with a clock transition, the top's ECO keep-outs), passed all 10 items in about 65 minutes beside place-and-route runs; later commits change the top's ECO script, documents, pending rows and records, which CI does not run. Run numbers are those of `runs/README.rst`, whose records give the reports.
+commit 8c72576, which passed all 10 items in 27 minutes. A clean-clone run on cbc9d76 (the top's second ECO round) passed all 10 items in about 37 minutes, and one on 7e6c329 (merge's ECO build) had passed 9 of 10, with merge's mutants still running, after 88 minutes beside sign-off runs. Later commits change documents, records and pending rows. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
 the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
