@@ -34,8 +34,9 @@ all: kve_top-final
 ECO_TIMING_LEVELS := kve_merge
 ECO_VT_LEVELS := kve_merge kve_top
 # Levels that take the second round (eco_timing.tcl, then the threshold-voltage swaps again) as a
-# stage of its own after the ECO stage, so that it restarts from the first round's saved database.
-# The top's first round takes 60 to 85 minutes, most of it in detailed routing.
+# stage of its own after the ECO stage. The top's first round takes 60 to 85 minutes, most of it in
+# detailed routing. The second round reads and writes results/5_route.odb, so run again alone it
+# starts from its own result: a change to it needs the first round again (remove eco.stamp).
 ECO_ROUND2_LEVELS := kve_top
 
 # Stages of a level, each rerun only when the content of its inputs changed. Synthesis hashes the

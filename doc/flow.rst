@@ -463,8 +463,11 @@ fast corner in run 13c). It then repairs slew, which its first round had left ov
 pins, moves a clock buffer that drives one distant register beside it, and repairs hold at the
 partitions' inputs with 6 ps more uncertainty, which flat timing reads there beyond the views. Merge
 runs the second round inside its ECO stage. The top runs it as a stage of its own
-(``make kve_top-eco2``), so that a change to it restarts from the first round's saved database,
-which takes 60 to 85 minutes to make. Both levels end each round with threshold-voltage swaps
+(``make kve_top-eco2``) after the first round's 60 to 85 minutes. The stage reads ``5_route.odb``
+and writes its result under the same name, so it does not restart from the first round's database:
+run again alone, it would start from its own result. A change to it must therefore rerun the first
+round too (remove ``eco.stamp``). This is not yet mended; top run 14's second round ran once, on
+the first round's result. Both levels end each round with threshold-voltage swaps
 chosen on the extracted route (``flow/scripts/eco_vt.tcl``), which change no geometry and are made
 on the routed database as it stands (``flow/scripts/eco_vt_apply.tcl``).
 
@@ -472,6 +475,15 @@ The final stage reads ``5_route.odb`` by name, so the ECO stage writes its resul
 and keeps the router's database as ``5_route_base.odb``. It records the checksum of what it wrote
 and repairs the base again whenever ``5_route.odb`` still has that checksum, so that a repaired
 database is never repaired a second time.
+
+At the top, the final stage ends the clock work. Its hook ahead of the final report
+(``flow/kve_top/pre_final_report.tcl``) swaps the three feed buffers between the ``clk`` port and
+the point where the register tree and the partition clock gates part (``clk_feed_*``, placed by
+``flow/kve_top/pre_cts.tcl``) to ``BUFx12f_ASAP7_75t_SL``. They carry the clock of every register
+of the ``clk`` domain, so the swap moves every arrival by the same amount, cancels out of every path
+inside the domain, and moves the port budgets with the tree. It changes no wire. The hook reads
+``6_1_fill.odb`` and the final database is written after it, so a rerun of the final stage makes
+the same edit once. The figures are in ``runs/top_run15.rst``.
 
 ``make LEVEL-report`` times the final database in func mode with its SPEF, one corner a session,
 and writes the worst slacks, the total negative slacks, the cell count and area, the SLVT share and
