@@ -37,6 +37,25 @@ kve_merge,setup_slack_ns,0.017391
 kve_merge,synth_cells,69931
 kve_merge,timed_endpoints,40122
 kve_merge,wire_length_um,422523
+kve_merge_eco,bench_busy_end_ns,34071.1
+kve_merge_eco,bench_busy_start_ns,7578.14
+kve_merge_eco,bench_dot_width,16
+kve_merge_eco,bench_idle_end_ns,90125.7
+kve_merge_eco,bench_idle_start_ns,86597.7
+kve_merge_eco,bench_round_cycles,2048
+kve_merge_eco,bench_step_cycles,35551
+kve_merge_eco,cell_area_um2,10312.1
+kve_merge_eco,core_area_um2,25080.9
+kve_merge_eco,die_area_um2,26927.5
+kve_merge_eco,excepted_endpoints,80
+kve_merge_eco,exceptions,4
+kve_merge_eco,hold_slack_ns,0.01022
+kve_merge_eco,period_ns,1.176
+kve_merge_eco,power_mw,51.5583
+kve_merge_eco,setup_slack_ns,0.017222
+kve_merge_eco,synth_cells,69568
+kve_merge_eco,timed_endpoints,40122
+kve_merge_eco,wire_length_um,422529
 kve_top,array_lane_cycles,32768
 kve_top,bench_busy_end_ns,34071.1
 kve_top,bench_busy_start_ns,7578.14
