@@ -244,13 +244,15 @@ gated clock.
 Flat timing
 ~~~~~~~~~~~
 
-``scripts/check_flat.sh timing`` reads the same flat design once for each mode, with the top's
-constraints of that mode, the clocks propagated and a scene for the slow and the fast corner
-(``scripts/flat_timing.tcl``). Clocks, uncertainty, port budgets and derates are the constraints',
-and the partitions' SRAMs carry the 10% derate of the partitions' own constraints. The port
-delays refer to the top's own register nearest the mean clock arrival at the slow corner, as in
-the top's sign-off, where the partitions are views; the partitions' registers arrive later and
-would move every port's launch with them. It reports setup at the slow corner and hold at the
+``scripts/check_flat.sh timing`` reads the same flat design once for each mode and corner, with
+the top's constraints of that mode, the clocks propagated and one scene, the slow or the fast
+corner (``scripts/flat_timing.tcl``); the two corners of a mode run side by side. Clocks,
+uncertainty, port budgets and derates are the constraints', and the partitions' SRAMs carry the
+10% derate of the partitions' own constraints. The port delays refer to the top's own register
+nearest the mean clock arrival at the session's corner, as in the top's sign-off, which times each
+corner alone and where the partitions are views; the partitions' registers arrive later and would
+move every port's launch with them. Figures up to top run 14 come from one session with both
+corners, in which the register was chosen at the slow corner for the fast corner's hold too. It reports setup at the slow corner and hold at the
 slow and fast corners, WNS and TNS for each, the three worst paths, and the ten worst paths whose
 start and end lie in different levels or partition copies. The check passes when no WNS is
 negative.

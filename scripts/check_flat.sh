@@ -55,16 +55,26 @@ if [ "$kind" = clock ]; then
   [ -n "$result" ] || finish_fail "sta ended without a verdict (exit $status), see $work/clock.log"
   [ "$result" = "CLOCK PASS" ] || failures+=("${result#CLOCK FAIL }")
 else
+  # One session a corner, the two corners of a mode side by side, as the sign-off times each corner
+  # alone: the port delays then refer to the top's register nearest the mean arrival at that corner.
   for mode in func shift; do
-    KVE_MODE=$mode KVE_CORNERS="slow fast" timeout 3600 sta -no_init -exit "$root/scripts/flat_timing.tcl" \
-      > "$work/timing_$mode.log" 2>&1
-    status=$?
-    [ $status -eq 124 ] && finish_fail "sta timed out after an hour in $mode mode, see $work/timing_$mode.log"
-    grep -E '^parasitics |^reference |^flat |^  ' "$work/timing_$mode.log"
-    [ $mode = func ] && spef_misses "$work/timing_$mode.log"
-    result=$(grep -E '^FLAT (PASS|FAIL)' "$work/timing_$mode.log" | tail -n 1)
-    [ -n "$result" ] || finish_fail "sta ended without a verdict in $mode mode (exit $status), see $work/timing_$mode.log"
-    [ "$result" = "FLAT PASS" ] || failures+=("${result#FLAT FAIL }")
+    declare -A pids=()
+    for corner in slow fast; do
+      KVE_MODE=$mode KVE_CORNERS=$corner timeout 3600 sta -no_init -exit "$root/scripts/flat_timing.tcl" \
+        > "$work/timing_${mode}_$corner.log" 2>&1 &
+      pids[$corner]=$!
+    done
+    for corner in slow fast; do
+      wait "${pids[$corner]}"
+      status=$?
+      log=$work/timing_${mode}_$corner.log
+      [ $status -eq 124 ] && finish_fail "sta timed out after an hour in $mode mode at the $corner corner, see $log"
+      grep -E '^parasitics |^reference |^flat |^  ' "$log"
+      [ $mode = func ] && spef_misses "$log"
+      result=$(grep -E '^FLAT (PASS|FAIL)' "$log" | tail -n 1)
+      [ -n "$result" ] || finish_fail "sta ended without a verdict in $mode mode at the $corner corner (exit $status), see $log"
+      [ "$result" = "FLAT PASS" ] || failures+=("${result#FLAT FAIL }")
+    done
   done
 fi
 

@@ -1,12 +1,14 @@
-# Flat timing of one mode (KVE_MODE func or shift): setup at the slow corner, hold at the slow
-# and fast corners, the worst paths, and the worst paths that cross a partition boundary.
+# Flat timing of one mode (KVE_MODE func or shift) at the corners in KVE_CORNERS: setup at the
+# slow corner, hold at the slow and fast corners, the worst paths, and the worst paths that cross
+# a partition boundary.
 source [file join [file dirname [info script]] flat_design.tcl]
 set mode $::env(KVE_MODE)
 
 # The top's port delays refer to its own register nearest the mean clock arrival, as its
 # sign-off measures them with the partitions as views. at_mean_arrival on the flat design also
 # averages the partitions' registers, 35 ps later in top run 11, and so launched every input port
-# that much later. The register is chosen at the slow corner, whose arrivals are the latest.
+# that much later. The register is chosen at the corner of the session (KVE_CORNERS names one), as
+# the sign-off chooses it at each corner.
 proc top_mean_arrival {clock} {
   set_propagated_clock [get_clocks $clock]
   set arrivals {}
@@ -48,6 +50,9 @@ set_timing_derate -late -cell_delay 1.10 $single_view
 
 set failures $parasitic_failures
 foreach {side corner} {max slow min slow min fast} {
+  if {$corner ni $corners} {
+    continue
+  }
   set check [dict get {max setup min hold} $side]
   set wns [worst_slack -corner $corner -$side]
   set tns [total_negative_slack -corner $corner -$side]
