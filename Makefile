@@ -148,12 +148,15 @@ endef
 
 $(foreach level,kve_bank kve_merge,$(eval $(call views,$(level))))
 
-# every level to GDS, then the sign-off command on each, the partitions first because the
-# top's check of its levels reads their runs
-signoff: kve_bank-report kve_merge-report kve_top-report
-	status=0; for level in bank merge top; do \
-	  signoff run signoff/kve_$$level.toml --out build/signoff/$${level}_full -j $(THREADS) || status=1; \
-	done; exit $$status
+# Every level to GDS, merge's ECO and the top with it, then the sign-off command on each, the
+# partitions first because the top's check of its levels reads their runs, and the project's own
+# checks, the flat ones with the frozen merge and with the ECO's.
+SIGNOFF_RUNS := kve_bank kve_merge kve_top kve_merge_eco kve_top_eco
+signoff: kve_bank-report kve_merge-report kve_top-report kve_top-first-tokens
+	status=0; for name in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/$$name.toml --out build/signoff/$${name}_full -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k checks check-flat-first-tokens || status=1; exit $$status
 
 
 # floorplan and scan targets of a placed level, and a damaged bank database that the check must reject

@@ -39,3 +39,17 @@ $(eval $(subst kve_merge-final,kve_merge-first-tokens-final,$(subst kve_merge-vi
 # The outline and pins are kept, so the abstract must equal the frozen one.
 kve_merge-first-tokens: kve_merge-first-tokens-views
 	cmp $(ECO_FROZEN)/kve_merge.lef $(ECO_RESULTS)/kve_merge.lef
+
+# The top with merge's ECO. Merge keeps its outline, pins and abstract, so the top's placement and
+# routing stand: its final database is copied as the flow wrote it, and its GDS is streamed again
+# with the ECO's merge GDS in place of the frozen one. Its sign-off times merge from the ECO's views.
+ECO_TOP := $(ECO_BUILD)/kve_top
+ECO_TOP_GDS := $(CURDIR)/$(BUILD)/kve_bank/results/6_final.gds $(CURDIR)/$(ECO_RESULTS)/6_final.gds
+eco_top_orfs = $(subst $(CURDIR)/$(BUILD)/,$(CURDIR)/$(ECO_BUILD)/,$(call orfs,kve_top))
+
+.PHONY: kve_top-first-tokens
+kve_top-first-tokens: kve_top-final kve_merge-first-tokens
+	$(STAGE) $(ECO_TOP)/final.stamp "rm -rf $(ECO_TOP)/results $(ECO_TOP)/objects && mkdir -p $(ECO_TOP)/results $(ECO_TOP)/logs && \
+	  cp $(addprefix $(BUILD)/kve_top/results/6_final.,odb def v sdc spef) $(ECO_TOP)/results/ && \
+	  $(eco_top_orfs) ADDITIONAL_GDS='$(ECO_TOP_GDS)' do-gds" \
+	  $(BUILD)/kve_top/final.stamp $(ECO_BUILD)/kve_merge/views.stamp $(ECO_RESULTS)/6_final.gds
