@@ -146,3 +146,22 @@ clock tree, placement and logic, apart from the eligibility register's next stat
 The views for the top are ``build/eco/kve_merge/results/kve_merge.lef`` (equal to the frozen
 one), ``kve_merge_slow.lib``, ``kve_merge_typical.lib``, ``kve_merge_fast.lib``, ``kve_merge.v``,
 ``kve_merge.spef``, ``kve_merge.sdc`` and ``6_final.gds``.
+
+The top with the ECO
+--------------------
+
+The ECO keeps merge's outline, pins and abstract, so the top's placement and routing stand as
+the flow made them. ``make kve_top-first-tokens`` copies the top's final database, DEF, netlist,
+SDC and SPEF to ``build/eco/kve_top/results`` and streams the GDS again there with ORFS's
+``do-gds``, with the bank's GDS and the ECO's merge GDS in place of the frozen one. The stream
+reads the DEF from that folder, so the KLayout technology file finds its LEF files as in the
+flow.
+
+``signoff/kve_top_eco.toml`` is the top's configuration with four changes: the design
+description ``designs/kve_top_eco.json`` names the patched copy of the sources, as merge's ECO
+description does, and passes ``+cases=build/eco/src/tests/cases`` to every run of the top bench;
+``files.odb`` and ``files.gds`` are the copies in ``build/eco/kve_top/results``; merge's
+``[[macro]]`` names the ECO's LEF, GDS and Liberty views; and a ``[frozen]`` table holds
+the top's outline, pins, pin order, ports, netlist, clock tree, placement and logic to the flow's
+final database. Its ``levels`` check reads merge's ECO sign-off, which must pass first.
+``make signoff`` builds both ECO levels and signs them off after the frozen ones.

@@ -71,8 +71,8 @@ kve_top,excepted_endpoints,284
 kve_top,exceptions,4
 kve_top,hold_slack_ns,0.008361
 kve_top,period_ns,1.176
-kve_top,power_mw,259.387
-kve_top,setup_slack_ns,0.012379
+kve_top,power_mw,259.393
+kve_top,setup_slack_ns,0.014813
 kve_top,synth_cells,12385
 kve_top,timed_endpoints,14818
 kve_top,wire_length_um,407842
