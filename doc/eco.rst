@@ -157,11 +157,13 @@ SDC and SPEF to ``build/eco/kve_top/results`` and streams the GDS again there wi
 reads the DEF from that folder, so the KLayout technology file finds its LEF files as in the
 flow.
 
-``signoff/kve_top_eco.toml`` is the top's configuration with four changes: the design
+``signoff/kve_top_eco.toml`` is the top's configuration with three changes: the design
 description ``designs/kve_top_eco.json`` names the patched copy of the sources, as merge's ECO
 description does, and passes ``+cases=build/eco/src/tests/cases`` to every run of the top bench;
-``files.odb`` and ``files.gds`` are the copies in ``build/eco/kve_top/results``; merge's
-``[[macro]]`` names the ECO's LEF, GDS and Liberty views; and a ``[frozen]`` table holds
-the top's outline, pins, pin order, ports, netlist, clock tree, placement and logic to the flow's
-final database. Its ``levels`` check reads merge's ECO sign-off, which must pass first.
+``files.gds`` is the GDS streamed in ``build/eco/kve_top/results``; and merge's ``[[macro]]``
+names the ECO's LEF, GDS and Liberty views. ``files.odb`` stays the flow's final database, of
+which the ECO folder holds a byte-identical copy. A ``[frozen]`` table from that database would
+compare it with itself, which the sign-off refuses (``frozen.start is the final layout itself``
+in the first run, ``top_eco1``), so there is none. Its ``levels`` check reads merge's ECO
+sign-off, which must pass first.
 ``make signoff`` builds both ECO levels and signs them off after the frozen ones.

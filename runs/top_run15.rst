@@ -183,8 +183,16 @@ there with ORFS's ``do-gds``, the bank's GDS and the ECO's merge GDS. The KLayou
 same warnings as the flow's own (the DEF's units, and the four SRAM and register file cells
 without layout). ``signoff/kve_top_eco.toml`` is the top's configuration with the ECO's merge
 views (LEF, GDS and Liberty at three corners), the patched sources of the ECO
-(``designs/kve_top_eco.json``, the top bench with ``+cases`` on the patched vectors), and a
-``[frozen]`` table that holds the top's outline, pins, ports, netlist, clock tree, placement and
-logic to run 15's database.
+(``designs/kve_top_eco.json``, the top bench with ``+cases`` on the patched vectors), and the
+GDS of ``build/eco/kve_top/results``; the database is run 15's own.
+
+The first sign-off of it (``top_eco1``, 14:57 after 75 minutes) did not conclude. Its ``frozen``
+check refused a start database equal to the final one (``frozen.start is the final layout
+itself``: the configuration then read the copy in the ECO folder and held it to the flow's), one
+DRC window stopped without output, and the command stopped with ``No space left on device`` while
+writing its report: the machine's disk had filled with older build copies and sign-off folders,
+which were then removed. The other 28 checks had passed, ``ir`` was open on the same figures as
+run 15, and its figures had been written to ``runs/signoff.csv``; they were taken out again. The
+``[frozen]`` table was dropped and the run repeated as ``top_eco2``.
 
 SIGNOFF_TOPECO

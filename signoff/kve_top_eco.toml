@@ -7,16 +7,12 @@ patience = 4
 related_clocks = [["axi_clk", "clk"]]
 
 # The top with merge's ECO (make kve_top-first-tokens): the top's own netlist and final database as
-# the flow wrote them, and its GDS streamed again with the ECO's merge GDS.
+# the flow wrote them, unchanged, and its GDS streamed again with the ECO's merge GDS. There is no
+# [frozen] table: its start would be this same database, which the check refuses.
 [files]
 synth = "build/flow/kve_top/results/1_synth.v"
-odb = "build/eco/kve_top/results/6_final.odb"
+odb = "build/flow/kve_top/results/6_final.odb"
 gds = "build/eco/kve_top/results/6_final.gds"
-
-# Nothing of the top itself changes.
-[frozen]
-start = "build/flow/kve_top/results/6_final.odb"
-keep = ["outline", "pins", "pin_order", "ports", "netlist", "clock_tree", "placement", "logic"]
 
 # resets and scan ports in functional mode, and every port in shift mode
 [[timing.port]]
