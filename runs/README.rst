@@ -354,6 +354,26 @@ decided something.
      - not read / 0
      - 0 after the second round
      - not read
+   * - 15
+     - kve_top
+     - 6b1cc49 (flow); run 14 with the three clock feed buffers at SLVT in the final stage
+     - GDS
+     - 0 (+14.8, sign-off)
+     - 0
+     - 0 (+8.4, sign-off)
+     - not read / 0
+     - 0 (run 14's routing)
+     - 2,421
+   * - 15 ECO
+     - kve_top
+     - 2b658c6; run 15's database, GDS streamed again with merge's ECO
+     - GDS
+     - 0 (+14.8, sign-off)
+     - 0
+     - 0 (+8.4, sign-off)
+     - not read / 0
+     - 0 (run 14's routing)
+     - 2,421
    * - ECO 1
      - kve_merge
      - run 6c's final database; e4e2fd8 patch (slots 0 to 3 never eligible), 8d6ef7d (ECO script)
@@ -410,6 +430,9 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   round, and its sign-off and flat checks.
 * ``merge_eco1.rst``: the late change to merge as an ECO on run 6c's database, the benches on the
   frozen RTL, the first build that the equivalence check rejected, and the second build's sign-off.
+* ``top_run15.rst``: the cause of the flat clock insertion miss, the trials in sta, the clock
+  feed at SLVT (run 15) and its sign-off, the flat timing check a corner a session, and the top
+  with merge's ECO and its sign-off.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

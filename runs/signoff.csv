@@ -76,3 +76,23 @@ kve_top,setup_slack_ns,0.014813
 kve_top,synth_cells,12385
 kve_top,timed_endpoints,14818
 kve_top,wire_length_um,407842
+kve_top_eco,array_lane_cycles,32768
+kve_top_eco,bench_busy_end_ns,34071.1
+kve_top_eco,bench_busy_start_ns,7578.14
+kve_top_eco,bench_dot_width,16
+kve_top_eco,bench_idle_end_ns,90125.7
+kve_top_eco,bench_idle_start_ns,86597.7
+kve_top_eco,bench_round_cycles,2048
+kve_top_eco,bench_step_cycles,35551
+kve_top_eco,cell_area_um2,2420.85
+kve_top_eco,core_area_um2,178991
+kve_top_eco,die_area_um2,182892
+kve_top_eco,excepted_endpoints,284
+kve_top_eco,exceptions,4
+kve_top_eco,hold_slack_ns,0.008361
+kve_top_eco,period_ns,1.176
+kve_top_eco,power_mw,259.393
+kve_top_eco,setup_slack_ns,0.014813
+kve_top_eco,synth_cells,12385
+kve_top_eco,timed_endpoints,14818
+kve_top_eco,wire_length_um,407842

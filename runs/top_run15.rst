@@ -168,7 +168,8 @@ Other project checks on run 15's databases: ``make check-power`` gives 5.7% idle
 power against the busy window's (5.54 against 96.44 mW at the typical corner, every level's
 parasitics read), ``make check-reset-x`` leaves 0 of 18 control bits unknown after reset on the
 final netlists, and ``make check-utilization`` reads 54.0% and 52.0% on the floorplans of bank
-run 7 and merge run 6.
+run 7 and merge run 6, and ``make check-scan LEVEL=kve_top`` shifts all 142
+chains (32,853 flops, longest 240, none broken).
 
 The layout picture ``kve_top_final.png`` is run 14's: the swap changes no shape that the picture
 draws.
@@ -186,13 +187,32 @@ views (LEF, GDS and Liberty at three corners), the patched sources of the ECO
 (``designs/kve_top_eco.json``, the top bench with ``+cases`` on the patched vectors), and the
 GDS of ``build/eco/kve_top/results``; the database is run 15's own.
 
-The first sign-off of it (``top_eco1``, 14:57 after 75 minutes) did not conclude. Its ``frozen``
+The first sign-off of it (``top_eco1``) did not conclude after 76 minutes. Its ``frozen``
 check refused a start database equal to the final one (``frozen.start is the final layout
 itself``: the configuration then read the copy in the ECO folder and held it to the flow's), one
 DRC window stopped without output, and the command stopped with ``No space left on device`` while
 writing its report: the machine's disk had filled with older build copies and sign-off folders,
-which were then removed. The other 28 checks had passed, ``ir`` was open on the same figures as
+which were then removed (a clean-clone CI run on commit 19796aa failed on the full disk too, and passed
+all 10 items when repeated). The other 28 checks had passed, ``ir`` was open on the same figures as
 run 15, and its figures had been written to ``runs/signoff.csv``; they were taken out again. The
 ``[frozen]`` table was dropped and the run repeated as ``top_eco2``.
 
-SIGNOFF_TOPECO
+``signoff run signoff/kve_top_eco.toml --record --out build/signoff/top_eco2 -j 10``::
+
+    PASS  slack        36 of 36 items passed, 77 s
+    PASS  bench        16 of 16 items passed, 1055 s
+    PASS  gatesim      24 of 24 items passed, 1256 s
+    PASS  power        4 of 4 items passed, 1353 s
+    PASS  mutants      2 of 2 items passed, 1624 s
+    OPEN  ir           0 of 2 items passed, 1709 s
+    PASS  lvs          7 of 7 items passed, 2429 s
+    PASS  drc          3 of 3 items passed, 5097 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF OPEN kve_top_eco (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +14.8 ps, hold +8.4 ps and power 259.4 mW, as in run 15: merge's ECO views time its
+boundary as the frozen views do. The bench, gate simulation (24 runs) and mutants ran on the
+patched sources and vectors. ``levels`` read ``build/signoff/bank_s5_record`` and
+``build/signoff/merge_eco4``, both PASS. ``ir`` reads the same 5.46% and 4.99% at merge's supply
+pin column (``kve_top_eco:ir``, the same ``tool:`` cause as ``kve_top:ir``). The figures are
+recorded in ``runs/signoff.csv`` under ``kve_top_eco``.

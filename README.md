@@ -12,14 +12,16 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 The design is **not signed off**, but both partitions are. Bank run 7 gives SIGNOFF PASS in a
 full `signoff run --record` (`build/signoff/bank_s5_record`), and merge run 6c gives SIGNOFF PASS
-in its own (`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 14, adds a
-second ECO round on its own route to run 13c (`runs/top_run14.rst`). Its sign-off
-(`build/signoff/top_s9`, recorded) ends SIGNOFF OPEN with 28 checks passed, DRC and LVS among
-them (setup +12.4 ps, hold +8.4 ps). The one open check is `ir`, whose pending row is a fault of
-the command's solver at a hard partition (`make check-ir` stands in and passes). Flat timing passes
-across the hierarchy. Still missed are the flat clock insertion (606.2 ps against 595 ps), the
-plan's merge cell count and the bench time. The late change to slots 0 to 3 is built as an ECO on
-merge (`doc/eco.rst`) and not yet signed off at the top.
+in its own (`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 15, is run 14
+with its three clock feed buffers at SLVT (`runs/top_run15.rst`). Its sign-off
+(`build/signoff/top_s10`, recorded) ends SIGNOFF OPEN with 28 checks passed, DRC and LVS among
+them (setup +14.8 ps, hold +8.4 ps). The one open check is `ir`, whose pending row is a fault of
+the command's solver at a hard partition (`make check-ir` stands in and passes). Flat timing and
+the flat clock insertion and skew pass across the hierarchy (590.9 ps and 80.9 ps against 595 and
+100 ps). Still missed are the plan's merge cell count and the bench time, and `make signoff` has
+not run end to end. The late change to slots 0 to 3 is an ECO on merge (`doc/eco.rst`), which
+signs off with SIGNOFF PASS (`build/signoff/merge_eco4`, recorded); the top with it
+(`build/signoff/top_eco2`, recorded) ends SIGNOFF OPEN as run 15 does, 28 passed and only `ir` open.
 What is closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -27,8 +29,11 @@ or a failing test, written in its commit message.
 
 ## Targets and measured results
 
-The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci` on
-commit 8c72576, which passed all 10 items in 27 minutes. A clean-clone run on cbc9d76 (the top's second ECO round) passed all 10 items in about 37 minutes, and one on 7e6c329 (merge's ECO build) had passed 9 of 10, with merge's mutants still running, after 88 minutes beside sign-off runs. Later commits change documents, records and pending rows. Run numbers are those of `runs/README.rst`, whose records give the reports.
+The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci`; the
+latest, on commit 19796aa (top run 15's record, the flat check a corner a session and the ECO top
+target), passed all 10 items in about 50 minutes beside a sign-off run. Earlier clean-clone runs
+on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later commits change the ECO top's
+sign-off configuration, documents, records and pending rows. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
 the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
@@ -48,17 +53,18 @@ made them read every level's parasitics; until then they had timed merge's wires
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
 | merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
-| top routed, setup SS / hold FF | met / met | +12.4 ps / +8.4 ps | run 14 sign-off (`build/signoff/top_s9`) |
-| flat timing | met | func setup +11.2 ps at SS; hold +29.9 ps at SS and +5.5 ps at FF (func), +6.0 ps at FF (shift): met | `make check-flat-timing` at 2844dbc, top run 14, bank run 7, merge run 6c |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 606.2 ps (over) and 80.8 ps | `make check-clock`, same databases |
-| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 19.9%, all 21.9% | `make check-slvt` on top run 14, bank run 7, merge run 6c |
-| utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, placed databases of run 4 |
+| top routed, setup SS / hold FF | met / met | +14.8 ps / +8.4 ps | run 15 sign-off (`build/signoff/top_s10`) |
+| merge's ECO, setup SS / hold FF | met / met | +17.2 ps / +10.2 ps | merge ECO sign-off (`build/signoff/merge_eco4`) |
+| flat timing | met | func setup +13.7 ps at SS; hold +29.9 ps at SS and +8.4 ps at FF (func and shift), one session a corner: met; the same with merge's ECO | `make check-flat-timing` and `make check-flat-first-tokens` at 2a6247c, top run 15, bank run 7, merge run 6c and its ECO |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 590.9 ps and 80.9 ps: met (run 14: 606.2 ps) | `make check-clock`, same databases |
+| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 19.9%, all 21.9% | `make check-slvt` on top run 15, bank run 7, merge run 6c |
+| utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 7 and merge run 6 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
-| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, placed databases of run 4 |
-| idle power | at most 15% of full load | 5.2% (4.48 against 86.36 mW of standard cells, typical corner), read with merge's parasitics alone, not yet rerun | `make check-power`, top run 7 with partitions of run 4 |
-| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 14 |
-| DRC | no class of error beyond a stock block's | bank, merge and top pass | bank run 7, merge run 5 ECO and top run 14 sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row) | bank run 7, merge run 6c, top run 14 (`build/signoff/top_s9`, recorded) |
+| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 15, bank run 7, merge run 6c |
+| idle power | at most 15% of full load | 5.7% (5.54 against 96.44 mW of standard cells, typical corner, every level's parasitics) | `make check-power`, top run 15, bank run 7, merge run 6c |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 15 |
+| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO and top pass | bank run 7, merge run 5 ECO, merge ECO and top run 15 sign-off |
+| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row) | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded |
 
 ## Using it
 
@@ -80,9 +86,9 @@ Other entry points:
 
 | command | what it does |
 |---|---|
-| `make signoff` | rebuilds every level to GDS and runs `signoff run` at each (hours; outside CI) |
+| `make signoff` | rebuilds every level to GDS, merge's ECO and the top with it, and runs `signoff run` on each and the project's checks (hours; outside CI) |
 | `make checks`, `make checks-rejects` | the project's own checks, and each on its bad input (see *Kangasala-KVE checks*) |
-| `make kve_merge-first-tokens`, `make check-flat-first-tokens` | merge's ECO for slots 0 to 3, and flat timing and clock with it |
+| `make kve_merge-first-tokens`, `make kve_top-first-tokens`, `make check-flat-first-tokens` | merge's ECO for slots 0 to 3, the top's GDS with it, and flat timing and clock with it |
 | `make LEVEL-final`, `make LEVEL-views` | the flow of one level to GDS, and a partition's hand-off views |
 | `tb/run.sh [TEST ...]` | builds the top-level bench with Verilator and runs its runs |
 | `tests/unit/run.sh` | arithmetic unit benches against the bit-exact model |
@@ -104,36 +110,41 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (figures of the commits up to de14cce, runs in `runs/top_run14.rst` and
-`runs/merge_eco1.rst`): the top takes a second ECO round on its own route (run 14). Its sign-off
-(`build/signoff/top_s9`) ends SIGNOFF OPEN with 28 checks passed, setup +12.4 ps and hold +8.4 ps,
-and only `ir` open on its `tool:` row (retried with signoff 1.6d, unchanged), for which
-`make check-ir` stands in and passes. Flat timing passes, with the frozen merge and with merge's
-ECO. The table below is partly older; where it differs, the run records and `signoff/pending`
-are newer.
+Latest (runs of the flow at commit 6b1cc49 and the sign-off configurations of commit 359b52c,
+recorded in `runs/top_run15.rst`): the top's
+clock feed buffers are swapped to SLVT in its final stage, which brings every register of `clk`
+15.3 ps sooner, and the flat clock insertion under the specification's 595 ps (590.9 ps). Top run
+15's sign-off (`build/signoff/top_s10`) ends SIGNOFF OPEN with 28 checks passed, setup +14.8 ps
+and hold +8.4 ps, and only `ir` open on its `tool:` row (retried with signoff 1.6d, unchanged), for
+which `make check-ir` stands in and passes. Merge's ECO signs off with SIGNOFF PASS, and the top
+is streamed again with it (`make kve_top-first-tokens`); its sign-off (`build/signoff/top_eco2`) ends SIGNOFF OPEN with the same 28 checks passed, the same slacks and power, and its `levels` check reading merge's ECO sign-off. The flat timing check now
+reads each corner in a session of its own, as the sign-off does. The table below is partly older;
+where it differs, the run records and `signoff/pending` are newer.
 
 Closed: the specification, the model, the RTL of every level at full size (frozen), the bench
 with mutants and coverage passing at every level, constraints by level and mode, synthesis,
 scan, floorplan, power grid and placement of every level with placed timing met, bank and merge
 routed to GDS with their views and met setup, the top routed to GDS with the partitions inside
-and through both ECO rounds with setup and hold met, DRC and LVS on every level, flat timing, and
-the project's checks for scan shift, the four-state reset, SLVT share, utilization and IR drop.
+and through both ECO rounds with setup and hold met, DRC and LVS on every level, flat timing,
+flat clock insertion and skew, merge's ECO for slots 0 to 3 with its sign-off, and the project's
+checks for scan shift, the four-state reset, SLVT share, utilization, idle power and IR drop.
 
 Open, each listed in `signoff/pending` or below:
 
-* Flat clock insertion is 606.2 ps against 595 (skew 80.8 ps passes). The top's registers are
-  balanced to the partitions', bank 3's arriving last, so the fix reruns the top from its tree
-  stage.
-* Merge's ECO passes 28 checks of its sign-off (`build/signoff/merge_eco3`, equiv, frozen, DRC
-  and LVS among them) and fails only `record`, having been run without `--record`. The top has not
-  been signed off with it (its GDS is not yet merged with the ECO's).
+* The `ir` check of the top (and of the top with merge's ECO) reads 5.46% at merge's supply pin
+  column, a fault of its solver at a hard partition (`tool:` rows); `make check-ir` stands in.
+* The top's second ECO round (`make kve_top-eco2`) reads and writes `results/5_route.odb`, so run
+  again alone it starts from its own result. A change to it must rerun the first round too;
+  run 14's second round ran once, on the first round's result.
+* The clock feed swap is made in the hook ahead of the final report, the one step between the
+  second ECO round and the final database that reads one file and writes another; the flat
+  insertion keeps 4.1 ps to the limit.
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
 * Merge has 64,257 logic cells against the plan's limit of 44,000. The locked limits give that
   limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
   `signoff/pending`).
-* `make signoff` has not been run end to end.
 * The bench takes 176 to 246 s of CPU in `signoff` against 40 s. A profile of the workload and
   axi runs put about 95% of the time in the design itself and 69% in the bit-level arithmetic
   functions of the frozen RTL (`prefix_add`, `compress`), which the simulator expands bit by bit;
@@ -143,6 +154,7 @@ Open, each listed in `signoff/pending` or below:
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
 * A slot named newest in the one or two cycles before its eviction entry leaves is still
   listed (see the review table, S3).
-* The ECO that keeps slots 0 to 3 off the eviction list (`doc/eco.rst`, `make kve_merge-first-tokens`)
-  is built on merge; the repository's specification still states the frozen rule, and the new one
-  is in the patch.
+* The repository's specification still states the frozen eligibility rule; the rule of the late
+  change (slots 0 to 3 never eligible) is in `eco/first_tokens.patch`, which the ECO builds apply.
+* `make signoff` (every level from a clean checkout, both ECO levels, the sign-off of each and the
+  project's checks) has not been run end to end; each stage has run on its own.
