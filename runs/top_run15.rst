@@ -71,8 +71,8 @@ cancels out of every path inside the domain, and the port budgets, which refer t
 the top, move with it. It does move ``clk`` against ``axi_clk``, whose tree is apart. In the same
 flat session, with both corners loaded: setup from ``axi_clk`` to ``clk`` went from +74.9 to
 +61.2 ps at the slow corner, hold from ``clk`` to ``axi_clk`` from +41.7 to +37.4 ps at the fast
-corner, and the mean arrival at the top's registers came to 570.0 ps, against 571.6 ps for
-``axi_clk``'s. Setup overall read +13.7 ps (+11.2 before) and hold at the fast corner +5.5 ps
+corner. The mean ``clk`` arrival at the top's registers, 586.2 ps in run 14 against 571.6 ps for
+``axi_clk``'s, is 570.0 ps in run 15's flat timing check. Setup overall read +13.7 ps (+11.2 before) and hold at the fast corner +5.5 ps
 (unchanged). The swap is made by the final stage's hook (``flow/kve_top/pre_final_report.tcl``)
 on the database that the second ECO round wrote; the final stage took 9 minutes.
 
