@@ -30,10 +30,10 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci`; the
-latest, on commit 19796aa (top run 15's record, the flat check a corner a session and the ECO top
-target), passed all 10 items in about 50 minutes beside a sign-off run. Earlier clean-clone runs
-on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later commits change the ECO top's
-sign-off configuration, documents, records and pending rows. Run numbers are those of `runs/README.rst`, whose records give the reports.
+latest, on commit e2826dc (top run 15 and the top with merge's ECO recorded), passed all 10 items
+in about 40 minutes beside a long build, and one on 19796aa in about 50 minutes beside a sign-off
+run. Earlier clean-clone runs on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later
+commits change only documents and run records. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
 the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
