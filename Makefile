@@ -78,12 +78,13 @@ $(1)-route: $(1)-global-route
 	  $(BUILD)/$(1)/global-route.stamp
 
 $(1)-eco: $(1)-route
-	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply)" \
+	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply)$(if $(filter $(1),$(ECO_ROUND2_LEVELS)), && cp $(BUILD)/$(1)/results/5_route.odb $(BUILD)/$(1)/results/5_route_eco1.odb)" \
 	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl) \
 	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl)) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
 
 $(1)-eco2: $(1)-eco
-	$(STAGE) $(BUILD)/$(1)/eco2.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_timing$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_vt_apply)" \
+	$(STAGE) $(BUILD)/$(1)/eco2.stamp "cp $(BUILD)/$(1)/results/5_route_eco1.odb $(BUILD)/$(1)/results/5_route.odb && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_timing$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_vt_apply)" \
 	  $(BUILD)/$(1)/eco.stamp flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
 
 $(1)-final: $(1)-$(if $(filter $(1),$(ECO_ROUND2_LEVELS)),eco2,eco)
@@ -148,14 +149,22 @@ endef
 
 $(foreach level,kve_bank kve_merge,$(eval $(call views,$(level))))
 
-# Every level to GDS, merge's ECO and the top with it, then the sign-off command on each, the
-# partitions first because the top's check of its levels reads their runs, and the project's own
-# checks, the flat ones with the frozen merge and with the ECO's.
-SIGNOFF_RUNS := kve_bank kve_merge kve_top kve_merge_eco kve_top_eco
+# Every level to GDS, merge's ECO and the top with it, then the sign-off command on each, and the
+# project's own checks, the flat ones with the frozen merge and with the ECO's. The partitions are
+# signed off side by side before the tops, because a top's check of its levels reads their runs.
+SIGNOFF_PARTITIONS := kve_bank kve_merge kve_merge_eco
+SIGNOFF_TOPS := kve_top kve_top_eco
 signoff: kve_bank-report kve_merge-report kve_top-report kve_top-first-tokens
-	status=0; for name in $(SIGNOFF_RUNS); do \
-	  signoff run signoff/$$name.toml --out build/signoff/$${name}_full -j $(THREADS) || status=1; \
+	status=0; mkdir -p build/signoff; \
+	for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
+	  pids=""; \
+	  for name in $$group; do \
+	    signoff run signoff/$$name.toml --out build/signoff/$${name}_full -j $(THREADS) > build/signoff/$${name}_full.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
+	for name in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do echo "$$name: $$(tail -n 1 build/signoff/$${name}_full.log)"; done; \
 	$(MAKE) --no-print-directory -k checks check-flat-first-tokens || status=1; exit $$status
 
 

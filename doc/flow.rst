@@ -60,8 +60,9 @@ the top from its floorplan. Results are written under ``build/flow/LEVEL/``.
    * - ``make LEVEL-picture-final``
      - a picture of the final layout in ``runs/``
    * - ``make signoff``
-     - every level to GDS, then ``signoff run`` on the bank, merge and the top, with results under
-       ``build/signoff/bank_full/``, ``merge_full/`` and ``top_full/``
+     - every level to GDS, merge's ECO and the top with it, then ``signoff run`` on the bank, merge
+       and merge's ECO side by side, then on both tops, with results and logs under
+       ``build/signoff/NAME_full``, and the project's own checks
    * - ``make ci-flow``
      - the bank through global placement, held to the CI rules below
    * - ``make check-floorplan-rejects``
@@ -463,11 +464,10 @@ fast corner in run 13c). It then repairs slew, which its first round had left ov
 pins, moves a clock buffer that drives one distant register beside it, and repairs hold at the
 partitions' inputs with 6 ps more uncertainty, which flat timing reads there beyond the views. Merge
 runs the second round inside its ECO stage. The top runs it as a stage of its own
-(``make kve_top-eco2``) after the first round's 60 to 85 minutes. The stage reads ``5_route.odb``
-and writes its result under the same name, so it does not restart from the first round's database:
-run again alone, it would start from its own result. A change to it must therefore rerun the first
-round too (remove ``eco.stamp``). This is not yet mended; top run 14's second round ran once, on
-the first round's result. Both levels end each round with threshold-voltage swaps
+(``make kve_top-eco2``) after the first round's 60 to 85 minutes. The first round keeps its
+result as ``5_route_eco1.odb``, and the second round copies it to ``5_route.odb`` before it starts,
+so a change to the second round reruns it from the first round's database alone. Both levels end
+each round with threshold-voltage swaps
 chosen on the extracted route (``flow/scripts/eco_vt.tcl``), which change no geometry and are made
 on the routed database as it stands (``flow/scripts/eco_vt_apply.tcl``).
 
