@@ -149,25 +149,6 @@ endef
 
 $(foreach level,kve_bank kve_merge,$(eval $(call views,$(level))))
 
-# Every level to GDS, merge's ECO and the top with it, then the sign-off command on each, and the
-# project's own checks, the flat ones with the frozen merge and with the ECO's. The partitions are
-# signed off side by side before the tops, because a top's check of its levels reads their runs.
-SIGNOFF_PARTITIONS := kve_bank kve_merge kve_merge_eco
-SIGNOFF_TOPS := kve_top kve_top_eco
-signoff: kve_bank-report kve_merge-report kve_top-report kve_top-first-tokens
-	status=0; mkdir -p build/signoff; \
-	for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
-	  pids=""; \
-	  for name in $$group; do \
-	    signoff run signoff/$$name.toml --out build/signoff/$${name}_full -j $(THREADS) > build/signoff/$${name}_full.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	done; \
-	for name in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do echo "$$name: $$(tail -n 1 build/signoff/$${name}_full.log)"; done; \
-	$(MAKE) --no-print-directory -k checks check-flat-first-tokens || status=1; exit $$status
-
-
 # floorplan and scan targets of a placed level, and a damaged bank database that the check must reject
 define check
 .PHONY: $(1)-check-floorplan
@@ -211,6 +192,7 @@ $(foreach level,kve_bank kve_merge kve_top,$(eval $(call picture,$(level))))
 include ci.mk
 include checks.mk
 include eco.mk
+include signoff.mk
 
 # the CI checks must reject constraints that match nothing or leave a port unconstrained
 ci-flow-rejects: kve_bank-global-place

@@ -60,9 +60,9 @@ the top from its floorplan. Results are written under ``build/flow/LEVEL/``.
    * - ``make LEVEL-picture-final``
      - a picture of the final layout in ``runs/``
    * - ``make signoff``
-     - every level to GDS, merge's ECO and the top with it, then ``signoff run`` on the bank, merge
-       and merge's ECO side by side, then on both tops, with results and logs under
-       ``build/signoff/NAME_full``, and the project's own checks
+     - every level to GDS, merge's ECO and the top with it, ``signoff run`` on each of them
+       (``make signoff-NAME`` for one, results and log under ``build/signoff/NAME_full``), and
+       the project's own checks (log in ``build/signoff/checks.log``)
    * - ``make ci-flow``
      - the bank through global placement, held to the CI rules below
    * - ``make check-floorplan-rejects``
@@ -70,8 +70,13 @@ the top from its floorplan. Results are written under ``build/flow/LEVEL/``.
    * - ``make ci-flow-rejects``
      - shows that the CI checks reject constraints that match nothing or leave a port free
 
-``LEVEL`` is ``kve_bank``, ``kve_merge`` or ``kve_top``. ``THREADS`` sets the threads of each
-tool run (4 by default). ``make signoff`` takes hours and is not part of ``make ci``.
+``LEVEL`` is ``kve_bank``, ``kve_merge`` or ``kve_top``, and ``NAME`` a configuration in
+``signoff/``. ``THREADS`` sets the threads of each tool run (4 by default). ``make signoff`` takes
+hours and is not part of ``make ci``. Like a flow stage, a sign-off run is repeated only when the
+content of its inputs changed (the level's last stage, the committed sources, benches,
+configurations and constraints, and for a top its partitions' runs). A run that ends SIGNOFF FAIL
+records nothing and is repeated. With ``make -j3`` the partitions are signed off while the top is
+built.
 
 Constraints
 -----------
