@@ -4,17 +4,17 @@
 # sources, benches, configurations and constraints, and for a top the runs of its partitions, whose
 # verdict its check of levels reads. A run that ends SIGNOFF FAIL, or stops, records no stamp and
 # is repeated. The partitions' runs start as soon as their flows end, beside the top's flow.
-SIGNOFF_OUT := build/signoff
+SIGNOFF_FULL := build/signoff
 SIGNOFF_NAMES := kve_bank kve_merge kve_merge_eco kve_top kve_top_eco
 SIGNOFF_SOURCES := $(shell git ls-files rtl tb tests model designs signoff constraints flow eco) doc/spec.rst
 
 define signoff_run
 .PHONY: signoff-$(1)
 signoff-$(1): $(2)
-	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(1)_full.failed
-	$(STAGE) $(SIGNOFF_OUT)/$(1)_full.stamp "signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)_full -j $(THREADS) > $(SIGNOFF_OUT)/$(1)_full.log 2>&1" \
-	  $(3) $$(wildcard $(foreach partition,$(4),$(SIGNOFF_OUT)/$(partition)_full.stamp)) $(SIGNOFF_SOURCES) || touch $(SIGNOFF_OUT)/$(1)_full.failed
-	@echo "$(1): $$$$(tail -n 1 $(SIGNOFF_OUT)/$(1)_full.log)"
+	@mkdir -p $(SIGNOFF_FULL) && rm -f $(SIGNOFF_FULL)/$(1)_full.failed
+	$(STAGE) $(SIGNOFF_FULL)/$(1)_full.stamp "signoff run signoff/$(1).toml --out $(SIGNOFF_FULL)/$(1)_full -j $(THREADS) > $(SIGNOFF_FULL)/$(1)_full.log 2>&1" \
+	  $(3) $$(wildcard $(foreach partition,$(4),$(SIGNOFF_FULL)/$(partition)_full.stamp)) $(SIGNOFF_SOURCES) || touch $(SIGNOFF_FULL)/$(1)_full.failed
+	@echo "$(1): $$$$(tail -n 1 $(SIGNOFF_FULL)/$(1)_full.log)"
 endef
 
 $(eval $(call signoff_run,kve_bank,kve_bank-report,$(BUILD)/kve_bank/report.stamp))
@@ -25,11 +25,11 @@ $(eval $(call signoff_run,kve_top_eco,kve_top-first-tokens signoff-kve_bank sign
 
 .PHONY: signoff signoff-checks
 signoff-checks: kve_top-report kve_top-first-tokens
-	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/checks.failed
-	$(MAKE) --no-print-directory -k checks check-flat-first-tokens > $(SIGNOFF_OUT)/checks.log 2>&1 || touch $(SIGNOFF_OUT)/checks.failed
-	@grep '^CHECK ' $(SIGNOFF_OUT)/checks.log || echo 'no check printed a verdict'
+	@mkdir -p $(SIGNOFF_FULL) && rm -f $(SIGNOFF_FULL)/checks.failed
+	$(MAKE) --no-print-directory -k checks check-flat-first-tokens > $(SIGNOFF_FULL)/checks.log 2>&1 || touch $(SIGNOFF_FULL)/checks.failed
+	@grep '^CHECK ' $(SIGNOFF_FULL)/checks.log || echo 'no check printed a verdict'
 
 signoff: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-checks
 	@status=0; for name in $(SIGNOFF_NAMES) checks; do \
-	  if [ -e $(SIGNOFF_OUT)/$${name}_full.failed ] || [ -e $(SIGNOFF_OUT)/$$name.failed ]; then echo "$$name failed"; status=1; fi; \
+	  if [ -e $(SIGNOFF_FULL)/$${name}_full.failed ] || [ -e $(SIGNOFF_FULL)/$$name.failed ]; then echo "$$name failed"; status=1; fi; \
 	done; exit $$status
