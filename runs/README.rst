@@ -384,6 +384,16 @@ decided something.
      - not rerun / not read
      - 0 after the ECO
      - 10,312
+   * - 8 (``make signoff``)
+     - kve_bank
+     - 766d656, clean clone
+     - GDS, after the ECO stage; netlist and DEF equal to run 7's
+     - 0 (+44.6, sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - not read / 0
+     - 0
+     - 6,146
 
 Records:
 
@@ -433,6 +443,9 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
 * ``top_run15.rst``: the cause of the flat clock insertion miss, the trials in sta, the clock
   feed at SLVT (run 15) and its sign-off, the flat timing check a corner a session, and the top
   with merge's ECO and its sign-off.
+* ``make_signoff.rst``: ``make signoff`` from a clean checkout (bank run 8 and its sign-off,
+  merge's run 7 through its ECO stage), the sign-off runs as stamped stages, and the top's second
+  ECO round restarted from the first round's database.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

@@ -18,8 +18,9 @@ with its three clock feed buffers at SLVT (`runs/top_run15.rst`). Its sign-off
 them (setup +14.8 ps, hold +8.4 ps). The one open check is `ir`, whose pending row is a fault of
 the command's solver at a hard partition (`make check-ir` stands in and passes). Flat timing and
 the flat clock insertion and skew pass across the hierarchy (590.9 ps and 80.9 ps against 595 and
-100 ps). Still missed are the plan's merge cell count and the bench time, and `make signoff` has
-not run end to end. The late change to slots 0 to 3 is an ECO on merge (`doc/eco.rst`), which
+100 ps). Still missed are the plan's merge cell count and the bench time. `make signoff` has run
+from a clean checkout as far as merge's final stage: the bank rebuilt there equals run 7 and signs
+off with SIGNOFF PASS (`runs/make_signoff.rst`); the rest resumes from its stamps. The late change to slots 0 to 3 is an ECO on merge (`doc/eco.rst`), which
 signs off with SIGNOFF PASS (`build/signoff/merge_eco4`, recorded); the top with it
 (`build/signoff/top_eco2`, recorded) ends SIGNOFF OPEN as run 15 does, 28 passed and only `ir` open.
 What is closed and open is listed below and in `signoff/pending`.
@@ -30,9 +31,9 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci`; the
-latest, on commit e2826dc (top run 15 and the top with merge's ECO recorded), passed all 10 items
-in about 40 minutes beside a long build, and one on 19796aa in about 50 minutes beside a sign-off
-run. Earlier clean-clone runs on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later
+latest, on commit 766d656 (the sign-off stages and pending rows of this status), passed all 10
+items in 53 minutes beside two detailed routes, one on e2826dc in about 40 minutes beside a long
+build, and one on 19796aa in about 50 minutes beside a sign-off run. Earlier clean-clone runs on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later
 commits change only documents and run records. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
 RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
@@ -44,14 +45,14 @@ made them read every level's parasitics; until then they had timed merge's wires
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 176 to 246 s together as `signoff` counts them (the sum of each run's CPU seconds, with other jobs on the machine): over | `signoff run --only bench` on f4f7bab |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 164 to 245 s of CPU together (Verilator's count in each run's log, with other jobs on the machine): over (`bench_time` in `signoff/pending`) | bench check of the sign-offs `bank_s5_record`, `top_s10` and `merge_s7` |
 | mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 26 and 18 | CI |
 | coverage | 90% of lines and branches at each level | lines 99.8, 99.5, 99.6%; branches 99.5, 98.3, 98.8% (bank, merge, top) | CI |
 | bank cells | the plan's limit 42,000 (the size check's bar: 63,000) | 40,993 logic cells | run 7, sign-off `size` |
 | merge cells | the plan's limit 44,000 (the size check's bar: 66,000) | 64,257 logic cells: over the plan's limit, within the size check's | run 6, sign-off `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
-| bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`) |
+| bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`); run 8 of `make signoff` the same (`kve_bank_full`) |
 | merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
 | top routed, setup SS / hold FF | met / met | +14.8 ps / +8.4 ps | run 15 sign-off (`build/signoff/top_s10`) |
 | merge's ECO, setup SS / hold FF | met / met | +17.2 ps / +10.2 ps | merge ECO sign-off (`build/signoff/merge_eco4`) |
@@ -64,7 +65,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | idle power | at most 15% of full load | 5.7% (5.54 against 96.44 mW of standard cells, typical corner, every level's parasitics) | `make check-power`, top run 15, bank run 7, merge run 6c |
 | IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 15 |
 | DRC | no class of error beyond a stock block's | bank, merge, merge's ECO and top pass | bank run 7, merge run 5 ECO, merge ECO and top run 15 sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row) | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded |
+| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each; the bank again in `make signoff`, run 8); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row) | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded |
 
 ## Using it
 
@@ -110,7 +111,20 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (runs of the flow at commit 6b1cc49 and the sign-off configurations of commit 359b52c,
+Latest (`runs/make_signoff.rst`): `make signoff` runs each sign-off as a stage stamped on its
+inputs (`signoff.mk`), so a stopped run resumes where it stopped, and the partitions are signed
+off while the top is built. Started in a clean clone of 5f45b3e (brought to 766d656, which changes
+two pending rows, before its first sign-off), it rebuilt the bank to GDS with a netlist and DEF
+equal to run 7's and a GDS that differs only in time stamps, and the bank's sign-off
+(`build/signoff/kve_bank_full`) ends SIGNOFF PASS with run 7's recorded figures. Merge's ECO stage gave
+run 6c's routed database byte for byte, and merge was in its final stage when this status was
+written; merge's views and sign-off, both ECO levels, the top and
+the checks have not run in it. The top's second ECO round now restarts from the first round's
+kept database (4436c2c). In top run 15's folder both rounds, rerun, gave run 15's routed database
+byte for byte, and the second round run again alone gave it once more. The top's `ir` check was tried again on run 15 with
+signoff 1.6d (`build/signoff/top_ir11`) and reads the same 5.46% at merge's pin column.
+
+Before that (runs of the flow at commit 6b1cc49 and the sign-off configurations of commit 359b52c,
 recorded in `runs/top_run15.rst`): the top's
 clock feed buffers are swapped to SLVT in its final stage, which brings every register of `clk`
 15.3 ps sooner, and the flat clock insertion under the specification's 595 ps (590.9 ps). Top run
@@ -133,9 +147,6 @@ Open, each listed in `signoff/pending` or below:
 
 * The `ir` check of the top (and of the top with merge's ECO) reads 5.46% at merge's supply pin
   column, a fault of its solver at a hard partition (`tool:` rows); `make check-ir` stands in.
-* The top's second ECO round (`make kve_top-eco2`) reads and writes `results/5_route.odb`, so run
-  again alone it starts from its own result. A change to it must rerun the first round too;
-  run 14's second round ran once, on the first round's result.
 * The clock feed swap is made in the hook ahead of the final report, the one step between the
   second ECO round and the final database that reads one file and writes another; the flat
   insertion keeps 4.1 ps to the limit.
@@ -145,7 +156,7 @@ Open, each listed in `signoff/pending` or below:
 * Merge has 64,257 logic cells against the plan's limit of 44,000. The locked limits give that
   limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
   `signoff/pending`).
-* The bench takes 176 to 246 s of CPU in `signoff` against 40 s. A profile of the workload and
+* The bench takes 164 to 245 s of CPU in `signoff` against 40 s (`bench_time`). A profile of the workload and
   axi runs put about 95% of the time in the design itself and 69% in the bit-level arithmetic
   functions of the frozen RTL (`prefix_add`, `compress`), which the simulator expands bit by bit;
   the bench's own code takes about 1%. The workload's two 16-tile steps alone take 30 to 60 s, so
@@ -157,4 +168,7 @@ Open, each listed in `signoff/pending` or below:
 * The repository's specification still states the frozen eligibility rule; the rule of the late
   change (slots 0 to 3 never eligible) is in `eco/first_tokens.patch`, which the ECO builds apply.
 * `make signoff` (every level from a clean checkout, both ECO levels, the sign-off of each and the
-  project's checks) has not been run end to end; each stage has run on its own.
+  project's checks) has run from a clean clone through the bank's sign-off and merge's ECO
+  stage. Merge's views and sign-off, merge's ECO build and sign-off, the top, the top with the ECO,
+  their sign-offs and the checks have not run in it. A later `make signoff` in the same build
+  folder resumes from the stamps; the whole run takes about 11 hours at seven threads.
