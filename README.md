@@ -147,6 +147,9 @@ Open, each listed in `signoff/pending` or below:
 
 * The `ir` check of the top (and of the top with merge's ECO) reads 5.46% at merge's supply pin
   column, a fault of its solver at a hard partition (`tool:` rows); `make check-ir` stands in.
+* A sign-off stage hashes every committed file under `rtl`, `tb`, `tests`, `model`, `designs`,
+  `signoff`, `constraints`, `flow` and `eco`, so an edit to any of them repeats every sign-off run
+  of `make signoff`, including those that do not read it.
 * The clock feed swap is made in the hook ahead of the final report, the one step between the
   second ECO round and the final database that reads one file and writes another; the flat
   insertion keeps 4.1 ps to the limit.
