@@ -394,6 +394,16 @@ decided something.
      - not read / 0
      - 0
      - 6,146
+   * - 7 (``make signoff``)
+     - kve_merge
+     - 766d656, clean clone
+     - GDS, after the ECO stage; netlist, DEF and views equal to run 6c's
+     - 0 (+17.4, final report)
+     - 0
+     - +10.2 (final report)
+     - not read / 0
+     - 0
+     - not read
 
 Records:
 
@@ -444,7 +454,7 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   feed at SLVT (run 15) and its sign-off, the flat timing check a corner a session, and the top
   with merge's ECO and its sign-off.
 * ``make_signoff.rst``: ``make signoff`` from a clean checkout (bank run 8 and its sign-off,
-  merge's run 7 through its ECO stage), the sign-off runs as stamped stages, and the top's second
+  merge run 7 to its views), the sign-off runs as stamped stages, and the top's second
   ECO round restarted from the first round's database.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The

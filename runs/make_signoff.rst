@@ -52,6 +52,10 @@ Results
    * - merge, ECO stage (hold round, second round, threshold-voltage swaps)
      - 200 min
      - 0 router violations; ``5_route.odb`` equal to merge run 6c's (SHA-256)
+   * - merge, final stage, final report, views
+     - 15 min
+     - setup +17.4 ps at SS, hold +10.2 ps at FF; netlist, DEF, abstract and slow and fast
+       Liberty views equal to run 6c's (SHA-256)
 
 The bank's final netlist, DEF, abstract and slow Liberty view have the same SHA-256 sums as those
 of bank run 7, which was built at a different thread count and signed off as
@@ -59,11 +63,11 @@ of bank run 7, which was built at a different thread count and signed off as
 in the BGNLIB and BGNSTR records, which hold time stamps. The sign-off (``build/signoff/kve_bank_full``)
 reads setup +44.6 ps, hold +8.5 ps and 49.4 mW, as run 7's did.
 
-Not reached when this record was written: merge's final stage was writing its report, and
-merge's views and sign-off, merge's ECO build for slots 0 to 3, the
+Not reached when this record was written: merge's sign-off (it had started at 23:30), merge's
+ECO build for slots 0 to 3, the
 top's flow, the top with merge's ECO, the sign-off of merge, merge's ECO and both tops, and the
 project's checks. Their stamps are not written, so ``make signoff`` in the same build folder
-resumes at merge's final stage.
+resumes at merge's sign-off and ECO build.
 
 Memory and load
 ---------------

@@ -19,7 +19,7 @@ them (setup +14.8 ps, hold +8.4 ps). The one open check is `ir`, whose pending r
 the command's solver at a hard partition (`make check-ir` stands in and passes). Flat timing and
 the flat clock insertion and skew pass across the hierarchy (590.9 ps and 80.9 ps against 595 and
 100 ps). Still missed are the plan's merge cell count and the bench time. `make signoff` has run
-from a clean checkout as far as merge's final stage: the bank rebuilt there equals run 7 and signs
+from a clean checkout through both partitions' flows: the bank rebuilt there equals run 7 and signs
 off with SIGNOFF PASS (`runs/make_signoff.rst`); the rest resumes from its stamps. The late change to slots 0 to 3 is an ECO on merge (`doc/eco.rst`), which
 signs off with SIGNOFF PASS (`build/signoff/merge_eco4`, recorded); the top with it
 (`build/signoff/top_eco2`, recorded) ends SIGNOFF OPEN as run 15 does, 28 passed and only `ir` open.
@@ -116,9 +116,9 @@ inputs (`signoff.mk`), so a stopped run resumes where it stopped, and the partit
 off while the top is built. Started in a clean clone of 5f45b3e (brought to 766d656, which changes
 two pending rows, before its first sign-off), it rebuilt the bank to GDS with a netlist and DEF
 equal to run 7's and a GDS that differs only in time stamps, and the bank's sign-off
-(`build/signoff/kve_bank_full`) ends SIGNOFF PASS with run 7's recorded figures. Merge's ECO stage gave
-run 6c's routed database byte for byte, and merge was in its final stage when this status was
-written; merge's views and sign-off, both ECO levels, the top and
+(`build/signoff/kve_bank_full`) ends SIGNOFF PASS with run 7's recorded figures. Merge rebuilt there gives
+run 6c's netlist, DEF and views byte for byte, and its sign-off had just started when this status
+was written; merge's sign-off, both ECO levels, the top and
 the checks have not run in it. The top's second ECO round now restarts from the first round's
 kept database (4436c2c). In top run 15's folder both rounds, rerun, gave run 15's routed database
 byte for byte, and the second round run again alone gave it once more. The top's `ir` check was tried again on run 15 with
@@ -171,7 +171,7 @@ Open, each listed in `signoff/pending` or below:
 * The repository's specification still states the frozen eligibility rule; the rule of the late
   change (slots 0 to 3 never eligible) is in `eco/first_tokens.patch`, which the ECO builds apply.
 * `make signoff` (every level from a clean checkout, both ECO levels, the sign-off of each and the
-  project's checks) has run from a clean clone through the bank's sign-off and merge's ECO
-  stage. Merge's views and sign-off, merge's ECO build and sign-off, the top, the top with the ECO,
+  project's checks) has run from a clean clone through the bank's sign-off and merge's views.
+  Merge's sign-off, merge's ECO build and sign-off, the top, the top with the ECO,
   their sign-offs and the checks have not run in it. A later `make signoff` in the same build
   folder resumes from the stamps; the whole run takes about 11 hours at seven threads.
