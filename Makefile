@@ -25,6 +25,11 @@ PARTITION_LEFS = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/$(
 PARTITION_TIMING = $(foreach level,kve_bank kve_merge,$(addprefix $(BUILD)/$(level)/results/$(level),_slow.lib _typical.lib _fast.lib))
 PARTITION_GDS = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/6_final.gds)
 STUBS := $(BUILD)/kve_top/stubs/kve_bank.sv $(BUILD)/kve_top/stubs/kve_merge.sv
+# The top's configuration adds the partitions' slow views to ADDITIONAL_LIBS where they exist, for
+# the stages from the floorplan on. Its synthesis gets the SRAM's view alone: Yosys orders the
+# top's ports by a partition view that it reads, so the netlist would depend on whether the
+# partitions had been built before it.
+synth_overrides_kve_top := ADDITIONAL_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
 .PHONY: all signoff kve_top-stubs ci-flow ci-flow-rejects check-floorplan-rejects
 all: kve_top-final
@@ -49,7 +54,7 @@ define level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-eco2 $(1)-final
 
 $(1)-synth:
-	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1)) do-yosys-canonicalize do-yosys && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
+	$(STAGE) $(BUILD)/$(1)/synth.stamp "$(call orfs,$(1))$(foreach override,$(synth_overrides_$(1)), $(override)) do-yosys-canonicalize do-yosys && cp $(BUILD)/$(1)/results/1_2_yosys.v $(BUILD)/$(1)/results/1_synth.v" \
 	  $(sources_$(1)) $(COMMON) flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc flow/$(1)/synth_*.tcl) $(2)
 
 $(1)-floorplan: $(1)-synth
