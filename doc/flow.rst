@@ -246,12 +246,12 @@ sets the list itself.
 At the top, ``kve_bank`` and ``kve_merge`` are black boxes. Their module headers are copied from
 the RTL with the ports alone (``flow/scripts/port_stub.awk``, into ``build/flow/kve_top/stubs/``),
 because the front end elaborates the body of a black box and would need every module of the
-partition. The top's synthesis therefore needs no partition view and can run before the
-partitions are placed. From the floorplan on, the partitions are the cells of their routed views.
-The top's configuration adds the partitions' slow views to ``ADDITIONAL_LIBS`` where they exist,
-and until the fix below its synthesis read them too whenever they did: Yosys then took the top's
-port order (and that of its gating, ingress and output modules) from the view, with the same cells and nets. The
-netlist therefore depended on whether the partitions had been built first. Top run 15 was
+partition. The top's synthesis therefore needs no partition view and can run before the partitions
+are placed. From the floorplan on, the partitions are the cells of their routed views. The top's
+configuration adds the partitions' slow views to ``ADDITIONAL_LIBS`` where they exist, and before
+commit e02ed3c its synthesis read them too whenever they did: Yosys then took the top's port order
+(and that of its gating, ingress and output modules) from the view, with the same cells and nets.
+The netlist therefore depended on whether the partitions had been built first. Top run 15 was
 synthesized with the views present; ``make signoff`` from a clean clone synthesized the top before
 the partitions were routed and gave the stub order. The top's synthesis now gets the SRAM's view
 alone on its command line (``synth_overrides_kve_top`` in the ``Makefile``). In a scratch clone
