@@ -398,12 +398,43 @@ decided something.
      - kve_merge
      - 766d656, clean clone
      - GDS, after the ECO stage; netlist, DEF and views equal to run 6c's
-     - 0 (+17.4, final report)
+     - 0 (+17.4, sign-off)
      - 0
-     - +10.2 (final report)
+     - +10.2 (sign-off)
      - not read / 0
      - 0
      - not read
+   * - ECO 2 (``make signoff``)
+     - kve_merge
+     - 19f6d4e, clean clone; merge run 7's final database
+     - GDS; routed database, netlist, DEF and views equal to those of the ECO build signed off as
+       ``merge_eco4``
+     - 0 (+17.2, sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - not rerun / not read
+     - 0 after the ECO
+     - 10,312
+   * - 16 (``make signoff``)
+     - kve_top
+     - 19f6d4e, clean clone (synthesized at 359b52c with the same RTL, stub port order)
+     - GDS, after both ECO rounds
+     - 0 (+13.8, sign-off)
+     - 0
+     - 0 (+6.5, sign-off)
+     - not read / 0
+     - 0
+     - 2,421
+   * - 16 ECO (``make signoff``)
+     - kve_top
+     - run 16's database, GDS streamed again with merge's ECO 2
+     - GDS
+     - 0 (+13.8, sign-off)
+     - 0
+     - 0 (+6.5, sign-off)
+     - not read / 0
+     - 0 (run 16's routing)
+     - 2,421
 
 Records:
 
@@ -427,7 +458,8 @@ Records:
   the tree.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
-layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png``.
+layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png`` (run 15)
+and ``kve_top_final_make_signoff.png`` (run 16).
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
 ``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.
@@ -453,9 +485,10 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
 * ``top_run15.rst``: the cause of the flat clock insertion miss, the trials in sta, the clock
   feed at SLVT (run 15) and its sign-off, the flat timing check a corner a session, and the top
   with merge's ECO and its sign-off.
-* ``make_signoff.rst``: ``make signoff`` from a clean checkout (bank run 8 and its sign-off,
-  merge run 7 to its views), the sign-off runs as stamped stages, and the top's second
-  ECO round restarted from the first round's database.
+* ``make_signoff.rst``: ``make signoff`` from a clean checkout to its end (bank run 8, merge run
+  7, merge's ECO 2, top run 16 and 16 ECO, their sign-offs and the checks), the sign-off runs as
+  stamped stages, the top's synthesis that depended on build order, and the top's second ECO
+  round restarted from the first round's database.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

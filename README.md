@@ -18,12 +18,15 @@ with its three clock feed buffers at SLVT (`runs/top_run15.rst`). Its sign-off
 them (setup +14.8 ps, hold +8.4 ps). The one open check is `ir`, whose pending row is a fault of
 the command's solver at a hard partition (`make check-ir` stands in and passes). Flat timing and
 the flat clock insertion and skew pass across the hierarchy (590.9 ps and 80.9 ps against 595 and
-100 ps). Still missed are the plan's merge cell count and the bench time. `make signoff` has run
-from a clean checkout through both partitions' flows: the bank rebuilt there equals run 7 and signs
-off with SIGNOFF PASS (`runs/make_signoff.rst`); the rest resumes from its stamps. The late change to slots 0 to 3 is an ECO on merge (`doc/eco.rst`), which
-signs off with SIGNOFF PASS (`build/signoff/merge_eco4`, recorded); the top with it
-(`build/signoff/top_eco2`, recorded) ends SIGNOFF OPEN as run 15 does, 28 passed and only `ir` open.
-What is closed and open is listed below and in `signoff/pending`.
+100 ps). Still missed are the plan's merge cell count and the bench time. The late change to
+slots 0 to 3 is an ECO on merge (`doc/eco.rst`), which signs off with SIGNOFF PASS
+(`build/signoff/merge_eco4`, recorded); the top with it (`build/signoff/top_eco2`, recorded) ends
+SIGNOFF OPEN as run 15 does, 28 passed and only `ir` open. `make signoff` has run from a clean
+clone to its end (`runs/make_signoff.rst`, commits 5f45b3e to 8717228): bank and merge rebuilt
+there equal runs 7 and 6c and sign off with SIGNOFF PASS, merge's ECO equals the signed-off build
+and signs off with SIGNOFF PASS, and the top, a placement and route of its own (run 16), and the
+top with the ECO end SIGNOFF OPEN with 28 passed and only `ir` open, setup +13.8 ps and hold
++6.5 ps. What is closed and open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit message.
@@ -31,8 +34,9 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci`; the
-latest, on commit 766d656 (the sign-off stages and pending rows of this status), passed all 10
-items in 53 minutes beside two detailed routes, one on e2826dc in about 40 minutes beside a long
+latest, on commit 8717228 (the top's synthesis fix of this status), passed all 10 items in 49
+minutes beside the top's first ECO round and a sign-off run. One on 766d656 passed all 10 in 53
+minutes beside two detailed routes, one on e2826dc in about 40 minutes beside a long
 build, and one on 19796aa in about 50 minutes beside a sign-off run. Earlier clean-clone runs on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later
 commits change only documents and run records. Run numbers are those of `runs/README.rst`, whose records give the reports.
 Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
@@ -54,10 +58,10 @@ made them read every level's parasitics; until then they had timed merge's wires
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`); run 8 of `make signoff` the same (`kve_bank_full`) |
 | merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
-| top routed, setup SS / hold FF | met / met | +14.8 ps / +8.4 ps | run 15 sign-off (`build/signoff/top_s10`) |
+| top routed, setup SS / hold FF | met / met | +14.8 ps / +8.4 ps; run 16 from the clean clone +13.8 ps / +6.5 ps | run 15 sign-off (`build/signoff/top_s10`); run 16 sign-off in `make signoff` (`kve_top_full`) |
 | merge's ECO, setup SS / hold FF | met / met | +17.2 ps / +10.2 ps | merge ECO sign-off (`build/signoff/merge_eco4`) |
 | flat timing | met | func setup +13.7 ps at SS; hold +29.9 ps at SS and +8.4 ps at FF (func and shift), one session a corner: met; the same with merge's ECO | `make check-flat-timing` and `make check-flat-first-tokens` at 2a6247c, top run 15, bank run 7, merge run 6c and its ECO |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 590.9 ps and 80.9 ps: met (run 14: 606.2 ps) | `make check-clock`, same databases |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 590.9 ps and 80.9 ps: met (run 14: 606.2 ps); run 16 589.0 ps and 81.8 ps | `make check-clock`, same databases; run 16 in `make signoff` |
 | SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 19.9%, all 21.9% | `make check-slvt` on top run 15, bank run 7, merge run 6c |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 7 and merge run 6 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
@@ -65,7 +69,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | idle power | at most 15% of full load | 5.7% (5.54 against 96.44 mW of standard cells, typical corner, every level's parasitics) | `make check-power`, top run 15, bank run 7, merge run 6c |
 | IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 15 |
 | DRC | no class of error beyond a stock block's | bank, merge, merge's ECO and top pass | bank run 7, merge run 5 ECO, merge ECO and top run 15 sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each; the bank again in `make signoff`, run 8); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row) | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded |
+| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row). The same five verdicts and counts in `make signoff` from a clean clone | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded; `make signoff` (bank run 8, merge run 7, merge ECO 2, top run 16 and 16 ECO, `build/signoff/NAME_full`) |
 
 ## Using it
 
@@ -111,18 +115,25 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (`runs/make_signoff.rst`): `make signoff` runs each sign-off as a stage stamped on its
-inputs (`signoff.mk`), so a stopped run resumes where it stopped, and the partitions are signed
-off while the top is built. Started in a clean clone of 5f45b3e (brought to 766d656, which changes
-two pending rows, before its first sign-off), it rebuilt the bank to GDS with a netlist and DEF
-equal to run 7's and a GDS that differs only in time stamps, and the bank's sign-off
-(`build/signoff/kve_bank_full`) ends SIGNOFF PASS with run 7's recorded figures. Merge rebuilt there gives
-run 6c's netlist, DEF and views byte for byte, and its sign-off had just started when this status
-was written; merge's sign-off, both ECO levels, the top and
-the checks have not run in it. The top's second ECO round now restarts from the first round's
-kept database (4436c2c). In top run 15's folder both rounds, rerun, gave run 15's routed database
-byte for byte, and the second round run again alone gave it once more. The top's `ir` check was tried again on run 15 with
-signoff 1.6d (`build/signoff/top_ir11`) and reads the same 5.46% at merge's pin column.
+Latest (`runs/make_signoff.rst`): `make signoff` has run from a clean clone to its end. Started
+at 5f45b3e and resumed at 19f6d4e, with the top's synthesis fix (8717228) in place before the
+tops' sign-offs, it rebuilt the bank and merge equal to runs 7 and 6c (SIGNOFF PASS each), merge's
+ECO equal to the build signed off as `merge_eco4` (SIGNOFF PASS, 28 passed), and the top as run
+16, with the top streamed again with the ECO. Both tops end SIGNOFF OPEN with 28 passed and only
+`ir` open, on its `tool:` row (5.46% at merge's pin column, as on run 15): setup +13.8 ps, hold
++6.5 ps, 259.4 mW. The project's checks ran on those databases in `signoff-checks`: scan, flat
+timing, flat clock (589.0 ps and 81.8 ps), SLVT, utilization, four-state reset, IR and both flat
+checks with merge's ECO pass (figures in the record); `check-power` was still running when this
+status was written. The top did not come out as run 15, because its synthesis
+read the partitions' views whenever they existed, and Yosys then ordered the top's ports by them:
+run 15 was synthesized with the views present, the clone before the partitions were routed.
+Synthesis now reads the SRAM's view alone (e02ed3c); in the clone it wrote the same netlist as
+before, so every later stage kept its stamp. Run 16 meets every figure that run 15 meets, within
+2 ps. The sign-offs of the clone read no lock folder (N/A there); the same limit files pass
+`--only lock` in the working tree. The top's `ir` check was tried again on run 15 and run 15 with
+the ECO (`build/signoff/top_ir12`, `top_eco_ir12`): unchanged. Before that, the sign-off runs
+became stamped stages (`signoff.mk`), and the top's second ECO round was made to restart from the
+first round's kept database (4436c2c).
 
 Before that (runs of the flow at commit 6b1cc49 and the sign-off configurations of commit 359b52c,
 recorded in `runs/top_run15.rst`): the top's
@@ -152,7 +163,7 @@ Open, each listed in `signoff/pending` or below:
   of `make signoff`, including those that do not read it.
 * The clock feed swap is made in the hook ahead of the final report, the one step between the
   second ECO round and the final database that reads one file and writes another; the flat
-  insertion keeps 4.1 ps to the limit.
+  insertion keeps 4.1 ps to the limit (run 16: 6.0 ps).
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
@@ -170,8 +181,8 @@ Open, each listed in `signoff/pending` or below:
   listed (see the review table, S3).
 * The repository's specification still states the frozen eligibility rule; the rule of the late
   change (slots 0 to 3 never eligible) is in `eco/first_tokens.patch`, which the ECO builds apply.
-* `make signoff` (every level from a clean checkout, both ECO levels, the sign-off of each and the
-  project's checks) has run from a clean clone through the bank's sign-off and merge's views.
-  Merge's sign-off, merge's ECO build and sign-off, the top, the top with the ECO,
-  their sign-offs and the checks have not run in it. A later `make signoff` in the same build
-  folder resumes from the stamps; the whole run takes about 11 hours at seven threads.
+* `make signoff` has run to its end from a clean clone only as a resumed run: it was stopped
+  once with the build machine, and resumed from its stamps, part of it as two makes side by side
+  on separate targets. The whole takes about 11 hours at seven threads, five of them in merge's
+  route and ECO stage. Its top is run 16, not run 15, whose sign-off is the recorded one
+  (`runs/signoff.csv`); the two meet the same figures within 2 ps.
