@@ -150,7 +150,12 @@ run 8, merge run 7, top run 16, merge's ECO 2), with its output in ``build/signo
    * - ``check-flat-first-tokens`` (flat timing and clock with merge's ECO)
      - PASS, PASS: the same figures
    * - ``check-power``
-     - running when this record was committed
+     - PASS: idle standard-cell power 5.7% of the busy window's (5.52 against 96.42 mW)
+
+The make ended at 06:17 without an error and printed no failed stage. A sign-off stage counts as
+failed only when the command exits with an error, as on SIGNOFF FAIL; SIGNOFF OPEN with only
+pending rows open does not, so ``make signoff`` ends cleanly with both tops open. Their verdict
+lines are printed by the stage and stand in ``build/signoff/NAME_full.log``.
 
 The top's synthesis
 -------------------

@@ -122,9 +122,8 @@ ECO equal to the build signed off as `merge_eco4` (SIGNOFF PASS, 28 passed), and
 16, with the top streamed again with the ECO. Both tops end SIGNOFF OPEN with 28 passed and only
 `ir` open, on its `tool:` row (5.46% at merge's pin column, as on run 15): setup +13.8 ps, hold
 +6.5 ps, 259.4 mW. The project's checks ran on those databases in `signoff-checks`: scan, flat
-timing, flat clock (589.0 ps and 81.8 ps), SLVT, utilization, four-state reset, IR and both flat
-checks with merge's ECO pass (figures in the record); `check-power` was still running when this
-status was written. The top did not come out as run 15, because its synthesis
+timing, flat clock (589.0 ps and 81.8 ps), SLVT, utilization, four-state reset, idle power
+(5.7%), IR and both flat checks with merge's ECO pass (figures in the record). The top did not come out as run 15, because its synthesis
 read the partitions' views whenever they existed, and Yosys then ordered the top's ports by them:
 run 15 was synthesized with the views present, the clone before the partitions were routed.
 Synthesis now reads the SRAM's view alone (e02ed3c); in the clone it wrote the same netlist as
@@ -185,4 +184,7 @@ Open, each listed in `signoff/pending` or below:
   once with the build machine, and resumed from its stamps, part of it as two makes side by side
   on separate targets. The whole takes about 11 hours at seven threads, five of them in merge's
   route and ECO stage. Its top is run 16, not run 15, whose sign-off is the recorded one
-  (`runs/signoff.csv`); the two meet the same figures within 2 ps.
+  (`runs/signoff.csv`); the two meet the same figures within 2 ps. It ends without an error
+  while both tops are SIGNOFF OPEN: a sign-off stage fails only when the command exits with an
+  error, as on SIGNOFF FAIL, so its verdict lines (printed, and in `build/signoff/NAME_full.log`)
+  must be read.
