@@ -138,21 +138,26 @@ endef
 
 $(foreach level,kve_bank kve_merge kve_top,$(eval $(call reports,$(level))))
 
-# Hand-off views of a routed partition: LEF, one Liberty view a corner, netlist, SPEF and SDC.
-# Each Liberty view is written in a session of its own, from constraints without set_driving_cell.
+# Hand-off views of a routed level: LEF, one Liberty view a corner, netlist, SPEF and SDC, beside
+# the final stage's GDS. Each Liberty view is written in a session of its own, from constraints
+# without set_driving_cell. The top's views time the partitions by their own views, each at the
+# same corner, so they also hash those (argument 2), and a partition view taken from another
+# folder is named in the environment (argument 3, KVE_RESULTS_LEVEL=FOLDER). No flow stage reads
+# a view of the top.
 define views
 .PHONY: $(1)-views
 $(1)-views: $(1)-final
 	$(STAGE) $(BUILD)/$(1)/views.stamp "grep -v '^set_driving_cell' $(BUILD)/$(1)/results/6_final.sdc > $(BUILD)/$(1)/results/views.sdc && \
-	  for corner in slow typical fast; do KVE_ROOT=$(CURDIR) KVE_BUILD=$(CURDIR)/$(BUILD) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME) \
+	  for corner in slow typical fast; do KVE_ROOT=$(CURDIR) KVE_BUILD=$(CURDIR)/$(BUILD) KVE_LEVEL=$(1) KVE_CORNER=\$$$$corner FLOW_HOME=$(FLOW_HOME)$(if $(3), $(3)) \
 	    $(OPENROAD) flow/scripts/views.tcl > $(BUILD)/$(1)/logs/views_\$$$$corner.log 2>&1 || exit 1; done && \
 	  cp $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/results/$(1).v && \
 	  cp $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/$(1).spef && \
 	  cp $(BUILD)/$(1)/results/6_final.sdc $(BUILD)/$(1)/results/$(1).sdc" \
-	  $(BUILD)/$(1)/final.stamp flow/scripts/views.tcl flow/scripts/libraries.tcl flow/scripts/clock_budget.tcl
+	  $(BUILD)/$(1)/final.stamp flow/scripts/views.tcl flow/scripts/libraries.tcl flow/scripts/clock_budget.tcl $(2)
 endef
 
 $(foreach level,kve_bank kve_merge,$(eval $(call views,$(level))))
+$(eval $(call views,kve_top,$(PARTITION_TIMING)))
 
 # floorplan and scan targets of a placed level, and a damaged bank database that the check must reject
 define check

@@ -53,3 +53,9 @@ kve_top-first-tokens: kve_top-final kve_merge-first-tokens
 	  cp $(addprefix $(BUILD)/kve_top/results/6_final.,odb def v sdc spef) $(ECO_TOP)/results/ && \
 	  $(eco_top_orfs) ADDITIONAL_GDS='$(ECO_TOP_GDS)' do-gds" \
 	  $(BUILD)/kve_top/final.stamp $(ECO_BUILD)/kve_merge/views.stamp $(ECO_RESULTS)/6_final.gds
+
+# the flow's views recipe on the top with merge's ECO, which times merge by the ECO's views
+ECO_TOP_TIMING := $(addprefix $(BUILD)/kve_bank/results/kve_bank,_slow.lib _typical.lib _fast.lib) \
+  $(addprefix $(ECO_RESULTS)/kve_merge,_slow.lib _typical.lib _fast.lib)
+$(eval $(subst kve_top-final,kve_top-first-tokens,$(subst kve_top-views,kve_top-first-tokens-views,$(subst $(BUILD)/kve_top,$(ECO_TOP),\
+  $(subst KVE_BUILD=$(CURDIR)/$(BUILD),KVE_BUILD=$(CURDIR)/$(ECO_BUILD),$(call views,kve_top,$(ECO_TOP_TIMING),KVE_RESULTS_kve_merge=$(CURDIR)/$(ECO_RESULTS)))))))

@@ -1,5 +1,5 @@
-# Every level to GDS, merge's ECO and the top with it, then the sign-off command on each, and the
-# project's own checks, the flat ones with the frozen merge and with the ECO's. A sign-off run is
+# Every level to GDS, merge's ECO and the top with it, the top's hand-off views with and without the
+# ECO, then the sign-off command on each, and the project's own checks, the flat ones with the frozen merge and with the ECO's. A sign-off run is
 # repeated only when the content of its inputs changed: the level's last flow stage, the committed
 # sources, benches, configurations and constraints, and for a top the runs of its partitions, whose
 # verdict its check of levels reads. A run that ends SIGNOFF FAIL, or stops, records no stamp and
@@ -29,7 +29,7 @@ signoff-checks: kve_top-report kve_top-first-tokens
 	$(MAKE) --no-print-directory -k checks check-flat-first-tokens > $(SIGNOFF_FULL)/checks.log 2>&1 || touch $(SIGNOFF_FULL)/checks.failed
 	@grep '^CHECK ' $(SIGNOFF_FULL)/checks.log || echo 'no check printed a verdict'
 
-signoff: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-checks
+signoff: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-checks kve_top-views kve_top-first-tokens-views
 	@status=0; for name in $(SIGNOFF_NAMES) checks; do \
 	  if [ -e $(SIGNOFF_FULL)/$${name}_full.failed ] || [ -e $(SIGNOFF_FULL)/$$name.failed ]; then echo "$$name failed"; status=1; fi; \
 	done; exit $$status

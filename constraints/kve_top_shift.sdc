@@ -10,6 +10,18 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# The chip divides axi_clk from clk beside its clock tree, and axi_clk may reach its pin from 10 ps
+# before to 25 ps after clk (the interface description, section Clocks). Paths between the clocks
+# carry that window on top of the common uncertainty. A source latency on axi_clk would also widen
+# every axi_clk port budget by the whole window, because OpenSTA removes no common clock path
+# between a port's reference register and the register that the port reaches.
+set axi_clk_early 10
+set axi_clk_late 25
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup [expr {35 + $axi_clk_early}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold [expr {8 + $axi_clk_late}]
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup [expr {35 + $axi_clk_late}]
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold [expr {8 + $axi_clk_early}]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

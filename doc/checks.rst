@@ -254,8 +254,9 @@ corner alone and where the partitions are views; the partitions' registers arriv
 move every port's launch with them. Figures up to top run 14 come from one session with both
 corners, in which the register was chosen at the slow corner for the fast corner's hold too. It reports setup at the slow corner and hold at the
 slow and fast corners, WNS and TNS for each, the three worst paths, and the ten worst paths whose
-start and end lie in different levels or partition copies. The check passes when no WNS is
-negative.
+start and end lie in different levels or partition copies. It also prints the worst path each way
+between ``clk`` and ``axi_clk`` (``clocks`` lines), which carry the arrival window of ``axi_clk``
+from the constraints. The check passes when no WNS is negative.
 
 Its bad input is made by ``tests/checks/buffer_chain.tcl``, which puts forty buffers into
 ``res_valid[0]``, the result valid from bank 0 to merge.

@@ -80,6 +80,15 @@ foreach {side corner} {max slow min slow min fast} {
       break
     }
   }
+
+  # worst path each way between the clocks
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -corner $corner \
+      -group_path_count 1 -endpoint_path_count 1] {
+      puts [format "  clocks   %8.1f ps  %s to %s, %s -> %s" [get_property $path_end slack] $from $to \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
 }
 
 if {[llength $failures]} {

@@ -1,6 +1,6 @@
 # Liberty of one corner (KVE_CORNER slow, typical or fast) for the database already read: the standard
 # cells in all three thresholds, and a view of every macro master, from the kit or from a
-# partition's abstract.
+# partition's abstract, in the flow's results or in the folder that KVE_RESULTS_LEVEL names.
 set corner_tag [dict get {slow SS typical TT fast FF} $::env(KVE_CORNER)]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -17,6 +17,9 @@ foreach lib [[ord::get_db] getLibs] {
     }
     set name [$master getName]
     set abstract $::env(KVE_ROOT)/build/flow/$name/results/${name}_$::env(KVE_CORNER).lib
+    if {[info exists ::env(KVE_RESULTS_$name)]} {
+      set abstract $::env(KVE_RESULTS_$name)/${name}_$::env(KVE_CORNER).lib
+    }
     if {[file exists $library_dir/$name.lib]} {
       read_liberty $library_dir/$name.lib
     } elseif {[file exists $abstract]} {
