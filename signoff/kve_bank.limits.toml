@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 42000
+cells = 21000
 
 [limits]
 ir_drop_pct = 0.5
