@@ -74,12 +74,12 @@
       "+test=stalls +seed=2",
       "+test=tiles1",
       "+test=masked",
-      "+test=extremes",
-      "+test=backtoback",
+      "+test=extremes,carries",
+      "+test=backtoback,ahead",
       "+test=reset_core +seed=3",
       "+test=reset_axi +seed=4",
       "+test=reset_both +seed=5",
-      "+test=axi +seed=6",
+      "+test=axi,many_names +seed=6",
       "+test=wake",
       "+test=newest",
       "+test=workload"

@@ -74,12 +74,12 @@
       "+test=stalls +seed=2 +cases=build/eco/src/tests/cases",
       "+test=tiles1 +cases=build/eco/src/tests/cases",
       "+test=masked +cases=build/eco/src/tests/cases",
-      "+test=extremes +cases=build/eco/src/tests/cases",
-      "+test=backtoback +cases=build/eco/src/tests/cases",
+      "+test=extremes,carries +cases=build/eco/src/tests/cases",
+      "+test=backtoback,ahead +cases=build/eco/src/tests/cases",
       "+test=reset_core +seed=3 +cases=build/eco/src/tests/cases",
       "+test=reset_axi +seed=4 +cases=build/eco/src/tests/cases",
       "+test=reset_both +seed=5 +cases=build/eco/src/tests/cases",
-      "+test=axi +seed=6 +cases=build/eco/src/tests/cases",
+      "+test=axi,many_names +seed=6 +cases=build/eco/src/tests/cases",
       "+test=wake +cases=build/eco/src/tests/cases",
       "+test=newest +cases=build/eco/src/tests/cases",
       "+test=workload +cases=build/eco/src/tests/cases"

@@ -1,5 +1,5 @@
 diff --git a/doc/model.rst b/doc/model.rst
-index c58e418..dbbd144 100644
+index b77bd09..7b5a683 100644
 --- a/doc/model.rst
 +++ b/doc/model.rst
 @@ -26,7 +26,7 @@ which is +0 for a masked key. The names of the step then clear their score sums
@@ -12,10 +12,10 @@ index c58e418..dbbd144 100644
  Cycle timing is not modelled. The model takes the names of a step as applied at that step's
  boundary, which matches a testbench that writes them after the previous eviction list has been
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 1108b6a..d6ec9c8 100644
+index 4d373d2..b820803 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -332,8 +332,9 @@ holds the last 64 names, so a slot named twice takes two entries. It then freeze
+@@ -333,8 +333,9 @@ holds the last 64 names, so a slot named twice takes two entries. It then freeze
  The scan reads the score sums of all 2,048 slots in ascending order, one slot per cycle, and
  feeds each eligible slot to a 32-entry list sorted by score sum and then by slot number. A slot is
  eligible when its index within its bank is below both that bank's frozen key count and
@@ -24,11 +24,11 @@ index 1108b6a..d6ec9c8 100644
 +``32 * TILES``, it is not among the last ``RECENT`` entries of the frozen window, and it is not
 +one of slots 0 to 3, which hold the first tokens of the context. Slots beyond the step's tiles
 +are never listed, because their sums were not updated in the step. The eligibility test is a module of its own beside
- the score SRAMs. When the scan ends, merge emits the list in ascending order on ``evict_``, one
- entry per cycle, with ``evict_last`` on the last entry. An entry whose slot has been named newest
- after the boundary is left out. The list therefore holds at most 32 entries, and a step with no
+ the score SRAMs. When the scan ends, merge emits the list in ascending order on ``evict_`` over
+ 32 cycles, at most one entry per cycle, with ``evict_last`` on the last entry, which leaves in
+ the 32nd cycle. A left-out entry or a shorter list leaves idle cycles between entries. An entry whose slot has
 diff --git a/model/kve_model.py b/model/kve_model.py
-index 0ccd271..d1d6f40 100644
+index 5f0cd16..8d41925 100644
 --- a/model/kve_model.py
 +++ b/model/kve_model.py
 @@ -30,6 +30,7 @@ HEADS = 4
@@ -39,7 +39,7 @@ index 0ccd271..d1d6f40 100644
  TILE_BEATS = 512
  KEY_BEATS = 256
  QUERY_BEATS = 32
-@@ -240,7 +241,7 @@ class Engine:
+@@ -238,7 +239,7 @@ class Engine:
          recent = set(self.window[-config.recent:]) if config.recent else set()
  
          # eviction scan
@@ -74,7 +74,7 @@ index 1f7b65d..c224761 100644
  
  endmodule
 diff --git a/tb/kve_tb.sv b/tb/kve_tb.sv
-index ee613df..7e654bf 100644
+index b13fe57..aab55e7 100644
 --- a/tb/kve_tb.sv
 +++ b/tb/kve_tb.sv
 @@ -13,6 +13,7 @@ module kve_tb;
@@ -85,7 +85,7 @@ index ee613df..7e654bf 100644
    localparam int MAX_NAMES = 1024;
  
    // Clocks and strobes. Inputs change only at a falling edge of clk, and the bench judges
-@@ -466,8 +467,9 @@ module kve_tb;
+@@ -467,8 +468,9 @@ module kve_tb;
      axi_rst_n = 1'b1;
    endtask
  
@@ -96,7 +96,7 @@ index ee613df..7e654bf 100644
    int           step_count = 0;
    logic [31:0]  meta_lines [1];
    logic [31:0]  config_lines [MAX_STEPS * 8];
-@@ -561,7 +563,7 @@ module kve_tb;
+@@ -562,7 +564,7 @@ module kve_tb;
      string folder;
      string files [10];
  
@@ -105,7 +105,7 @@ index ee613df..7e654bf 100644
      files = '{"meta.hex", "config.hex", "newest.hex", "query.hex", "kv0.hex", "kv1.hex", "kv2.hex", "kv3.hex",
                "out.hex", "evict.hex"};
      foreach (files[index]) begin
-@@ -605,7 +607,7 @@ module kve_tb;
+@@ -606,7 +608,7 @@ module kve_tb;
    task automatic preset_config(string name);
      string path;
  
@@ -114,7 +114,7 @@ index ee613df..7e654bf 100644
      if (!readable(path)) begin
        fail($sformatf("vector file %s cannot be read", path));
        finish_run();
-@@ -729,6 +731,14 @@ module kve_tb;
+@@ -731,6 +733,14 @@ module kve_tb;
      if (list_length != count) begin
        fail($sformatf("case %s step %0d eviction list: expected %0d entries, got %0d", case_name, step, count, list_length));
      end
@@ -129,14 +129,14 @@ index ee613df..7e654bf 100644
      mismatch = 0;
      for (int index = 0; index < count && index < list_length && index < LIST_LENGTH; index++) begin
        if (list_got[index] != expected[index] && mismatch < 4) begin
-@@ -1673,6 +1683,7 @@ module kve_tb;
+@@ -1841,6 +1851,7 @@ module kve_tb;
        void'($urandom(seed));
      end
      void'($value$plusargs("test=%s", test_name));
 +    void'($value$plusargs("cases=%s", case_root));
      reset_options();
      note($sformatf("test %s, clk period %0.3f ns, DOT_WIDTH %0d", test_name, period_ns, DOT_WIDTH));
-     case (test_name)
+     begin
 diff --git a/tests/cases/backtoback/evict.hex b/tests/cases/backtoback/evict.hex
 index 1288e6c..7f3e35a 100644
 --- a/tests/cases/backtoback/evict.hex
@@ -345,7 +345,7 @@ index 9f23f0a..6356c94 100644
  213
  018
 diff --git a/tests/unit/merge/kve_merge_unit_tb.sv b/tests/unit/merge/kve_merge_unit_tb.sv
-index fc7b8e0..2b5c8e1 100644
+index db21aa0..872d305 100644
 --- a/tests/unit/merge/kve_merge_unit_tb.sv
 +++ b/tests/unit/merge/kve_merge_unit_tb.sv
 @@ -199,6 +199,10 @@ module kve_merge_unit_tb;

@@ -5,7 +5,7 @@ import random
 import sys
 import time
 
-from numerics import float_to_bf16, quantize
+from numerics import float_to_bf16, fp8_to_float, quantize
 
 from kve_model import (
     BANK_SLOTS,
@@ -28,6 +28,7 @@ CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "te
 FP8_ZERO = 0x00
 FP8_NEGATIVE_ZERO = 0x80
 FP8_EXTREMES = (0x7E, 0xFE, 0x7F, 0xFF)
+FP8_MAX_CODE = 0x7E
 
 fp8_codes = {}
 
@@ -247,6 +248,75 @@ def case_backtoback(case):
         case.add_step(bf16_query(floats), tiles, keys, 8, names, scale)
 
 
+def case_ahead(case):
+    # Both steps' queries go in before any tile, so each step's TILES is written ahead of its rounds.
+    # The seed gives lists without slots 0 to 3, so the case also holds with the first-token change.
+    random_steps(case, [(2, (512,) * BANKS), (1, (512,) * BANKS)], recent=0, name_count=0)
+
+
+def case_many_names(case):
+    # more names than the window holds: the first two are cleared at the boundary and stay eligible
+    keys = (512,) * BANKS
+    floats = case.gaussian_query()
+    case.fill(floats, slots_below(keys, 1))
+    names = case.names(66, slots_below(keys, 1))
+    case.add_step(bf16_query(floats), 1, keys, 64, names, scale=0x3E10)
+
+
+def fp8_sum(x):
+    # FP8 codes, largest first, that add up to x exactly
+    codes = []
+    rest = abs(x)
+    while rest:
+        code = max(code for code in range(1, FP8_MAX_CODE + 1) if fp8_to_float(code) <= rest)
+        codes.append(code | (0x80 if x < 0 else 0))
+        rest -= fp8_to_float(code)
+    return codes
+
+
+# Head h reads only dims 32h to 32h + 7, so a key's four scores are set apart, in log2 units.
+# Slot 4's scores give heads 0 and 1 products that add up to 0x797fffe00 units of 2^-40, whose
+# rounding to FP32 carries through 16 ones of the kept significand into a zero. Slot 6 brings the
+# sum of head 1 to where the corrections of heads 0 and 1 are 0x3df1 and 0x3ddd.
+# Slot 5 is bank 0's head 3 maximum, 15.5 below the step maximum, so the exponent fields of its
+# correction factor and of the reciprocal (111 and 126) add with a carry from bit 3 across bit 4.
+# Bank 1 repeats bank 0, so slot k and 512 + k tie, except that slot 517 is lower on head 3.
+# Slots 0 to 3 hold the maxima of heads 0 to 2 and the largest sums. The list is full without
+# them, with 26 slots of zero sum, so the case also holds with the first-token change.
+CARRY_TOP = (0.0, 0.0, 0.0, -16.0)
+CARRY_ZERO = (-16.0, -16.0, -16.0, -16.0)
+CARRY_SCORES = [
+    [CARRY_TOP] * 4 + [(-1.984375, -12.875, -16.0, -16.0), (-16.0, -16.0, -16.0, 0.5),
+                       (-16.0, -0.671875, -16.0, -16.0)] + [CARRY_ZERO] * 13,
+    [CARRY_TOP] * 4 + [(-1.984375, -12.875, -16.0, -16.0), (-16.0, -16.0, -16.0, 0.375),
+                       (-16.0, -0.671875, -16.0, -16.0)] + [CARRY_ZERO] * 13,
+    [(-16.0, -16.0, -16.0, 16.0), (-16.0, -16.0, -16.0, 6.0)],
+    [],
+]
+
+
+def case_carries(case):
+    keys = tuple(len(scores) for scores in CARRY_SCORES)
+    floats = [[1.0 if 32 * head <= dim < 32 * head + 8 else 0.0 for dim in range(DIMS)]
+              for head in range(HEADS)]
+    case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 1))
+    for bank, rows in enumerate(CARRY_SCORES):
+        for index, scores in enumerate(rows):
+            slot = BANK_SLOTS * bank + index
+            key = case.cache.keys[slot]
+            for head, score in enumerate(scores):
+                codes = fp8_sum(score)
+                key[32 * head:32 * head + 8] = codes + [FP8_ZERO] * (8 - len(codes))
+            case.cache.values[slot][DIMS - 1] = FP8_ZERO
+
+    # Bank 2 holds head 3's step maximum, so its factor is 1, and a key 10 below it. With values
+    # 256 and -2^-6 in dim 127, its partial there is 2^8 - 2^-16, an FP32 significand of all ones.
+    case.cache.values[2 * BANK_SLOTS][DIMS - 1] = fp8(256.0)
+    case.cache.values[2 * BANK_SLOTS + 1][DIMS - 1] = fp8(-2.0 ** -6)
+    case.fill_masked(keys, 1, floats)
+    case.add_step(bf16_query(floats), 1, keys, 0, [], scale=BF16_ONE)
+
+
 def case_extremes(case):
     rng = case.rng
     keys = (64, 64, 64, 64)
@@ -302,6 +372,9 @@ CASES = {
     "backtoback": (case_backtoback, 6606),
     "reset_a": (case_reset, 7707),
     "reset_b": (case_reset, 8808),
+    "ahead": (case_ahead, 9919),
+    "many_names": (case_many_names, 1212),
+    "carries": (case_carries, 2323),
 }
 
 

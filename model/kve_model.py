@@ -160,8 +160,6 @@ class Engine:
         self.pending = []
 
     def name(self, slot):
-        if len(self.pending) >= WINDOW:
-            raise ValueError("more than %d names wait for one boundary" % WINDOW)
         self.pending.append(slot & (SLOTS - 1))
 
     def step(self, config, query_beats, kv_beats):

@@ -309,6 +309,9 @@ module kve_merge (
   logic              name_pop;
   logic [6:0]        names_waiting;
   logic [10:0]       name_slot;
+  logic              name_drop;
+  logic              names_between;
+  logic              listing;
   logic              freeze;
   logic [63:0][10:0] window;
   logic [63:0]       window_mask;
@@ -321,9 +324,12 @@ module kve_merge (
     .request(newest_request),
     .request_slot(newest_slot),
     .acknowledge(sts_newest_ack),
+    .hold(listing),
+    .between(names_between),
     .waiting(names_waiting),
     .head_slot(name_slot),
     .pop(name_pop),
+    .drop(name_drop),
     .freeze(freeze),
     .recent(recent),
     .window(window),
@@ -363,6 +369,8 @@ module kve_merge (
     .names_waiting(names_waiting),
     .name_slot(name_slot),
     .name_pop(name_pop),
+    .name_drop(name_drop),
+    .names_between(names_between),
     .freeze(freeze),
     .scan_slot(scan_slot),
     .candidate_valid(candidate_valid),
@@ -457,6 +465,7 @@ module kve_merge (
     .list_count(sts_list_count),
     .steps(sts_steps),
     .list_done(list_done),
+    .listing(listing),
     .busy(evict_busy)
   );
 

@@ -18,6 +18,7 @@ module kve_merge_evict (
   output logic [5:0]  list_count,
   output logic [7:0]  steps,
   output logic        list_done,
+  output logic        listing,
   output logic        busy
 );
 
@@ -163,6 +164,10 @@ module kve_merge_evict (
   end
 
   assign list_done = finish;
+
+  // Names wait from the first look until the cycle of the last entry. The names held at an
+  // entry's look are then those held when it leaves, and the last entry that leaves is known.
+  assign listing = examining || look_valid || flush || finish;
 
   always_ff @(posedge clk) begin
     if (kept) begin

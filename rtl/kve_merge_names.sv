@@ -5,10 +5,13 @@ module kve_merge_names (
   input  logic              request,
   input  logic [10:0]       request_slot,
   output logic              acknowledge,
+  input  logic              hold,
+  input  logic              between,
 
   output logic [6:0]        waiting,
   output logic [10:0]       head_slot,
   input  logic              pop,
+  output logic              drop,
 
   input  logic              freeze,
   input  logic [6:0]        recent,
@@ -24,9 +27,15 @@ module kve_merge_names (
   logic [63:0]       queue_held;
   logic [5:0]        write_pointer;
   logic [5:0]        read_pointer;
+  logic              full;
   logic              push;
 
-  assign push = request != acknowledge && waiting != 7'd64;
+  // A name that finds the queue full between boundaries replaces the oldest one. The 64 later
+  // names push that one out of the window at the boundary anyway, and its slot's sum is marked
+  // for the scan to clear.
+  assign full = waiting == 7'd64;
+  assign push = request != acknowledge && !hold && (!full || between);
+  assign drop = push && full;
   assign head_slot = queue[read_pointer];
 
   always_ff @(posedge clk) begin
@@ -41,10 +50,10 @@ module kve_merge_names (
         acknowledge <= request;
         write_pointer <= write_pointer + 6'd1;
       end
-      if (pop) begin
+      if (pop || drop) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      waiting <= waiting + (push ? 7'd1 : 7'd0) - (pop ? 7'd1 : 7'd0);
+      waiting <= waiting + (push ? 7'd1 : 7'd0) - (pop || drop ? 7'd1 : 7'd0);
       for (int i = 0; i < 64; i++) begin
         if (push && write_pointer == i[5:0]) begin
           queue_held[i] <= 1'b1;
@@ -100,5 +109,19 @@ module kve_merge_names (
   end
 
   assign check_named = match != '0;
+
+  // assertions only: a state from before the first reset is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // replacement only between boundaries
+  replace_time: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    !(drop && pop))
+    else $error("a waiting name replaced while the boundary takes names");
 
 endmodule

@@ -17,6 +17,8 @@ module kve_merge_scores (
   input  logic [6:0]       names_waiting,
   input  logic [10:0]      name_slot,
   output logic             name_pop,
+  input  logic             name_drop,
+  output logic             names_between,
   output logic             freeze,
 
   output logic [10:0]      scan_slot,
@@ -111,6 +113,16 @@ module kve_merge_scores (
   assign freeze = apply_end;
   assign name_pop = state == APPLY && apply_count != 7'd0 && apply_step == 2'd2;
 
+  // A name replaced between boundaries marks its slot's sum with the sign bit, which a score sum
+  // never has otherwise, and the scan clears the marked sums. The mark starts only with no
+  // increment in flight, its read and write fall in odd cycles, and the even cycle between them
+  // issues no increment, so an increment never reads the word before its mark is written. The
+  // increments carry the marks past the adders.
+  logic        mark_read;
+  logic        mark_wait;
+  logic        mark_write;
+  logic [10:0] mark_slot;
+
   // increments wait in the beat queue, with reads in even and writes in odd cycles
   logic       phase;
   logic [1:0] in_service;
@@ -118,7 +130,7 @@ module kve_merge_scores (
   logic [7:0] incr_word;
   logic [7:0] last_word;
 
-  assign issue = !phase && queue_increment && queue_count > {1'b0, in_service};
+  assign issue = !phase && queue_increment && queue_count > {1'b0, in_service} && !mark_wait;
   assign last_word = step_tiles[4] ? 8'hff : {step_tiles[3:0] - 4'd1, 4'hf};
 
   always_ff @(posedge clk) begin
@@ -155,10 +167,34 @@ module kve_merge_scores (
   assign incr_done = incr_stage[5] && incr_last[5];
   assign incr_pop = incr_stage[3];
 
-  // the shared adder of a bank takes the low half, then the high half
+
+  assign names_between = state == RUN && !phase && !issue && incr_stage == '0 && !mark_read && !mark_wait
+    && !mark_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark_read <= 1'b0;
+      mark_wait <= 1'b0;
+      mark_write <= 1'b0;
+    end else begin
+      mark_read <= name_drop;
+      mark_wait <= mark_read;
+      mark_write <= mark_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (name_drop) begin
+      mark_slot <= name_slot;
+    end
+  end
+
+  // the shared adder of a bank takes the low half, then the high half, and the marks pass around it
   logic [3:0]       read_issued;
   logic [63:0]      word [4];
   logic [3:0][31:0] low_sum;
+  logic [3:0][1:0]  marks;
+  logic [3:0][1:0]  increment_signs;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -178,14 +214,21 @@ module kve_merge_scores (
       if (incr_stage[4]) begin
         low_sum[b] <= sums[b];
       end
+      if (incr_stage[3]) begin
+        marks[b] <= {word[b][63], word[b][31]};
+      end
     end
 
-    assign sum_a[b] = incr_stage[3] ? word[b][63:32] : word[b][31:0];
+    assign sum_a[b] = incr_stage[3] ? {1'b0, word[b][62:32]} : {1'b0, word[b][30:0]};
     assign sum_b[b] = incr_stage[3] ? queue_data[b][63:32] : queue_data[b][31:0];
+    assign increment_signs[b] = {queue_data[b][63], queue_data[b][31]};
   end
 
   // scan reads one word every other cycle, low slot first
   logic        scan_read;
+  logic        scan_write;
+  logic [63:0] scan_word;
+  logic [1:0]  scan_marks;
   logic        scan_valid_1;
   logic        scan_valid_2;
   logic [10:0] slot_2;
@@ -207,10 +250,14 @@ module kve_merge_scores (
     slot_2 <= scan_slot;
   end
 
+  // a marked sum counts as zero and is written back cleared in the odd slot's cycle
+  assign scan_word = word[slot_2[10:9]];
+  assign scan_marks = {scan_word[63], scan_word[31]};
   assign candidate_valid = scan_valid_2;
   assign candidate_slot = slot_2;
-  assign candidate_sum = slot_2[0] ? word[slot_2[10:9]][63:32] : word[slot_2[10:9]][31:0];
+  assign candidate_sum = scan_marks[slot_2[0]] ? 32'd0 : slot_2[0] ? scan_word[63:32] : scan_word[31:0];
   assign candidate_end = scan_valid_2 && slot_2 == 11'd2047;
+  assign scan_write = scan_valid_2 && slot_2[0] && scan_marks != 2'b00;
 
   // port of each score SRAM
   logic [1:0] name_bank;
@@ -226,7 +273,7 @@ module kve_merge_scores (
       score_enable[b] = 1'b0;
       score_write[b] = 1'b0;
       score_address[b] = incr_word;
-      score_write_data[b] = {sums[b], low_sum[b]};
+      score_write_data[b] = {marks[b][1], sums[b][30:0], marks[b][0], low_sum[b][30:0]};
       if (state == CLEAR) begin
         score_enable[b] = 1'b1;
         score_write[b] = 1'b1;
@@ -246,6 +293,16 @@ module kve_merge_scores (
       end else if (scan_read && scan_count[10:9] == b[1:0]) begin
         score_enable[b] = 1'b1;
         score_address[b] = scan_count[8:1];
+      end else if (scan_write && slot_2[10:9] == b[1:0]) begin
+        score_enable[b] = 1'b1;
+        score_write[b] = 1'b1;
+        score_address[b] = slot_2[8:1];
+        score_write_data[b] = {scan_marks[1] ? 32'd0 : word[b][63:32], scan_marks[0] ? 32'd0 : word[b][31:0]};
+      end else if ((mark_read || mark_write) && mark_slot[10:9] == b[1:0]) begin
+        score_enable[b] = 1'b1;
+        score_write[b] = mark_write;
+        score_address[b] = mark_slot[8:1];
+        score_write_data[b] = word[b] | {mark_slot[0], 31'd0, !mark_slot[0], 31'd0};
       end
     end
   end
@@ -265,5 +322,16 @@ module kve_merge_scores (
   increment_time: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(incr_push && state != RUN))
     else $error("increment beat outside the increment window");
+
+  // a score sum keeps its sign bit clear for the marks
+  increment_sign: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    !(issue && increment_signs != '0))
+    else $error("negative increment");
+
+  // the scan's write-back and the marks take cycles that nothing else uses
+  score_port_free: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    !((scan_write || mark_read || mark_write) && (state == CLEAR || incr_stage[5] || issue || apply_read
+    || apply_write || scan_read)) && !(scan_write && (mark_read || mark_write)))
+    else $error("scan write-back or mark meets another score access");
 
 endmodule

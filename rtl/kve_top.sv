@@ -94,6 +94,8 @@ module kve_top
   logic                   slot_free;
   logic                   slot_ready;
   logic [1:0]             read_slot;
+  logic [4:0]             step_tiles;
+  logic [39:0]            step_keys;
   logic                   read_enable;
   logic [5:0]             read_address;
   logic                   write_enable;
@@ -212,10 +214,14 @@ module kve_top
     .query_data(query_data),
     .query_last(query_last),
     .scale(cfg_scale),
+    .tiles(cfg_tiles),
+    .keys(cfg_keys),
     .slot_take(slot_take),
     .slot_free(slot_free),
     .slot_ready(slot_ready),
     .read_slot(read_slot),
+    .step_tiles(step_tiles),
+    .step_keys(step_keys),
     .read_enable(read_enable),
     .write_enable(write_enable),
     .write_address(write_address),
@@ -247,8 +253,8 @@ module kve_top
   kve_round_control u_round (
     .clk(clk),
     .rst_n(local_rst_n),
-    .tiles(cfg_tiles),
-    .keys(cfg_keys),
+    .tiles(step_tiles),
+    .keys(step_keys),
     .bank_keys(bank_keys),
     .bank_values(bank_values),
     .bank_released(bank_released),

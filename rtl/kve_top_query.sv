@@ -9,12 +9,16 @@ module kve_top_query (
   input  logic [255:0] query_data,
   input  logic         query_last,
   input  logic [15:0]  scale,
+  input  logic [4:0]   tiles,
+  input  logic [39:0]  keys,
 
   // step slots
   input  logic         slot_take,
   input  logic         slot_free,
   output logic         slot_ready,
   output logic [1:0]   read_slot,
+  output logic [4:0]   step_tiles,
+  output logic [39:0]  step_keys,
 
   // query SRAM write, in a cycle without a read
   input  logic         read_enable,
@@ -63,6 +67,12 @@ module kve_top_query (
   logic [1:0]           read_slot_q;
   logic                 close;
 
+  // step configuration
+  logic                 first_beat_q;
+  logic [1:0]           take_slot_q;
+  logic [4:0]           slot_tiles [SLOTS];
+  logic [39:0]          slot_keys [SLOTS];
+
   // port handshake
   assign query_ready = ready_q && port_enable;
   assign accept = query_valid && query_ready;
@@ -93,6 +103,25 @@ module kve_top_query (
     end
     if (accept) begin
       beat_last_q <= query_last;
+    end
+  end
+
+  // A host may send up to four steps of queries ahead of the rounds, so TILES and KEYS are taken
+  // with a step's first beat and kept with its slot until its round 0 starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_beat_q <= 1'b1;
+      take_slot_q <= '0;
+    end else if (accept) begin
+      first_beat_q <= query_last;
+      take_slot_q <= take_slot_q + 2'(query_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && first_beat_q) begin
+      slot_tiles[take_slot_q] <= tiles;
+      slot_keys[take_slot_q] <= keys;
     end
   end
 
@@ -172,5 +201,7 @@ module kve_top_query (
 
   assign slot_ready = complete_q != '0;
   assign read_slot = read_slot_q;
+  assign step_tiles = slot_tiles[read_slot_q];
+  assign step_keys = slot_keys[read_slot_q];
 
 endmodule

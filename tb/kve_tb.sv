@@ -200,8 +200,9 @@ module kve_tb;
     .s_axi_rresp(s_axi_rresp)
   );
 
-  // run control
+  // run control; a run may name several tests, each with its own cycle limit
   string test_name = "workload";
+  string current_test = "";
   longint run_limit = 400000;
 
   // The simulator stops at the first $error, so every failure is printed first and one $error closes the run.
@@ -227,7 +228,7 @@ module kve_tb;
 
   always @(posedge clk) begin
     if (cycle == run_limit) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, run_limit));
+      fail($sformatf("watchdog: test %s still running in cycle %0d", current_test, run_limit));
       finish_run();
     end
   end
@@ -634,6 +635,7 @@ module kve_tb;
   int kv_limit [4];
   bit config_preset = 1'b0;
   bit query_after_tiles = 1'b0;
+  bit queries_ahead = 1'b0;
   int query_gate = MAX_STEPS;
   int names_delay = 0;
   int names_skip = 0;
@@ -948,7 +950,9 @@ module kve_tb;
     drivers_running++;
     for (int step = 0; step < case_steps && !stale(generation); step++) begin
       if (step > 0 && config_changed(step)) begin
-        wait_step_done(step - 1, generation);
+        if (!queries_ahead) begin
+          wait_step_done(step - 1, generation);
+        end
         write_step_config(step, generation);
       end else if (step == 0 && !config_preset) begin
         write_step_config(0, generation);
@@ -1124,11 +1128,16 @@ module kve_tb;
   endtask
 
   task automatic reset_options();
+    kv_stall = 0;
+    query_stall = 0;
+    out_stall = 0;
+    axi_stall = 0;
     for (int bank = 0; bank < 4; bank++) begin
       kv_limit[bank] = KV_LINES;
     end
     config_preset = 1'b0;
     query_after_tiles = 1'b0;
+    queries_ahead = 1'b0;
     query_gate = MAX_STEPS;
     names_delay = 0;
     names_skip = 0;
@@ -1344,8 +1353,6 @@ module kve_tb;
     longint read_cycle;
     longint write_cycle;
     longint answer_cycle;
-    longint wait_start;
-    bit blocked;
 
     rw = '{ADDRESS_TILES, ADDRESS_RECENT, ADDRESS_SCALE, ADDRESS_KEYS0, ADDRESS_KEYS0 + 12'd4, ADDRESS_KEYS0 + 12'd8,
            ADDRESS_KEYS0 + 12'd12};
@@ -1440,7 +1447,7 @@ module kve_tb;
       expect_register(rw[index], 32'd7, "after the write that met a read");
     end
 
-    // newest names: read-back, then more names than merge holds
+    // newest names, read back
     // the slots named here hold no key of the case that follows, so they never show in its lists
     write_register(ADDRESS_NEWEST, 32'd100);
     expect_register(ADDRESS_NEWEST, 32'd100, "after naming slot 100");
@@ -1448,37 +1455,6 @@ module kve_tb;
     expect_register(ADDRESS_NEWEST, 32'h00000564, "after a write of byte 1");
     write_register(ADDRESS_NEWEST, 32'h000007ff, 4'b0000);
     expect_register(ADDRESS_NEWEST, 32'h00000564, "after a write with no strobe");
-    for (int index = 3; index < 64; index++) begin
-      write_register(ADDRESS_NEWEST, 32'(100 + index));
-    end
-    fork
-      write_register(ADDRESS_NEWEST, 32'd200);
-    join_none
-    wait_cycles(8);
-    wait_start = cycle;
-    blocked = 1'b1;
-    fork
-      begin
-        write_register(ADDRESS_NEWEST, 32'd201);
-        blocked = 1'b0;
-      end
-    join_none
-    wait_cycles(800);
-    if (!blocked) begin
-      fail($sformatf("the write of a 66th name completed %0d cycles after it was offered, with 64 names waiting in merge",
-                     cycle - wait_start));
-    end
-
-    // the waiting command is taken again after a core reset
-    @(posedge axi_drive);
-    core_reset();
-    wait_start = cycle;
-    while (blocked && cycle < wait_start + 2000) begin
-      @(negedge clk);
-    end
-    if (blocked) begin
-      fail("the waiting names were not taken after the core reset");
-    end
     wait_cycles(20);
     run_case("reset_a", 1);
   endtask
@@ -1664,7 +1640,199 @@ module kve_tb;
     end
   endtask
 
+  // Queries of two steps go in before any tile, with TILES written before each step's first beat,
+  // so neither step's round 0 has started when the next step's TILES is written.
+  task automatic test_ahead();
+    power_on();
+    for (int bank = 0; bank < 4; bank++) begin
+      kv_limit[bank] = 0;
+    end
+    queries_ahead = 1'b1;
+    start_case("ahead");
+
+    // step 1's configuration is first written while step 0's beats are still being taken, and
+    // must not reach step 0, which latched its own with its first beat
+    begin
+      int beats = 0;
+
+      while (beats < 8) begin
+        @(posedge clk);
+        if (query_valid && query_ready) begin
+          beats++;
+        end
+      end
+      @(negedge clk);
+      for (int index = 0; index < 7; index++) begin
+        if (config_word(1, index) != config_word(0, index)) begin
+          write_register(config_address(index), config_word(1, index));
+        end
+      end
+      if (queries_sent != 0) begin
+        fail("step 1's configuration was written after step 0's last beat");
+      end
+    end
+
+    while (queries_sent < case_steps) begin
+      @(negedge clk);
+    end
+    read_status();
+    if (status_value[1] !== 1'b0) begin
+      fail("STATUS shows a step active before any tile was offered");
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      kv_limit[bank] = KV_LINES;
+    end
+    wait_case_done(case_budget());
+  endtask
+
+  // register writes that must complete while merge holds more names than the window
+  localparam int WRITE_BOUND_CYCLES = 4000;
+
+  bit     writes_running = 1'b0;
+  bit     first_answered;
+  bit     second_answered;
+  longint write_taken_cycle;
+  longint write_answer_cycle;
+
+  // the second write is offered once the first is answered, as a master with one write channel does
+  task automatic bounded_writes(logic [11:0] first_address, logic [31:0] first_data, bit pair,
+                                logic [11:0] second_address, logic [31:0] second_data, string what, output bit done);
+    longint start;
+
+    while (writes_running) begin
+      @(negedge clk);
+    end
+    align_axi();
+    start = cycle;
+    first_answered = 1'b0;
+    second_answered = !pair;
+    writes_running = 1'b1;
+    fork
+      begin
+        axi_write_timed(first_address, first_data, 4'hf, first_answered, write_taken_cycle, write_answer_cycle);
+        if (first_answered && pair) begin
+          axi_write_timed(second_address, second_data, 4'hf, second_answered, write_taken_cycle, write_answer_cycle);
+        end
+        writes_running = 1'b0;
+      end
+    join_none
+    while (writes_running && cycle < start + WRITE_BOUND_CYCLES) begin
+      @(negedge clk);
+    end
+    done = first_answered && second_answered;
+    if (!done) begin
+      fail($sformatf("%s: not answered %0d cycles after it was offered (first write answered: %b)", what,
+                     WRITE_BOUND_CYCLES, first_answered));
+    end else if (pair) begin
+      note($sformatf("%s: answered %0d cycles after it was offered", what, write_answer_cycle - start));
+    end
+  endtask
+
+  task automatic bounded_name(int index, output bit done);
+    bounded_writes(ADDRESS_NEWEST, 32'(name_lines[index]), 1'b0, ADDRESS_NEWEST, 32'd0, $sformatf("name %0d", index + 1),
+                   done);
+  endtask
+
+  // 66 names, more than the recent window holds, then a SCALE write behind the last one. Every
+  // write completes, each named slot is cleared at the boundary and the last 64 names form the
+  // window. The second pass resets the axi_clk domain while the 65th name is in transfer to merge.
+  task automatic test_many_names();
+    int names;
+    bit done;
+
+    power_on();
+    load_case("many_names");
+    names = step_name_first[1];
+    for (int index = 0; index < 6; index++) begin
+      write_register(config_address(index), config_word(0, index));
+    end
+    done = 1'b1;
+    for (int index = 0; index < names - 1 && done; index++) begin
+      bounded_name(index, done);
+    end
+    if (done) begin
+      bounded_writes(ADDRESS_NEWEST, 32'(name_lines[names - 1]), 1'b1, ADDRESS_SCALE, config_word(0, 6),
+                     $sformatf("name %0d and the SCALE write behind it", names), done);
+    end
+    if (done) begin
+      config_preset = 1'b1;
+      names_skip = names;
+      run_case("many_names");
+    end
+
+    // axi_rst_n two axi_clk edges after the 65th name was taken, so its command is still in transfer
+    power_on();
+    while (writes_running) begin
+      @(negedge clk);
+    end
+    reset_options();
+    done = 1'b1;
+    for (int index = 0; index < names - 2 && done; index++) begin
+      bounded_name(index, done);
+    end
+    if (done) begin
+      fork
+        axi_write_timed(ADDRESS_NEWEST, 32'(name_lines[names - 2]), 4'hf, first_answered, write_taken_cycle,
+                        write_answer_cycle);
+        begin
+          @(posedge axi_sample);
+          while (!(s_axi_bvalid && s_axi_bready)) begin
+            @(posedge axi_sample);
+          end
+          axi_reset();
+        end
+      join
+      if (!first_answered || axi_reset_edge > write_taken_cycle + 4) begin
+        fail($sformatf("name %0d was taken in cycle %0d and axi_rst_n first sampled in cycle %0d, so it may have left transfer",
+                       names - 1, write_taken_cycle, axi_reset_edge));
+      end
+      bounded_writes(ADDRESS_NEWEST, 32'(name_lines[names - 1]), 1'b1, ADDRESS_SCALE, config_word(0, 6),
+                     $sformatf("name %0d and the SCALE write behind it, after axi_rst_n", names), done);
+    end
+    if (done) begin
+      for (int index = 0; index < 6; index++) begin
+        write_register(config_address(index), config_word(0, index));
+      end
+      config_preset = 1'b1;
+      names_skip = names;
+      run_case("many_names");
+    end
+  endtask
+
   // test selection
+  task automatic run_test(string name);
+    longint limit;
+
+    current_test = name;
+    reset_options();
+    case (name)
+      "workload": limit = 200000;
+      "stalls", "tiles1", "masked", "extremes", "carries", "reset_core", "reset_both": limit = 80000;
+      "backtoback", "wake": limit = 100000;
+      "reset_axi", "axi", "ahead", "many_names": limit = 60000;
+      "newest": limit = 150000;
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        return;
+      end
+    endcase
+    run_limit = cycle + limit;
+    case (name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "tiles1", "masked", "extremes", "carries": test_case(name);
+      "backtoback": test_backtoback();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_both": test_reset_both();
+      "axi": test_axi();
+      "wake": test_wake();
+      "newest": test_newest();
+      "ahead": test_ahead();
+      "many_names": test_many_names();
+    endcase
+  endtask
+
   initial begin
     int seed;
 
@@ -1675,51 +1843,17 @@ module kve_tb;
     void'($value$plusargs("test=%s", test_name));
     reset_options();
     note($sformatf("test %s, clk period %0.3f ns, DOT_WIDTH %0d", test_name, period_ns, DOT_WIDTH));
-    case (test_name)
-      "workload": begin
-        run_limit = 200000;
-        test_workload();
+    begin
+      int first;
+
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          run_test(test_name.substr(first, index - 1));
+          first = index + 1;
+        end
       end
-      "stalls": begin
-        run_limit = 80000;
-        test_stalls();
-      end
-      "tiles1", "masked", "extremes": begin
-        run_limit = 80000;
-        test_case(test_name);
-      end
-      "backtoback": begin
-        run_limit = 100000;
-        test_backtoback();
-      end
-      "reset_core": begin
-        run_limit = 80000;
-        test_reset_core();
-      end
-      "reset_axi": begin
-        run_limit = 60000;
-        test_reset_axi();
-      end
-      "reset_both": begin
-        run_limit = 80000;
-        test_reset_both();
-      end
-      "axi": begin
-        run_limit = 60000;
-        test_axi();
-      end
-      "wake": begin
-        run_limit = 100000;
-        test_wake();
-      end
-      "newest": begin
-        run_limit = 150000;
-        test_newest();
-      end
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-      end
-    endcase
+    end
     finish_run();
   end
 

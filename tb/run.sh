@@ -8,12 +8,12 @@ runs=(
   "+test=stalls +seed=2"
   "+test=tiles1"
   "+test=masked"
-  "+test=extremes"
-  "+test=backtoback"
+  "+test=extremes,carries"
+  "+test=backtoback,ahead"
   "+test=reset_core +seed=3"
   "+test=reset_axi +seed=4"
   "+test=reset_both +seed=5"
-  "+test=axi +seed=6"
+  "+test=axi,many_names +seed=6"
   "+test=wake"
   "+test=newest"
 )
@@ -21,14 +21,26 @@ period_ns=1.176
 build=${TB_BUILD:-build/tb}
 jobs=${TB_JOBS:-2}
 
+# A name picks the listed run of that name. A test that is part of a listed run runs alone with
+# that run's other arguments, and any other name runs alone.
 if [ $# -gt 0 ]; then
   chosen=()
   for test in "$@"; do
+    pick="+test=$test"
     for run in "${runs[@]}"; do
-      case "$run " in
-        "+test=$test "*) chosen+=("$run") ;;
+      tests=${run%% *}
+      tests=${tests#+test=}
+      rest=""
+      [ "$run" = "${run#* }" ] || rest=" ${run#* }"
+      if [ "$tests" = "$test" ]; then
+        pick=$run
+        break
+      fi
+      case ",$tests," in
+        *",$test,"*) pick="+test=$test$rest" ;;
       esac
     done
+    chosen+=("$pick")
   done
   runs=("${chosen[@]}")
 fi

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-build=build/merge_rtl/unit
+build=${UNIT_BUILD:-build/merge_rtl/unit}
 mkdir -p "$build"
 
 # the committed vectors must match their generator
@@ -26,4 +26,5 @@ verilator --binary --timing -j 2 -Wno-fatal --assert --top-module kve_merge_unit
   tests/unit/merge/kve_merge_unit_tb.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 "$build/obj/unit_tb" +period_ns=1.176 | tee "$build/run.log"
-[ "$(tail -n 1 "$build/run.log")" = "BENCH PASS" ]
+# Verilator's closing report follows the verdict
+grep -qx "BENCH PASS" "$build/run.log" && ! grep -q "BENCH FAIL\|%Error" "$build/run.log"
