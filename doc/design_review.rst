@@ -120,9 +120,9 @@ Second review
      - high
      - Names wait for the next step boundary, the scan uses the window frozen at its own boundary,
        and a listed slot that was named after the boundary is left out when the list is emitted.
-       Each entry is checked one or two cycles before it leaves, so a name taken in those cycles
-       is not left out. That window is still open.
-     - ``wake``
+       Merge takes no name while a list leaves, so every entry is checked against the names that
+       it leaves with.
+     - ``wake``, merge's unit bench
    * - S4
      - Contexts that do not fill whole tiles counted empty slots in the softmax and in the eviction
        scan.

@@ -49,8 +49,11 @@ the top from its floorplan. Results are written under ``build/flow/LEVEL/``.
      - final timing at the slow and fast corners from the extracted parasitics,
        ``reports/final_CORNER.txt``
    * - ``make LEVEL-views``
-     - a partition's hand-off views: ``results/LEVEL.lef``, ``LEVEL_slow.lib``,
-       ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, ``LEVEL.v``, ``LEVEL.spef`` and ``LEVEL.sdc``
+     - a level's hand-off views: ``results/LEVEL.lef``, ``LEVEL_slow.lib``,
+       ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, ``LEVEL.v``, ``LEVEL.spef`` and ``LEVEL.sdc``.
+       The top's views time each partition by its own view of the same corner, and
+       ``make kve_top-first-tokens-views`` writes those of the top with merge's ECO. No flow stage
+       reads a view of the top.
    * - ``make LEVEL-timing``
      - placed timing at the slow and fast corners, ``reports/place_CORNER.txt``
    * - ``make LEVEL-check-floorplan``
@@ -107,7 +110,12 @@ in fF.
 
 Both clocks are created on their ports. ``axi_clk`` rises with every other rising edge of ``clk``
 and has no clock group, so the paths between them are timed as synchronous. Every clock carries
-35 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 5% early and
+35 ps of setup and 8 ps of hold uncertainty. At the top, paths between the two clocks also carry
+the arrival window of ``axi_clk`` at its pin (the interface description, section Integration), so
+their uncertainty is 45 ps setup and 33 ps hold from ``clk`` to ``axi_clk``, and 60 ps and 18 ps
+the other way, in both modes. A source latency on ``axi_clk`` would widen every ``axi_clk`` port
+budget by the whole window as well, because OpenSTA removes no common clock path between a port's
+reference register and the register that the port reaches. Cell and net delays are derated by 5% early and
 late. The SRAM and register file views exist only at the typical corner, and their cell delays are
 derated by 10%. ``scan_en`` is held at 0 in func mode and at 1 in shift mode by case analysis.
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF. All port delays count
@@ -178,11 +186,9 @@ buffered M4 to M7 wire at the slow corner, with the layer resistance and capacit
 platform (32 ohm and 0.17 fF per um), which is the longest channel route in the floorplan: the
 normalization return from the middle of merge to bank 0 and bank 3.
 
-The bank's ``kv_`` ports carry 650 ps. The budget dates from an ingress that passed through the
-top without a register, whose 600 ps at the top port were extended by 50 ps for the top's wire
-from the south pins to the bank edge. Since commit a113d46 the top registers each ingress in the
-channel under its bank, so the top's side of these ports is a register and a wire of about 11 um,
-and the 650 ps leave it more than it needs.
+The bank's ``kv_`` ports carry 650 ps. The top passes ``kv_valid`` and ``kv_data`` to the bank
+pins and gates ``kv_ready`` with one gate, so its side of these ports is a combinational budget of
+50 ps each way (600 ps at the top port against 650 ps at the bank).
 
 .. list-table::
    :header-rows: 1

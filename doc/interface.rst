@@ -112,6 +112,31 @@ Query beat ``i`` (0 to 31) of a step carries head ``i % 4``, dimensions ``16*(i 
 ``16*(i % 8)`` to ``16*(i % 8) + 15``. Key and value beats are given in the specification's
 section on buffers and ingress.
 
+Integration
+-----------
+
+``axi_clk`` is ``clk`` divided by two, and each of its rising edges falls on a rising edge of
+``clk``. At the pins, a rising edge of ``axi_clk`` must arrive no more than 10 ps before and no
+more than 25 ps after the matching edge of ``clk``, at every corner. Registers pass data between
+the two clocks without synchronizers (the ``NEWEST`` handshake, the configuration registers and
+``STATUS``), so an arrival outside this window can fail in silicon with no chip-level arc to show
+it. The top's constraints carry the window as uncertainty between the clocks, in both modes.
+
+A divider flop beside the chip's clock tree delivers ``axi_clk`` 79 to 85 ps after ``clk`` at the
+slow corner and 42 to 45 ps after it at the fast corner (``DFFHQNx1`` to ``DFFHQNx3``, LVT, 5 fF),
+which is outside the window. The divider's clock-to-output delay must therefore be balanced, for
+example by a matched delay on ``clk`` from the same leaf. Two ``BUFx4`` in series track the flop
+within 3 to 5 ps across the corners.
+
+The top's timing views assume that both clocks reach their pins with a transition of at most 25,
+20 and 15 ps at the slow, typical and fast corners.
+
+The hand-off views of ``kve_top`` are written by ``make kve_top-views``, and those of the top with
+merge's ECO by ``make kve_top-first-tokens-views``: an abstract (``kve_top.lef``), one Liberty view
+a corner (``kve_top_slow.lib``, ``kve_top_typical.lib``, ``kve_top_fast.lib``), the netlist, the
+parasitics (``kve_top.spef``) and the constraints (``kve_top.sdc``), beside the GDS
+(``6_final.gds``) in the level's results folder.
+
 Partition ports
 ---------------
 
@@ -331,8 +356,9 @@ AXI4-Lite registers
 -------------------
 
 Addresses are byte offsets. Address bits 11 to 2 select a register and bits 1 to 0 are ignored.
-A write applies its byte strobes. Reads of unmapped addresses return 0, and writes to them are
-ignored. Every response is OKAY.
+A write applies its byte strobes. Write data bits above a register's field are ignored, and the
+field is then saturated. Bits outside the fields read as 0. Reads of unmapped addresses return 0,
+and writes to them are ignored. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +376,10 @@ ignored. Every response is OKAY.
    * - 0x004
      - ``STATUS``
      - RO
-     - 0
-     - bit 0 score clear done, bit 1 step active, bits 13 to 8 entries in the last eviction
-       list, bits 23 to 16 steps completed (modulo 256)
+     - 0 after ``rst_n``. ``axi_rst_n`` leaves it unchanged.
+     - bit 0 score clear done, bit 1 step active, from the start of round 0 until every bank has
+       finished the step's correction, bits 13 to 8 entries emitted in the last eviction list,
+       bits 23 to 16 steps completed (modulo 256)
    * - 0x008
      - ``TILES``
      - RW
@@ -382,13 +409,17 @@ ignored. Every response is OKAY.
 The slave takes a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write
 response is waiting. It raises ``s_axi_awready`` and ``s_axi_wready`` together for that cycle, so
 both channels of one write always meet in one cycle. The response follows in the next cycle. A
-read is taken when no read response is waiting, and its data follow in the next cycle. A read
+read is taken when no read response is waiting, and its data follow in the next cycle. A write is
+taken at the earliest in the cycle after the previous write's response has been taken, and a read
+in the cycle after the previous read data have been taken. A read
 and a write to the same register in one cycle return the value from before the write.
 
 A ``NEWEST`` write is taken only when no earlier command is still waiting, so its
 ``s_axi_awready`` stays low until then. A command waits from the cycle in which its write is taken
 until merge holds it and the top has seen merge's acknowledge, at least three cycles of
-``axi_clk``, and longer while merge holds 64 waiting names. The ready outputs are formed in the
+``axi_clk``, and longer while merge's queue of waiting names is full during a step boundary, a
+scan or a list (at most 2,089 cycles of ``clk`` in merge, see the specification's section on the
+step boundary and eviction). The ready outputs are formed in the
 cycle of the request from the port inputs, so the wait compares only address bits 4 to 2. It
 therefore also holds writes to the unmapped aliases of ``NEWEST`` (0x034, 0x054 and so on), which
 are then ignored as usual.
@@ -421,12 +452,19 @@ on clocks and resets).
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-``TILES`` and ``KEYS0`` to ``KEYS3`` are latched for a step when its round 0 starts. ``RECENT``
-and the key counts for eviction are latched by merge at the step boundary. ``SCALE`` applies to
-each query beat in the four cycles after the beat is taken, in which the beat is quantized. A
-write during a step therefore changes nothing in that step's results, except ``SCALE`` for query
-beats of later steps. A ``SCALE`` write meant for a query is completed before its first beat is
-offered.
+``TILES`` and ``KEYS0`` to ``KEYS3`` are latched for a step on the rising edge of ``clk`` that
+takes its first query beat, and are kept with its query slot until its rounds run. A write taken
+on an earlier edge applies to that step, and one taken on the same edge or later applies from the
+next step. A host that waits for the write response before it offers the first beat is always in
+time, also when it sends queries ahead of the steps that compute them. ``RECENT`` and the key
+counts for eviction are latched by merge at the step boundary. Each cycle of the four after a
+query beat is taken quantizes four elements with ``SCALE`` as it stands, so a write taken in the
+three cycles after a beat is taken applies to part of that beat. A ``SCALE`` write meant for a
+query is taken at least four cycles after the previous query's last beat and completed before the
+query's first beat is offered.
+
+A write after a step's configuration is latched changes nothing in that step's output beats.
+``RECENT`` and the key counts written before its boundary apply to its eviction list.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -441,9 +479,19 @@ Requests that meet
    * - newest-slot name while merge updates the score sums
      - the name waits in merge. The slot is cleared and enters the window at the next step
        boundary, after the step's increments.
+   * - newest-slot name that reaches merge in the cycle of the step boundary
+     - the name is applied at that boundary or the next, and either can happen as seen from the
+       host, which does not see the boundary. Merge applies a name that it takes in the cycle of
+       the step's last increment write or later at the next boundary.
    * - newest-slot name during the eviction scan
      - the scan uses the frozen window. If the slot is in the list, it is left out when the list
        is emitted.
+   * - newest-slot name while the eviction list leaves
+     - merge takes the name after the list's last entry. The list is unchanged, and the name
+       applies at the next boundary.
+   * - newest-slot name while 64 names wait
+     - between boundaries the name replaces the oldest waiting name, whose slot is still
+       cleared at the next boundary. During a boundary, a scan or a list it waits for room.
    * - configuration write during a step
      - takes effect as described above
    * - ingress beat offered while a bank stops

@@ -142,6 +142,21 @@ Seeds are fixed in the generator. Every case starts from reset.
      - 4
      - ``TILES`` 3, 1, 2 and 3 with ``SCALE`` changed in step 2. Bank 0 keeps 96 keys while
        ``TILES`` is 1, so its slots 32 to 95 keep their score sums but are not eligible.
+   * - ``ahead``
+     - 2
+     - ``TILES`` 2 and then 1, ``KEYS0`` to ``KEYS3`` 512 and no names. Both queries are sent
+       before any tile, so that each step must keep its own ``TILES``.
+   * - ``many_names``
+     - 1
+     - ``TILES`` 1, ``KEYS0`` to ``KEYS3`` 512, ``RECENT`` 64, ``SCALE`` 0x3E10 and 66 names
+       before the step, more than merge's queue of waiting names holds
+   * - ``carries``
+     - 1
+     - ``TILES`` 1, ``KEYS0`` to ``KEYS3`` 20, 20, 2 and 0, ``SCALE`` 1.0 and no names. Each
+       head's query reads eight dims of its own, so every score is set apart. The scores give
+       an increment whose rounding to FP32 carries across 16 ones, a correction whose factor and
+       reciprocal have exponent fields 111 and 126, and a partial output of 2^8 - 2^-16 that merge
+       scales by 1. Bank 1 repeats bank 0, so their slots tie in the list.
    * - ``reset_a``, ``reset_b``
      - 2 each
      - ``TILES`` 2 with different seeds, for the runs that reset in mid-traffic and start again

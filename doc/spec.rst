@@ -260,8 +260,8 @@ The key buffers ``u_key0`` and ``u_key1`` and the value buffers ``u_val0`` and `
 form a ring of two. Loading alternates between the two buffers of a ring across tiles and steps,
 and so does use. A key buffer is free again when the score phase that read it ends, and a value
 buffer when the value phase that read it ends. The values of tile ``t + 1`` therefore wait, with
-``kv_ready`` low, until the value phase of round ``t + 1`` that reads tile ``t``'s values from
-the same buffer ends.
+``kv_ready`` low, until the value phase of round ``t``, which reads tile ``t - 1``'s values from
+the same buffer, ends.
 
 A bank reports on ``sts_`` whether it holds a loaded key tile and a loaded value tile that no
 round has claimed yet. Round ``r`` may start when every bank holds the keys of tile ``r``
@@ -325,7 +325,8 @@ Step boundary and eviction
 
 The step boundary in merge is the cycle after the last increment of the step has been written.
 At the boundary merge takes, in the order named, every slot that the host has named newest since
-the last boundary. It clears each one's score sum and enters it into the recent window, which
+the last boundary. A name that merge takes in the cycle of the last increment write or later waits
+for the next boundary. It clears each one's score sum and enters it into the recent window, which
 holds the last 64 names, so a slot named twice takes two entries. It then freezes ``RECENT``,
 ``KEYS0`` to ``KEYS3`` and the step's ``TILES`` for the scan.
 
@@ -334,16 +335,29 @@ feeds each eligible slot to a 32-entry list sorted by score sum and then by slot
 eligible when its index within its bank is below both that bank's frozen key count and
 ``32 * TILES``, and it is not among the last ``RECENT`` entries of the frozen window. Slots beyond
 the step's tiles are never listed, because their sums were not updated in the step. The eligibility test is a module of its own beside
-the score SRAMs. When the scan ends, merge emits the list in ascending order on ``evict_``, one
-entry per cycle, with ``evict_last`` on the last entry. An entry whose slot has been named newest
-after the boundary is left out. The list therefore holds at most 32 entries, and a step with no
+the score SRAMs. When the scan ends, merge emits the list in ascending order on ``evict_`` over
+32 cycles, at most one entry per cycle, with ``evict_last`` on the last entry, which leaves in
+the 32nd cycle. A left-out entry or a shorter list leaves idle cycles between entries. An entry whose slot has
+been named newest after the boundary is left out. Merge takes no name from the first look at the
+list until its last entry has left, so the names that decide an entry are those held when the list
+began, and ``evict_last`` is always on the last entry that leaves. A name written meanwhile is
+taken after the last entry, applies at the next boundary and does not change the list. The list
+therefore holds at most 32 entries, and a step with no
 entry to emit emits nothing. The count of the last list is readable in ``STATUS``, and the
 count of completed steps in ``STATUS`` rises by one in the cycle after the last entry, or after
 the scan when the list is empty.
 
-Names that arrive during the scan wait for the next boundary. Merge holds up to 64 waiting names.
-A further name is not acknowledged, and its AXI4-Lite write is not completed, until the next
-boundary makes room.
+Names that arrive during the scan wait for the next boundary. Merge queues up to 64 waiting names.
+A name that finds 64 waiting between boundaries replaces the oldest of them. The slot of the
+replaced name is marked in its score SRAM word by the sign bit of its sum, which a score sum never
+has otherwise, and the next boundary's scan reads a marked sum as zero and writes it back cleared.
+Increments keep the mark. An increment read that would fall in the cycle after a mark's read waits
+two cycles, so that it reads the marked sum, and the step boundary moves with it. The replaced name
+takes no window entry, because the 64 later names fill the window at that boundary, so the result
+is the same as if it had been queued. While the boundary applies its names, during the scan and
+while a list leaves, a name that finds the queue full waits for room. Merge takes every name within
+2,087 cycles of ``clk`` of its arrival at merge's input register, so every ``NEWEST`` write
+completes in bounded time.
 
 Clocks and resets
 -----------------
@@ -393,7 +407,8 @@ that register resets the AXI4-Lite slave and its registers.
      - 4 cycles of ``axi_clk``
      - the AXI4-Lite slave and every register to its reset value. A write that has not been
        answered is lost.
-     - the datapath. A step in progress finishes with the configuration that it latched.
+     - the datapath. A step in progress finishes with the configuration that it latched, and
+       so does a step whose first query beat has been taken before the reset.
 
 While the logic behind a port is in reset, the port accepts nothing. The table gives the
 sequence of a ``rst_n`` pulse of ``L`` cycles. Edge 0 is the first rising edge of ``clk`` that
@@ -434,7 +449,9 @@ taken, because the command is handed to the ``clk`` domain in the cycle after th
 still in transfer.
 
 A ``NEWEST`` command is in transfer from the write until the acknowledge of merge has reached
-the AXI4-Lite registers, at least three cycles of ``axi_clk``. The top withholds this
+the AXI4-Lite registers, at least three cycles of ``axi_clk``. While merge has room and no reset
+acts, merge takes the command on the third rising edge of ``clk`` after the edge that takes its
+write, and otherwise by the 2,089th. The top withholds this
 acknowledge while any stage of the ``rst_n`` pipeline is active. A command in transfer on edge 0
 of a ``rst_n`` pulse is therefore taken again after the reset, because merge's recent window was
 cleared with it. A command acknowledged before edge 0 is lost with the window. When both resets
