@@ -435,6 +435,16 @@ decided something.
      - not read / 0
      - 0 (run 16's routing)
      - 2,421
+   * - 9
+     - kve_bank
+     - eeb5b2b (bank RTL as frozen)
+     - GDS and views, after the ECO stage
+     - 0 (+44.6)
+     - 0
+     - +8.5
+     - not read / 0
+     - 0
+     - 6,140
 
 Records:
 
@@ -457,12 +467,6 @@ Records:
 * ``top_clock_plan.rst``: the causes of the top's clock skew in run 7 and the balancing after
   the tree.
 
-Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
-layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png`` (run 15)
-and ``kve_top_final_make_signoff.png`` (run 16).
-
-Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
-``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.
 * ``top_clock_feed.rst``: the clk feed round merge in trial global routes, the feed in the
   channels, and run 8's overflow at global routing.
 * ``partition_eco.rst``: bank and merge through the ECO stage, the patches that extraction
@@ -489,6 +493,16 @@ Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and sig
   7, merge's ECO 2, top run 16 and 16 ECO, their sign-offs and the checks), the sign-off runs as
   stamped stages, the top's synthesis that depended on build order, and the top's second ECO
   round restarted from the first round's database.
+* ``rtl_mends.rst``: the three RTL mends (names beyond 64, names while a list leaves, the
+  configuration of queries sent ahead) and their tests, the ``axi_clk`` window, the size check on
+  the planned counts, the mutants after the mends, and bank run 9.
+
+Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
+layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png`` (run 15)
+and ``kve_top_final_make_signoff.png`` (run 16).
+
+Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
+``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.
 
 ``signoff.csv`` holds the figures of the runs recorded with ``signoff run ... --record``. The
 command writes it, and it is committed as written.

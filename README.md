@@ -10,23 +10,20 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**, but both partitions are. Bank run 7 gives SIGNOFF PASS in a
-full `signoff run --record` (`build/signoff/bank_s5_record`), and merge run 6c gives SIGNOFF PASS
-in its own (`build/signoff/merge_s7`, setup +17.4 ps, hold +10.2 ps). The top, run 15, is run 14
-with its three clock feed buffers at SLVT (`runs/top_run15.rst`). Its sign-off
-(`build/signoff/top_s10`, recorded) ends SIGNOFF OPEN with 28 checks passed, DRC and LVS among
-them (setup +14.8 ps, hold +8.4 ps). The one open check is `ir`, whose pending row is a fault of
-the command's solver at a hard partition (`make check-ir` stands in and passes). Flat timing and
-the flat clock insertion and skew pass across the hierarchy (590.9 ps and 80.9 ps against 595 and
-100 ps). Still missed are the plan's merge cell count and the bench time. The late change to
-slots 0 to 3 is an ECO on merge (`doc/eco.rst`), which signs off with SIGNOFF PASS
-(`build/signoff/merge_eco4`, recorded); the top with it (`build/signoff/top_eco2`, recorded) ends
-SIGNOFF OPEN as run 15 does, 28 passed and only `ir` open. `make signoff` has run from a clean
-clone to its end (`runs/make_signoff.rst`, commits 5f45b3e to 8717228): bank and merge rebuilt
-there equal runs 7 and 6c and sign off with SIGNOFF PASS, merge's ECO equals the signed-off build
-and signs off with SIGNOFF PASS, and the top, a placement and route of its own (run 16), and the
-top with the ECO end SIGNOFF OPEN with 28 passed and only `ir` open, setup +13.8 ps and hold
-+6.5 ps. What is closed and open is listed below and in `signoff/pending`.
+The design is **not signed off**. The RTL of merge and of the top changed after the last
+complete build (see Status): merge now takes every name that the host writes to `NEWEST` within
+a bounded time and holds names back while an eviction list leaves, and each step keeps the
+`TILES` and `KEYS` that it latched with its first query beat. The top's constraints also carry
+the arrival window of `axi_clk` at its pin, and the Makefile builds the top's hand-off views. The
+sign-offs of the earlier RTL therefore no longer stand, and the levels are being built again. The
+bank, whose RTL did not change, is routed again as run 9 with the figures of run 7 (setup +44.6 ps,
+hold +8.5 ps); merge run 8 and the top follow. The figures in the table below come from the
+builds of the earlier RTL unless a row names a newer run. The last complete build was `make
+signoff` from a clean clone at commit 8717228 (`runs/make_signoff.rst`): bank and merge signed
+off with SIGNOFF PASS, merge's ECO for slots 0 to 3 (`doc/eco.rst`) with SIGNOFF PASS, and the top
+and the top with the ECO ended SIGNOFF OPEN with 28 passed and only `ir` open, a fault of the
+command's solver at a hard partition (`make check-ir` stands in and passes). What is closed and
+open is listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit message.
@@ -34,7 +31,8 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci`; the
-latest, on commit 8717228 (the top's synthesis fix of this status), passed all 10 items in 49
+latest, on commit 4ca6443 (the RTL mends and documents of this status), passed all 10 items in 32
+minutes beside merge run 8's detailed routing. One on 8717228 passed all 10 in 49
 minutes beside the top's first ECO round and a sign-off run. One on 766d656 passed all 10 in 53
 minutes beside two detailed routes, one on e2826dc in about 40 minutes beside a long
 build, and one on 19796aa in about 50 minutes beside a sign-off run. Earlier clean-clone runs on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later
@@ -49,11 +47,12 @@ made them read every level's parasitics; until then they had timed merge's wires
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 164 to 245 s of CPU together (Verilator's count in each run's log, with other jobs on the machine): over (`bench_time` in `signoff/pending`) | bench check of the sign-offs `bank_s5_record`, `top_s10` and `merge_s7` |
-| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 26 and 18 | CI |
-| coverage | 90% of lines and branches at each level | lines 99.8, 99.5, 99.6%; branches 99.5, 98.3, 98.8% (bank, merge, top) | CI |
-| bank cells | the plan's limit 42,000 (the size check's bar: 63,000) | 40,993 logic cells | run 7, sign-off `size` |
-| merge cells | the plan's limit 44,000 (the size check's bar: 66,000) | 64,257 logic cells: over the plan's limit, within the size check's | run 6, sign-off `size` |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 65 to 72 s together by the bench check's note, beside other CI lanes: over (`bench_time` in `signoff/pending`) | bench check of CI on 4ca6443 |
+| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 28 and 18 | CI on 4ca6443 |
+| coverage | 90% of lines and branches at each level | lines 100, 99.5, 99.7%; branches 100, 98.4, 99.0% (bank, merge, top) | CI on 4ca6443 |
+| bank cells | at most 31,500 (1.5 times the 21,000 planned) | 40,993 logic cells: over (`kve_bank:size`); 35,024 at 8 lanes | synthesized netlist of run 9, sign-off `size` (`build/signoff/size13_kve_bank`) |
+| merge cells | at most 33,000 (1.5 times the 22,000 planned) | 64,118 logic cells: over (`kve_merge:size`); merge's ECO 64,135 (`kve_merge_eco:size`) | synthesized netlist of run 8, sign-off `size` (`size13_kve_merge`, `size13_kve_merge_eco`) |
+| top cells | at most 15,000 (1.5 times the 10,000 planned) | 11,944 logic cells, partitions aside: met | synthesized netlist of the mended top, sign-off `size` in a scratch copy with merge's placed views (`size13_kve_top`) |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
 | bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`); run 8 of `make signoff` the same (`kve_bank_full`) |
@@ -91,13 +90,20 @@ Other entry points:
 
 | command | what it does |
 |---|---|
-| `make signoff` | rebuilds every level to GDS, merge's ECO and the top with it, and runs `signoff run` on each and the project's checks (hours; outside CI) |
+| `make signoff` | rebuilds every level to GDS, merge's ECO and the top with it, the top's hand-off views, and runs `signoff run` on each and the project's checks (hours; outside CI) |
 | `make checks`, `make checks-rejects` | the project's own checks, and each on its bad input (see *Kangasala-KVE checks*) |
 | `make kve_merge-first-tokens`, `make kve_top-first-tokens`, `make check-flat-first-tokens` | merge's ECO for slots 0 to 3, the top's GDS with it, and flat timing and clock with it |
-| `make LEVEL-final`, `make LEVEL-views` | the flow of one level to GDS, and a partition's hand-off views |
+| `make LEVEL-final`, `make LEVEL-views` | the flow of one level to GDS, and a level's hand-off views |
+| `make kve_top-first-tokens-views` | the hand-off views of the top with merge's ECO |
 | `tb/run.sh [TEST ...]` | builds the top-level bench with Verilator and runs its runs |
 | `tests/unit/run.sh` | arithmetic unit benches against the bit-exact model |
 | `python3 model/gen_vectors.py --all` | writes the test vectors under `tests/cases/` |
+
+The hand-off views of each level lie in `build/flow/LEVEL/results/` (for the top with merge's ECO,
+`build/eco/kve_top/results/`): the GDS (`6_final.gds`), the abstract (`LEVEL.lef`), one Liberty
+view a corner (`LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`), the netlist
+(`LEVEL.v`), the parasitics (`LEVEL.spef`) and the constraints (`LEVEL.sdc`). The integration
+notes are in the interface description, section Integration.
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before
 building. Every result is rebuilt from the committed files.
@@ -115,7 +121,29 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (`runs/make_signoff.rst`): `make signoff` has run from a clean clone to its end. Started
+Latest (`runs/rtl_mends.rst`): three behaviours of the RTL were mended, each with a test that
+fails on the earlier RTL and passes now.
+
+* More than 64 `NEWEST` names before a step boundary no longer hold every later register write
+  until a step ends. A name that finds 64 waiting between boundaries replaces the oldest, whose
+  slot is marked in its score sum and cleared by the next scan, so every name keeps its effect
+  and merge takes each within 2,087 cycles (merge's names, scores; bench run `many_names`,
+  merge's unit bench).
+* A step whose round 0 has not started no longer takes the next step's `TILES` and `KEYS`: they
+  are latched with the step's first query beat and kept with its query slot (the top's query
+  slots; bench run `ahead`).
+* A slot named newest in the cycles before its eviction entry leaves is no longer listed: merge
+  takes no name while a list leaves (merge's eviction list; merge's unit bench).
+
+The top's constraints now give `axi_clk` an arrival window of 10 ps before to 25 ps after `clk`
+at its pin, as uncertainty between the two clocks in both modes, and the interface description
+states it (section Integration). `make kve_top-views` and `make kve_top-first-tokens-views` write
+the top's hand-off views, which `make signoff` now builds too. The locked limits now give the
+planned cell counts, so the size check bars bank and merge, which are listed as misses. None of
+this is laid out yet: bank run 9 is routed with the figures of run 7, merge run 8 is in the flow,
+and the top, its views and every sign-off wait for them.
+
+Before that (`runs/make_signoff.rst`): `make signoff` has run from a clean clone to its end. Started
 at 5f45b3e and resumed at 19f6d4e, with the top's synthesis fix (8717228) in place before the
 tops' sign-offs, it rebuilt the bank and merge equal to runs 7 and 6c (SIGNOFF PASS each), merge's
 ECO equal to the build signed off as `merge_eco4` (SIGNOFF PASS, 28 passed), and the top as run
@@ -155,6 +183,23 @@ checks for scan shift, the four-state reset, SLVT share, utilization, idle power
 
 Open, each listed in `signoff/pending` or below:
 
+* The RTL mends, the `axi_clk` window and the top's views are not laid out, timed or signed off:
+  merge run 8, the top, merge's ECO on run 8, every sign-off and the project's checks are still
+  to run. The merge ECO's gates (`flow/eco/first_tokens.tcl`) find the eligibility register and
+  the slot nets by function, and have not yet been applied to run 8. The top's views were written
+  only for stand-in designs, never for the real top.
+* The bank and merge exceed the size check's bars (`kve_bank:size`, `kve_merge:size`,
+  `kve_merge_eco:size`): 40,993 and 64,118 logic cells against 31,500 and 33,000. Most of their
+  cells are FP32 and dot-product arithmetic mapped for delay at 1,176 ps. The bank synthesized at
+  8 lanes still has 35,024.
+* Merge marks a replaced name's slot with the sign bit of its score sum, which relies on every
+  increment being non-negative. The specification's formats give that, and an assertion checks it
+  in simulation; no proof covers it.
+* A step's eviction list uses the `KEYS` that hold at its boundary, as the interface description
+  states, so a host that sends queries ahead and writes the next step's `KEYS` before that
+  boundary changes the earlier step's list.
+* The flow's stage script hashes a missing input file as empty after printing an error, rather
+  than failing.
 * The `ir` check of the top (and of the top with merge's ECO) reads 5.46% at merge's supply pin
   column, a fault of its solver at a hard partition (`tool:` rows); `make check-ir` stands in.
 * A sign-off stage hashes every committed file under `rtl`, `tb`, `tests`, `model`, `designs`,
@@ -166,18 +211,13 @@ Open, each listed in `signoff/pending` or below:
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
-* Merge has 64,257 logic cells against the plan's limit of 44,000. The locked limits give that
-  limit as the planned count, so the size check bars at 66,000 and passes (`merge_cells` in
-  `signoff/pending`).
-* The bench takes 164 to 245 s of CPU in `signoff` against 40 s (`bench_time`). A profile of the workload and
+* The bench's 12 runs take 59 to 72 s together in `signoff` against 40 s (`bench_time`). A profile of the workload and
   axi runs put about 95% of the time in the design itself and 69% in the bit-level arithmetic
   functions of the frozen RTL (`prefix_add`, `compress`), which the simulator expands bit by bit;
-  the bench's own code takes about 1%. The workload's two 16-tile steps alone take 30 to 60 s, so
-  the limit cannot be met without recoding that RTL.
+  the bench's own code takes about 1%. With most of the time in those functions, the limit
+  cannot be met without recoding that RTL.
 * The register-transfer code does not elaborate in Icarus (part selects of function results and
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
-* A slot named newest in the one or two cycles before its eviction entry leaves is still
-  listed (see the review table, S3).
 * The repository's specification still states the frozen eligibility rule; the rule of the late
   change (slots 0 to 3 never eligible) is in `eco/first_tokens.patch`, which the ECO builds apply.
 * `make signoff` has run to its end from a clean clone only as a resumed run: it was stopped
