@@ -139,7 +139,14 @@ Bank run 9
 The bank was built from synthesis to its views in a new build folder (``make kve_bank-views
 kve_bank-report THREADS=7``, about one hour). Detailed routing ended with 0 violations, and the
 ECO stage added 18 cells. The final report matches run 7's: setup +44.6 ps at SS, hold +8.5 ps at
-FF, 22.4% SLVT, 6,139.9 um2 of cells.
+FF, 22.4% SLVT, 6,139.9 um2 of cells. Its sign-off at commit f2f3ea3 (``make signoff-kve_bank
+THREADS=7``, ``build/signoff/kve_bank_full``, 16 minutes) ends::
+
+    SIGNOFF OPEN kve_bank (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every check passes except ``size`` (its pending row), with setup +44.6 ps, hold +8.5 ps, 49.4 mW,
+``record`` 21 of 21 against the figures recorded for run 7, and the bench with the new tests
+through the top's runs.
 
 Merge's unit bench found a defect in the first form of the mark: an increment beat that entered
 the queue in the cycle of a replacement or the next was read before the mark was written, and its
@@ -186,5 +193,5 @@ which only adds reads. Merge's four survivors lie in lines older than this chang
 Not run
 -------
 
-Merge run 8 to its end, merge's ECO on it, the top, every sign-off and the project's checks. The
-top's views were written only for stand-in designs.
+Merge run 8 to its end, merge's ECO on it, the top, the sign-offs of merge, its ECO and the tops,
+and the project's checks. The top's views were written only for stand-in designs.

@@ -17,7 +17,8 @@ a bounded time and holds names back while an eviction list leaves, and each step
 the arrival window of `axi_clk` at its pin, and the Makefile builds the top's hand-off views. The
 sign-offs of the earlier RTL therefore no longer stand, and the levels are being built again. The
 bank, whose RTL did not change, is routed again as run 9 with the figures of run 7 (setup +44.6 ps,
-hold +8.5 ps); merge run 8 and the top follow. The figures in the table below come from the
+hold +8.5 ps), and its sign-off (`build/signoff/kve_bank_full`) ends SIGNOFF OPEN with 27 passed,
+open only on `size` against the planned count; merge run 8 and the top follow. The figures in the table below come from the
 builds of the earlier RTL unless a row names a newer run. The last complete build was `make
 signoff` from a clean clone at commit 8717228 (`runs/make_signoff.rst`): bank and merge signed
 off with SIGNOFF PASS, merge's ECO for slots 0 to 3 (`doc/eco.rst`) with SIGNOFF PASS, and the top
@@ -68,7 +69,7 @@ made them read every level's parasitics; until then they had timed merge's wires
 | idle power | at most 15% of full load | 5.7% (5.54 against 96.44 mW of standard cells, typical corner, every level's parasitics) | `make check-power`, top run 15, bank run 7, merge run 6c |
 | IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 15 |
 | DRC | no class of error beyond a stock block's | bank, merge, merge's ECO and top pass | bank run 7, merge run 5 ECO, merge ECO and top run 15 sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank and merge: SIGNOFF PASS (27 pass each); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row). The same five verdicts and counts in `make signoff` from a clean clone | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded; `make signoff` (bank run 8, merge run 7, merge ECO 2, top run 16 and 16 ECO, `build/signoff/NAME_full`) |
+| full `signoff run` | SIGNOFF PASS at every level | bank run 9 at f2f3ea3: SIGNOFF OPEN, 27 passed, open only on `size` (`kve_bank_full`). Earlier RTL and limits: bank and merge: SIGNOFF PASS (27 pass each); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row). The same five verdicts and counts in `make signoff` from a clean clone | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded; `make signoff` (bank run 8, merge run 7, merge ECO 2, top run 16 and 16 ECO, `build/signoff/NAME_full`) |
 
 ## Using it
 
@@ -140,8 +141,8 @@ at its pin, as uncertainty between the two clocks in both modes, and the interfa
 states it (section Integration). `make kve_top-views` and `make kve_top-first-tokens-views` write
 the top's hand-off views, which `make signoff` now builds too. The locked limits now give the
 planned cell counts, so the size check bars bank and merge, which are listed as misses. None of
-this is laid out yet: bank run 9 is routed with the figures of run 7, merge run 8 is in the flow,
-and the top, its views and every sign-off wait for them.
+this is laid out yet: bank run 9 is routed with the figures of run 7 and signs off OPEN only on
+`size`, merge run 8 is in the flow, and the top, its views and the other sign-offs wait for them.
 
 Before that (`runs/make_signoff.rst`): `make signoff` has run from a clean clone to its end. Started
 at 5f45b3e and resumed at 19f6d4e, with the top's synthesis fix (8717228) in place before the
