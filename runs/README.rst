@@ -445,6 +445,16 @@ decided something.
      - not read / 0
      - 0
      - 6,140
+   * - 8
+     - kve_merge
+     - eeb5b2b (mended RTL)
+     - GDS and views, after the ECO stage (hold round, second round, 43 threshold-voltage swaps)
+     - 0 (+22.4)
+     - 0
+     - +10.8
+     - not read / 0
+     - 0
+     - 10,340
 
 Records:
 
@@ -495,10 +505,10 @@ Records:
   round restarted from the first round's database.
 * ``rtl_mends.rst``: the three RTL mends (names beyond 64, names while a list leaves, the
   configuration of queries sent ahead) and their tests, the ``axi_clk`` window, the size check on
-  the planned counts, the mutants after the mends, and bank run 9.
+  the planned counts, the mutants after the mends, bank run 9 and merge run 8.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
-layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png``, ``kve_top_final.png`` (run 15)
+layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 8), ``kve_top_final.png`` (run 15)
 and ``kve_top_final_make_signoff.png`` (run 16).
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with

@@ -190,8 +190,41 @@ are crafted to reach an increment rounding across 16 ones, a correction exponent
 The top's survivors are ``names_between`` above and merge's accumulator read enable stuck at 1,
 which only adds reads. Merge's four survivors lie in lines older than this change.
 
+Merge run 8
+-----------
+
+Merge was built from the mended RTL from synthesis to its views (``make kve_merge-views
+kve_merge-report THREADS=6``, about three and a half hours after the restart). Detailed routing ended with 0
+violations. The ECO stage's hold round added 21 cells and left setup at -33.2 ps at SS, the second
+round repaired 59 endpoints to +0.2 ps, and 43 threshold-voltage swaps brought it to the final
+report's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - merge run 6c (earlier RTL)
+     - merge run 8
+   * - setup at SS (ps)
+     - +17.4
+     - +22.4
+   * - hold at FF (ps)
+     - +10.2
+     - +10.8
+   * - cells / cell area (um2)
+     - not read
+     - 76,208 / 10,339.9
+   * - SLVT share
+     - 21.5%
+     - 21.5%
+
+The views check in ``views.tcl`` first stopped the views stage on the six ``resN_kind`` inputs
+that merge does not read, which have no arc in the model. It now leaves out ports whose net
+reaches no cell, and the stage wrote all three views (822 of 830 ports with arcs, the others
+being those six and the supplies).
+
 Not run
 -------
 
-Merge run 8 to its end, merge's ECO on it, the top, the sign-offs of merge, its ECO and the tops,
-and the project's checks. The top's views were written only for stand-in designs.
+Merge's sign-off, merge's ECO on run 8 and its sign-off, the top, the sign-offs of the tops and the
+project's checks. The ECO build and the top's flow were started at the end of the session. The top's views were written only for stand-in designs.

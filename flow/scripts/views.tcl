@@ -27,7 +27,7 @@ file delete $model
 write_timing_model -library_name ${level}_$corner $model
 
 # Every port that this session times must have an arc in the model. A port that no path reaches,
-# such as one held by case analysis or a constant output, has none.
+# such as one held by case analysis, a constant output or an input that nothing reads, has none.
 set file [open $model]
 set text [read $file]
 close $file
@@ -40,6 +40,10 @@ foreach chunk [lrange [split [string map [list {pin("} \x01] $text] \x01] 1 end]
 }
 set missing {}
 foreach port [get_ports *] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
   set timed 0
   foreach side {slack_max slack_min} {
     set slack [get_property $port $side]

@@ -18,7 +18,9 @@ the arrival window of `axi_clk` at its pin, and the Makefile builds the top's ha
 sign-offs of the earlier RTL therefore no longer stand, and the levels are being built again. The
 bank, whose RTL did not change, is routed again as run 9 with the figures of run 7 (setup +44.6 ps,
 hold +8.5 ps), and its sign-off (`build/signoff/kve_bank_full`) ends SIGNOFF OPEN with 27 passed,
-open only on `size` against the planned count; merge run 8 and the top follow. The figures in the table below come from the
+open only on `size` against the planned count. Merge run 8, from the mended RTL, is routed with
+setup +22.4 ps and hold +10.8 ps and has its views; its sign-off, merge's ECO on it and the top
+follow. The figures in the table below come from the
 builds of the earlier RTL unless a row names a newer run. The last complete build was `make
 signoff` from a clean clone at commit 8717228 (`runs/make_signoff.rst`): bank and merge signed
 off with SIGNOFF PASS, merge's ECO for slots 0 to 3 (`doc/eco.rst`) with SIGNOFF PASS, and the top
@@ -140,9 +142,11 @@ The top's constraints now give `axi_clk` an arrival window of 10 ps before to 25
 at its pin, as uncertainty between the two clocks in both modes, and the interface description
 states it (section Integration). `make kve_top-views` and `make kve_top-first-tokens-views` write
 the top's hand-off views, which `make signoff` now builds too. The locked limits now give the
-planned cell counts, so the size check bars bank and merge, which are listed as misses. None of
-this is laid out yet: bank run 9 is routed with the figures of run 7 and signs off OPEN only on
-`size`, merge run 8 is in the flow, and the top, its views and the other sign-offs wait for them.
+planned cell counts, so the size check bars bank and merge, which are listed as misses. Bank run 9
+is routed with the figures of run 7 and signs off OPEN only on `size`, and merge run 8 is routed
+with the mended RTL (setup +22.4 ps, hold +10.8 ps, `runs/rtl_mends.rst`). The top, its views,
+merge's ECO on run 8 and the other sign-offs are still to run, so the window and the top's mends
+are not yet timed on a routed top.
 
 Before that (`runs/make_signoff.rst`): `make signoff` has run from a clean clone to its end. Started
 at 5f45b3e and resumed at 19f6d4e, with the top's synthesis fix (8717228) in place before the
@@ -184,9 +188,9 @@ checks for scan shift, the four-state reset, SLVT share, utilization, idle power
 
 Open, each listed in `signoff/pending` or below:
 
-* The RTL mends, the `axi_clk` window and the top's views are not laid out, timed or signed off:
-  merge run 8, the top, merge's ECO on run 8, every sign-off and the project's checks are still
-  to run. The merge ECO's gates (`flow/eco/first_tokens.tcl`) find the eligibility register and
+* The RTL mends, the `axi_clk` window and the top's views are not yet laid out at the top, timed
+  or signed off: merge run 8 is routed, but its sign-off, merge's ECO on it, the top, the tops'
+  sign-offs and the project's checks are still to run. The merge ECO's gates (`flow/eco/first_tokens.tcl`) find the eligibility register and
   the slot nets by function, and have not yet been applied to run 8. The top's views were written
   only for stand-in designs, never for the real top.
 * The bank and merge exceed the size check's bars (`kve_bank:size`, `kve_merge:size`,
