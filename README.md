@@ -34,8 +34,9 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci`; the
-latest, on commit 4ca6443 (the RTL mends and documents of this status), passed all 10 items in 32
-minutes beside merge run 8's detailed routing. One on 8717228 passed all 10 in 49
+latest, on commit d7a7288 (this status's last change to the flow's scripts), passed all 10 items
+in 31 minutes beside merge's ECO build and the top's flow. One on 4ca6443 (the RTL mends and
+documents) passed all 10 in 32 minutes beside merge run 8's detailed routing. One on 8717228 passed all 10 in 49
 minutes beside the top's first ECO round and a sign-off run. One on 766d656 passed all 10 in 53
 minutes beside two detailed routes, one on e2826dc in about 40 minutes beside a long
 build, and one on 19796aa in about 50 minutes beside a sign-off run. Earlier clean-clone runs on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later
