@@ -1,12 +1,15 @@
 # Every level to GDS, merge's ECO and the top with it, the top's hand-off views with and without the
-# ECO, then the sign-off command on each, and the project's own checks, the flat ones with the frozen merge and with the ECO's. A sign-off run is
-# repeated only when the content of its inputs changed: the level's last flow stage, the committed
-# sources, benches, configurations and constraints, and for a top the runs of its partitions, whose
-# verdict its check of levels reads. A run that ends SIGNOFF FAIL, or stops, records no stamp and
-# is repeated. The partitions' runs start as soon as their flows end, beside the top's flow.
+# ECO, then the sign-off command on each, and the project's own checks, the flat ones with the
+# frozen merge and with the ECO's. A sign-off run is repeated only when the content of its inputs
+# changed: the level's last flow stage, the committed sources, benches, configurations and
+# constraints, for merge's ECO and the top with it the ECO's patch, and for a top the runs of its
+# partitions, whose verdict its check of levels reads. The flow's scripts reach a sign-off through
+# the stamps of the level's own stages, each of which hashes the scripts that it runs. A run that
+# ends SIGNOFF FAIL, or stops, records no stamp and is repeated. The partitions' runs start as soon
+# as their flows end, beside the top's flow.
 SIGNOFF_FULL := build/signoff
 SIGNOFF_NAMES := kve_bank kve_merge kve_merge_eco kve_top kve_top_eco
-SIGNOFF_SOURCES := $(shell git ls-files rtl tb tests model designs signoff constraints flow eco) doc/spec.rst
+SIGNOFF_SOURCES := $(shell git ls-files rtl tb tests model designs signoff constraints) doc/spec.rst
 
 define signoff_run
 .PHONY: signoff-$(1)
@@ -19,9 +22,9 @@ endef
 
 $(eval $(call signoff_run,kve_bank,kve_bank-report,$(BUILD)/kve_bank/report.stamp))
 $(eval $(call signoff_run,kve_merge,kve_merge-report,$(BUILD)/kve_merge/report.stamp))
-$(eval $(call signoff_run,kve_merge_eco,kve_merge-first-tokens,$(ECO_BUILD)/kve_merge/views.stamp))
+$(eval $(call signoff_run,kve_merge_eco,kve_merge-first-tokens,$(ECO_BUILD)/kve_merge/views.stamp $(ECO_PATCH)))
 $(eval $(call signoff_run,kve_top,kve_top-report signoff-kve_bank signoff-kve_merge,$(BUILD)/kve_top/report.stamp,kve_bank kve_merge))
-$(eval $(call signoff_run,kve_top_eco,kve_top-first-tokens signoff-kve_bank signoff-kve_merge_eco,$(ECO_TOP)/final.stamp,kve_bank kve_merge_eco))
+$(eval $(call signoff_run,kve_top_eco,kve_top-first-tokens signoff-kve_bank signoff-kve_merge_eco,$(ECO_TOP)/final.stamp $(ECO_PATCH),kve_bank kve_merge_eco))
 
 .PHONY: signoff signoff-checks
 signoff-checks: kve_top-report kve_top-first-tokens

@@ -127,11 +127,50 @@ foreach net $touched {
   }
 }
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route -output_drc $reports/5_eco_first_tokens_drc.rpt {*}$route_args
+
+# The router can also stop on a pin of a net that the ECO did not touch, for which it finds no
+# access point (DRT-1231; on merge run 8, a scan enable pin 116 um from the new gates). The signal
+# nets of the cells whose pins it names lose their wires, and the route starts again, at most four
+# times; any other error stops the stage.
+proc route_eco {report route_args} {
+  global block
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt > 4} {
+      error "detailed routing after the ECO stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the block"
+      }
+      set named [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        # the clock tree keeps its wires unless the named pin is on it
+        if {[$net getSigType] ne "CLOCK" || $iterm eq $named} {
+          odb::dbWire_destroy [$net getWire]
+          puts "eco: no access point at $pin, wires of [$net getName] removed (attempt $attempt)"
+        }
+      }
+    }
+  }
+}
+
+route_eco $reports/5_eco_first_tokens_drc.rpt $route_args
 set violations [drt::detailed_route_num_drvs]
 
-# The router can stop on a net it did not touch (a pin without access, DRT-1231). The nets named in
-# its report lose their wires too, and the route is run once more.
+# Violations left on nets that the ECO did not touch: the nets named in the router's report lose
+# their wires too, and the route is run once more.
 set retried 0
 if {$violations > 0} {
   foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $reports/5_eco_first_tokens_drc.rpt]] {
@@ -142,7 +181,7 @@ if {$violations > 0} {
     }
   }
   file rename -force $reports/5_eco_first_tokens_drc.rpt $reports/5_eco_first_tokens_drc_first.rpt
-  detailed_route -output_drc $reports/5_eco_first_tokens_drc.rpt {*}$route_args
+  route_eco $reports/5_eco_first_tokens_drc.rpt $route_args
   set violations [drt::detailed_route_num_drvs]
 }
 if {$violations > 0} {
