@@ -76,6 +76,62 @@ foreach net [$block getNets] {
 }
 puts "eco timing: $moved clock buffers moved beside their register"
 
+# A path from an input port to an output port has only what the two ports' budgets leave of its
+# period inside the top (232 ps on axi_clk, 1,060 ps each side of 2,352). Each cell of such a path
+# with less than 20 ps of setup slack moves to the middle of its two ports, 3 um inside the core,
+# and the legalizer places it; the paths are found again after each move until none is left with
+# a cell still to move. On run 17 the AXI4-Lite write decode from s_axi_awaddr to s_axi_wready and
+# s_axi_awready stood 50 um west of its pins, so its signal crossed that distance twice, and it
+# missed setup by 21.4 ps at the slow corner after the first round.
+set core [$block getCoreArea]
+set port_cells {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set moved_now 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 20 \
+                      -slack_max 20] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    if {![$start is_top_level_port] || ![$end is_top_level_port]} {
+      continue
+    }
+    set ends {}
+    foreach port [list $start $end] {
+      set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+      lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign $ends x0 y0 x1 y1
+    set x [expr {min(max(($x0 + $x1) / 2, [$core xMin] + 3000), [$core xMax] - 3000)}]
+    set y [expr {min(max(($y0 + $y1) / 2, [$core yMin] + 3000), [$core yMax] - 3000)}]
+    set slack [get_property $path_end slack]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[lsearch -exact $port_cells $inst] >= 0} {
+        continue
+      }
+      lappend port_cells $inst
+      incr moved_now
+      puts [format "eco timing: %s (%s to %s, %.1f ps) moves from %s to %d %d" [$inst getName] \
+        [get_full_name $start] [get_full_name $end] $slack [$inst getLocation] $x $y]
+      $inst setLocation $x $y
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          est::estimate_parasitic_net [get_nets [$net getName]]
+        }
+      }
+    }
+  }
+  sta::delays_invalid
+  if {$moved_now == 0} {
+    break
+  }
+}
+puts "eco timing: [llength $port_cells] cells of port to port paths moved"
+
 # Hold at the partitions' inputs is repaired with 6 ps more uncertainty at their clock pins. On run
 # 13c flat timing read the path from kv0_data[24] into bank 0's ingress register 8.7 ps worse than
 # the bank's fast view did, once both had the same clock wires. The setting stays in this session.
