@@ -5,7 +5,9 @@
 # constraints, for merge's ECO and the top with it the ECO's patch, and for a top the runs of its
 # partitions, whose verdict its check of levels reads. The flow's scripts reach a sign-off through
 # the stamps of the level's own stages, each of which hashes the scripts that it runs. A run that
-# ends SIGNOFF FAIL, or stops, records no stamp and is repeated. The partitions' runs start as soon
+# ends SIGNOFF FAIL, or stops, records no stamp and is repeated. With KVE_RECORD set in the
+# environment, each run also writes its figures to runs/signoff.csv (signoff's --record, for a
+# change that moves them; its record check is then not compared), and the stamp is the same. The partitions' runs start as soon
 # as their flows end, beside the top's flow.
 SIGNOFF_FULL := build/signoff
 SIGNOFF_NAMES := kve_bank kve_merge kve_merge_eco kve_top kve_top_eco
@@ -15,7 +17,7 @@ define signoff_run
 .PHONY: signoff-$(1)
 signoff-$(1): $(2)
 	@mkdir -p $(SIGNOFF_FULL) && rm -f $(SIGNOFF_FULL)/$(1)_full.failed
-	$(STAGE) $(SIGNOFF_FULL)/$(1)_full.stamp "signoff run signoff/$(1).toml --out $(SIGNOFF_FULL)/$(1)_full -j $(THREADS) > $(SIGNOFF_FULL)/$(1)_full.log 2>&1" \
+	$(STAGE) $(SIGNOFF_FULL)/$(1)_full.stamp "signoff run signoff/$(1).toml --out $(SIGNOFF_FULL)/$(1)_full -j $(THREADS) \$$$${KVE_RECORD:+--record} > $(SIGNOFF_FULL)/$(1)_full.log 2>&1" \
 	  $(3) $$(wildcard $(foreach partition,$(4),$(SIGNOFF_FULL)/$(partition)_full.stamp)) $(SIGNOFF_SOURCES) || touch $(SIGNOFF_FULL)/$(1)_full.failed
 	@echo "$(1): $$$$(tail -n 1 $(SIGNOFF_FULL)/$(1)_full.log)"
 endef
