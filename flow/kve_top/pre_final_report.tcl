@@ -21,3 +21,98 @@ if {$swapped != 3} {
   error "$swapped clock feed buffers clk_feed_* found, not 3"
 }
 puts "final: $swapped clock feed buffers swapped to BUFx12f_ASAP7_75t_SL"
+
+# Port registers of clk whose clock comes late. The tree's balancing after the tree stage
+# (flow/kve_top/clock_balance.tcl) hangs some leaves on a branch buffer of their own, and on run 17
+# two of them stood 100 um from it at the west edge, beside the query ports: the query beat
+# registers that they clock arrived 68.7 ps after the mean of the port registers at the slow
+# corner in sign-off, against its limit of 5% of the period (58.8 ps), and 74.9 ps in this
+# session. Each port register whose clock arrives more than 50 ps after that mean here has its
+# leaf buffer and the two buffers above it, where they are LVT or RVT, swapped to SLVT cells of the
+# same size, footprint and pins, which change no wire. On run 17 that swapped the three leaves of
+# the query beat registers and the tree node above their branches: 52.1 ps after the mean, with the
+# worst setup and hold slack unchanged (a session on the final database and its parasitics).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_port_clock.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_port_clock.spef
+}
+
+proc port_clock_pins {clock} {
+  set cells {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+      lappend cells [get_full_name [$pin instance]]
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
+                      -endpoint_path_count 1] {
+    set pin [get_property $path_end startpoint]
+    if {![$pin is_top_level_port]} {
+      lappend cells [get_full_name [$pin instance]]
+    }
+  }
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    foreach pin [get_pins -of_objects [get_cells $cell]] {
+      if {[get_property $pin is_register_clock]
+          && [get_full_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc port_clock_driver {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc port_clock_spread {pins} {
+  set sum 0.0
+  set worst 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set worst [expr {max($worst, $arrival)}]
+  }
+  set mean [expr {$sum / [llength $pins]}]
+  return [list $mean [expr {$worst - $mean}]]
+}
+
+set port_pins [port_clock_pins clk]
+if {[llength $port_pins] == 0} {
+  error "no port register of clk found"
+}
+lassign [port_clock_spread $port_pins] mean spread
+set swaps [dict create]
+foreach pin $port_pins {
+  if {[get_property $pin arrival_max_rise] <= $mean + 50.0} {
+    continue
+  }
+  set inst [port_clock_driver $pin]
+  for {set level 0} {$level < 3 && $inst ne "NULL"} {incr level} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      break
+    }
+    if {[regexp {_ASAP7_75t_[LR]$} $master]} {
+      dict set swaps [$inst getName] [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+    }
+    set inst [port_clock_driver [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]]
+  }
+}
+dict for {name master} $swaps {
+  replace_cell $name $master
+}
+lassign [port_clock_spread $port_pins] mean_after spread_after
+puts [format "final: %d port registers of clk, latest %.1f ps after their mean; %d clock buffers swapped to SLVT (%s); latest %.1f ps after" \
+  [llength $port_pins] $spread [dict size $swaps] [join [dict keys $swaps] ", "] $spread_after]
