@@ -46,11 +46,11 @@ check-flat-first-tokens:
 	done; exit $$status
 
 # Static drop of the top with the partitions' power spread over their supply pins, since the
-# sign-off's solver puts an abstract's power on one column of nodes. The partitions' power is the
-# top's sign-off figure on the workload (run 11) and their own drop that of their sign-off (bank
-# run 7, merge run 6), each the worse of VDD and VSS.
-IR_POWER ?= kve_merge 0.05155 kve_bank 0.04941
-IR_INTERNAL ?= kve_merge 0.316 kve_bank 0.403
+# sign-off's solver puts an abstract's power on one column of nodes. The partitions' power (W) on
+# the top's workload and their own drop (%, the worse of VDD and VSS) are those of their sign-off
+# (bank run 9, merge run 8).
+IR_POWER ?= kve_merge 0.05163 kve_bank 0.04941
+IR_INTERNAL ?= kve_merge 0.384 kve_bank 0.403
 check-ir:
 	@$(CHECK_ENV) KVE_IR_POWER='$(IR_POWER)' KVE_IR_INTERNAL='$(IR_INTERNAL)' scripts/check_ir.sh
 

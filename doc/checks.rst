@@ -272,8 +272,8 @@ M6 sink on every crossing of a top M7 strap with a partition's M6 supply strap, 
 partition's power evenly over them, and solves VDD and VSS with the M9 straps as ideal sources.
 The top's own cells take their power from the typical corner at an activity of 0.1, and the
 SRAMs the specification's 4 mW per ``fakeram_256x128`` and 2 mW per other macro. ``IR_POWER``
-gives each partition's power (default: the top's sign-off figures on the workload) and
-``IR_INTERNAL`` its own drop (default: its own sign-off). The check fails when the top's cells
+gives each partition's power and ``IR_INTERNAL`` its own drop (defaults: the partition's own
+sign-off, which runs the top's workload). The check fails when the top's cells
 drop more than 2.5%, or a partition's pins more than 2.5%, or a partition's pins and its own drop
 together more than 3%, the architecture's split of the limit. The M9 straps are ideal, so the
 spreading between bumps is not counted.
