@@ -455,6 +455,26 @@ decided something.
      - not read / 0
      - 0
      - 10,340
+   * - ECO 3
+     - kve_merge
+     - 395b96e; merge run 8's final database
+     - GDS and views, after the ECO (3 cells; one restart of its detailed route after DRT-1231)
+     - 0 (+22.2, sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - not rerun / not read
+     - 0 after the ECO
+     - 10,346
+   * - 17
+     - kve_top
+     - eeb5b2b (mended RTL), flow of 9b4f814
+     - GDS and views, after both ECO rounds (port-to-port cells moved in the second)
+     - 0 (+6.5)
+     - 0
+     - +6.7
+     - not read / 0
+     - 0
+     - 2,732
 
 Records:
 
@@ -506,9 +526,12 @@ Records:
 * ``rtl_mends.rst``: the three RTL mends (names beyond 64, names while a list leaves, the
   configuration of queries sent ahead) and their tests, the ``axi_clk`` window, the size check on
   the planned counts, the mutants after the mends, bank run 9 and merge run 8.
+* ``mended_layout.rst``: merge's ECO on run 8 (ECO 3) and the router's DRT-1231, top run 17 with
+  the port-to-port cells moved in its second ECO round, the top's views, and the sign-offs and
+  checks of the mended RTL.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
-layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 8), ``kve_top_final.png`` (run 15)
+layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 8), ``kve_top_final.png`` (run 17)
 and ``kve_top_final_make_signoff.png`` (run 16).
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with

@@ -36,7 +36,7 @@ kve_merge,power_mw,51.5582
 kve_merge,setup_slack_ns,0.017391
 kve_merge,synth_cells,69931
 kve_merge,timed_endpoints,40122
-kve_merge,wire_length_um,422523
+kve_merge,wire_length_um,431008
 kve_merge_eco,bench_busy_end_ns,34071.1
 kve_merge_eco,bench_busy_start_ns,7578.14
 kve_merge_eco,bench_dot_width,16
@@ -44,18 +44,18 @@ kve_merge_eco,bench_idle_end_ns,90125.7
 kve_merge_eco,bench_idle_start_ns,86597.7
 kve_merge_eco,bench_round_cycles,2048
 kve_merge_eco,bench_step_cycles,35551
-kve_merge_eco,cell_area_um2,10312.1
-kve_merge_eco,core_area_um2,25080.9
-kve_merge_eco,die_area_um2,26927.5
+kve_merge_eco,cell_area_um2,10346.4
+kve_merge_eco,core_area_um2,25053.9
+kve_merge_eco,die_area_um2,26898.9
 kve_merge_eco,excepted_endpoints,80
 kve_merge_eco,exceptions,4
-kve_merge_eco,hold_slack_ns,0.01022
+kve_merge_eco,hold_slack_ns,0.010846
 kve_merge_eco,period_ns,1.176
-kve_merge_eco,power_mw,51.5583
-kve_merge_eco,setup_slack_ns,0.017222
-kve_merge_eco,synth_cells,69568
-kve_merge_eco,timed_endpoints,40122
-kve_merge_eco,wire_length_um,422529
+kve_merge_eco,power_mw,51.6321
+kve_merge_eco,setup_slack_ns,0.022228
+kve_merge_eco,synth_cells,69553
+kve_merge_eco,timed_endpoints,40192
+kve_merge_eco,wire_length_um,431025
 kve_top,array_lane_cycles,32768
 kve_top,bench_busy_end_ns,34071.1
 kve_top,bench_busy_start_ns,7578.14
@@ -64,18 +64,18 @@ kve_top,bench_idle_end_ns,90125.7
 kve_top,bench_idle_start_ns,86597.7
 kve_top,bench_round_cycles,2048
 kve_top,bench_step_cycles,35551
-kve_top,cell_area_um2,2420.85
+kve_top,cell_area_um2,2732.19
 kve_top,core_area_um2,178991
 kve_top,die_area_um2,182892
 kve_top,excepted_endpoints,284
 kve_top,exceptions,4
-kve_top,hold_slack_ns,0.008361
+kve_top,hold_slack_ns,0.006713
 kve_top,period_ns,1.176
-kve_top,power_mw,259.393
-kve_top,setup_slack_ns,0.014813
-kve_top,synth_cells,12385
-kve_top,timed_endpoints,14818
-kve_top,wire_length_um,407842
+kve_top,power_mw,260.666
+kve_top,setup_slack_ns,0.006508
+kve_top,synth_cells,13284
+kve_top,timed_endpoints,15550
+kve_top,wire_length_um,427352
 kve_top_eco,array_lane_cycles,32768
 kve_top_eco,bench_busy_end_ns,34071.1
 kve_top_eco,bench_busy_start_ns,7578.14
@@ -84,15 +84,15 @@ kve_top_eco,bench_idle_end_ns,90125.7
 kve_top_eco,bench_idle_start_ns,86597.7
 kve_top_eco,bench_round_cycles,2048
 kve_top_eco,bench_step_cycles,35551
-kve_top_eco,cell_area_um2,2420.85
+kve_top_eco,cell_area_um2,2732.19
 kve_top_eco,core_area_um2,178991
 kve_top_eco,die_area_um2,182892
 kve_top_eco,excepted_endpoints,284
 kve_top_eco,exceptions,4
-kve_top_eco,hold_slack_ns,0.008361
+kve_top_eco,hold_slack_ns,0.006713
 kve_top_eco,period_ns,1.176
-kve_top_eco,power_mw,259.393
-kve_top_eco,setup_slack_ns,0.014813
-kve_top_eco,synth_cells,12385
-kve_top_eco,timed_endpoints,14818
-kve_top_eco,wire_length_um,407842
+kve_top_eco,power_mw,260.666
+kve_top_eco,setup_slack_ns,0.006508
+kve_top_eco,synth_cells,13284
+kve_top_eco,timed_endpoints,15550
+kve_top_eco,wire_length_um,427352

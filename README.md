@@ -10,69 +10,62 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. The RTL of merge and of the top changed after the last
-complete build (see Status): merge now takes every name that the host writes to `NEWEST` within
-a bounded time and holds names back while an eviction list leaves, and each step keeps the
-`TILES` and `KEYS` that it latched with its first query beat. The top's constraints also carry
-the arrival window of `axi_clk` at its pin, and the Makefile builds the top's hand-off views. The
-sign-offs of the earlier RTL therefore no longer stand, and the levels are being built again. The
-bank, whose RTL did not change, is routed again as run 9 with the figures of run 7 (setup +44.6 ps,
-hold +8.5 ps), and its sign-off (`build/signoff/kve_bank_full`) ends SIGNOFF OPEN with 27 passed,
-open only on `size` against the planned count. Merge run 8, from the mended RTL, is routed with
-setup +22.4 ps and hold +10.8 ps and has its views; its sign-off, merge's ECO on it and the top
-follow. The figures in the table below come from the
-builds of the earlier RTL unless a row names a newer run. The last complete build was `make
-signoff` from a clean clone at commit 8717228 (`runs/make_signoff.rst`): bank and merge signed
-off with SIGNOFF PASS, merge's ECO for slots 0 to 3 (`doc/eco.rst`) with SIGNOFF PASS, and the top
-and the top with the ECO ended SIGNOFF OPEN with 28 passed and only `ir` open, a fault of the
-command's solver at a hard partition (`make check-ir` stands in and passes). What is closed and
-open is listed below and in `signoff/pending`.
+The design is **not signed off**. Every level is built from the RTL as mended after the first
+full pass (see Status): bank run 9 (its RTL unchanged), merge run 8, merge's ECO for slots 0 to 3
+on it (`doc/eco.rst`), and the top as run 17, whose constraints carry the arrival window of
+`axi_clk` at its pin; the Makefile builds the top's hand-off views, which were written for run 17.
+Bank, merge and merge's ECO end SIGNOFF OPEN, each open only on `size` against the specification's
+planned cell counts (`signoff/pending`), with every other check passed. Top run 17 and the top with
+merge's ECO end SIGNOFF FAIL on one item of `clocks`: the port registers' clock arrivals spread
+68.7 ps above their mean at the slow corner, against 58.8 ps, at 24 query beat registers that two
+clock leaves reach over 100 um of wire; `ir` (its `tool:` row) and `levels` (the partitions' open
+`size`) stay open, and every other check passes (`runs/mended_layout.rst`). The final stage now swaps those leaves' clock path to SLVT
+(d3a9311); run 17's final stage was run again with it as run 17b, which had not finished its
+sign-off when this was written. The figures in the
+table below name their runs; the earlier RTL's complete build was `make signoff` from a clean
+clone at commit 8717228 (`runs/make_signoff.rst`). What is closed and open is listed below and in
+`signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit message.
 
 ## Targets and measured results
 
-The figures come from the runs named in the table. "CI" is a clean-clone run of `make ci`; the
-latest, on commit d7a7288 (this status's last change to the flow's scripts), passed all 10 items
-in 31 minutes beside merge's ECO build and the top's flow. One on 4ca6443 (the RTL mends and
-documents) passed all 10 in 32 minutes beside merge run 8's detailed routing. One on 8717228 passed all 10 in 49
-minutes beside the top's first ECO round and a sign-off run. One on 766d656 passed all 10 in 53
-minutes beside two detailed routes, one on e2826dc in about 40 minutes beside a long
-build, and one on 19796aa in about 50 minutes beside a sign-off run. Earlier clean-clone runs on 8c72576 and cbc9d76 passed all 10 in 27 and 37 minutes. Later
-commits change only documents and run records. Run numbers are those of `runs/README.rst`, whose records give the reports.
-Bank run 7 and merge run 6 are built from the frozen RTL with the flow of commit f044fe6. Top run 7 reads partition views of
-RTL older than the freeze (bank a113d46, merge 1e0e55c), which changed only assertion guards and
-the packing of one bank register array. The flat checks were rerun after commit 4ea977b, which
-made them read every level's parasitics; until then they had timed merge's wires alone.
+The figures come from the runs named in the table (run numbers of `runs/README.rst`, whose
+records give the reports). Bank run 9, merge run 8, merge's ECO 3 and top run 17 are the mended
+RTL (eeb5b2b) with the flow of commit 50c2808, run through sign-off as stages of `make signoff`
+(`build/signoff/NAME_full`). "CI" is a clean-clone run of `make ci`; the latest, on commit
+d7a7288, passed all 10 items in 31 minutes beside merge's ECO build and the top's flow, and one on
+4ca6443 (the RTL mends) passed all 10 in 32 minutes. Older rows name older runs: bank run 7 and
+merge run 6c are the frozen RTL with the flow of f044fe6, top runs 15 and 16 the frozen RTL, and
+the flat checks of those rows read every level's parasitics (after 4ea977b).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 65 to 72 s together by the bench check's note, beside other CI lanes: over (`bench_time` in `signoff/pending`) | bench check of CI on 4ca6443 |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 63 to 69 s together by the bench check's note, beside other runs: over (`bench_time` in `signoff/pending`) | sign-offs of bank run 9, merge run 8 and top run 17 |
 | mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 28 and 18 | CI on 4ca6443 |
 | coverage | 90% of lines and branches at each level | lines 100, 99.5, 99.7%; branches 100, 98.4, 99.0% (bank, merge, top) | CI on 4ca6443 |
 | bank cells | at most 31,500 (1.5 times the 21,000 planned) | 40,993 logic cells: over (`kve_bank:size`); 35,024 at 8 lanes | synthesized netlist of run 9, sign-off `size` (`build/signoff/size13_kve_bank`) |
 | merge cells | at most 33,000 (1.5 times the 22,000 planned) | 64,118 logic cells: over (`kve_merge:size`); merge's ECO 64,135 (`kve_merge_eco:size`) | synthesized netlist of run 8, sign-off `size` (`size13_kve_merge`, `size13_kve_merge_eco`) |
-| top cells | at most 15,000 (1.5 times the 10,000 planned) | 11,944 logic cells, partitions aside: met | synthesized netlist of the mended top, sign-off `size` in a scratch copy with merge's placed views (`size13_kve_top`) |
+| top cells | at most 15,000 (1.5 times the 10,000 planned) | 11,944 logic cells, partitions aside: met | top run 17's sign-off, `size` |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
-| bank routed, setup SS / hold FF | met / met | +40.0 ps / +3.0 ps (the ECO stage's report) | run 7 |
-| bank after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 7 sign-off (`build/signoff/bank_s5_record`); run 8 of `make signoff` the same (`kve_bank_full`) |
-| merge after the ECO stage, setup SS / hold FF | met / met | +17.4 ps / +10.2 ps | run 6c sign-off (`build/signoff/merge_s7`) |
-| top routed, setup SS / hold FF | met / met | +14.8 ps / +8.4 ps; run 16 from the clean clone +13.8 ps / +6.5 ps | run 15 sign-off (`build/signoff/top_s10`); run 16 sign-off in `make signoff` (`kve_top_full`) |
-| merge's ECO, setup SS / hold FF | met / met | +17.2 ps / +10.2 ps | merge ECO sign-off (`build/signoff/merge_eco4`) |
-| flat timing | met | func setup +13.7 ps at SS; hold +29.9 ps at SS and +8.4 ps at FF (func and shift), one session a corner: met; the same with merge's ECO | `make check-flat-timing` and `make check-flat-first-tokens` at 2a6247c, top run 15, bank run 7, merge run 6c and its ECO |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 590.9 ps and 80.9 ps: met (run 14: 606.2 ps); run 16 589.0 ps and 81.8 ps | `make check-clock`, same databases; run 16 in `make signoff` |
-| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 19.9%, all 21.9% | `make check-slvt` on top run 15, bank run 7, merge run 6c |
-| utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 7 and merge run 6 |
-| scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 240 flops, all shift | `make check-scan`, placed and routed databases |
-| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 15, bank run 7, merge run 6c |
-| idle power | at most 15% of full load | 5.7% (5.54 against 96.44 mW of standard cells, typical corner, every level's parasitics) | `make check-power`, top run 15, bank run 7, merge run 6c |
-| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.32% (their sign-off); top 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 7, merge run 6c, top run 15 |
-| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO and top pass | bank run 7, merge run 5 ECO, merge ECO and top run 15 sign-off |
-| full `signoff run` | SIGNOFF PASS at every level | bank run 9 at f2f3ea3: SIGNOFF OPEN, 27 passed, open only on `size` (`kve_bank_full`). Earlier RTL and limits: bank and merge: SIGNOFF PASS (27 pass each); merge's ECO: SIGNOFF PASS (28 pass); top SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row); top with merge's ECO SIGNOFF OPEN with 28 passed, open only on ir (a `tool:` row). The same five verdicts and counts in `make signoff` from a clean clone | bank run 7, merge run 6c, merge ECO (`merge_eco4`), top run 15 (`top_s10`), top with the ECO (`top_eco2`), all recorded; `make signoff` (bank run 8, merge run 7, merge ECO 2, top run 16 and 16 ECO, `build/signoff/NAME_full`) |
+| bank routed, after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 9 sign-off (`kve_bank_full`), as run 7 |
+| merge routed, after the ECO stage, setup SS / hold FF | met / met | +22.4 ps / +10.8 ps | run 8 sign-off (`kve_merge_full`) |
+| top routed, setup SS / hold FF | met / met | +6.5 ps / +6.7 ps; runs 15 and 16 (earlier RTL) +14.8 / +8.4 and +13.8 / +6.5 ps | run 17 sign-off before the final-stage swap (`build/signoff/top17_preswap`) |
+| merge's ECO, setup SS / hold FF | met / met | +22.2 ps / +10.8 ps | ECO 3 sign-off (`kve_merge_eco_full`) |
+| flat timing | met | runs 15 and 16: func setup +13.7 ps at SS; hold +29.9 ps at SS and +8.4 ps at FF (func and shift), one session a corner: met; the same with merge's ECO. Not yet run on run 17 | `make check-flat-timing` and `make check-flat-first-tokens` at 2a6247c, top run 15, bank run 7, merge run 6c and its ECO |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | run 15: 590.9 ps and 80.9 ps: met (run 14: 606.2 ps); run 16 589.0 ps and 81.8 ps. Not yet run on run 17 | `make check-clock`, same databases; run 16 in `make signoff` |
+| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 17.6%, all 21.7% | `make check-slvt` on bank run 9, merge run 8, top run 17 |
+| utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 9 and merge run 8 |
+| scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 241 flops, all shift | `make check-scan`, final databases of bank run 9, merge run 8, top run 17 |
+| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 17, bank run 9, merge run 8 |
+| idle power | at most 15% of full load | 5.7% (5.54 against 96.44 mW of standard cells, typical corner, every level's parasitics). Not yet run on run 17 | `make check-power`, top run 15, bank run 7, merge run 6c |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.38% (run 9 and run 8 sign-offs); top on run 15: 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`). Not yet run on run 17 | bank run 9, merge run 8, top run 15 |
+| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO, the top and the top with the ECO pass | sign-offs of bank run 9, merge run 8, ECO 3 and top run 17 |
+| full `signoff run` | SIGNOFF PASS at every level | bank run 9, merge run 8 and merge's ECO 3: SIGNOFF OPEN, 27 passed each, open only on `size` (pending). Top run 17 and the top with the ECO: SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open | `build/signoff/kve_bank_full`, `kve_merge_full`, `kve_merge_eco_full`; the tops' runs before the final-stage swap kept as `top17_preswap` and `top17_eco_preswap.log`; the earlier RTL in `make signoff` (`runs/make_signoff.rst`) |
 
 ## Using it
 
@@ -95,6 +88,7 @@ Other entry points:
 | command | what it does |
 |---|---|
 | `make signoff` | rebuilds every level to GDS, merge's ECO and the top with it, the top's hand-off views, and runs `signoff run` on each and the project's checks (hours; outside CI) |
+| `KVE_RECORD=1 make signoff` | the same, and each sign-off run writes its figures to `runs/signoff.csv` (after a change that moves them; its record check is then not compared) |
 | `make checks`, `make checks-rejects` | the project's own checks, and each on its bad input (see *Kangasala-KVE checks*) |
 | `make kve_merge-first-tokens`, `make kve_top-first-tokens`, `make check-flat-first-tokens` | merge's ECO for slots 0 to 3, the top's GDS with it, and flat timing and clock with it |
 | `make LEVEL-final`, `make LEVEL-views` | the flow of one level to GDS, and a level's hand-off views |
@@ -125,7 +119,25 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (`runs/rtl_mends.rst`): three behaviours of the RTL were mended, each with a test that
+Latest (`runs/mended_layout.rst`): the mended RTL is laid out at every level and run through sign-off.
+Merge's ECO for slots 0 to 3 was applied to merge run 8 (its gates found by function, as on run
+6c); its detailed route stopped once on a pin without an access point (DRT-1231) at a cell that
+the ECO had not touched, and now removes that cell's wires and routes again (395b96e). Top run 17
+came out of its first ECO round at -21.4 ps of setup at the slow corner, on the AXI4-Lite write
+decode from `s_axi_awaddr` to `s_axi_wready` and `s_axi_awready`, whose cells stood 50 um from
+their pins; the second round now moves the cells of such port-to-port paths between their ports
+(9b4f814), and the final report reads setup +6.5 ps and hold +6.7 ps. The top's views were
+written for run 17 and the top with merge's ECO. Sign-off: bank, merge and merge's ECO SIGNOFF
+OPEN, open only on `size`; both tops SIGNOFF FAIL on the port registers' clock spread (68.7 ps
+against 58.8 ps at the slow corner) with `ir` open on its `tool:` row (5.48% at merge's pin
+column, as on run 15) and `levels` open on the partitions' `size`. The final stage now swaps the
+clock path of such late port registers to SLVT (d3a9311): 52.1 ps instead of 74.9 ps in the
+flow's own session on run 17 (run 17b). Merge's record check failed first on its new wire length (2.0% from run
+6c's); the sign-off stages can now record (`KVE_RECORD=1`, 50c2808), and the figures of merge,
+merge's ECO and the tops are recorded in `runs/signoff.csv`. The sign-off stamps no longer hash
+the flow's scripts wholesale.
+
+Before that (`runs/rtl_mends.rst`): three behaviours of the RTL were mended, each with a test that
 fails on the earlier RTL and passes now.
 
 * More than 64 `NEWEST` names before a step boundary no longer hold every later register write
@@ -144,10 +156,7 @@ at its pin, as uncertainty between the two clocks in both modes, and the interfa
 states it (section Integration). `make kve_top-views` and `make kve_top-first-tokens-views` write
 the top's hand-off views, which `make signoff` now builds too. The locked limits now give the
 planned cell counts, so the size check bars bank and merge, which are listed as misses. Bank run 9
-is routed with the figures of run 7 and signs off OPEN only on `size`, and merge run 8 is routed
-with the mended RTL (setup +22.4 ps, hold +10.8 ps, `runs/rtl_mends.rst`). The top, its views,
-merge's ECO on run 8 and the other sign-offs are still to run, so the window and the top's mends
-are not yet timed on a routed top.
+was routed with the figures of run 7, and merge run 8 from the mended RTL.
 
 Before that (`runs/make_signoff.rst`): `make signoff` has run from a clean clone to its end. Started
 at 5f45b3e and resumed at 19f6d4e, with the top's synthesis fix (8717228) in place before the
@@ -189,11 +198,17 @@ checks for scan shift, the four-state reset, SLVT share, utilization, idle power
 
 Open, each listed in `signoff/pending` or below:
 
-* The RTL mends, the `axi_clk` window and the top's views are not yet laid out at the top, timed
-  or signed off: merge run 8 is routed, but its sign-off, merge's ECO on it, the top, the tops'
-  sign-offs and the project's checks are still to run. The merge ECO's gates (`flow/eco/first_tokens.tcl`) find the eligibility register and
-  the slot nets by function, and have not yet been applied to run 8. The top's views were written
-  only for stand-in designs, never for the real top.
+* Both tops fail `clocks` on the port registers' clock spread: 24 query beat registers at the west
+  edge, which two clock leaves reach over 100 um of wire from a branch buffer that the tree's
+  balancing added, arrive 68.7 ps after the port registers' mean at the slow corner, against
+  58.8 ps. The final stage's swap of their clock path to SLVT (`flow/kve_top/pre_final_report.tcl`)
+  read 52.1 ps instead of 74.9 ps in the flow's session on run 17 (run 17b); run 17b is not
+  signed off.
+* The project's flat checks (timing and clock, with and without merge's ECO), idle power and IR drop
+  have not run on top run 17; the rows of the table above that name them are of runs 15 and 16.
+* The top's tree stage added 5,939 hold buffers for 1,986 endpoints, most at the query SRAM's
+  write data and the query beat register, and its cell area rose 13% over run 16. The earlier
+  runs' tree-stage logs were not kept, so the cause of the rise is not measured.
 * The bank and merge exceed the size check's bars (`kve_bank:size`, `kve_merge:size`,
   `kve_merge_eco:size`): 40,993 and 64,118 logic cells against 31,500 and 33,000. Most of their
   cells are FP32 and dot-product arithmetic mapped for delay at 1,176 ps. The bank synthesized at
@@ -206,18 +221,20 @@ Open, each listed in `signoff/pending` or below:
   boundary changes the earlier step's list.
 * The flow's stage script hashes a missing input file as empty after printing an error, rather
   than failing.
-* The `ir` check of the top (and of the top with merge's ECO) reads 5.46% at merge's supply pin
-  column, a fault of its solver at a hard partition (`tool:` rows); `make check-ir` stands in.
+* The `ir` check of the top (and of the top with merge's ECO) reads 5.48% at merge's supply pin
+  column on run 17 (5.46% on runs 15 and 16), a fault of its solver at a hard partition (`tool:`
+  rows); `make check-ir` stands in.
 * A sign-off stage hashes every committed file under `rtl`, `tb`, `tests`, `model`, `designs`,
-  `signoff`, `constraints`, `flow` and `eco`, so an edit to any of them repeats every sign-off run
-  of `make signoff`, including those that do not read it.
+  `signoff` and `constraints` (and the ECO's patch for the ECO levels), so an edit to any of them
+  repeats every sign-off run of `make signoff`, including those that do not read it.
 * The clock feed swap is made in the hook ahead of the final report, the one step between the
   second ECO round and the final database that reads one file and writes another; the flat
   insertion keeps 4.1 ps to the limit (run 16: 6.0 ps).
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
-* The bench's 12 runs take 59 to 72 s together in `signoff` against 40 s (`bench_time`). A profile of the workload and
+* The bench's 12 runs take 59 to 72 s together in `signoff` against 40 s (`bench_time`; 63 to 69 s
+  in this session's sign-offs). A profile of the workload and
   axi runs put about 95% of the time in the design itself and 69% in the bit-level arithmetic
   functions of the frozen RTL (`prefix_add`, `compress`), which the simulator expands bit by bit;
   the bench's own code takes about 1%. With most of the time in those functions, the limit
