@@ -32,11 +32,17 @@ puts "final: $swapped clock feed buffers swapped to BUFx12f_ASAP7_75t_SL"
 # same size, footprint and pins, which change no wire. On run 17 that swapped the three leaves of
 # the query beat registers and the tree node above their branches: 52.1 ps after the mean, with the
 # worst setup and hold slack unchanged (a session on the final database and its parasitics).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_port_clock.spef
+# The parasitics are those that the second ECO round's threshold-voltage step extracted from the
+# same wires (swaps and fill change none). Extracting here instead changed the wires of the
+# database that this stage then writes: run 17b, extracted in this hook, signed off with 11,559
+# M2 minimum-area and 15,886 V1 enclosure markers and two wires missing from its GDS, where run 17
+# had none.
+set port_clock_spef $::env(OBJECTS_DIR)/5_6_eco_vt.spef
+if {![file exists $port_clock_spef]} {
+  error "no parasitics of the routed top at $port_clock_spef"
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_port_clock.spef
+  read_spef -corner $corner $port_clock_spef
 }
 
 proc port_clock_pins {clock} {
