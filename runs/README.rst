@@ -475,6 +475,28 @@ decided something.
      - not read / 0
      - 0
      - 2,732
+   * - 17b
+     - kve_top
+     - run 17's second ECO round; final stage of d3a9311 (clock path of late port registers to SLVT,
+       extracted in the stage)
+     - GDS; its wires rewritten by that extraction (16,550 routing markers in sign-off)
+     - 0 (+7.0, sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - not read / 0
+     - 0 in the router; see the stage
+     - 2,732
+   * - 17c
+     - kve_top
+     - run 17's second ECO round; final stage of bde4f1e (the same swaps on the ECO round's
+       parasitics)
+     - GDS and views
+     - 0 (+7.0, final report)
+     - 0
+     - +6.7 (final report)
+     - not read / 0
+     - 0 in the router
+     - 2,732
 
 Records:
 
@@ -527,8 +549,9 @@ Records:
   configuration of queries sent ahead) and their tests, the ``axi_clk`` window, the size check on
   the planned counts, the mutants after the mends, bank run 9 and merge run 8.
 * ``mended_layout.rst``: merge's ECO on run 8 (ECO 3) and the router's DRT-1231, top run 17 with
-  the port-to-port cells moved in its second ECO round, the top's views, and the sign-offs and
-  checks of the mended RTL.
+  the port-to-port cells moved in its second ECO round, the top's views, the sign-offs of the
+  mended RTL, the final-stage swap of late port registers' clock path (runs 17b and 17c) and the
+  project's checks on run 17b.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
 layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 8), ``kve_top_final.png`` (run 17)

@@ -169,15 +169,94 @@ parasitics, which reads the same registers 74.9 ps after the mean). ``ir`` reads
 all levels 240,034, 427,352 um of wire, coverage 99.7% of lines and 99.0% of branches, the
 bench's runs 69 s together, 0 DRC violations on 379 of the die's 1,891 windows.
 
-Final-stage swap (run 17b)
---------------------------
+Final-stage swap (runs 17b and 17c)
+-----------------------------------
 
-The top's final stage (``flow/kve_top/pre_final_report.tcl``, d3a9311) now extracts the routed
-top, finds the port registers of ``clk`` (registers on a timed path from an input port or to an
-output port) and swaps the leaf buffer and the two buffers above it of each one whose clock comes
-more than 50 ps after their mean to SLVT of the same size, where they are LVT or RVT. In a session
-on run 17's final database with the flow's parasitics, the latest port register went from 74.9 to
-52.1 ps after the mean at the slow corner, and the worst setup (+8.5 ps) and hold at the fast
-corner (+6.7 ps) stayed as they were. The final stage of run 17 was run again with it (run 17b):
-1,505 port registers, the same 74.9 ps before, four buffers swapped (the leaves of the query beat
-registers and the tree node above their branches), 52.1 ps after.
+The top's final stage (``flow/kve_top/pre_final_report.tcl``) now finds the port registers of
+``clk`` (registers on a timed path from an input port or to an output port) and swaps the leaf
+buffer and the two buffers above it of each one whose clock comes more than 50 ps after their
+mean to SLVT of the same size, where they are LVT or RVT. In a session on run 17's final database
+with the flow's parasitics, the latest port register went from 74.9 to 52.1 ps after the mean at
+the slow corner, and the worst setup (+8.5 ps) and hold at the fast corner (+6.7 ps) stayed as
+they were.
+
+Run 17b is run 17's final stage again with the swap as first written (d3a9311), which extracted
+the routed top inside the hook: 1,505 port registers, 74.9 ps before, four buffers swapped (the
+leaves of the query beat registers and the tree node above their branches), 52.1 ps after. Its
+sign-off (``build/signoff/top17b.log``, and ``top17b_eco.log`` with merge's ECO) passed
+``clocks`` (port skew 49.4 ps), with setup +7.0 ps, hold +6.7 ps and 260.7 mW, but failed
+``routing`` (16,550 markers, among them 11,559 M2 minimum-area), ``drc`` (15,886 V1 enclosure and
+1,367 corner spacing markers, which stock blocks do not have) and ``lvs`` (two M2 wires of the
+database missing from the GDS), all of which run 17 passed. The extraction had rewritten the wires
+of the database that the stage writes after the hook; the ECO scripts write their databases
+before they extract for the same reason. The hook now reads the parasitics that the second ECO
+round's threshold-voltage step extracted from the same wires (bde4f1e), and run 17c is the final
+stage again with it: the same four swaps, 74.9 to 52.1 ps.
+
+The project's checks on run 17b (``make signoff-checks``; the geometry faults above do not enter
+them, which read the extracted parasitics and netlists):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (one session a corner)
+     - pass: func setup +5.0 ps at SS, hold +11.7 ps at SS and +6.7 ps at FF (func and shift);
+       between the clocks, with the ``axi_clk`` window as uncertainty, hold +17.8 ps from ``clk``
+       to ``axi_clk`` and +11.0 ps the other way
+   * - flat clock insertion and skew
+     - **fail**: insertion 600.4 ps at bank 3 against 595 ps, skew 115.0 ps against 100 ps
+   * - idle power
+     - pass: 6.9% (6.71 against 97.69 mW of standard cells)
+   * - IR drop (``make check-ir``)
+     - pass: 1.23% on the top's cells, at most 0.85% at a partition with its own drop
+   * - scan, four-state reset, SLVT, utilization
+     - pass (as on run 17)
+
+The flat clock check's spread by level at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sinks
+     - earliest (ps)
+     - latest (ps)
+   * - top
+     - 2,154
+     - 485.4
+     - 592.4
+   * - bank 0 to 3
+     - 5,301 each
+     - 525.4 to 558.9
+     - 566.9 to 600.4
+   * - merge
+     - 9,618
+     - 540.5
+     - 599.6
+
+The earliest is ``u_query/word_q[155]``, whose leaf hangs, through a branch buffer of the
+tree's balancing and a repeater of the ECO round, on a node of the tree's second level; the latest are bank 3's and merge's registers
+behind their clock gates. Runs 15 and 16 read 590.9 and 589.0 ps with 80.9 and 81.8 ps of skew.
+The swap moved neither end: the earliest register is not under the swapped node, and the
+partitions are not port registers. The top's tree does not yet meet the specification's clock
+plan on this run; what moved the partitions about 10 ps later than on run 15 was not measured.
+
+Run 17c: the final report reads setup +7.0 ps at SS and hold +6.7 ps at FF, and the views were
+written again. Its sign-off was started in two parts, ``--only routing,lvs,clocks``
+(``build/signoff/top17c_part``) and ``--only drc`` (``top17c_drc``), since a full run (about 70
+minutes for each top) did not fit the session. ``clocks`` passes (port skew 49.4 ps against
+58.8 ps), ``routing`` passes with 0 markers and 427,352 um of wire, and ``lvs`` passes; the DRC run
+was stopped unfinished at the end of the session, and the other checks did not run on run 17c.
+``make check-clock`` and ``make check-flat-timing`` on run 17c give the figures of run 17b: the
+clock check fails (600.4 ps, 115.0 ps) and flat timing passes (setup +5.0 ps, hold +6.7 ps at FF,
+crossings +17.8 and +10.2 ps at FF). ``runs/signoff.csv`` holds run 17b's recorded figures for
+both tops (setup +7.0 ps, hold +6.7 ps, 260.7 mW), which run 17c's final report repeats.
+
+Not run
+-------
+
+A full sign-off of run 17c and of the top with merge's ECO on it, ``make check-flat-first-tokens``
+on run 17 (stopped unfinished on run 17b), and a new tree for the top that meets the flat
+insertion and skew.

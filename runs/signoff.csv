@@ -71,8 +71,8 @@ kve_top,excepted_endpoints,284
 kve_top,exceptions,4
 kve_top,hold_slack_ns,0.006713
 kve_top,period_ns,1.176
-kve_top,power_mw,260.666
-kve_top,setup_slack_ns,0.006508
+kve_top,power_mw,260.685
+kve_top,setup_slack_ns,0.007012
 kve_top,synth_cells,13284
 kve_top,timed_endpoints,15550
 kve_top,wire_length_um,427352
@@ -91,8 +91,8 @@ kve_top_eco,excepted_endpoints,284
 kve_top_eco,exceptions,4
 kve_top_eco,hold_slack_ns,0.006713
 kve_top_eco,period_ns,1.176
-kve_top_eco,power_mw,260.666
-kve_top_eco,setup_slack_ns,0.006508
+kve_top_eco,power_mw,260.685
+kve_top_eco,setup_slack_ns,0.007012
 kve_top_eco,synth_cells,13284
 kve_top_eco,timed_endpoints,15550
 kve_top_eco,wire_length_um,427352

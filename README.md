@@ -19,9 +19,15 @@ planned cell counts (`signoff/pending`), with every other check passed. Top run 
 merge's ECO end SIGNOFF FAIL on one item of `clocks`: the port registers' clock arrivals spread
 68.7 ps above their mean at the slow corner, against 58.8 ps, at 24 query beat registers that two
 clock leaves reach over 100 um of wire; `ir` (its `tool:` row) and `levels` (the partitions' open
-`size`) stay open, and every other check passes (`runs/mended_layout.rst`). The final stage now swaps those leaves' clock path to SLVT
-(d3a9311); run 17's final stage was run again with it as run 17b, which had not finished its
-sign-off when this was written. The figures in the
+`size`) stay open, and every other check passes (`runs/mended_layout.rst`). The final stage now
+swaps the clock path of such late port registers to SLVT. Its first form (run 17b) passed
+`clocks` (49.4 ps) but broke the final database's wires, since it extracted the top before the
+stage wrote it, and failed `routing`, `drc` and `lvs`; it now reads the ECO round's parasitics
+(bde4f1e), and run 17c is that stage again: its partial sign-off passes `clocks` (49.4 ps),
+`routing` and `lvs` (`build/signoff/top17c_part`); its DRC and the rest did not run to their end.
+The project's flat clock check fails on runs 17b and 17c
+(insertion 600.4 ps against 595 ps, skew 115.0 ps against 100 ps); flat timing, idle power and IR
+drop pass. The figures in the
 table below name their runs; the earlier RTL's complete build was `make signoff` from a clean
 clone at commit 8717228 (`runs/make_signoff.rst`). What is closed and open is listed below and in
 `signoff/pending`.
@@ -34,9 +40,11 @@ or a failing test, written in its commit message.
 The figures come from the runs named in the table (run numbers of `runs/README.rst`, whose
 records give the reports). Bank run 9, merge run 8, merge's ECO 3 and top run 17 are the mended
 RTL (eeb5b2b) with the flow of commit 50c2808, run through sign-off as stages of `make signoff`
-(`build/signoff/NAME_full`). "CI" is a clean-clone run of `make ci`; the latest, on commit
-d7a7288, passed all 10 items in 31 minutes beside merge's ECO build and the top's flow, and one on
-4ca6443 (the RTL mends) passed all 10 in 32 minutes. Older rows name older runs: bank run 7 and
+(`build/signoff/NAME_full`); top runs 17b and 17c are run 17's final stage again with the flow of
+d3a9311 and bde4f1e. "CI" is a clean-clone run of `make ci` with an empty HOME; the latest, on
+commit a38e3ac, passed all 10 items in 28 minutes beside the tops' sign-offs (later commits change
+the top's final-stage hook, which CI does not run, and documents), and one on 4ca6443 (the RTL
+mends) passed all 10 in 32 minutes. Older rows name older runs: bank run 7 and
 merge run 6c are the frozen RTL with the flow of f044fe6, top runs 15 and 16 the frozen RTL, and
 the flat checks of those rows read every level's parasitics (after 4ea977b).
 
@@ -54,18 +62,18 @@ the flat checks of those rows read every level's parasitics (after 4ea977b).
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 9 sign-off (`kve_bank_full`), as run 7 |
 | merge routed, after the ECO stage, setup SS / hold FF | met / met | +22.4 ps / +10.8 ps | run 8 sign-off (`kve_merge_full`) |
-| top routed, setup SS / hold FF | met / met | +6.5 ps / +6.7 ps; runs 15 and 16 (earlier RTL) +14.8 / +8.4 and +13.8 / +6.5 ps | run 17 sign-off before the final-stage swap (`build/signoff/top17_preswap`) |
+| top routed, setup SS / hold FF | met / met | +6.5 ps / +6.7 ps (run 17), +7.0 / +6.7 ps (run 17b); runs 15 and 16 (earlier RTL) +14.8 / +8.4 and +13.8 / +6.5 ps | sign-offs of run 17 (`build/signoff/top17_preswap`) and 17b (`top17b.log`) |
 | merge's ECO, setup SS / hold FF | met / met | +22.2 ps / +10.8 ps | ECO 3 sign-off (`kve_merge_eco_full`) |
-| flat timing | met | runs 15 and 16: func setup +13.7 ps at SS; hold +29.9 ps at SS and +8.4 ps at FF (func and shift), one session a corner: met; the same with merge's ECO. Not yet run on run 17 | `make check-flat-timing` and `make check-flat-first-tokens` at 2a6247c, top run 15, bank run 7, merge run 6c and its ECO |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | run 15: 590.9 ps and 80.9 ps: met (run 14: 606.2 ps); run 16 589.0 ps and 81.8 ps. Not yet run on run 17 | `make check-clock`, same databases; run 16 in `make signoff` |
+| flat timing | met | run 17b: func setup +5.0 ps at SS; hold +11.7 ps at SS and +6.7 ps at FF (func and shift), one session a corner; between the clocks with the `axi_clk` window, hold +17.8 ps (`clk` to `axi_clk`) and +11.0 ps: met. With merge's ECO not run on run 17 | `make check-flat-timing` on run 17b, bank run 9, merge run 8 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | run 17b: 600.4 ps and 115.0 ps: **missed** (runs 15 and 16: 590.9 and 589.0 ps, 80.9 and 81.8 ps) | `make check-clock` on run 17b, bank run 9, merge run 8 |
 | SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 17.6%, all 21.7% | `make check-slvt` on bank run 9, merge run 8, top run 17 |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 9 and merge run 8 |
 | scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 241 flops, all shift | `make check-scan`, final databases of bank run 9, merge run 8, top run 17 |
 | four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 17, bank run 9, merge run 8 |
-| idle power | at most 15% of full load | 5.7% (5.54 against 96.44 mW of standard cells, typical corner, every level's parasitics). Not yet run on run 17 | `make check-power`, top run 15, bank run 7, merge run 6c |
-| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.38% (run 9 and run 8 sign-offs); top on run 15: 0.71% on its cells, at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`). Not yet run on run 17 | bank run 9, merge run 8, top run 15 |
-| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO, the top and the top with the ECO pass | sign-offs of bank run 9, merge run 8, ECO 3 and top run 17 |
-| full `signoff run` | SIGNOFF PASS at every level | bank run 9, merge run 8 and merge's ECO 3: SIGNOFF OPEN, 27 passed each, open only on `size` (pending). Top run 17 and the top with the ECO: SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open | `build/signoff/kve_bank_full`, `kve_merge_full`, `kve_merge_eco_full`; the tops' runs before the final-stage swap kept as `top17_preswap` and `top17_eco_preswap.log`; the earlier RTL in `make signoff` (`runs/make_signoff.rst`) |
+| idle power | at most 15% of full load | 6.9% (6.71 against 97.69 mW of standard cells, typical corner, every level's parasitics) | `make check-power` on run 17b, bank run 9, merge run 8 |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.38% (their sign-offs); top 1.23% on its cells and at most 0.85% at a partition with its own drop by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 9, merge run 8, top run 17b |
+| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO, top run 17 and the top with the ECO pass; run 17b fails (its final database's wires, see Status) | sign-offs of bank run 9, merge run 8, ECO 3, top runs 17 and 17b |
+| full `signoff run` | SIGNOFF PASS at every level | bank run 9, merge run 8 and merge's ECO 3: SIGNOFF OPEN, 27 passed each, open only on `size` (pending). Top run 17 and the top with the ECO: SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open. Run 17b: SIGNOFF FAIL, 24 passed, failed on `routing`, `drc`, `lvs`, `clocks` passed. Run 17c, partial (`--only`): `clocks`, `routing` and `lvs` pass; the rest not run to its end | `build/signoff/kve_bank_full`, `kve_merge_full`, `kve_merge_eco_full`; the tops' runs kept as `top17_preswap`, `top17_eco_preswap.log`, `top17b.log`, `top17b_eco.log`, and run 17c's partial runs `top17c_part`, `top17c_drc` |
 
 ## Using it
 
@@ -131,8 +139,15 @@ written for run 17 and the top with merge's ECO. Sign-off: bank, merge and merge
 OPEN, open only on `size`; both tops SIGNOFF FAIL on the port registers' clock spread (68.7 ps
 against 58.8 ps at the slow corner) with `ir` open on its `tool:` row (5.48% at merge's pin
 column, as on run 15) and `levels` open on the partitions' `size`. The final stage now swaps the
-clock path of such late port registers to SLVT (d3a9311): 52.1 ps instead of 74.9 ps in the
-flow's own session on run 17 (run 17b). Merge's record check failed first on its new wire length (2.0% from run
+clock path of such late port registers to SLVT: 52.1 ps instead of 74.9 ps in the flow's own
+session on run 17. Run 17b, whose hook extracted the top before the stage wrote its database,
+passed `clocks` and failed `routing`, `drc` and `lvs` on the rewritten wires; the hook now reads
+the ECO round's parasitics (bde4f1e), and run 17c, the final stage again, passes `clocks`,
+`routing` and `lvs` in a partial sign-off. The project's
+checks on run 17b: flat timing, idle power (6.9%), IR drop (1.23% on the top's cells), scan,
+four-state reset, SLVT and utilization pass, and flat timing and clock give the same on run 17c;
+the flat clock check fails (insertion 600.4 ps at bank
+3, skew 115.0 ps from `u_query/word_q[155]` at 485.4 ps). Merge's record check failed first on its new wire length (2.0% from run
 6c's); the sign-off stages can now record (`KVE_RECORD=1`, 50c2808), and the figures of merge,
 merge's ECO and the tops are recorded in `runs/signoff.csv`. The sign-off stamps no longer hash
 the flow's scripts wholesale.
@@ -198,14 +213,13 @@ checks for scan shift, the four-state reset, SLVT share, utilization, idle power
 
 Open, each listed in `signoff/pending` or below:
 
-* Both tops fail `clocks` on the port registers' clock spread: 24 query beat registers at the west
-  edge, which two clock leaves reach over 100 um of wire from a branch buffer that the tree's
-  balancing added, arrive 68.7 ps after the port registers' mean at the slow corner, against
-  58.8 ps. The final stage's swap of their clock path to SLVT (`flow/kve_top/pre_final_report.tcl`)
-  read 52.1 ps instead of 74.9 ps in the flow's session on run 17 (run 17b); run 17b is not
-  signed off.
-* The project's flat checks (timing and clock, with and without merge's ECO), idle power and IR drop
-  have not run on top run 17; the rows of the table above that name them are of runs 15 and 16.
+* The top's clock tree misses the specification's flat insertion and skew on run 17b (600.4 ps
+  against 595 ps at bank 3, 115.0 ps against 100 ps, the earliest register 485.4 ps at
+  `u_query/word_q[155]`); runs 15 and 16 of the earlier RTL met them. It needs the top's tree
+  rebalanced, and a new ECO round.
+* Run 17c, the final stage with the swap that reads the ECO round's parasitics, has only a partial
+  sign-off (`clocks`, `routing` and `lvs` pass; its DRC was stopped unfinished); neither top has a
+  full sign-off with the swap, and the flat checks with merge's ECO did not run on run 17.
 * The top's tree stage added 5,939 hold buffers for 1,986 endpoints, most at the query SRAM's
   write data and the query beat register, and its cell area rose 13% over run 16. The earlier
   runs' tree-stage logs were not kept, so the cause of the rise is not measured.
