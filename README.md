@@ -203,13 +203,14 @@ is streamed again with it (`make kve_top-first-tokens`); its sign-off (`build/si
 reads each corner in a session of its own, as the sign-off does. The table below is partly older;
 where it differs, the run records and `signoff/pending` are newer.
 
-Closed: the specification, the model, the RTL of every level at full size (frozen), the bench
-with mutants and coverage passing at every level, constraints by level and mode, synthesis,
-scan, floorplan, power grid and placement of every level with placed timing met, bank and merge
-routed to GDS with their views and met setup, the top routed to GDS with the partitions inside
-and through both ECO rounds with setup and hold met, DRC and LVS on every level, flat timing,
-flat clock insertion and skew, merge's ECO for slots 0 to 3 with its sign-off, and the project's
-checks for scan shift, the four-state reset, SLVT share, utilization, idle power and IR drop.
+Closed, on the mended RTL: the specification, the model, the RTL of every level at full size, the
+bench with mutants and coverage passing at every level, constraints by level and mode, synthesis,
+scan, floorplan, power grid and placement of every level, bank and merge routed to GDS with their
+views and their sign-offs open only on `size`, merge's ECO for slots 0 to 3 with its sign-off open
+only on `size`, the top routed to GDS with the partitions inside and through both ECO rounds with
+setup and hold met, its views, DRC and LVS on every level (the top's on run 17; run 17c's LVS
+passes and its DRC did not finish), flat timing, and the project's checks for scan shift, the
+four-state reset, SLVT share, utilization, idle power and IR drop.
 
 Open, each listed in `signoff/pending` or below:
 
