@@ -417,9 +417,9 @@ and a write to the same register in one cycle return the value from before the w
 A ``NEWEST`` write is taken only when no earlier command is still waiting, so its
 ``s_axi_awready`` stays low until then. A command waits from the cycle in which its write is taken
 until merge holds it and the top has seen merge's acknowledge, at least three cycles of
-``axi_clk``, and longer while merge's queue of waiting names is full during a step boundary, a
-scan or a list (at most 2,089 cycles of ``clk`` in merge, see the specification's section on the
-step boundary and eviction). The ready outputs are formed in the
+``axi_clk``, and longer while an eviction list leaves, and while merge's queue of waiting names
+is full during a step boundary or a scan (at most 2,089 cycles of ``clk`` in merge, see the
+specification's section on the step boundary and eviction). The ready outputs are formed in the
 cycle of the request from the port inputs, so the wait compares only address bits 4 to 2. It
 therefore also holds writes to the unmapped aliases of ``NEWEST`` (0x034, 0x054 and so on), which
 are then ignored as usual.

@@ -340,10 +340,11 @@ the score SRAMs. When the scan ends, merge emits the list in ascending order on 
 the 32nd cycle. A left-out entry or a shorter list leaves idle cycles between entries. An entry whose slot has
 been named newest after the boundary is left out. Merge takes no name from the first look at the
 list until its last entry has left, so the names that decide an entry are those held when the list
-began, and ``evict_last`` is always on the last entry that leaves. A name written meanwhile is
-taken after the last entry, applies at the next boundary and does not change the list. The list
-therefore holds at most 32 entries, and a step with no
-entry to emit emits nothing. The count of the last list is readable in ``STATUS``, and the
+began, and ``evict_last`` is always on the last entry that leaves. The first look falls 3 cycles
+before the first of the list's 32 cycles, that is 34 cycles before the cycle that carries
+``evict_last``. A name written meanwhile is taken after the last entry, applies at the next
+boundary and does not change the list. The list therefore holds at most 32 entries, and a step
+with no entry to emit emits nothing. The count of the last list is readable in ``STATUS``, and the
 count of completed steps in ``STATUS`` rises by one in the cycle after the last entry, or after
 the scan when the list is empty.
 
@@ -449,9 +450,9 @@ taken, because the command is handed to the ``clk`` domain in the cycle after th
 still in transfer.
 
 A ``NEWEST`` command is in transfer from the write until the acknowledge of merge has reached
-the AXI4-Lite registers, at least three cycles of ``axi_clk``. While merge has room and no reset
-acts, merge takes the command on the third rising edge of ``clk`` after the edge that takes its
-write, and otherwise by the 2,089th. The top withholds this
+the AXI4-Lite registers, at least three cycles of ``axi_clk``. While merge has room, no eviction
+list leaves and no reset acts, merge takes the command on the third rising edge of ``clk`` after
+the edge that takes its write, and otherwise by the 2,089th. The top withholds this
 acknowledge while any stage of the ``rst_n`` pipeline is active. A command in transfer on edge 0
 of a ``rst_n`` pulse is therefore taken again after the reset, because merge's recent window was
 cleared with it. A command acknowledged before edge 0 is lost with the window. When both resets
