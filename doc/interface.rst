@@ -292,12 +292,13 @@ places.
      - in
      - 7
      - west
-     - ``RECENT``, 0 to 64
+     - ``RECENT`` of the step whose boundary comes next, 0 to 64
    * - ``cfg_keys``
      - in
      - 40
      - west
-     - ``KEYS0`` to ``KEYS3``, 10 bits each, bank 0 in bits 9 to 0
+     - ``KEYS0`` to ``KEYS3`` of the step whose boundary comes next, 10 bits each, bank 0 in bits
+       9 to 0
    * - ``cfg_newest_req``, ``cfg_newest_slot``
      - in
      - 1, 11
@@ -452,19 +453,18 @@ on clocks and resets).
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-``TILES`` and ``KEYS0`` to ``KEYS3`` are latched for a step on the rising edge of ``clk`` that
-takes its first query beat, and are kept with its query slot until its rounds run. A write taken
-on an earlier edge applies to that step, and one taken on the same edge or later applies from the
-next step. A host that waits for the write response before it offers the first beat is always in
-time, also when it sends queries ahead of the steps that compute them. ``RECENT`` and the key
-counts for eviction are latched by merge at the step boundary. Each cycle of the four after a
-query beat is taken quantizes four elements with ``SCALE`` as it stands, so a write taken in the
-three cycles after a beat is taken applies to part of that beat. A ``SCALE`` write meant for a
-query is taken at least four cycles after the previous query's last beat and completed before the
-query's first beat is offered.
+``TILES``, ``RECENT`` and ``KEYS0`` to ``KEYS3`` are latched for a step on the rising edge of
+``clk`` that takes its first query beat, and the step's rounds and eviction list use them. A
+write taken on an earlier edge applies to that step, and one taken on the same edge or later
+applies from the next step. A host that waits for the write response before it offers the first
+beat is always in time, also when it sends queries ahead of the steps that compute them. Each
+cycle of the four after a query beat is taken quantizes four elements with ``SCALE`` as it
+stands, so a write taken in the three cycles after a beat is taken applies to part of that beat.
+A ``SCALE`` write meant for a query is taken at least four cycles after the previous query's last
+beat and completed before the query's first beat is offered.
 
-A write after a step's configuration is latched changes nothing in that step's output beats.
-``RECENT`` and the key counts written before its boundary apply to its eviction list.
+A write after a step's configuration is latched changes nothing in that step's output beats or
+eviction list.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

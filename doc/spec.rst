@@ -327,8 +327,19 @@ The step boundary in merge is the cycle after the last increment of the step has
 At the boundary merge takes, in the order named, every slot that the host has named newest since
 the last boundary. A name that merge takes in the cycle of the last increment write or later waits
 for the next boundary. It clears each one's score sum and enters it into the recent window, which
-holds the last 64 names, so a slot named twice takes two entries. It then freezes ``RECENT``,
-``KEYS0`` to ``KEYS3`` and the step's ``TILES`` for the scan.
+holds the last 64 names, so a slot named twice takes two entries. It then freezes the step's
+``TILES``, ``RECENT`` and ``KEYS0`` to ``KEYS3`` for the scan.
+
+The top latches ``RECENT`` and ``KEYS0`` to ``KEYS3`` with ``TILES`` on the edge that takes a
+step's first query beat, and keeps them with the step's query slot. The round controller takes
+them from the slot when the step's round 0 starts. Round 0 of the next step can start before merge
+reaches this step's boundary, so the round controller also keeps the values of the step before.
+From merge's count of completed steps it counts the started steps whose list is not complete.
+Merge's ``cfg_recent`` and ``cfg_keys`` carry the values of the step before while two are counted,
+and those of the last step started otherwise, which are those of the step whose boundary comes
+next. The count never exceeds two, because round 0 of step ``s + 1`` waits for the increments of
+step ``s``, and merge takes them only after it has completed the list of step ``s - 1``. An
+assertion in the round controller checks this bound.
 
 The scan reads the score sums of all 2,048 slots in ascending order, one slot per cycle, and
 feeds each eligible slot to a 32-entry list sorted by score sum and then by slot number. A slot is
@@ -352,11 +363,12 @@ Names that arrive during the scan wait for the next boundary. Merge queues up to
 A name that finds 64 waiting between boundaries replaces the oldest of them. The slot of the
 replaced name is marked in its score SRAM word by the sign bit of its sum, which a score sum never
 has otherwise, and the next boundary's scan reads a marked sum as zero and writes it back cleared.
-Increments keep the mark. An increment read that would fall in the cycle after a mark's read waits
-two cycles, so that it reads the marked sum, and the step boundary moves with it. The replaced name
-takes no window entry, because the 64 later names fill the window at that boundary, so the result
-is the same as if it had been queued. While the boundary applies its names, during the scan and
-while a list leaves, a name that finds the queue full waits for room. Merge takes every name within
+Increments keep the mark. A mark's read and write take cycles that no increment uses, and an
+increment that reads the word between them carries the mark into its own write, so a mark never
+delays an increment or the step boundary. The replaced name takes no window entry, because the
+64 later names fill the window at that boundary, so the result is the same as if it had been
+queued. While the boundary applies its names, during the scan and while a list leaves, a name
+that finds the queue full waits for room. Merge takes every name within
 2,087 cycles of ``clk`` of its arrival at merge's input register, so every ``NEWEST`` write
 completes in bounded time.
 

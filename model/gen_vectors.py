@@ -254,6 +254,18 @@ def case_ahead(case):
     random_steps(case, [(2, (512,) * BANKS), (1, (512,) * BANKS)], recent=0, name_count=0)
 
 
+def case_ahead_list(case):
+    # Step B's KEYS and RECENT differ from step A's, and the bench writes them before A's boundary.
+    # A's list holds the named slots 0, 2 and 3, which the first-token change leaves out.
+    floats = case.gaussian_query()
+    case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 1))
+    case.add_step(bf16_query(floats), 1, (14, 19, 18, 21), 0, [1540, 513, 0, 2, 3, 1539, 514, 4, 1027, 1027])
+
+    floats = case.gaussian_query(previous=floats)
+    case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 1))
+    case.add_step(bf16_query(floats), 1, (32,) * BANKS, 8, [])
+
+
 def case_many_names(case):
     # more names than the window holds: the first two are cleared at the boundary and stay eligible
     keys = (512,) * BANKS
@@ -373,6 +385,7 @@ CASES = {
     "reset_a": (case_reset, 7707),
     "reset_b": (case_reset, 8808),
     "ahead": (case_ahead, 9919),
+    "ahead_list": (case_ahead_list, 3434),
     "many_names": (case_many_names, 1212),
     "carries": (case_carries, 2323),
 }

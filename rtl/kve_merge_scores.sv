@@ -115,9 +115,8 @@ module kve_merge_scores (
 
   // A name replaced between boundaries marks its slot's sum with the sign bit, which a score sum
   // never has otherwise, and the scan clears the marked sums. The mark starts only with no
-  // increment in flight, its read and write fall in odd cycles, and the even cycle between them
-  // issues no increment, so an increment never reads the word before its mark is written. The
-  // increments carry the marks past the adders.
+  // increment in flight, so its read and write take odd cycles that no increment write can use,
+  // and it never withholds an issue cycle. The increments carry the marks past the adders.
   logic        mark_read;
   logic        mark_wait;
   logic        mark_write;
@@ -130,7 +129,7 @@ module kve_merge_scores (
   logic [7:0] incr_word;
   logic [7:0] last_word;
 
-  assign issue = !phase && queue_increment && queue_count > {1'b0, in_service} && !mark_wait;
+  assign issue = !phase && queue_increment && queue_count > {1'b0, in_service};
   assign last_word = step_tiles[4] ? 8'hff : {step_tiles[3:0] - 4'd1, 4'hf};
 
   always_ff @(posedge clk) begin
@@ -167,6 +166,21 @@ module kve_merge_scores (
   assign incr_done = incr_stage[5] && incr_last[5];
   assign incr_pop = incr_stage[3];
 
+  // An increment issued between a mark's read and write reads the word without the mark, so it
+  // carries the mark into its own write. The marked slot holds until then, because a name is
+  // replaced only with no increment in flight.
+  logic       mark_carry;
+  logic [3:1] carry_stage;
+
+  assign mark_carry = issue && mark_wait && incr_word == mark_slot[8:1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      carry_stage <= '0;
+    end else begin
+      carry_stage <= {carry_stage[2:1], mark_carry};
+    end
+  end
 
   assign names_between = state == RUN && !phase && !issue && incr_stage == '0 && !mark_read && !mark_wait
     && !mark_write;
@@ -216,6 +230,9 @@ module kve_merge_scores (
       end
       if (incr_stage[3]) begin
         marks[b] <= {word[b][63], word[b][31]};
+        if (carry_stage[3] && mark_slot[10:9] == b[1:0]) begin
+          marks[b] <= {word[b][63] || mark_slot[0], word[b][31] || !mark_slot[0]};
+        end
       end
     end
 

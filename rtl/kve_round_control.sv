@@ -6,6 +6,7 @@ module kve_round_control
 
   // step configuration
   input  logic [4:0]   tiles,
+  input  logic [6:0]   recent,
   input  logic [39:0]  keys,
 
   // partition status
@@ -33,7 +34,12 @@ module kve_round_control
   output logic         ctl_start,
   output logic [4:0]   ctl_round,
   output logic [4:0]   ctl_tiles,
-  output logic [39:0]  ctl_keys
+  output logic [39:0]  ctl_keys,
+
+  // eviction configuration of the step whose boundary in merge comes next
+  input  logic         merge_step_parity,
+  output logic [6:0]   boundary_recent,
+  output logic [39:0]  boundary_keys
 );
 
   localparam int CYCLE_BITS = $clog2(ROUND_CYCLES);
@@ -46,7 +52,12 @@ module kve_round_control
   logic                  clear_done_q;
   logic [4:0]            round_q;
   logic [4:0]            tiles_q;
+  logic [6:0]            recent_q;
   logic [39:0]           keys_q;
+  logic                  parity_q;
+  logic [1:0]            pending_q;
+  logic [6:0]            previous_recent_q;
+  logic [39:0]           previous_keys_q;
 
   logic                  timer_done;
   logic [4:0]            next_round;
@@ -56,6 +67,7 @@ module kve_round_control
   logic                  next_ready;
   logic                  start;
   logic                  step_done;
+  logic                  list_done;
 
   logic                  score_now;
   logic                  read_now;
@@ -104,9 +116,33 @@ module kve_round_control
     end
     if (slot_take) begin
       tiles_q <= tiles;
+      recent_q <= recent;
       keys_q <= keys;
+      previous_recent_q <= recent_q;
+      previous_keys_q <= keys_q;
     end
   end
+
+  // Merge freezes RECENT and the key counts at a step's boundary, after the next step's round 0
+  // may have started, so the previous step's values are kept until merge counts its list. Round 0
+  // of step s + 1 waits for the increments of step s, which merge takes only after it has counted
+  // the list of step s - 1, so at most two started steps wait for their lists.
+  assign list_done = merge_step_parity != parity_q;
+
+  always_ff @(posedge clk) begin
+    parity_q <= merge_step_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+    end else begin
+      pending_q <= pending_q + 2'(slot_take) - 2'(list_done);
+    end
+  end
+
+  assign boundary_recent = pending_q[1] ? previous_recent_q : recent_q;
+  assign boundary_keys = pending_q[1] ? previous_keys_q : keys_q;
 
   // score cycle i reads word 2c + h/2 once for heads h and h + 1
   assign score_now = scoring_q && !cycle_q[PHASE_BIT];
@@ -152,6 +188,10 @@ module kve_round_control
       reset_seen <= 1'b1;
     end
   end
+
+  // a started step's list comes from merge, and at most two wait
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(slot_take && !list_done && pending_q == 2'd2) && !(list_done && pending_q == 2'd0));
 
   // a round starts only while every bank reports what that round needs
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

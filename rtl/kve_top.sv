@@ -95,7 +95,10 @@ module kve_top
   logic                   slot_ready;
   logic [1:0]             read_slot;
   logic [4:0]             step_tiles;
+  logic [6:0]             step_recent;
   logic [39:0]            step_keys;
+  logic [6:0]             boundary_recent;
+  logic [39:0]            boundary_keys;
   logic                   read_enable;
   logic [5:0]             read_address;
   logic                   write_enable;
@@ -215,12 +218,14 @@ module kve_top
     .query_last(query_last),
     .scale(cfg_scale),
     .tiles(cfg_tiles),
+    .recent(cfg_recent),
     .keys(cfg_keys),
     .slot_take(slot_take),
     .slot_free(slot_free),
     .slot_ready(slot_ready),
     .read_slot(read_slot),
     .step_tiles(step_tiles),
+    .step_recent(step_recent),
     .step_keys(step_keys),
     .read_enable(read_enable),
     .write_enable(write_enable),
@@ -254,6 +259,7 @@ module kve_top
     .clk(clk),
     .rst_n(local_rst_n),
     .tiles(step_tiles),
+    .recent(step_recent),
     .keys(step_keys),
     .bank_keys(bank_keys),
     .bank_values(bank_values),
@@ -273,7 +279,10 @@ module kve_top
     .ctl_start(ctl_start[0]),
     .ctl_round(ctl_round[0]),
     .ctl_tiles(ctl_tiles[0]),
-    .ctl_keys(ctl_keys[0])
+    .ctl_keys(ctl_keys[0]),
+    .merge_step_parity(merge_steps[0]),
+    .boundary_recent(boundary_recent),
+    .boundary_keys(boundary_keys)
   );
 
   // clock gate enables and wake
@@ -521,8 +530,8 @@ module kve_top
     .res3_data(res_data[3]),
     .nrm_valid(nrm_valid),
     .nrm_data(nrm_data),
-    .cfg_recent(cfg_recent),
-    .cfg_keys(cfg_keys),
+    .cfg_recent(boundary_recent),
+    .cfg_keys(boundary_keys),
     .cfg_newest_req(newest_toggle),
     .cfg_newest_slot(newest_slot),
     .sts_newest_ack(merge_newest_ack),

@@ -10,6 +10,7 @@ module kve_top_query (
   input  logic         query_last,
   input  logic [15:0]  scale,
   input  logic [4:0]   tiles,
+  input  logic [6:0]   recent,
   input  logic [39:0]  keys,
 
   // step slots
@@ -18,6 +19,7 @@ module kve_top_query (
   output logic         slot_ready,
   output logic [1:0]   read_slot,
   output logic [4:0]   step_tiles,
+  output logic [6:0]   step_recent,
   output logic [39:0]  step_keys,
 
   // query SRAM write, in a cycle without a read
@@ -71,6 +73,7 @@ module kve_top_query (
   logic                 first_beat_q;
   logic [1:0]           take_slot_q;
   logic [4:0]           slot_tiles [SLOTS];
+  logic [6:0]           slot_recent [SLOTS];
   logic [39:0]          slot_keys [SLOTS];
 
   // port handshake
@@ -106,8 +109,8 @@ module kve_top_query (
     end
   end
 
-  // A host may send up to four steps of queries ahead of the rounds, so TILES and KEYS are taken
-  // with a step's first beat and kept with its slot until its round 0 starts.
+  // A host may send up to four steps of queries ahead of the rounds, so TILES, RECENT and KEYS are
+  // taken with a step's first beat and kept with its slot until its round 0 starts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_beat_q <= 1'b1;
@@ -121,6 +124,7 @@ module kve_top_query (
   always_ff @(posedge clk) begin
     if (accept && first_beat_q) begin
       slot_tiles[take_slot_q] <= tiles;
+      slot_recent[take_slot_q] <= recent;
       slot_keys[take_slot_q] <= keys;
     end
   end
@@ -202,6 +206,7 @@ module kve_top_query (
   assign slot_ready = complete_q != '0;
   assign read_slot = read_slot_q;
   assign step_tiles = slot_tiles[read_slot_q];
+  assign step_recent = slot_recent[read_slot_q];
   assign step_keys = slot_keys[read_slot_q];
 
 endmodule

@@ -636,6 +636,7 @@ module kve_tb;
   bit config_preset = 1'b0;
   bit query_after_tiles = 1'b0;
   bit queries_ahead = 1'b0;
+  bit queries_by_test = 1'b0;
   int query_gate = MAX_STEPS;
   int names_delay = 0;
   int names_skip = 0;
@@ -964,29 +965,33 @@ module kve_tb;
       while (query_gate <= step && !stale(generation)) begin
         @(negedge clk);
       end
-      for (int beat = 0; beat < STEP_BEATS && !stale(generation); beat++) begin
-        while (query_stall > 0 && $urandom_range(99, 0) < query_stall) begin
-          query_valid = 1'b0;
-          @(negedge clk);
-        end
-        query_valid = 1'b1;
-        query_data = query_lines[STEP_BEATS * step + beat];
-        query_last = beat == STEP_BEATS - 1;
-        @(posedge sample);
-        while (!query_ready && !stale(generation)) begin
-          @(posedge sample);
-        end
-        @(negedge clk);
-        if (!stale(generation)) begin
-          query_valid = 1'b0;
-          query_last = 1'b0;
-        end
-      end
-      if (!stale(generation)) begin
-        queries_sent = step + 1;
-      end
+      send_query(step, generation);
     end
     drivers_running--;
+  endtask
+
+  task automatic send_query(int step, int generation);
+    for (int beat = 0; beat < STEP_BEATS && !stale(generation); beat++) begin
+      while (query_stall > 0 && $urandom_range(99, 0) < query_stall) begin
+        query_valid = 1'b0;
+        @(negedge clk);
+      end
+      query_valid = 1'b1;
+      query_data = query_lines[STEP_BEATS * step + beat];
+      query_last = beat == STEP_BEATS - 1;
+      @(posedge sample);
+      while (!query_ready && !stale(generation)) begin
+        @(posedge sample);
+      end
+      @(negedge clk);
+      if (!stale(generation)) begin
+        query_valid = 1'b0;
+        query_last = 1'b0;
+      end
+    end
+    if (!stale(generation)) begin
+      queries_sent = step + 1;
+    end
   endtask
 
   task automatic names_driver(int generation);
@@ -1041,8 +1046,12 @@ module kve_tb;
     end
     begin
       automatic int generation = case_generation;
+      if (!queries_by_test) begin
+        fork
+          query_driver(generation);
+        join_none
+      end
       fork
-        query_driver(generation);
         names_driver(generation);
       join_none
     end
@@ -1138,6 +1147,7 @@ module kve_tb;
     config_preset = 1'b0;
     query_after_tiles = 1'b0;
     queries_ahead = 1'b0;
+    queries_by_test = 1'b0;
     query_gate = MAX_STEPS;
     names_delay = 0;
     names_skip = 0;
@@ -1685,6 +1695,43 @@ module kve_tb;
     wait_case_done(case_budget());
   endtask
 
+  // Step A's queries and names go in, then step B's KEYS and RECENT and queries, all before any
+  // tile. A's eviction list must still use A's own key counts and RECENT.
+  task automatic test_ahead_list();
+    power_on();
+    for (int bank = 0; bank < 4; bank++) begin
+      kv_limit[bank] = 0;
+    end
+    queries_by_test = 1'b1;
+    names_skip = MAX_NAMES;
+    start_case("ahead_list");
+
+    for (int index = 0; index < 6; index++) begin
+      write_register(config_address(index), config_word(0, index));
+    end
+    align_core();
+    send_query(0, case_generation);
+    for (int index = 0; index < step_name_first[1]; index++) begin
+      write_register(ADDRESS_NEWEST, 32'(name_lines[index]));
+    end
+    for (int index = 0; index < 7; index++) begin
+      if (config_word(1, index) != config_word(0, index)) begin
+        write_register(config_address(index), config_word(1, index));
+      end
+    end
+    align_core();
+    send_query(1, case_generation);
+
+    read_status();
+    if (status_value[1] !== 1'b0) begin
+      fail("STATUS shows a step active before any tile was offered");
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      kv_limit[bank] = KV_LINES;
+    end
+    wait_case_done(case_budget());
+  endtask
+
   // register writes that must complete while merge holds more names than the window
   localparam int WRITE_BOUND_CYCLES = 4000;
 
@@ -1809,7 +1856,7 @@ module kve_tb;
       "workload": limit = 200000;
       "stalls", "tiles1", "masked", "extremes", "carries", "reset_core", "reset_both": limit = 80000;
       "backtoback", "wake": limit = 100000;
-      "reset_axi", "axi", "ahead", "many_names": limit = 60000;
+      "reset_axi", "axi", "ahead", "ahead_list", "many_names": limit = 60000;
       "newest": limit = 150000;
       default: begin
         fail($sformatf("unknown test %s", name));
@@ -1829,6 +1876,7 @@ module kve_tb;
       "wake": test_wake();
       "newest": test_newest();
       "ahead": test_ahead();
+      "ahead_list": test_ahead_list();
       "many_names": test_many_names();
     endcase
   endtask

@@ -298,17 +298,14 @@ module kve_merge_unit_tb;
     return {1'b0, 8'(127 + exponent), 23'((value << (23 - exponent)) & 32'h7fffff)};
   endfunction
 
-  // The bench knows the second merge's boundary from the beats it drives and the names it sees
-  // taken. A word whose bank 0 beat is on the port in cycle t can be read from the score SRAMs from
-  // cycle t + 5, reads fall in every other cycle counted from the first cycle out of reset, and a
-  // word is written five cycles after its read. A read that would fall two cycles after a name
-  // replaced another waits two cycles more, so that it sees the mark. The boundary is the cycle of
-  // the last write.
+  // The bench knows the second merge's boundary from the beats it drives. A word whose bank 0 beat
+  // is on the port in cycle t can be read from the score SRAMs from cycle t + 5, reads fall in
+  // every other cycle counted from the first cycle out of reset, and a word is written five cycles
+  // after its read. Names never move a read. The boundary is the cycle of the last write.
   int release_cycle = 0;
   int boundary_cycle = NEVER;
   int word_beat [16];
   int word_read [16];
-  int marked [$];
 
   function automatic bit read_cycle(int c);
     return ((c - release_cycle) & 1) == 0;
@@ -322,11 +319,6 @@ module kve_merge_unit_tb;
       if (!read_cycle(read)) begin
         read++;
       end
-      foreach (marked[i]) begin
-        if (marked[i] + 2 == read) begin
-          read += 2;
-        end
-      end
       word_read[w] = read;
     end
     boundary_cycle = read + 5;
@@ -334,7 +326,7 @@ module kve_merge_unit_tb;
 
   // reference: sums, waiting names, recent window and lists
   int  part = 0;
-  int  part_errors [4] = '{0, 0, 0, 0};
+  int  part_errors [5] = '{0, 0, 0, 0, 0};
   bit  aborted = 1'b0;
   bit  watching = 1'b0;
   int  model_sum [2048];
@@ -438,11 +430,10 @@ module kve_merge_unit_tb;
       oldest = waiting.pop_front();
       replaced.push_back(oldest);
       replacements++;
-      marked.push_back(taken);
 
       // A beat that reaches the port four or three cycles before the replacement enters the beat
-      // queue in the cycle of the replacement or the next, and without a wait its read would come
-      // before the mark is written. An earlier beat is read before the replacement.
+      // queue in the cycle of the replacement or the next, so its read falls between the mark's
+      // read and write. An earlier beat is read before the replacement.
       if (boundary_cycle != NEVER) begin
         int offset;
         offset = word_beat[oldest % 512 / 2] - taken;
@@ -452,7 +443,6 @@ module kve_merge_unit_tb;
         if (offset == -4 || offset == -3) begin
           early_beats++;
         end
-        plan_reads();
       end
     end
     waiting.push_back(slot);
@@ -480,7 +470,6 @@ module kve_merge_unit_tb;
     last_boundary = cycle;
     waiting.delete();
     replaced.delete();
-    marked.delete();
     for (int s = 0; s < 2048; s++) begin
       named_cycle[s] = NEVER;
     end
@@ -615,7 +604,6 @@ module kve_merge_unit_tb;
     model_window.delete();
     waiting.delete();
     replaced.delete();
-    marked.delete();
     requested.delete();
     request_cycles.delete();
     expected_list.delete();
@@ -681,8 +669,9 @@ module kve_merge_unit_tb;
   endfunction
 
   // one tile of increments, two or three cycles apart or as spaced, with bank b's beat b cycles
-  // after bank 0's
-  task automatic schedule_increments(int first, int spacing = 0);
+  // after bank 0's, and the beat of a later first word ten cycles after the one before, as between
+  // a bank's tiles
+  task automatic schedule_increments(int first, int spacing = 0, int gap_word = 0);
     int start;
     start = first;
     for (int w = 0; w < 16; w++) begin
@@ -696,7 +685,11 @@ module kve_merge_unit_tb;
         beats[b].push_back({32'(start + b), fp32_of(increment[high]), fp32_of(increment[low])});
       end
       word_beat[w] = start;
-      start += spacing != 0 ? spacing : 2 + (w % 3 == 2 ? 1 : 0);
+      if (w + 1 == gap_word) begin
+        start += 10;
+      end else begin
+        start += spacing != 0 ? spacing : 2 + (w % 3 == 2 ? 1 : 0);
+      end
     end
     plan_reads();
   endtask
@@ -744,9 +737,9 @@ module kve_merge_unit_tb;
   // offered at once to beats ten cycles apart are replaced in the cycle after the beat of their
   // word. Late names reach merge in the cycle before a read and must wait for it. Aligned names
   // reach merge three or four cycles after the beat of the replaced slot's word, so that the read
-  // of the word would come before the mark is written if it did not wait, and beats eleven cycles
-  // apart take both offsets in turn. The next step shows that the scan cleared the marks and kept
-  // the other slot of each word.
+  // of the word falls between the mark's read and write, and beats eleven cycles apart take both
+  // offsets in turn. The next step shows that the scan cleared the marks and kept the other slot of
+  // each word.
   task automatic replace_between_beats(int spacing, bit late = 1'b0, bit aligned = 1'b0);
     int queued [64];
     int stream [16];
@@ -853,6 +846,78 @@ module kve_merge_unit_tb;
     end
     schedule_increments(cycle + 4);
     wait_list();
+  endtask
+
+  // With 64 names waiting, a name reaches merge in a cycle around the one in which the first beat
+  // of a burst enters the beat queue. Beats come at the full rate, one every two cycles, from the
+  // step's first word, or from word 8 after a gap of ten cycles as between a bank's tiles, and the
+  // first beat enters in a read or in a write cycle. The oldest waiting name lies in the burst's
+  // first word, so its mark meets that word's increment. A name that reaches merge before the
+  // first read of the burst replaces the oldest, and a later one waits for the boundary. Words 0 to
+  // 7 of bank 1 and 8 to 15 of bank 2 take the 32 lowest sums, all different, so that a lost or
+  // misplaced beat changes the list, which the replaced slot leads.
+  task automatic replace_at_burst(int gap_word, bit write_cycle, int offset, int seed, output int taken_at);
+    int oldest;
+    int replacing;
+    int first;
+    int push;
+    int earlier;
+    int next;
+    int lowest [32];
+    bit reserved [2048];
+    reserved = '{default: 1'b0};
+    for (int i = 0; i < 16; i++) begin
+      lowest[i] = 512 + i;
+      lowest[16 + i] = 1024 + 16 + i;
+    end
+    oldest = 512 * 3 + 2 * gap_word + seed % 2;
+    reserved[oldest] = 1'b1;
+    set_increments(seed);
+    for (int s = 4; s < 2048; s++) begin
+      increment[s] += 100;
+    end
+    foreach (lowest[i]) begin
+      increment[lowest[i]] = 1 + (7 * i + seed) % 32;
+      reserved[lowest[i]] = 1'b1;
+    end
+
+    restart();
+    directed_recent <= 7'd64;
+    offer(oldest);
+    next = seed % 124;
+    for (int k = 0; k < 64; k++) begin
+      while (reserved[eligible_slot[next]]) begin
+        next = (next + 1) % 124;
+      end
+      if (k < 63) begin
+        offer(eligible_slot[next]);
+      end else begin
+        replacing = eligible_slot[next];
+      end
+      next = (next + 1) % 124;
+    end
+    wait_taken();
+
+    first = cycle + 8;
+    push = first + 4 + (gap_word == 0 ? 0 : 2 * gap_word + 8);
+    if (read_cycle(push) == write_cycle) begin
+      first++;
+      push++;
+    end
+    earlier = replacements;
+    schedule_increments(first, 2, gap_word);
+    offer_at(replacing, push + offset);
+    wait_taken();
+    @(negedge clk);
+    taken_at = replacements == earlier ? NEVER : taken_cycle - push;
+    wait_list();
+    if (!aborted && offset <= (write_cycle ? -1 : 0) && taken_at == NEVER) begin
+      fail($sformatf("the name that reached merge at offset %0d replaced no waiting name", offset));
+    end
+    if (!aborted && taken_at != NEVER && (expected_list.size() == 0 || expected_list[0] != oldest
+        || !emitted_slot[oldest])) begin
+      fail($sformatf("replaced slot %0d does not lead the list", oldest));
+    end
   endtask
 
   int directed_done = 0;
@@ -1051,6 +1116,33 @@ module kve_merge_unit_tb;
     end
     $display("directed part 3: %0d names replaced, %0d of them before the increment of their word, %0d three or four cycles after its beat",
              replacements, carried_marks, early_beats);
+
+    // part 4: a name that replaces the oldest as an increment burst starts
+    part = 4;
+    replacements = 0;
+
+    // A name later than two cycles after the first beat waits for the boundary as the one at 2
+    // does, and after the gap one earlier than -3 meets the same cycles as the one at -3.
+    for (int gap_word = 0; gap_word <= 8; gap_word += 8) begin
+      for (int write_cycle = 0; write_cycle < 2; write_cycle++) begin
+        string outcome;
+        string first_cycle;
+        int earliest;
+        int latest;
+        outcome = "";
+        first_cycle = write_cycle != 0 ? "write" : "read";
+        earliest = gap_word == 0 ? -6 : -3;
+        latest = gap_word == 0 ? 2 : 1;
+        for (int offset = earliest; offset <= latest && !aborted; offset++) begin
+          int taken_at;
+          replace_at_burst(gap_word, 1'(write_cycle), offset, 60 + 13 * (gap_word + write_cycle) + offset, taken_at);
+          outcome = {outcome, taken_at == NEVER ? " boundary" : $sformatf(" %0d", taken_at)};
+        end
+        $display("directed part 4: word %0d first in a %s cycle, names at offsets %0d to %0d replace at:%s", gap_word,
+                 first_cycle, earliest, latest, outcome);
+      end
+    end
+    $display("directed part 4: %0d names replaced", replacements);
     directed_done = 1;
   end
 
@@ -1099,9 +1191,9 @@ module kve_merge_unit_tb;
     end
     $display("directed tests: %0d lists on the second merge", lists_done);
     $display("%0d passed, %0d failed", int'(errors == 0) + int'(part_errors[1] == 0) + int'(part_errors[2] == 0)
-             + int'(part_errors[3] == 0), int'(errors != 0) + int'(part_errors[1] != 0) + int'(part_errors[2] != 0)
-             + int'(part_errors[3] != 0));
-    if (errors == 0 && part_errors[1] == 0 && part_errors[2] == 0 && part_errors[3] == 0) begin
+             + int'(part_errors[3] == 0) + int'(part_errors[4] == 0), int'(errors != 0) + int'(part_errors[1] != 0)
+             + int'(part_errors[2] != 0) + int'(part_errors[3] != 0) + int'(part_errors[4] != 0));
+    if (errors == 0 && part_errors[1] == 0 && part_errors[2] == 0 && part_errors[3] == 0 && part_errors[4] == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -231,9 +231,6 @@ Open, each listed in `signoff/pending` or below:
 * Merge marks a replaced name's slot with the sign bit of its score sum, which relies on every
   increment being non-negative. The specification's formats give that, and an assertion checks it
   in simulation; no proof covers it.
-* A step's eviction list uses the `KEYS` that hold at its boundary, as the interface description
-  states, so a host that sends queries ahead and writes the next step's `KEYS` before that
-  boundary changes the earlier step's list.
 * The flow's stage script hashes a missing input file as empty after printing an error, rather
   than failing.
 * The `ir` check of the top (and of the top with merge's ECO) reads 5.48% at merge's supply pin
