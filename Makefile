@@ -23,6 +23,8 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,pin_util.tcl scan_stitch.tcl post_glo
 CTS_SCRIPTS := $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl)
 PARTITION_LEFS = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/$(level).lef)
 PARTITION_TIMING = $(foreach level,kve_bank kve_merge,$(addprefix $(BUILD)/$(level)/results/$(level),_slow.lib _typical.lib _fast.lib))
+# the tree stage balances the top's clock with the latency inside each partition's slow view
+PARTITION_SLOW = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/$(level)_slow.lib)
 PARTITION_GDS = $(foreach level,kve_bank kve_merge,$(BUILD)/$(level)/results/6_final.gds)
 STUBS := $(BUILD)/kve_top/stubs/kve_bank.sv $(BUILD)/kve_top/stubs/kve_merge.sv
 # The top's configuration adds the partitions' slow views to ADDITIONAL_LIBS where they exist, for
@@ -47,9 +49,10 @@ ECO_ROUND2_LEVELS := kve_top
 # Stages of a level, each rerun only when the content of its inputs changed. Synthesis hashes the
 # level's own sources, configuration and constraints, the floorplan the synthesized netlist, and
 # each later stage the stamp of the one before and its own scripts. The top's floorplan also hashes
-# the partitions' abstracts, its ECO stage their timing views and its final stage their GDS. A
-# partition's ECO that changes only its timing therefore reruns the top from the ECO stage, which
-# repairs against the new views; the stages before it read the views only for their own repairs.
+# the partitions' abstracts, its tree stage their slow views (the clock latency inside them), its
+# ECO stage all their timing views and its final stage their GDS. A partition's ECO that changes
+# only its timing therefore reruns the top from the tree stage; the stages before it read the views
+# only for their own repairs.
 define level
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-eco2 $(1)-final
 
@@ -72,7 +75,7 @@ $(1)-place: $(1)-global-place
 
 $(1)-cts: $(1)-place
 	$(STAGE) $(BUILD)/$(1)/cts.stamp "$(call orfs,$(1)) do-4_1_cts do-4_cts" \
-	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS) $(wildcard flow/$(1)/*_cts.tcl flow/$(1)/clock_*.tcl)
+	  $(BUILD)/$(1)/place.stamp $(CTS_SCRIPTS) $(wildcard flow/$(1)/*_cts.tcl flow/$(1)/clock_*.tcl) $(6)
 
 $(1)-global-route: $(1)-cts
 	$(STAGE) $(BUILD)/$(1)/global-route.stamp "$(call orfs,$(1)) do-5_1_grt$(if $(wildcard flow/$(1)/pre_global_route.tcl), PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/pre_global_route.tcl)$(if $(wildcard flow/$(1)/post_global_route.tcl), POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/post_global_route.tcl)" \
@@ -84,7 +87,7 @@ $(1)-route: $(1)-global-route
 
 $(1)-eco: $(1)-route
 	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply)$(if $(filter $(1),$(ECO_ROUND2_LEVELS)), && cp $(BUILD)/$(1)/results/5_route.odb $(BUILD)/$(1)/results/5_route_eco1.odb)" \
-	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl) \
+	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl $(wildcard flow/$(1)/clock_balance.tcl)) \
 	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl)) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
 
 $(1)-eco2: $(1)-eco
@@ -99,7 +102,7 @@ endef
 
 $(eval $(call level,kve_bank))
 $(eval $(call level,kve_merge))
-$(eval $(call level,kve_top,$(STUBS),$(PARTITION_LEFS),$(PARTITION_GDS),$(PARTITION_TIMING) flow/scripts/clock_budget.tcl))
+$(eval $(call level,kve_top,$(STUBS),$(PARTITION_LEFS),$(PARTITION_GDS),$(PARTITION_TIMING) flow/scripts/clock_budget.tcl,$(PARTITION_SLOW)))
 kve_top-synth: kve_top-stubs
 kve_top-floorplan: kve_bank-views kve_merge-views
 

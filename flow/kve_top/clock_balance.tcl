@@ -102,6 +102,102 @@ proc balance_remove_unloaded {} {
   }
 }
 
+# The free spot nearest to a share of the way along a wire, outside the macros and their keep-out.
+# A spot off the shortest route counts its detour twice, so that a wire across a bank finds the
+# channel beside it.
+proc top_clock_spot {from to share} {
+  set block [ord::get_db_block]
+  set step [$block getDbUnitsPerMicron]
+  set margin [expr {3 * $step}]
+  set reach [expr {20 * $step}]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set aim_x [expr {$x0 + $share * ($x1 - $x0)}]
+  set aim_y [expr {$y0 + $share * ($y1 - $y0)}]
+  set best [list [expr {round($aim_x)}] [expr {round($aim_y)}]]
+  set best_score {}
+  set left [expr {max(min($x0, $x1) - $reach, [$core xMin] + $margin)}]
+  set right [expr {min(max($x0, $x1) + $reach, [$core xMax] - $margin)}]
+  set bottom [expr {max(min($y0, $y1) - $reach, [$core yMin] + $margin)}]
+  set top [expr {min(max($y0, $y1) + $reach, [$core yMax] - $margin)}]
+  for {set x $left} {$x <= $right} {incr x $step} {
+    for {set y $bottom} {$y <= $top} {incr y $step} {
+      set free 1
+      foreach box $boxes {
+        lassign $box box_left box_bottom box_right box_top
+        if {$x > $box_left && $x < $box_right && $y > $box_bottom && $y < $box_top} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set first [expr {abs($x - $x0) + abs($y - $y0)}]
+      set second [expr {abs($x - $x1) + abs($y - $y1)}]
+      set score [expr {2 * ($first + $second - $length) + abs($first - $share * $length)
+        + 0.1 * hypot($x - $aim_x, $y - $aim_y)}]
+      if {$best_score eq {} || $score < $best_score} {
+        set best_score $score
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+# Repeaters between a moved leaf and its branch buffer, as the ECO stage places them after routing
+# on any clock wire with more than 150 ps of slew: a wire longer than 150 um is cut into equal
+# parts. Without them here, run 17 chose branches by the slow edge of the uncut wire, and the ECO's
+# repeaters then brought those leaves up to 65 ps before the target.
+proc balance_repeat {branch leaf} {
+  set block [ord::get_db_block]
+  set span [expr {150.0 * [$block getDbUnitsPerMicron]}]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set from [$branch getLocation]
+  set to [$leaf getLocation]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set parts [expr {int(ceil($length / $span))}]
+  set repeaters {}
+  set input [$leaf findITerm A]
+  for {set part [expr {$parts - 1}]} {$part >= 1} {incr part -1} {
+    set name [$leaf getName]_repeater_$part
+    set repeater [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect [$input getNet]
+    [$repeater findITerm Y] connect $output
+    $input disconnect
+    $input connect $output
+    $repeater setLocation {*}[top_clock_spot $from $to [expr {double($part) / $parts}]]
+    $repeater setPlacementStatus PLACED
+    set input [$repeater findITerm A]
+    lappend repeaters $repeater
+  }
+  return $repeaters
+}
+
+proc balance_unrepeat {leaf branch_net repeaters} {
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $branch_net
+  foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+}
+
 proc balance_clock {clock target late early} {
   # Late leaves onto earlier branches of the same tree, each through a buffer of its own beside the
   # branch's driver, so that the branch sees one more input and not the long wire.
@@ -135,8 +231,10 @@ proc balance_clock {clock target late early} {
       $branch setPlacementStatus PLACED
       [$branch findITerm A] disconnect
       [$branch findITerm A] connect $net
+      set repeaters [balance_repeat $branch $leaf]
       estimate_parasitics -placement
       set trial [balance_leaf_arrival $leaf]
+      balance_unrepeat $leaf $branch_net $repeaters
       if {abs($trial - $target) < $best_error} {
         set best_net $net
         set best_error [expr {abs($trial - $target)}]
@@ -157,9 +255,10 @@ proc balance_clock {clock target late early} {
     $branch setLocation $x $y
     [$branch findITerm A] disconnect
     [$branch findITerm A] connect $best_net
+    set repeaters [balance_repeat $branch $leaf]
     estimate_parasitics -placement
-    puts [format "balance: %s from %.1f to %.1f ps from %s" [$leaf getName] $arrival [balance_leaf_arrival $leaf] \
-      [$best_net getName]]
+    puts [format "balance: %s from %.1f to %.1f ps from %s, %d repeaters" [$leaf getName] $arrival \
+      [balance_leaf_arrival $leaf] [$best_net getName] [llength $repeaters]]
   }
   balance_remove_unloaded
   estimate_parasitics -placement

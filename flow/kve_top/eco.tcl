@@ -1,4 +1,5 @@
 source $::env(KVE_ROOT)/flow/scripts/eco_clock.tcl
+source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
 
 # New and changed nets get parasitics from their placement, with clock wires on M5 as in the tree
 # stage, and every other net keeps its extracted ones. The stage sets no source, which leaves a new
@@ -57,60 +58,6 @@ proc top_clock_insert {loads master location name} {
   $buffer setPlacementStatus PLACED
   top_clock_update [list $net $output]
   return $buffer
-}
-
-# The free spot nearest to a share of the way along a wire, outside the macros and their keep-out.
-# A spot off the shortest route counts its detour twice, so that a wire across a bank finds the
-# channel beside it.
-proc top_clock_spot {from to share} {
-  set block [ord::get_db_block]
-  set step [$block getDbUnitsPerMicron]
-  set margin [expr {3 * $step}]
-  set reach [expr {20 * $step}]
-  set core [$block getCoreArea]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set aim_x [expr {$x0 + $share * ($x1 - $x0)}]
-  set aim_y [expr {$y0 + $share * ($y1 - $y0)}]
-  set best [list [expr {round($aim_x)}] [expr {round($aim_y)}]]
-  set best_score {}
-  set left [expr {max(min($x0, $x1) - $reach, [$core xMin] + $margin)}]
-  set right [expr {min(max($x0, $x1) + $reach, [$core xMax] - $margin)}]
-  set bottom [expr {max(min($y0, $y1) - $reach, [$core yMin] + $margin)}]
-  set top [expr {min(max($y0, $y1) + $reach, [$core yMax] - $margin)}]
-  for {set x $left} {$x <= $right} {incr x $step} {
-    for {set y $bottom} {$y <= $top} {incr y $step} {
-      set free 1
-      foreach box $boxes {
-        lassign $box box_left box_bottom box_right box_top
-        if {$x > $box_left && $x < $box_right && $y > $box_bottom && $y < $box_top} {
-          set free 0
-          break
-        }
-      }
-      if {!$free} {
-        continue
-      }
-      set first [expr {abs($x - $x0) + abs($y - $y0)}]
-      set second [expr {abs($x - $x1) + abs($y - $y1)}]
-      set score [expr {2 * ($first + $second - $length) + abs($first - $share * $length)
-        + 0.1 * hypot($x - $aim_x, $y - $aim_y)}]
-      if {$best_score eq {} || $score < $best_score} {
-        set best_score $score
-        set best [list $x $y]
-      }
-    }
-  }
-  return $best
 }
 
 # registers on paths from the inputs or to the outputs through the top's own logic
@@ -355,11 +302,11 @@ foreach inst [$block getInsts] {
 puts "eco keep-out: $keepouts M6 and M7 obstructions beside partition pins, $skipped pin sides without one for supply shapes"
 
 # Partition clock pins slower than the transition that the partitions' timing views were written
-# with get a buffer beside them. In run 12 the gates of banks 2 and 3 stood 58 and 96 um from their
+# with get a buffer beside them, on SLVT as the rest of the partition tree. In run 12 the gates of banks 2 and 3 stood 58 and 96 um from their
 # partition's clk pin, which read 125 and 150 ps at the slow corner, and bank 0's pin 59 ps.
 source $::env(KVE_ROOT)/flow/scripts/clock_budget.tcl
 set clock_budget [dict get $::kve_partition_clock_transition slow]
-set partition_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set partition_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set buffered 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {kve_bank kve_merge}} {

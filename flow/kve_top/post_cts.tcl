@@ -47,6 +47,34 @@ estimate_parasitics -placement
 # other partitions' clock pins and the axi_clk root get delay buffers up to it.
 source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
 set_propagated_clock [all_clocks]
+
+# The partition tree, its clock gates and their repair buffers go to SLVT. Bank 3's clk pin lies
+# 359 um of wire from the feed, and its registers, 251 ps inside it, set the target that every
+# other sink is delayed to: in run 17 they read 600.4 ps flat against the limit of 595 ps. The
+# feed buffers above are shared with every sink and go to SLVT in the final stage.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni {kve_bank kve_merge}} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  while {1} {
+    set driver [balance_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match clk_feed_* [$cell getName]] || ![regexp {^(BUF|ICG)(.*)_ASAP7_75t_[LR]$} $master -> kind size]} {
+      break
+    }
+    replace_cell [$cell getName] ${kind}${size}_ASAP7_75t_SL
+    incr swapped
+    set net [[$cell findITerm [expr {$kind eq "ICG" ? "CLK" : "A"}]] getNet]
+  }
+}
+puts "partition clock paths: $swapped cells to SLVT"
+estimate_parasitics -placement
 balance_clock clk [balance_median clk] 30 40
 set target [balance_median clk]
 foreach entry [balance_partition_pins] {
