@@ -75,7 +75,7 @@
       "+test=tiles1",
       "+test=masked",
       "+test=extremes,carries",
-      "+test=backtoback,ahead",
+      "+test=backtoback,ahead,ahead_list,ahead_boundary",
       "+test=reset_core +seed=3",
       "+test=reset_axi +seed=4",
       "+test=reset_both +seed=5",

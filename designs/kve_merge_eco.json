@@ -75,7 +75,7 @@
       "+test=tiles1 +cases=build/eco/src/tests/cases",
       "+test=masked +cases=build/eco/src/tests/cases",
       "+test=extremes,carries +cases=build/eco/src/tests/cases",
-      "+test=backtoback,ahead +cases=build/eco/src/tests/cases",
+      "+test=backtoback,ahead,ahead_list,ahead_boundary +cases=build/eco/src/tests/cases",
       "+test=reset_core +seed=3 +cases=build/eco/src/tests/cases",
       "+test=reset_axi +seed=4 +cases=build/eco/src/tests/cases",
       "+test=reset_both +seed=5 +cases=build/eco/src/tests/cases",

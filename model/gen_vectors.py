@@ -266,6 +266,22 @@ def case_ahead_list(case):
     case.add_step(bf16_query(floats), 1, (32,) * BANKS, 8, [])
 
 
+def case_ahead_boundary(case):
+    # Step B's round 0 waits until merge has sent A's output, about 735 cycles after A's drain
+    # round, and A's increments end about 40 cycles per tile after that round. A's 64 names hold
+    # its boundary 192 cycles more, so with 13 tiles B's round 0 starts before merge freezes A's
+    # RECENT and KEYS.
+    tiles = 13
+    keys = (404, 416, 396, 410)
+    floats = case.gaussian_query()
+    case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, tiles))
+    case.add_step(bf16_query(floats), tiles, keys, 0, case.names(64, slots_below(keys, tiles)))
+
+    floats = case.gaussian_query(previous=floats)
+    case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 1))
+    case.add_step(bf16_query(floats), 1, (32,) * BANKS, 8, [])
+
+
 def case_many_names(case):
     # more names than the window holds: the first two are cleared at the boundary and stay eligible
     keys = (512,) * BANKS
@@ -386,6 +402,7 @@ CASES = {
     "reset_b": (case_reset, 8808),
     "ahead": (case_ahead, 9919),
     "ahead_list": (case_ahead_list, 3434),
+    "ahead_boundary": (case_ahead_boundary, 4545),
     "many_names": (case_many_names, 1212),
     "carries": (case_carries, 2323),
 }

@@ -1696,15 +1696,16 @@ module kve_tb;
   endtask
 
   // Step A's queries and names go in, then step B's KEYS and RECENT and queries, all before any
-  // tile. A's eviction list must still use A's own key counts and RECENT.
-  task automatic test_ahead_list();
+  // tile. A's eviction list must still use A's own key counts and RECENT. In case ahead_boundary
+  // A's names hold merge's boundary until after B's round 0 has started.
+  task automatic test_ahead_list(string name);
     power_on();
     for (int bank = 0; bank < 4; bank++) begin
       kv_limit[bank] = 0;
     end
     queries_by_test = 1'b1;
     names_skip = MAX_NAMES;
-    start_case("ahead_list");
+    start_case(name);
 
     for (int index = 0; index < 6; index++) begin
       write_register(config_address(index), config_word(0, index));
@@ -1855,7 +1856,7 @@ module kve_tb;
     case (name)
       "workload": limit = 200000;
       "stalls", "tiles1", "masked", "extremes", "carries", "reset_core", "reset_both": limit = 80000;
-      "backtoback", "wake": limit = 100000;
+      "backtoback", "wake", "ahead_boundary": limit = 100000;
       "reset_axi", "axi", "ahead", "ahead_list", "many_names": limit = 60000;
       "newest": limit = 150000;
       default: begin
@@ -1876,7 +1877,7 @@ module kve_tb;
       "wake": test_wake();
       "newest": test_newest();
       "ahead": test_ahead();
-      "ahead_list": test_ahead_list();
+      "ahead_list", "ahead_boundary": test_ahead_list(name);
       "many_names": test_many_names();
     endcase
   endtask
