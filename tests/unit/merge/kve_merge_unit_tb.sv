@@ -341,6 +341,8 @@ module kve_merge_unit_tb;
   int  taken_cycle = 0;
   int  longest_wait = 0;
   int  replacements = 0;
+  int  replaced_cycle = NEVER;
+  int  quick_replacements = 0;
   int  carried_marks = 0;
   int  early_beats = 0;
   int  last_boundary = 0;
@@ -404,13 +406,15 @@ module kve_merge_unit_tb;
   // a name taken with 64 waiting between boundaries replaces the oldest
   task automatic name_taken(int taken);
     int slot;
+    int offered;
     int waited;
     if (requested.size() == 0) begin
       fail("acknowledge without a request");
       return;
     end
     slot = requested.pop_front();
-    waited = taken - request_cycles.pop_front();
+    offered = request_cycles.pop_front();
+    waited = taken - offered;
     taken_cycle = taken;
     if (waited > longest_wait) begin
       longest_wait = waited;
@@ -430,6 +434,13 @@ module kve_merge_unit_tb;
       oldest = waiting.pop_front();
       replaced.push_back(oldest);
       replacements++;
+
+      // a request toggled in the cycle after the last replacement's acknowledge reaches merge in
+      // the cycle between that replacement's mark read and mark write
+      if (replaced_cycle != NEVER && offered == replaced_cycle + 1) begin
+        quick_replacements++;
+      end
+      replaced_cycle = taken;
 
       // A beat that reaches the port four or three cycles before the replacement enters the beat
       // queue in the cycle of the replacement or the next, so its read falls between the mark's
@@ -611,6 +622,8 @@ module kve_merge_unit_tb;
     list_open = 1'b0;
     applied = 0;
     boundaries = lists_done;
+    replaced_cycle = NEVER;
+    quick_replacements = 0;
     aborted = 1'b0;
     for (int b = 0; b < 4; b++) begin
       beats[b].delete();
@@ -942,7 +955,9 @@ module kve_merge_unit_tb;
     directed_recent <= 7'd64;
 
     // 70 names, the last ten repeating names 10 to 19, so the first six are replaced and lead the
-    // list. A name that reaches merge at the boundary finds 64 waiting and waits for room.
+    // list. The replacing names come at the fastest rate of the port, each offered in the cycle
+    // after the last acknowledge, so merge must hold the next one until the last mark is written.
+    // A name that reaches merge at the boundary finds 64 waiting and waits for room.
     for (int k = 0; k < 70; k++) begin
       offer(eligible_slot[k < 60 ? k : k - 50]);
     end
@@ -952,6 +967,9 @@ module kve_merge_unit_tb;
     offer_at(eligible_slot[70], boundary_cycle);
     wait_taken();
     wait_list();
+    if (!aborted && quick_replacements != 5) begin
+      fail($sformatf("%0d of 5 replacing names offered in the cycle after the last replacement", quick_replacements));
+    end
 
     // no increments: RECENT 54 lets the window's older names lead, and a name taken in the cycle
     // before the last increment write applies at this boundary
