@@ -151,12 +151,17 @@ Seeds are fixed in the generator. Every case starts from reset.
      - ``TILES`` 1, ``KEYS0`` to ``KEYS3`` 512, ``RECENT`` 64, ``SCALE`` 0x3E10 and 66 names
        before the step, more than merge's queue of waiting names holds
    * - ``carries``
-     - 1
-     - ``TILES`` 1, ``KEYS0`` to ``KEYS3`` 20, 20, 2 and 0, ``SCALE`` 1.0 and no names. Each
-       head's query reads eight dims of its own, so every score is set apart. The scores give
-       an increment whose rounding to FP32 carries across 16 ones, a correction whose factor and
-       reciprocal have exponent fields 111 and 126, and a partial output of 2^8 - 2^-16 that merge
-       scales by 1. Bank 1 repeats bank 0, so their slots tie in the list.
+     - 2
+     - ``SCALE`` 1.0 and no names. Each head's query reads eight dims of its own, so every score
+       is set apart. Step 0 has ``TILES`` 1 and ``KEYS0`` to ``KEYS3`` 20, 20, 2 and 0. Its scores
+       give an increment whose rounding to FP32 carries across 16 ones, a correction whose factor
+       and reciprocal have exponent fields 111 and 126, and a partial output of 2^8 - 2^-16 that
+       merge scales by 1. Bank 1 repeats bank 0, so their slots tie in the list. Step 1 has
+       ``TILES`` 2 and ``KEYS0`` to ``KEYS3`` 38, 4, 4 and 4, and a ninth dim read at 1/8 gives
+       scores in units of 2^-12. It has a negative step maximum whose floor is inexact by less
+       than 2^-10, a sum whose reciprocal needs a rare carry, bank factors that are not powers of
+       two, a maximum that rises in tile 1, and pairs of slots whose sums tie. Chosen values turn
+       a wrong rounding in merge's products, sums or reciprocal into a changed output element.
    * - ``reset_a``, ``reset_b``
      - 2 each
      - ``TILES`` 2 with different seeds, for the runs that reset in mid-traffic and start again

@@ -323,6 +323,68 @@ CARRY_SCORES = [
 ]
 
 
+def fine_score_codes(score):
+    # eight codes read at weight 1 and one read at weight 1/8, adding up to score in units of 2^-12
+    units = round(score * 4096)
+    fine = int(math.copysign(abs(units) % 8, units))
+    codes = fp8_sum((units - fine) / 4096)
+    if units / 4096 != score or len(codes) > 8:
+        raise ValueError("score %r needs more than nine key elements" % score)
+    return codes + [FP8_ZERO] * (8 - len(codes)), abs(fine) | (0x80 if fine < 0 else 0)
+
+
+def set_fine_scores(case, slot, scores):
+    key = case.cache.keys[slot]
+    for head, score in enumerate(scores):
+        codes, fine = fine_score_codes(score)
+        key[32 * head:32 * head + 8] = codes
+        key[32 * head + 8] = fine
+
+
+# The second step of case carries drives merge's fold, reciprocal and score sums into rare carries.
+# A key scores CARRY_STEP_FLOOR on every head not listed, which flushes its probability, and a bank
+# whose tile holds no listed key gets a factor of 0.
+# Head 0: bank 2 holds the step maximum -(2^-4 + 2^-11), whose last bit lies just below the 2^-10
+# steps of the exponent unit, so the floor of a negative maximum takes the inexact carry. Bank 3
+# ties it, and banks 0 and 1 lie below it by fractions.
+# Head 1: probabilities of 1 and three small ones make a sum whose reciprocal has a carry in bit 17
+# of the error tree.
+# Head 2: bank 2 lies 0.40625 below bank 0, so its factor is not a power of two.
+# Head 3: tile 1 raises the maximum from 0 to 1.375, so the accumulators are scaled.
+# Slots 9 to 30 are pairs of equal keys whose sums tie, and bit 6 of each sum is set, so that a lost
+# low bit swaps the two slots of a pair in the list. Slots 0 to 3 keep sums above the 32 lowest, so
+# the list is the same with the first-token change.
+CARRY_STEP_FLOOR = -20.0
+CARRY_STEP_MAXIMUM = -(2.0 ** -4 + 2.0 ** -11)
+CARRY_STEP_PAIRS = [(-1.75, -11.1875), (-1.875, -11.59375), (-2.0, -11.59375), (-2.125, -11.75),
+                    (-2.25, -12.1875), (-2.375, -12.59375), (-2.5, -12.59375), (-2.625, -12.84375),
+                    (-2.75, -13.1875), (-2.875, -13.25), (-3.0, -13.5)]
+CARRY_STEP_SCORES = {
+    0: {0: -0.75}, 7: {0: -5.75}, 512: {0: -1.25}, 1024: {0: CARRY_STEP_MAXIMUM},
+    1536: {0: CARRY_STEP_MAXIMUM}, 1537: {0: -5.0625}, 1538: {0: -10.0625}, 1539: {0: -15.0},
+    1: {1: 0.0}, 4: {1: -13.44580078125}, 5: {1: -7.4501953125}, 6: {1: -12.41552734375},
+    2: {2: 0.0}, 1025: {2: -0.40625}, 1026: {2: -3.6875}, 1027: {2: -9.3125},
+    3: {3: 0.0}, 515: {3: -0.3125}, 35: {3: 1.375}, 36: {3: -3.625}, 37: {3: -8.625},
+}
+for pair, (first, second) in enumerate(CARRY_STEP_PAIRS):
+    CARRY_STEP_SCORES[9 + 2 * pair] = CARRY_STEP_SCORES[10 + 2 * pair] = {0: first, 3: second}
+
+# Values of one element per head whose output moves when a rounding in merge goes wrong:
+# head 1 in dim 10 sits near a rounding boundary of its output, head 2 in dim 20 puts a product of
+# bank 2 where its significand carry decides the rounding, and in dim 20 of head 0 and dim 30 of
+# head 3 the other banks cancel a sum that needed the sticky bit or the carry of a rounding, so
+# that the output is zero or a few units of the sum. The pairs read 0 in dims 20 and 30.
+CARRY_STEP_VALUES = {
+    (1, 10): 174, (4, 10): 129, (5, 10): 20, (6, 10): 91,
+    (2, 20): 129, (1025, 20): 216, (1026, 20): 178, (1027, 20): 175,
+    (0, 20): 132, (7, 20): 149, (512, 20): 253, (1024, 20): 151,
+    (1536, 20): 115, (1537, 20): 116, (1538, 20): 104, (1539, 20): 103,
+    (3, 30): 141, (515, 30): 124, (35, 30): 239, (36, 30): 97, (37, 30): 208,
+}
+for slot in range(9, 31):
+    CARRY_STEP_VALUES[slot, 20] = CARRY_STEP_VALUES[slot, 30] = FP8_ZERO
+
+
 def case_carries(case):
     keys = tuple(len(scores) for scores in CARRY_SCORES)
     floats = [[1.0 if 32 * head <= dim < 32 * head + 8 else 0.0 for dim in range(DIMS)]
@@ -343,6 +405,21 @@ def case_carries(case):
     case.cache.values[2 * BANK_SLOTS + 1][DIMS - 1] = fp8(-2.0 ** -6)
     case.fill_masked(keys, 1, floats)
     case.add_step(bf16_query(floats), 1, keys, 0, [], scale=BF16_ONE)
+
+    # second step: two tiles, head h reading dims 32h to 32h + 7 and, at 1/8, dim 32h + 8
+    keys = (38, 4, 4, 4)
+    floats = [[0.0] * DIMS for _ in range(HEADS)]
+    for head in range(HEADS):
+        floats[head][32 * head:32 * head + 8] = [1.0] * 8
+        floats[head][32 * head + 8] = 0.125
+    case.fill(floats, slots_below((BANK_SLOTS,) * BANKS, 2))
+    for slot in slots_below(keys, 2):
+        listed = CARRY_STEP_SCORES.get(slot, {})
+        set_fine_scores(case, slot, [listed.get(head, CARRY_STEP_FLOOR) for head in range(HEADS)])
+    for (slot, dim), code in CARRY_STEP_VALUES.items():
+        case.cache.values[slot][dim] = code
+    case.fill_masked(keys, 2, floats)
+    case.add_step(bf16_query(floats), 2, keys, 0, [], scale=BF16_ONE)
 
 
 def case_extremes(case):
