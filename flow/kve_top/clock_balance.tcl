@@ -310,16 +310,32 @@ proc balance_partition_pins {} {
   return $pins
 }
 
-# delay buffers at one input until a measure reaches a floor
+# Delay buffers at one input until a measure reaches a floor. A buffer adds about 25 ps, so the
+# last one stays only if it lands nearer the floor than the measure without it: run 18's first
+# tree stage took the register tree 23 ps past its floor with its second buffer.
 proc balance_delay {iterm measure floor limit} {
   lassign [[$iterm getInst] getLocation] x y
   set count 0
-  while {[{*}$measure] < $floor && $count < $limit} {
+  set before [{*}$measure]
+  while {$before < $floor && $count < $limit} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$iterm getNet] getName] \
       -load_pins [list [balance_pin $iterm]] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name [[$iterm getInst] getName]_delay_$count
     incr count
     estimate_parasitics -placement
+    set after [{*}$measure]
+    if {$after - $floor > $floor - $before} {
+      set buffer [[balance_driver [$iterm getNet]] getInst]
+      set output [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      incr count -1
+      break
+    }
+    set before $after
   }
   return $count
 }

@@ -65,11 +65,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {[string match clk_feed_* [$cell getName]] || ![regexp {^(BUF|ICG)(.*)_ASAP7_75t_[LR]$} $master -> kind size]} {
+    if {[string match clk_feed_* [$cell getName]] || ![regexp {^(BUF|ICG)(.*)_ASAP7_75t_(L|R|SL)$} $master -> kind size flavor]} {
       break
     }
-    replace_cell [$cell getName] ${kind}${size}_ASAP7_75t_SL
-    incr swapped
+    if {$flavor ne "SL"} {
+      replace_cell [$cell getName] ${kind}${size}_ASAP7_75t_SL
+      incr swapped
+    }
     set net [[$cell findITerm [expr {$kind eq "ICG" ? "CLK" : "A"}]] getNet]
   }
 }
