@@ -497,6 +497,27 @@ decided something.
      - not read / 0
      - 0 in the router
      - 2,732
+   * - tree trial
+     - kve_top
+     - eeb5b2b; run 17's placed database, tree stage of b0321ae
+     - tree stage, in a folder of its own
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - 9
+     - kve_merge
+     - 883771b (eviction values with the step, mark without a withheld cycle)
+     - GDS and views, after the ECO stage (hold round, second round without changes, 12
+       threshold-voltage swaps)
+     - 0 (+16.8)
+     - 0
+     - +11.5
+     - not read / 0
+     - 0
+     - 10,473
 
 Records:
 
@@ -552,6 +573,9 @@ Records:
   the port-to-port cells moved in its second ECO round, the top's views, the sign-offs of the
   mended RTL, the final-stage swap of late port registers' clock path (runs 17b and 17c) and the
   project's checks on run 17b.
+* ``list_config_layout.rst``: the top's clock tree after run 17 (cause, trials and the change of
+  the tree stage), merge run 9 from the RTL that keeps a step's eviction values with it, merge's
+  ECO on it and top run 18.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
 layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 8), ``kve_top_final.png`` (run 17)

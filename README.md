@@ -10,27 +10,19 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. Every level is built from the RTL as mended after the first
-full pass (see Status): bank run 9 (its RTL unchanged), merge run 8, merge's ECO for slots 0 to 3
-on it (`doc/eco.rst`), and the top as run 17, whose constraints carry the arrival window of
-`axi_clk` at its pin; the Makefile builds the top's hand-off views, which were written for run 17.
-Bank, merge and merge's ECO end SIGNOFF OPEN, each open only on `size` against the specification's
-planned cell counts (`signoff/pending`), with every other check passed. Top run 17 and the top with
-merge's ECO end SIGNOFF FAIL on one item of `clocks`: the port registers' clock arrivals spread
-68.7 ps above their mean at the slow corner, against 58.8 ps, at 24 query beat registers that two
-clock leaves reach over 100 um of wire; `ir` (its `tool:` row) and `levels` (the partitions' open
-`size`) stay open, and every other check passes (`runs/mended_layout.rst`). The final stage now
-swaps the clock path of such late port registers to SLVT. Its first form (run 17b) passed
-`clocks` (49.4 ps) but broke the final database's wires, since it extracted the top before the
-stage wrote it, and failed `routing`, `drc` and `lvs`; it now reads the ECO round's parasitics
-(bde4f1e), and run 17c is that stage again: its partial sign-off passes `clocks` (49.4 ps),
-`routing` and `lvs` (`build/signoff/top17c_part`); its DRC and the rest did not run to their end.
-The project's flat clock check fails on runs 17b and 17c
-(insertion 600.4 ps against 595 ps, skew 115.0 ps against 100 ps); flat timing, idle power and IR
-drop pass. The figures in the
-table below name their runs; the earlier RTL's complete build was `make signoff` from a clean
-clone at commit 8717228 (`runs/make_signoff.rst`). What is closed and open is listed below and in
-`signoff/pending`.
+The design is **not signed off**. The RTL was mended once more after the layout of the mended
+RTL (see Status): a step's eviction list now uses the step's own `RECENT` and key counts when
+queries run ahead, and the mark of a replaced name no longer costs a beat of merge's queue. Bank
+run 9 (its RTL unchanged) ends SIGNOFF OPEN, open only on `size` against the specification's
+planned cell count (`signoff/pending`), at commit 56491c8; later commits changed the bench alone.
+Merge run 9, built from the current RTL, failed sign-off on the clock slew of four registers
+(66.3 ps at the typical corner against 60 ps), and its ECO stage must run again with a lower
+leaf-split threshold (d127c88), which was started after this commit's runs. Merge's ECO for slots 0 to 3 and the top are not yet built on it:
+top run 18, with a changed clock tree stage, was run on merge run 9's views and must run again
+from its tree stage. The figures of the top and of merge's ECO in the table below are of top run
+17 and ECO 3, built from the previous RTL, on which the project's flat clock check failed
+(insertion 600.4 ps against 595 ps, skew 115.0 ps against 100 ps). What is closed and open is
+listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit message.
@@ -38,30 +30,30 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table (run numbers of `runs/README.rst`, whose
-records give the reports). Bank run 9, merge run 8, merge's ECO 3 and top run 17 are the mended
-RTL (eeb5b2b) with the flow of commit 50c2808, run through sign-off as stages of `make signoff`
-(`build/signoff/NAME_full`); top runs 17b and 17c are run 17's final stage again with the flow of
-d3a9311 and bde4f1e. "CI" is a clean-clone run of `make ci` with an empty HOME; the latest, on
-commit a38e3ac, passed all 10 items in 28 minutes beside the tops' sign-offs (later commits change
-the top's final-stage hook, which CI does not run, and documents), and one on 4ca6443 (the RTL
-mends) passed all 10 in 32 minutes. Older rows name older runs: bank run 7 and
-merge run 6c are the frozen RTL with the flow of f044fe6, top runs 15 and 16 the frozen RTL, and
-the flat checks of those rows read every level's parasitics (after 4ea977b).
+records give the reports). Bank run 9 and merge run 9 are the current RTL with the flow as of
+56491c8 (merge's ECO stage has since changed, d127c88); merge's ECO 3 and top run 17 are the
+previous RTL (eeb5b2b) with the flow of 50c2808, and top runs 17b and 17c are run 17's final
+stage again with the flow of d3a9311 and bde4f1e. Sign-offs ran as stages of `make signoff`
+(`build/signoff/NAME_full`). "CI" is a clean-clone run of `make ci` with an empty HOME; the latest,
+on commit 56491c8, passed all 10 items in 31 minutes beside merge's ECO stage. Older rows name
+older runs: bank run 7 and merge run 6c are the frozen RTL with the flow of f044fe6, top runs 15
+and 16 the frozen RTL, and the flat checks of those rows read every level's parasitics (after
+4ea977b).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 63 to 69 s together by the bench check's note, beside other runs: over (`bench_time` in `signoff/pending`) | sign-offs of bank run 9, merge run 8 and top run 17 |
-| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 28 and 18 | CI on 4ca6443 |
-| coverage | 90% of lines and branches at each level | lines 100, 99.5, 99.7%; branches 100, 98.4, 99.0% (bank, merge, top) | CI on 4ca6443 |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 69 to 78 s together by the bench check's note, beside other runs: over (`bench_time` in `signoff/pending`) | bench and mutants runs of merge and the top at 7863185 (`build/signoff/bench15_kve_merge`, `bench15_kve_top`), CI on 56491c8 |
+| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 28 and 18. Merge by the top bench alone, as a release counts it: 21 of 30 on 56491c8, 27 of 30 with the second step of the `carries` case (f5abcaa, `signoff --only bench,mutants`) | CI on 56491c8 |
+| coverage | 90% of lines and branches at each level | lines 100, 99.5, 99.5%; branches 100, 98.4, 98.8% (bank, merge, top) | CI on 56491c8 |
 | bank cells | at most 31,500 (1.5 times the 21,000 planned) | 40,993 logic cells: over (`kve_bank:size`); 35,024 at 8 lanes | synthesized netlist of run 9, sign-off `size` (`build/signoff/size13_kve_bank`) |
-| merge cells | at most 33,000 (1.5 times the 22,000 planned) | 64,118 logic cells: over (`kve_merge:size`); merge's ECO 64,135 (`kve_merge_eco:size`) | synthesized netlist of run 8, sign-off `size` (`size13_kve_merge`, `size13_kve_merge_eco`) |
-| top cells | at most 15,000 (1.5 times the 10,000 planned) | 11,944 logic cells, partitions aside: met | top run 17's sign-off, `size` |
+| merge cells | at most 33,000 (1.5 times the 22,000 planned) | 64,764 logic cells: over (`kve_merge:size`); merge's ECO 64,762 (`kve_merge_eco:size`) | synthesized netlists of run 9 and of the ECO's sources, sign-off `size` (`size15_kve_merge`, `size15_kve_merge_eco`) |
+| top cells | at most 15,000 (1.5 times the 10,000 planned) | 12,405 logic cells, partitions aside: met | top run 18's synthesized netlist, sign-off `size` (`size15_kve_top`) |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 9 sign-off (`kve_bank_full`), as run 7 |
-| merge routed, after the ECO stage, setup SS / hold FF | met / met | +22.4 ps / +10.8 ps | run 8 sign-off (`kve_merge_full`) |
+| merge routed, after the ECO stage, setup SS / hold FF | met / met | run 9: +16.8 ps / +11.5 ps (final report; its sign-off failed on clock slew, see above); run 8 (previous RTL): +22.4 / +10.8 ps | run 9 final report and sign-off (`kve_merge_full`), run 8 sign-off |
 | top routed, setup SS / hold FF | met / met | +6.5 ps / +6.7 ps (run 17), +7.0 / +6.7 ps (run 17b); runs 15 and 16 (earlier RTL) +14.8 / +8.4 and +13.8 / +6.5 ps | sign-offs of run 17 (`build/signoff/top17_preswap`) and 17b (`top17b.log`) |
 | merge's ECO, setup SS / hold FF | met / met | +22.2 ps / +10.8 ps | ECO 3 sign-off (`kve_merge_eco_full`) |
 | flat timing | met | run 17b: func setup +5.0 ps at SS; hold +11.7 ps at SS and +6.7 ps at FF (func and shift), one session a corner; between the clocks with the `axi_clk` window, hold +17.8 ps (`clk` to `axi_clk`) and +11.0 ps: met. With merge's ECO not run on run 17 | `make check-flat-timing` on run 17b, bank run 9, merge run 8 |
@@ -73,7 +65,7 @@ the flat checks of those rows read every level's parasitics (after 4ea977b).
 | idle power | at most 15% of full load | 6.9% (6.71 against 97.69 mW of standard cells, typical corner, every level's parasitics) | `make check-power` on run 17b, bank run 9, merge run 8 |
 | IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.38% (their sign-offs); top 1.23% on its cells and at most 0.85% at a partition with its own drop by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 9, merge run 8, top run 17b |
 | DRC | no class of error beyond a stock block's | bank, merge, merge's ECO, top run 17 and the top with the ECO pass; run 17b fails (its final database's wires, see Status) | sign-offs of bank run 9, merge run 8, ECO 3, top runs 17 and 17b |
-| full `signoff run` | SIGNOFF PASS at every level | bank run 9, merge run 8 and merge's ECO 3: SIGNOFF OPEN, 27 passed each, open only on `size` (pending). Top run 17 and the top with the ECO: SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open. Run 17b: SIGNOFF FAIL, 24 passed, failed on `routing`, `drc`, `lvs`, `clocks` passed. Run 17c, partial (`--only`): `clocks`, `routing` and `lvs` pass; the rest not run to its end | `build/signoff/kve_bank_full`, `kve_merge_full`, `kve_merge_eco_full`; the tops' runs kept as `top17_preswap`, `top17_eco_preswap.log`, `top17b.log`, `top17b_eco.log`, and run 17c's partial runs `top17c_part`, `top17c_drc` |
+| full `signoff run` | SIGNOFF PASS at every level | Current RTL: bank run 9 SIGNOFF OPEN, 27 passed, open only on `size` (pending), at 56491c8; merge run 9 SIGNOFF FAIL, 25 passed, failed on `clocks` (clock slew at the typical corner), open on `size`. Previous RTL: merge's ECO 3 SIGNOFF OPEN, open only on `size`; top run 17 and the top with the ECO SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open; run 17b SIGNOFF FAIL on `routing`, `drc` and `lvs` (`clocks` passed); run 17c, partial (`--only`): `clocks`, `routing` and `lvs` pass | `build/signoff/kve_bank_full`, `kve_merge_full` (run 9), `kve_merge_eco_full` (ECO 3); the tops' runs kept as `top17_preswap`, `top17_eco_preswap.log`, `top17b.log`, `top17b_eco.log`, and run 17c's partial runs `top17c_part`, `top17c_drc` |
 
 ## Using it
 
@@ -127,7 +119,30 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (`runs/mended_layout.rst`): the mended RTL is laid out at every level and run through sign-off.
+Latest (`runs/list_config_layout.rst`): two more RTL mends, each with a test that fails on the
+earlier RTL and passes now, and a new layout of merge and the top.
+
+* A step's eviction list uses the step's own `RECENT` and key counts when queries run ahead.
+  `RECENT` is latched with `TILES` and `KEYS` on the step's first query beat and kept with its
+  query slot; the round controller drives merge's `cfg_recent` and `cfg_keys` with the values of
+  the step whose boundary comes next, keeping the previous step's while two started steps wait
+  for their lists (bench runs `ahead_list` and `ahead_boundary`).
+* A name that replaces the oldest waiting name no longer withholds an issue cycle from the
+  increments, which let a burst overflow merge's three-entry beat queue; an increment issued
+  between the mark's read and write carries the mark into its own write (merge's unit bench,
+  part 4).
+
+The specification states where the first look at a list falls and that merge takes no name while
+a list leaves. The `carries` case gained a second step, so that the top bench alone catches 27 of
+the 30 mutants drawn in merge (21 before), as a release counts them. The top's clock tree stage
+now puts the partition tree and its gates on SLVT and gives each leaf it moves the repeaters that
+the ECO stage would give its wire; on the tree stage of run 18 bank 3's registers come 11 ps
+earlier (604.5 against 615.9 ps, placement estimates) and the target 12 ps lower. Merge run 9
+failed sign-off on clock slew at four registers that its leaf split, set by the slow corner, did
+not reach; the threshold is lower and merge's ECO stage is running again (run 9b). Merge's ECO
+for slots 0 to 3, the top and their sign-offs and the flat checks follow on run 9b.
+
+Before that (`runs/mended_layout.rst`): the mended RTL is laid out at every level and run through sign-off.
 Merge's ECO for slots 0 to 3 was applied to merge run 8 (its gates found by function, as on run
 6c); its detailed route stopped once on a pin without an access point (DRT-1231) at a cell that
 the ECO had not touched, and now removes that cell's wires and routes again (395b96e). Top run 17
@@ -203,29 +218,37 @@ is streamed again with it (`make kve_top-first-tokens`); its sign-off (`build/si
 reads each corner in a session of its own, as the sign-off does. The table below is partly older;
 where it differs, the run records and `signoff/pending` are newer.
 
-Closed, on the mended RTL: the specification, the model, the RTL of every level at full size, the
-bench with mutants and coverage passing at every level, constraints by level and mode, synthesis,
-scan, floorplan, power grid and placement of every level, bank and merge routed to GDS with their
-views and their sign-offs open only on `size`, merge's ECO for slots 0 to 3 with its sign-off open
-only on `size`, the top routed to GDS with the partitions inside and through both ECO rounds with
-setup and hold met, its views, DRC and LVS on every level (the top's on run 17; run 17c's LVS
-passes and its DRC did not finish), flat timing, and the project's checks for scan shift, the
-four-state reset, SLVT share, utilization, idle power and IR drop.
+Closed on the current RTL: the specification, the model, the RTL of every level at full size,
+the bench with mutants and coverage passing at every level (CI), constraints by level and mode,
+synthesis of every level, the bank routed to GDS with its views and its sign-off open only on
+`size`, and merge routed to GDS (run 9) with setup and hold met. Closed on the previous RTL only,
+and to be rebuilt: merge's sign-off, merge's ECO for slots 0 to 3 and its sign-off, the top
+routed to GDS through both ECO rounds with its views, DRC and LVS, flat timing, and the project's
+checks for scan shift, the four-state reset, SLVT share, utilization, idle power and IR drop.
 
 Open, each listed in `signoff/pending` or below:
 
-* The top's clock tree misses the specification's flat insertion and skew on run 17b (600.4 ps
+* The layout of the current RTL: merge's ECO stage again (run 9b) and its sign-off, merge's ECO
+  for slots 0 to 3 on it, the top from its tree stage with both ECO rounds, the tops' views and
+  sign-offs, the flat checks and the bank's sign-off on the current bench.
+* The top's clock tree missed the specification's flat insertion and skew on run 17b (600.4 ps
   against 595 ps at bank 3, 115.0 ps against 100 ps, the earliest register 485.4 ps at
-  `u_query/word_q[155]`); runs 15 and 16 of the earlier RTL met them. It needs the top's tree
-  rebalanced, and a new ECO round.
+  `u_query/word_q[155]`). The changed tree stage brings bank 3 11 ps earlier at the tree stage
+  (an estimate); no routed top has been measured with it.
 * Run 17c, the final stage with the swap that reads the ECO round's parasitics, has only a partial
-  sign-off (`clocks`, `routing` and `lvs` pass; its DRC was stopped unfinished); neither top has a
-  full sign-off with the swap, and the flat checks with merge's ECO did not run on run 17.
-* The top's tree stage added 5,939 hold buffers for 1,986 endpoints, most at the query SRAM's
-  write data and the query beat register, and its cell area rose 13% over run 16. The earlier
-  runs' tree-stage logs were not kept, so the cause of the rise is not measured.
+  sign-off; neither top of the previous RTL has a full sign-off with the swap.
+* The top's tree stage adds about 4,600 hold buffers (5,939 in run 17). In the tree-stage trial
+  on run 17's placement, 2,163 of them feed scan inputs between registers on leaves that the
+  balancing leaves up to 40 ps early or 30 ps late, 622 the ports' input buffers, 336 the query
+  SRAM's write data and 308 the query beat register; the balancing window is not narrowed.
+* At a release, the mutants check counts the design's own bench alone. For merge that is 27 of 30
+  with the `carries` case's second step (the bar is 85%); three drawn mutants stay out of the top
+  bench's reach (a first maximum of -2^96, an output beat counter already 0 at every start, and an
+  output element near 2^-127). The top's drawn mutant that sticks `!mark_wait` in merge's
+  `names_between` survives the top bench, whose names come several cycles apart; merge's unit
+  bench catches it.
 * The bank and merge exceed the size check's bars (`kve_bank:size`, `kve_merge:size`,
-  `kve_merge_eco:size`): 40,993 and 64,118 logic cells against 31,500 and 33,000. Most of their
+  `kve_merge_eco:size`): 40,993 and 64,764 logic cells against 31,500 and 33,000. Most of their
   cells are FP32 and dot-product arithmetic mapped for delay at 1,176 ps. The bank synthesized at
   8 lanes still has 35,024.
 * Merge marks a replaced name's slot with the sign bit of its score sum, which relies on every
@@ -234,8 +257,8 @@ Open, each listed in `signoff/pending` or below:
 * The flow's stage script hashes a missing input file as empty after printing an error, rather
   than failing.
 * The `ir` check of the top (and of the top with merge's ECO) reads 5.48% at merge's supply pin
-  column on run 17 (5.46% on runs 15 and 16), a fault of its solver at a hard partition (`tool:`
-  rows); `make check-ir` stands in.
+  column on run 17c, retried alone with signoff 1.6d (5.46% on runs 15 and 16), a fault of its
+  solver at a hard partition (`tool:` rows); `make check-ir` stands in.
 * A sign-off stage hashes every committed file under `rtl`, `tb`, `tests`, `model`, `designs`,
   `signoff` and `constraints` (and the ECO's patch for the ECO levels), so an edit to any of them
   repeats every sign-off run of `make signoff`, including those that do not read it.
@@ -245,8 +268,8 @@ Open, each listed in `signoff/pending` or below:
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
-* The bench's 12 runs take 59 to 72 s together in `signoff` against 40 s (`bench_time`; 63 to 69 s
-  in this session's sign-offs). A profile of the workload and
+* The bench's 12 runs take 69 to 78 s together in `signoff` against 40 s (`bench_time`), with
+  the cases added for the latest mends. A profile of the workload and
   axi runs put about 95% of the time in the design itself and 69% in the bit-level arithmetic
   functions of the frozen RTL (`prefix_add`, `compress`), which the simulator expands bit by bit;
   the bench's own code takes about 1%. With most of the time in those functions, the limit
