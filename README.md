@@ -17,7 +17,7 @@ run 9 (its RTL unchanged) ends SIGNOFF OPEN, open only on `size` against the spe
 planned cell count (`signoff/pending`), at commit 56491c8; later commits changed the bench alone.
 Merge run 9, built from the current RTL, failed sign-off on the clock slew of four registers
 (66.3 ps at the typical corner against 60 ps), and its ECO stage must run again with a lower
-leaf-split threshold (d127c88), which was started after this commit's runs. Merge's ECO for slots 0 to 3 and the top are not yet built on it:
+leaf-split threshold (d127c88); that run had not ended at this commit. Merge's ECO for slots 0 to 3 and the top are not yet built on it:
 top run 18, with a changed clock tree stage, was run on merge run 9's views and must run again
 from its tree stage. The figures of the top and of merge's ECO in the table below are of top run
 17 and ECO 3, built from the previous RTL, on which the project's flat clock check failed
@@ -35,7 +35,8 @@ records give the reports). Bank run 9 and merge run 9 are the current RTL with t
 previous RTL (eeb5b2b) with the flow of 50c2808, and top runs 17b and 17c are run 17's final
 stage again with the flow of d3a9311 and bde4f1e. Sign-offs ran as stages of `make signoff`
 (`build/signoff/NAME_full`). "CI" is a clean-clone run of `make ci` with an empty HOME; the latest,
-on commit 56491c8, passed all 10 items in 31 minutes beside merge's ECO stage. Older rows name
+on commit 06814b8, passed all 10 items in 44 minutes beside merge's ECO stage and the top's
+routing (on 56491c8, before the `carries` case changed, in 31 minutes). Older rows name
 older runs: bank run 7 and merge run 6c are the frozen RTL with the flow of f044fe6, top runs 15
 and 16 the frozen RTL, and the flat checks of those rows read every level's parasitics (after
 4ea977b).
@@ -45,9 +46,9 @@ and 16 the frozen RTL, and the flat checks of those rows read every level's para
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 69 to 78 s together by the bench check's note, beside other runs: over (`bench_time` in `signoff/pending`) | bench and mutants runs of merge and the top at 7863185 (`build/signoff/bench15_kve_merge`, `bench15_kve_top`), CI on 56491c8 |
-| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 28 and 18. Merge by the top bench alone, as a release counts it: 21 of 30 on 56491c8, 27 of 30 with the second step of the `carries` case (f5abcaa, `signoff --only bench,mutants`) | CI on 56491c8 |
-| coverage | 90% of lines and branches at each level | lines 100, 99.5, 99.5%; branches 100, 98.4, 98.8% (bank, merge, top) | CI on 56491c8 |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 69 to 78 s together by the bench check's note beside other runs, 92 to 104 s in CI on 06814b8 beside two flow runs: over (`bench_time` in `signoff/pending`) | bench and mutants runs of merge and the top at 7863185 (`build/signoff/bench15_kve_merge`, `bench15_kve_top`), CI on 56491c8 and 06814b8 |
+| mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 28 and 18. Merge by the top bench alone, as a release counts it: 21 of 30 on 56491c8, 27 of 30 with the second step of the `carries` case (f5abcaa) | CI on 56491c8 and 06814b8 |
+| coverage | 90% of lines and branches at each level | lines 100, 99.7, 99.7%; branches 100, 98.7, 99.0% (bank, merge, top) | CI on 06814b8 |
 | bank cells | at most 31,500 (1.5 times the 21,000 planned) | 40,993 logic cells: over (`kve_bank:size`); 35,024 at 8 lanes | synthesized netlist of run 9, sign-off `size` (`build/signoff/size13_kve_bank`) |
 | merge cells | at most 33,000 (1.5 times the 22,000 planned) | 64,764 logic cells: over (`kve_merge:size`); merge's ECO 64,762 (`kve_merge_eco:size`) | synthesized netlists of run 9 and of the ECO's sources, sign-off `size` (`size15_kve_merge`, `size15_kve_merge_eco`) |
 | top cells | at most 15,000 (1.5 times the 10,000 planned) | 12,405 logic cells, partitions aside: met | top run 18's synthesized netlist, sign-off `size` (`size15_kve_top`) |
