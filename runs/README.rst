@@ -518,6 +518,16 @@ decided something.
      - not read / 0
      - 0
      - 10,473
+   * - 18
+     - kve_top
+     - 883771b; tree stage of aea328f, on merge run 9's views
+     - detailed route (1 violation), ECO stage started
+     - not read
+     - not read
+     - not read
+     - not read / 0
+     - 1
+     - not read
 
 Records:
 

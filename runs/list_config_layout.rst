@@ -156,5 +156,13 @@ routing and the tree stage ran again::
     balance: axi_clk root 10 delay buffers, median 559.8 ps
     [INFO RSZ-0032] Inserted 4584 hold buffers.
 
-Run 18 goes on from there on merge run 9's views. Merge run 9b changes merge's views, which the
+Global routing ended without overflow, and detailed routing (8 threads, 38 minutes) with one
+violation, a short on M6 inside bank 2's obstruction::
+
+    violation type: Short
+        srcs: inst:u_bank2 net:net7463
+        bbox = (443.8930, 29.5040) - (443.9340, 29.5360) on Layer M6
+
+The ECO stage, which adds the M6 and M7 keep-outs beside partition pins and routes every signal
+net again, was running on merge run 9's views when this record was written. Merge run 9b changes merge's views, which the
 top's tree stage hashes, so the top runs again from its tree stage on run 9b.

@@ -17,9 +17,9 @@ run 9 (its RTL unchanged) ends SIGNOFF OPEN, open only on `size` against the spe
 planned cell count (`signoff/pending`), at commit 56491c8; later commits changed the bench alone.
 Merge run 9, built from the current RTL, failed sign-off on the clock slew of four registers
 (66.3 ps at the typical corner against 60 ps), and its ECO stage must run again with a lower
-leaf-split threshold (d127c88); that run had not ended at this commit. Merge's ECO for slots 0 to 3 and the top are not yet built on it:
-top run 18, with a changed clock tree stage, was run on merge run 9's views and must run again
-from its tree stage. The figures of the top and of merge's ECO in the table below are of top run
+leaf-split threshold (d127c88); that run had not ended at this commit. Merge's ECO for slots 0 to
+3 and the top are not yet built on it: top run 18, with a changed clock tree stage, was run on
+merge run 9's views and must run again from its tree stage. The figures of the top and of merge's ECO in the table below are of top run
 17 and ECO 3, built from the previous RTL, on which the project's flat clock check failed
 (insertion 600.4 ps against 595 ps, skew 115.0 ps against 100 ps). What is closed and open is
 listed below and in `signoff/pending`.
