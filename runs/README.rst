@@ -528,6 +528,26 @@ decided something.
      - not read / 0
      - 1
      - not read
+   * - 9b
+     - kve_merge
+     - 883771b; run 9's route, ECO stage of d127c88 (leaves above 65 ps split)
+     - GDS and views, after the ECO stage (3 leaves split, second round 1 cell added)
+     - 0 (+15.9, sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - not read / 0
+     - 0
+     - 10,474
+   * - ECO 4
+     - kve_merge
+     - merge run 9b's final database
+     - GDS and views, after the ECO (3 cells)
+     - not read
+     - not read
+     - not read
+     - not rerun / not read
+     - 0 after the ECO
+     - not read
 
 Records:
 

@@ -123,9 +123,18 @@ Read at the slow corner on run 9's final database with its SPEF, the clock pins 
 ``[74]``, ``[76]``) and then 59.9 ps (an SRAM's ``rclk``). The ECO stage splits leaves above 75 ps
 at the slow corner, a threshold set from run 5, where the typical corner followed the slow one.
 Here the eviction-list pins pass at the typical corner and the score sums do not, so the
-threshold is now 65 ps (d127c88), and merge's ECO stage runs again from the router's database as
+threshold is now 65 ps (d127c88), and merge's ECO stage ran again from the router's database as
 run 9b. Merge's ECO for slots 0 to 3 on run 9 was stopped in its detailed route, since it must be
 made on run 9b.
+
+Run 9b split three leaves (``clkbuf_leaf_34``, ``_112`` and ``_406``, the last at 72.0 ps before);
+after the hold round setup read -2.8 ps at the slow corner, and the second round brought it to
++15.9 ps (1 cell added, 10 resized or moved, 0 router violations). Its sign-off
+(``KVE_RECORD=1 make signoff-kve_merge``): SIGNOFF OPEN, 26 passed, open only on ``size``; setup
++15.9 ps, hold +11.3 ps, 51.7 mW, mutants 28 of 30 and 18 of 20 (27 of 30 by the top bench alone).
+The eight eviction-list clock pins still read 74.5 to 74.8 ps at the slow corner and pass at the
+typical one. Merge's ECO for slots 0 to 3 on run 9b (ECO 4): 3 cells, 0 router violations, its
+abstract equal to run 9b's.
 
 Top run 18
 ----------

@@ -25,18 +25,18 @@ kve_merge,bench_idle_end_ns,90125.7
 kve_merge,bench_idle_start_ns,86597.7
 kve_merge,bench_round_cycles,2048
 kve_merge,bench_step_cycles,35551
-kve_merge,cell_area_um2,10311.8
-kve_merge,core_area_um2,25080.9
-kve_merge,die_area_um2,26927.5
+kve_merge,cell_area_um2,10480.1
+kve_merge,core_area_um2,25188.6
+kve_merge,die_area_um2,27041.8
 kve_merge,excepted_endpoints,80
 kve_merge,exceptions,4
-kve_merge,hold_slack_ns,0.010211
+kve_merge,hold_slack_ns,0.011342
 kve_merge,period_ns,1.176
-kve_merge,power_mw,51.5582
-kve_merge,setup_slack_ns,0.017391
-kve_merge,synth_cells,69931
-kve_merge,timed_endpoints,40122
-kve_merge,wire_length_um,431008
+kve_merge,power_mw,51.7207
+kve_merge,setup_slack_ns,0.015936
+kve_merge,synth_cells,70288
+kve_merge,timed_endpoints,40204
+kve_merge,wire_length_um,441447
 kve_merge_eco,bench_busy_end_ns,34071.1
 kve_merge_eco,bench_busy_start_ns,7578.14
 kve_merge_eco,bench_dot_width,16

@@ -16,10 +16,12 @@ queries run ahead, and the mark of a replaced name no longer costs a beat of mer
 run 9 (its RTL unchanged) ends SIGNOFF OPEN, open only on `size` against the specification's
 planned cell count (`signoff/pending`), at commit 56491c8; later commits changed the bench alone.
 Merge run 9, built from the current RTL, failed sign-off on the clock slew of four registers
-(66.3 ps at the typical corner against 60 ps), and its ECO stage must run again with a lower
-leaf-split threshold (d127c88); that run had not ended at this commit. Merge's ECO for slots 0 to
-3 and the top are not yet built on it: top run 18, with a changed clock tree stage, was run on
-merge run 9's views and must run again from its tree stage. The figures of the top and of merge's ECO in the table below are of top run
+(66.3 ps at the typical corner against 60 ps); with a lower leaf-split threshold (d127c88) its ECO
+stage ran again as run 9b, which ends SIGNOFF OPEN, 26 passed, open only on `size` (setup +15.9
+ps, hold +11.3 ps). Merge's ECO for slots 0 to 3 is built on run 9b (ECO 4, abstract equal to the
+frozen one); its sign-off had not ended at this commit. The top is not yet built on run 9b: top
+run 18, with a changed clock tree stage, was run on merge run 9's views and must run again from
+its tree stage. The figures of the top and of merge's ECO in the table below are of top run
 17 and ECO 3, built from the previous RTL, on which the project's flat clock check failed
 (insertion 600.4 ps against 595 ps, skew 115.0 ps against 100 ps). What is closed and open is
 listed below and in `signoff/pending`.
@@ -54,7 +56,7 @@ and 16 the frozen RTL, and the flat checks of those rows read every level's para
 | top cells | at most 15,000 (1.5 times the 10,000 planned) | 12,405 logic cells, partitions aside: met | top run 18's synthesized netlist, sign-off `size` (`size15_kve_top`) |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 9 sign-off (`kve_bank_full`), as run 7 |
-| merge routed, after the ECO stage, setup SS / hold FF | met / met | run 9: +16.8 ps / +11.5 ps (final report; its sign-off failed on clock slew, see above); run 8 (previous RTL): +22.4 / +10.8 ps | run 9 final report and sign-off (`kve_merge_full`), run 8 sign-off |
+| merge routed, after the ECO stage, setup SS / hold FF | met / met | run 9b: +15.9 ps / +11.3 ps (run 9: +16.8 / +11.5 ps, its sign-off failed on clock slew); run 8 (previous RTL): +22.4 / +10.8 ps | run 9b sign-off (`kve_merge_full`), run 9 final report, run 8 sign-off |
 | top routed, setup SS / hold FF | met / met | +6.5 ps / +6.7 ps (run 17), +7.0 / +6.7 ps (run 17b); runs 15 and 16 (earlier RTL) +14.8 / +8.4 and +13.8 / +6.5 ps | sign-offs of run 17 (`build/signoff/top17_preswap`) and 17b (`top17b.log`) |
 | merge's ECO, setup SS / hold FF | met / met | +22.2 ps / +10.8 ps | ECO 3 sign-off (`kve_merge_eco_full`) |
 | flat timing | met | run 17b: func setup +5.0 ps at SS; hold +11.7 ps at SS and +6.7 ps at FF (func and shift), one session a corner; between the clocks with the `axi_clk` window, hold +17.8 ps (`clk` to `axi_clk`) and +11.0 ps: met. With merge's ECO not run on run 17 | `make check-flat-timing` on run 17b, bank run 9, merge run 8 |
@@ -66,7 +68,7 @@ and 16 the frozen RTL, and the flat checks of those rows read every level's para
 | idle power | at most 15% of full load | 6.9% (6.71 against 97.69 mW of standard cells, typical corner, every level's parasitics) | `make check-power` on run 17b, bank run 9, merge run 8 |
 | IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.38% (their sign-offs); top 1.23% on its cells and at most 0.85% at a partition with its own drop by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 9, merge run 8, top run 17b |
 | DRC | no class of error beyond a stock block's | bank, merge, merge's ECO, top run 17 and the top with the ECO pass; run 17b fails (its final database's wires, see Status) | sign-offs of bank run 9, merge run 8, ECO 3, top runs 17 and 17b |
-| full `signoff run` | SIGNOFF PASS at every level | Current RTL: bank run 9 SIGNOFF OPEN, 27 passed, open only on `size` (pending), at 56491c8; merge run 9 SIGNOFF FAIL, 25 passed, failed on `clocks` (clock slew at the typical corner), open on `size`. Previous RTL: merge's ECO 3 SIGNOFF OPEN, open only on `size`; top run 17 and the top with the ECO SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open; run 17b SIGNOFF FAIL on `routing`, `drc` and `lvs` (`clocks` passed); run 17c, partial (`--only`): `clocks`, `routing` and `lvs` pass | `build/signoff/kve_bank_full`, `kve_merge_full` (run 9), `kve_merge_eco_full` (ECO 3); the tops' runs kept as `top17_preswap`, `top17_eco_preswap.log`, `top17b.log`, `top17b_eco.log`, and run 17c's partial runs `top17c_part`, `top17c_drc` |
+| full `signoff run` | SIGNOFF PASS at every level | Current RTL: bank run 9 SIGNOFF OPEN, 27 passed, open only on `size` (pending), at 56491c8; merge run 9 SIGNOFF FAIL, 25 passed, failed on `clocks` (clock slew at the typical corner), open on `size`; merge run 9b SIGNOFF OPEN, 26 passed, open only on `size`, at 30fdb3a (its `record` check not applicable, since it recorded its figures). Previous RTL: merge's ECO 3 SIGNOFF OPEN, open only on `size`; top run 17 and the top with the ECO SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open; run 17b SIGNOFF FAIL on `routing`, `drc` and `lvs` (`clocks` passed); run 17c, partial (`--only`): `clocks`, `routing` and `lvs` pass | `build/signoff/kve_bank_full`, `kve_merge_full` (run 9), `kve_merge_eco_full` (ECO 3); the tops' runs kept as `top17_preswap`, `top17_eco_preswap.log`, `top17b.log`, `top17b_eco.log`, and run 17c's partial runs `top17c_part`, `top17c_drc` |
 
 ## Using it
 
@@ -222,16 +224,17 @@ where it differs, the run records and `signoff/pending` are newer.
 Closed on the current RTL: the specification, the model, the RTL of every level at full size,
 the bench with mutants and coverage passing at every level (CI), constraints by level and mode,
 synthesis of every level, the bank routed to GDS with its views and its sign-off open only on
-`size`, and merge routed to GDS (run 9) with setup and hold met. Closed on the previous RTL only,
+`size`, merge routed to GDS (run 9b) with its views and its sign-off open only on `size`, and
+merge's ECO for slots 0 to 3 on it (ECO 4). Closed on the previous RTL only,
 and to be rebuilt: merge's sign-off, merge's ECO for slots 0 to 3 and its sign-off, the top
 routed to GDS through both ECO rounds with its views, DRC and LVS, flat timing, and the project's
 checks for scan shift, the four-state reset, SLVT share, utilization, idle power and IR drop.
 
 Open, each listed in `signoff/pending` or below:
 
-* The layout of the current RTL: merge's ECO stage again (run 9b) and its sign-off, merge's ECO
-  for slots 0 to 3 on it, the top from its tree stage with both ECO rounds, the tops' views and
-  sign-offs, the flat checks and the bank's sign-off on the current bench.
+* The layout of the current RTL: the sign-off of merge's ECO 4, the top from its tree stage on
+  merge run 9b's views with both ECO rounds, the tops' views and sign-offs, the flat checks and
+  the bank's sign-off on the current bench.
 * The top's clock tree missed the specification's flat insertion and skew on run 17b (600.4 ps
   against 595 ps at bank 3, 115.0 ps against 100 ps, the earliest register 485.4 ps at
   `u_query/word_q[155]`). The changed tree stage brings bank 3 11 ps earlier at the tree stage
