@@ -19,7 +19,7 @@ Merge run 9, built from the current RTL, failed sign-off on the clock slew of fo
 (66.3 ps at the typical corner against 60 ps); with a lower leaf-split threshold (d127c88) its ECO
 stage ran again as run 9b, which ends SIGNOFF OPEN, 26 passed, open only on `size` (setup +15.9
 ps, hold +11.3 ps). Merge's ECO for slots 0 to 3 is built on run 9b (ECO 4, abstract equal to the
-frozen one); its sign-off had not ended at this commit. The top is not yet built on run 9b: top
+frozen one), and its sign-off ends SIGNOFF OPEN, 27 passed, open only on `size`. The top is not yet built on run 9b: top
 run 18, with a changed clock tree stage, was run on merge run 9's views and must run again from
 its tree stage. The figures of the top and of merge's ECO in the table below are of top run
 17 and ECO 3, built from the previous RTL, on which the project's flat clock check failed
@@ -232,7 +232,7 @@ checks for scan shift, the four-state reset, SLVT share, utilization, idle power
 
 Open, each listed in `signoff/pending` or below:
 
-* The layout of the current RTL: the sign-off of merge's ECO 4, the top from its tree stage on
+* The layout of the current RTL: the top from its tree stage on
   merge run 9b's views with both ECO rounds, the tops' views and sign-offs, the flat checks and
   the bank's sign-off on the current bench.
 * The top's clock tree missed the specification's flat insertion and skew on run 17b (600.4 ps
