@@ -301,6 +301,96 @@ foreach inst [$block getInsts] {
 }
 puts "eco keep-out: $keepouts M6 and M7 obstructions beside partition pins, $skipped pin sides without one for supply shapes"
 
+# Global routing may take a net upright on M7 in the column of gcells that holds a partition's east
+# or west edge and turn it onto M6 in that column; M6 is free only on the column's outer part. On
+# top runs 18 and 19 the ECO's route of u_bank2/scan_en placed that via on an M7 track over bank 2,
+# 14 nm and then, with the strips at the edges (flow/kve_top/pre_global_route.tcl), 128 nm inside
+# its east edge, 7 um from the nearest pin: a short with the bank's M6 blockage that the router kept
+# through every iteration and a second route of the net. The main route of run 19 took the same
+# net along the edge on M3 outside the bank. M7 is therefore blocked over the partition's part of
+# each edge column, 474 nm or less, so that a net turning there takes a track outside the
+# partition. Over-the-block routes keep every other M7 track. The blockage stops 0.1 um short of
+# supply wires and vias.
+proc eco_rectangle_cut {rectangles hole} {
+  lassign $hole hx0 hy0 hx1 hy1
+  set left {}
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
+      lappend left $rectangle
+      continue
+    }
+    if {$hx0 > $x0} {
+      lappend left [list $x0 $y0 $hx0 $y1]
+    }
+    if {$hx1 < $x1} {
+      lappend left [list $hx1 $y0 $x1 $y1]
+    }
+    set cx0 [expr {max($x0, $hx0)}]
+    set cx1 [expr {min($x1, $hx1)}]
+    if {$hy0 > $y0} {
+      lappend left [list $cx0 $y0 $cx1 $hy0]
+    }
+    if {$hy1 < $y1} {
+      lappend left [list $cx0 $hy1 $cx1 $y1]
+    }
+  }
+  return $left
+}
+
+set grid_x [[$block getGCellGrid] getGridX]
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_width [$m7 getWidth]
+set edge_supplies {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] eq $m7} {
+        lappend edge_supplies [list [expr {[$shape xMin] - $keepout_margin}] [expr {[$shape yMin] - $keepout_margin}] \
+          [expr {[$shape xMax] + $keepout_margin}] [expr {[$shape yMax] + $keepout_margin}]]
+      }
+    }
+  }
+}
+set column_blocks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {kve_bank kve_merge}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west_inner [$box xMax]
+  set east_inner [$box xMin]
+  foreach x $grid_x {
+    if {$x >= [$box xMin] && $x < $west_inner} {
+      set west_inner $x
+    }
+    if {$x <= [$box xMax] && $x > $east_inner} {
+      set east_inner $x
+    }
+  }
+  foreach span [list [list [$box xMin] $west_inner] [list $east_inner [$box xMax]]] {
+    lassign $span x0 x1
+    if {$x1 - $x0 < $m7_width} {
+      continue
+    }
+    set rectangles [list [list $x0 [$box yMin] $x1 [$box yMax]]]
+    foreach supply $edge_supplies {
+      set rectangles [eco_rectangle_cut $rectangles $supply]
+    }
+    foreach rectangle $rectangles {
+      lassign $rectangle rx0 ry0 rx1 ry1
+      if {$rx1 - $rx0 >= $m7_width && $ry1 - $ry0 >= $m7_width} {
+        odb::dbObstruction_create $block $m7 $rx0 $ry0 $rx1 $ry1
+        incr column_blocks
+      }
+    }
+  }
+}
+puts "eco edge columns: $column_blocks M7 obstructions over partitions' edge gcell columns"
+
 # Partition clock pins slower than the transition that the partitions' timing views were written
 # with get a buffer beside them, on SLVT as the rest of the partition tree. In run 12 the gates of banks 2 and 3 stood 58 and 96 um from their
 # partition's clk pin, which read 125 and 150 ps at the slow corner, and bank 0's pin 59 ps.
