@@ -76,6 +76,88 @@ foreach net [$block getNets] {
 }
 puts "eco timing: $moved clock buffers moved beside their register"
 
+# A port register of clk whose clock arrives more than 45 ps after the mean of the port registers
+# (the sign-off's spread limit is 5% of the period, 58.8 ps) gets a clock buffer of its own, fed
+# from the buffer of clk's register tree whose output arrival, with 20 ps for the new buffer and
+# 0.3 ps for each um to the register, comes nearest that mean. The buffer stands at the free spot
+# halfway along, and a buffer that then drives nothing is removed. On run 19 u_ingress0/valid_seen,
+# beside bank 0's ingress ports, hung with u_gating/wake[0] on a repeater at the end of a wire of
+# 330 um down the west edge from the channel under merge, and its clock came 105 ps after the mean.
+source $::env(KVE_ROOT)/flow/kve_top/port_clock.tcl
+source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
+set port_pins [port_clock_pins clk]
+lassign [port_clock_spread $port_pins] port_mean port_spread
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![balance_is_buffer $inst] || [[$inst findITerm Y] getNet] eq "NULL"
+      || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  # through buffers alone up to the clk port, so that no register leaves its clock gate
+  set top [lindex [balance_ancestors $inst] end]
+  if {[balance_driver $top] eq "NULL" && [llength [$top getBTerms]] == 1
+      && [[lindex [$top getBTerms] 0] getName] eq "clk"} {
+    lappend tree_buffers $inst
+  }
+}
+set port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set rehung 0
+foreach pin $port_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival <= $port_mean + 45.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [eco_clock_center $iterm] x1 y1
+  set best ""
+  set best_error {}
+  foreach source $tree_buffers {
+    set output [$source findITerm Y]
+    if {[$output getNet] eq [$iterm getNet]} {
+      continue
+    }
+    lassign [$source getLocation] x0 y0
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    if {$distance > 250.0} {
+      continue
+    }
+    set estimate [expr {[get_property [eco_clock_pin $output] arrival_max_rise] + 20.0 + 0.3 * $distance}]
+    set error [expr {abs($estimate - $port_mean)}]
+    if {$best_error eq {} || $error < $best_error} {
+      set best $source
+      set best_error $error
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco timing: %s clock %.1f ps after the mean, no tree buffer within 250 um" \
+      [get_full_name $pin] [expr {$arrival - $port_mean}]]
+    continue
+  }
+  set old_net [$iterm getNet]
+  set source_net [[$best findITerm Y] getNet]
+  incr rehung
+  set name eco_port_clock_$rehung
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  $buffer setLocation {*}[top_clock_spot [$best getLocation] [list $x1 $y1] 0.5]
+  $buffer setPlacementStatus PLACED
+  foreach net [list $old_net $source_net $output] {
+    est::estimate_parasitic_net [get_nets [string map {[ \[ ] \]} [$net getName]]]
+  }
+  sta::delays_invalid
+  puts [format "eco timing: %s clock %.1f ps after the mean of %.1f ps, now %.1f ps through %s from %s (estimate %.1f ps)" \
+    [get_full_name $pin] [expr {$arrival - $port_mean}] $port_mean \
+    [expr {[get_property $pin arrival_max_rise] - $port_mean}] $name [$best getName] [expr {$best_estimate - $port_mean}]]
+}
+balance_remove_unloaded
+puts "eco timing: $rehung port registers given a clock buffer of their own"
+
 # A path from an input port to an output port has only what the two ports' budgets leave of its
 # period inside the top (232 ps on axi_clk, 1,060 ps each side of 2,352). Each cell of such a path
 # with less than 20 ps of setup slack moves to the middle of its two ports, 3 um inside the core,
@@ -131,6 +213,115 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   }
 }
 puts "eco timing: [llength $port_cells] cells of port to port paths moved"
+
+# A path from an input port to a register that misses setup here has its buffers and inverters
+# spread evenly along the shortest route from the port to the register: first straight in from the
+# port's edge to the register's level, then across to it. A spot that falls on a partition or SRAM
+# moves out of it the way the route runs, 1 um past its edge, and the legalizer places the cell.
+# The port's own input buffer stays. On run 19 the first round left rst_n to u_ingress0/enable_q
+# at -120.2 ps at the slow corner and this round at -55.8 ps: the port stands on the north edge at
+# x 377.7 um and the four ingress enables beside the south edge, 291 um lower, but the path's six
+# buffers ran east to the channel between banks 2 and 3 and back (about 580 um of wire against a
+# route of 441 um), and the register's leaf is 70 ps earlier than the port budget's mean register.
+set spread_cells {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set die [$block getDieArea]
+proc eco_route_spot {x y dx dy boxes} {
+  for {set step 0} {$step < 4} {incr step} {
+    set inside ""
+    foreach box $boxes {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set inside $box
+      }
+    }
+    if {$inside eq ""} {
+      break
+    }
+    if {$dy < 0} {
+      set y [expr {[$inside yMin] - 1000}]
+    } elseif {$dy > 0} {
+      set y [expr {[$inside yMax] + 1000}]
+    } elseif {$dx < 0} {
+      set x [expr {[$inside xMin] - 1000}]
+    } else {
+      set x [expr {[$inside xMax] + 1000}]
+    }
+  }
+  return [list $x $y]
+}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {![$start is_top_level_port] || [$end is_top_level_port]} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm [get_full_name $start]] getBPins] 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[sta::sta_to_db_inst [$end instance]] getLocation] x1 y1
+  # the route's corner: straight in from a north or south port first, else from a west or east one
+  set upright [expr {min($y0 - [$die yMin], [$die yMax] - $y0) < min($x0 - [$die xMin], [$die xMax] - $x0)}]
+  if {$upright} {
+    set corner [list $x0 $y1]
+  } else {
+    set corner [list $x1 $y0]
+  }
+  lassign $corner xc yc
+  set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+  set length [expr {$first + abs($x1 - $xc) + abs($y1 - $yc)}]
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  # the port's input buffer stays
+  set cells [lrange $cells 1 end]
+  set count [llength $cells]
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [lindex $cells $index]
+    if {[lsearch -exact $spread_cells $inst] >= 0} {
+      continue
+    }
+    set along [expr {$length * ($index + 1) / ($count + 1)}]
+    if {$along <= $first} {
+      set x [expr {$x0 + ($xc == $x0 ? 0 : ($xc > $x0 ? 1 : -1) * $along)}]
+      set y [expr {$y0 + ($yc == $y0 ? 0 : ($yc > $y0 ? 1 : -1) * $along)}]
+      set dx [expr {$xc > $x0 ? 1 : ($xc < $x0 ? -1 : 0)}]
+      set dy [expr {$yc > $y0 ? 1 : ($yc < $y0 ? -1 : 0)}]
+    } else {
+      set rest [expr {$along - $first}]
+      set x [expr {$xc + ($x1 == $xc ? 0 : ($x1 > $xc ? 1 : -1) * $rest)}]
+      set y [expr {$yc + ($y1 == $yc ? 0 : ($y1 > $yc ? 1 : -1) * $rest)}]
+      set dx [expr {$x1 > $xc ? 1 : ($x1 < $xc ? -1 : 0)}]
+      set dy [expr {$y1 > $yc ? 1 : ($y1 < $yc ? -1 : 0)}]
+    }
+    lassign [eco_route_spot [expr {round($x)}] [expr {round($y)}] $dx $dy $macro_boxes] x y
+    lappend spread_cells $inst
+    puts [format "eco timing: %s (%s to %s, %.1f ps) moves from %s to %d %d" [$inst getName] \
+      [get_full_name $start] [get_full_name $end] [get_property $path_end slack] [$inst getLocation] $x $y]
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+    }
+  }
+}
+sta::delays_invalid
+puts [format "eco timing: %d cells of input port to register paths spread along their route, setup %.1f ps at the slow corner" \
+  [llength $spread_cells] [worst_slack -corner slow -max]]
 
 # Hold at the partitions' inputs is repaired with 6 ps more uncertainty at their clock pins. On run
 # 13c flat timing read the path from kv0_data[24] into bank 0's ingress register 8.7 ps worse than

@@ -45,54 +45,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $port_clock_spef
 }
 
-proc port_clock_pins {clock} {
-  set cells {}
-  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
-                      -group_path_count 20000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path_end endpoint]
-    if {![$pin is_top_level_port]} {
-      lappend cells [get_full_name [$pin instance]]
-    }
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
-                      -endpoint_path_count 1] {
-    set pin [get_property $path_end startpoint]
-    if {![$pin is_top_level_port]} {
-      lappend cells [get_full_name [$pin instance]]
-    }
-  }
-  set pins {}
-  foreach cell [lsort -unique $cells] {
-    foreach pin [get_pins -of_objects [get_cells $cell]] {
-      if {[get_property $pin is_register_clock]
-          && [get_full_name [lindex [get_property $pin clocks] 0]] eq $clock} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
-proc port_clock_driver {pin} {
-  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc port_clock_spread {pins} {
-  set sum 0.0
-  set worst 0.0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $arrival}]
-    set worst [expr {max($worst, $arrival)}]
-  }
-  set mean [expr {$sum / [llength $pins]}]
-  return [list $mean [expr {$worst - $mean}]]
-}
+source $::env(KVE_ROOT)/flow/kve_top/port_clock.tcl
 
 set port_pins [port_clock_pins clk]
 if {[llength $port_pins] == 0} {
