@@ -92,8 +92,8 @@ $(1)-eco: $(1)-route
 
 $(1)-eco2: $(1)-eco
 	$(STAGE) $(BUILD)/$(1)/eco2.stamp "cp $(BUILD)/$(1)/results/5_route_eco1.odb $(BUILD)/$(1)/results/5_route.odb && \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_timing$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_vt_apply)" \
-	  $(BUILD)/$(1)/eco.stamp flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl flow/$(1)/port_clock.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_timing$(if $(wildcard flow/$(1)/eco_layers.tcl), LAYER_PARASITICS_FILE=$(CURDIR)/flow/$(1)/eco_layers.tcl)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_vt_apply)" \
+	  $(BUILD)/$(1)/eco.stamp flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl flow/$(1)/port_clock.tcl flow/$(1)/eco_layers.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
 
 $(1)-final: $(1)-$(if $(filter $(1),$(ECO_ROUND2_LEVELS)),eco2,eco)
 	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \
