@@ -76,13 +76,18 @@ foreach net [$block getNets] {
 }
 puts "eco timing: $moved clock buffers moved beside their register"
 
-# A port register of clk whose clock arrives more than 45 ps after the mean of the port registers
-# (the sign-off's spread limit is 5% of the period, 58.8 ps) gets a clock buffer of its own, fed
-# from the buffer of clk's register tree whose output arrival, with 20 ps for the new buffer and
-# 0.3 ps for each um to the register, comes nearest that mean. The buffer stands at the free spot
-# halfway along, and a buffer that then drives nothing is removed. On run 19 u_ingress0/valid_seen,
-# beside bank 0's ingress ports, hung with u_gating/wake[0] on a repeater at the end of a wire of
-# 330 um down the west edge from the channel under merge, and its clock came 105 ps after the mean.
+# A leaf buffer of clk's register tree whose registers arrive on average more than 65 ps after the
+# mean of the port registers takes its clock from the register tree buffer whose output arrival, with 10 ps and 0.1 ps for
+# each um of new wire to the leaf, and the leaf's own delay to its registers, comes nearest that
+# mean; a buffer that then drives nothing is removed. On run 19 u_ingress0/valid_seen, beside bank
+# 0's ingress ports, hung with u_gating/wake[0] on a repeater at the end of a chain of 330 um down
+# the west edge from the channel under merge: 105 ps after the mean, and 618.0 ps of flat insertion
+# at wake[0] against the specification's 595 ps. A first form of this step gave valid_seen a
+# buffer of its own, estimated at 20 ps and 0.3 ps a um; routed, that buffer and its 282 um of wire
+# took 51.5 ps, about 0.11 ps a um after 20 ps, and valid_seen came 51 ps before the mean. The
+# threshold lies past the sign-off's spread limit for port registers (5% of the period, 58.8 ps)
+# and short of the flat insertion limit, 595 ps without derates, about 70 ps after the mean with
+# them; on run 19 it takes that one leaf, and four leaves of u_round/qb_data at 55 to 61 ps stay.
 source $::env(KVE_ROOT)/flow/kve_top/port_clock.tcl
 source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
 set port_pins [port_clock_pins clk]
@@ -100,28 +105,29 @@ foreach inst [$block getInsts] {
     lappend tree_buffers $inst
   }
 }
-set port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set rehung 0
-foreach pin $port_pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival <= $port_mean + 45.0} {
+foreach leaf $tree_buffers {
+  set arrival [balance_leaf_arrival $leaf]
+  if {$arrival < 0 || $arrival <= $port_mean + 65.0} {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [eco_clock_center $iterm] x1 y1
+  set input [$leaf findITerm A]
+  set own [expr {$arrival - [get_property [eco_clock_pin $input] arrival_max_rise]}]
+  lassign [$leaf getLocation] x1 y1
   set best ""
   set best_error {}
   foreach source $tree_buffers {
-    set output [$source findITerm Y]
-    if {[$output getNet] eq [$iterm getNet]} {
+    if {$source eq $leaf || [[$source findITerm Y] getNet] eq [$input getNet]
+        || [balance_leaf_arrival $source] >= 0} {
       continue
     }
     lassign [$source getLocation] x0 y0
     set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
-    if {$distance > 250.0} {
+    if {$distance > 300.0} {
       continue
     }
-    set estimate [expr {[get_property [eco_clock_pin $output] arrival_max_rise] + 20.0 + 0.3 * $distance}]
+    set estimate [expr {[get_property [eco_clock_pin [$source findITerm Y]] arrival_max_rise] + 10.0
+      + 0.1 * $distance + $own}]
     set error [expr {abs($estimate - $port_mean)}]
     if {$best_error eq {} || $error < $best_error} {
       set best $source
@@ -130,33 +136,25 @@ foreach pin $port_pins {
     }
   }
   if {$best eq ""} {
-    puts [format "eco timing: %s clock %.1f ps after the mean, no tree buffer within 250 um" \
-      [get_full_name $pin] [expr {$arrival - $port_mean}]]
+    puts [format "eco timing: leaf %s registers %.1f ps after the mean, no tree buffer within 300 um" \
+      [$leaf getName] [expr {$arrival - $port_mean}]]
     continue
   }
-  set old_net [$iterm getNet]
+  set old_net [$input getNet]
   set source_net [[$best findITerm Y] getNet]
-  incr rehung
-  set name eco_port_clock_$rehung
-  set buffer [odb::dbInst_create $block $port_buffer $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $source_net
-  [$buffer findITerm Y] connect $output
-  $iterm disconnect
-  $iterm connect $output
-  $buffer setLocation {*}[top_clock_spot [$best getLocation] [list $x1 $y1] 0.5]
-  $buffer setPlacementStatus PLACED
-  foreach net [list $old_net $source_net $output] {
+  $input disconnect
+  $input connect $source_net
+  foreach net [list $old_net $source_net] {
     est::estimate_parasitic_net [get_nets [string map {[ \[ ] \]} [$net getName]]]
   }
   sta::delays_invalid
-  puts [format "eco timing: %s clock %.1f ps after the mean of %.1f ps, now %.1f ps through %s from %s (estimate %.1f ps)" \
-    [get_full_name $pin] [expr {$arrival - $port_mean}] $port_mean \
-    [expr {[get_property $pin arrival_max_rise] - $port_mean}] $name [$best getName] [expr {$best_estimate - $port_mean}]]
+  incr rehung
+  puts [format "eco timing: leaf %s registers %.1f ps after the mean of %.1f ps, now %.1f ps from %s (estimate %.1f ps)" \
+    [$leaf getName] [expr {$arrival - $port_mean}] $port_mean \
+    [expr {[balance_leaf_arrival $leaf] - $port_mean}] [$best getName] [expr {$best_estimate - $port_mean}]]
 }
 balance_remove_unloaded
-puts "eco timing: $rehung port registers given a clock buffer of their own"
+puts "eco timing: $rehung late leaves of clk take their clock nearer the root"
 
 # A path from an input port to an output port has only what the two ports' budgets leave of its
 # period inside the top (232 ps on axi_clk, 1,060 ps each side of 2,352). Each cell of such a path
