@@ -75,3 +75,33 @@ dict for {name master} $swaps {
 lassign [port_clock_spread $port_pins] mean_after spread_after
 puts [format "final: %d port registers of clk, latest %.1f ps after their mean; %d clock buffers swapped to SLVT (%s); latest %.1f ps after" \
   [llength $port_pins] $spread [dict size $swaps] [join [dict keys $swaps] ", "] $spread_after]
+
+# Drivers near the slew limit. The second ECO round repairs slew before its route, and its route
+# can lengthen a net: run 19b signed off with one pin over the limit at the slow corner, place6748
+# (a BUFx3 at the RVT threshold) at 323.3 ps against 320 ps, where run 19's sign-off had none. A
+# standard cell whose output reads more than 97% of the limit here, on the same parasitics, is
+# swapped to the SLVT cell of the same size, footprint and pins, which changes no wire.
+set slew_limit 320.0
+set slew_swaps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![regexp {_ASAP7_75t_[LR]$} $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [string map {[ \[ ] \]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {[get_property $pin slew_max] > 0.97 * $slew_limit} {
+      lappend slew_swaps [list [$inst getName] $master [get_property $pin slew_max]]
+    }
+  }
+}
+foreach swap $slew_swaps {
+  lassign $swap name master slew
+  replace_cell $name [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+  puts [format "final: %s (%s) output slew %.1f ps at the slow corner, swapped to SLVT: %.1f ps" $name $master $slew \
+    [get_property [get_pins -of_objects [get_cells [string map {[ \[ ] \]} $name]] -filter "direction==output"] slew_max]]
+}
+puts "final: [llength $slew_swaps] drivers over 97% of the slew limit swapped to SLVT"
