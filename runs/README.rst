@@ -521,7 +521,7 @@ decided something.
    * - 18
      - kve_top
      - 883771b; tree stage of aea328f, on merge run 9's views
-     - detailed route (1 violation), ECO stage started
+     - detailed route (1 violation); the ECO stage kept the short and stopped
      - not read
      - not read
      - not read
@@ -547,6 +547,37 @@ decided something.
      - not read
      - not rerun / not read
      - 0 after the ECO
+     - not read
+   * - 19
+     - kve_top
+     - 883771b, flow of 0884a43 (edge strips, ECO edge columns, input paths spread, a buffer for
+       each late port register), on merge run 9b's views
+     - GDS and views; sign-off failed ``clocks`` (stopped in ``drc``)
+     - 0 (+17.0)
+     - 0
+     - 0 (+10.6)
+     - not read / 0
+     - 0 after both ECO rounds
+     - 2,681.8
+   * - 19b
+     - kve_top
+     - run 19's first ECO round; second round with the flow of 051a9cc (late leaf moved), on a copy
+     - GDS; sign-off failed ``electrical`` (1 pin, stopped)
+     - 0 (+19.3)
+     - 0
+     - 0 (+8.8)
+     - not rerun / not rerun
+     - 0 after the second round
+     - not read
+   * - 19c
+     - kve_top
+     - run 19b's second round; final stage with the flow of ff710fe (slew swap), on a copy
+     - GDS; sign-off OPEN, 27 passed, open on ``ir`` and ``levels`` (and the top with the ECO)
+     - 0 (+12.6)
+     - 0
+     - 0 (+10.2)
+     - not rerun / not rerun
+     - 0 (run 19b's route)
      - not read
 
 Records:
@@ -606,9 +637,12 @@ Records:
 * ``list_config_layout.rst``: the top's clock tree after run 17 (cause, trials and the change of
   the tree stage), merge run 9 from the RTL that keeps a step's eviction values with it, merge's
   ECO on it and top run 18.
+* ``top_run19.rst``: the top from the current RTL (runs 19, 19b and 19c): the short at a
+  partition edge, the reset entry path, the port register spread, the ECO round's global routing
+  layers, the slew swap, the sign-offs and the flat clock check.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
-layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 8), ``kve_top_final.png`` (run 17)
+layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 9b), ``kve_top_final.png`` (run 19b, whose layout run 19c keeps)
 and ``kve_top_final_make_signoff.png`` (run 16).
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with

@@ -64,18 +64,18 @@ kve_top,bench_idle_end_ns,90125.7
 kve_top,bench_idle_start_ns,86597.7
 kve_top,bench_round_cycles,2048
 kve_top,bench_step_cycles,35551
-kve_top,cell_area_um2,2732.19
+kve_top,cell_area_um2,2679.5
 kve_top,core_area_um2,178991
 kve_top,die_area_um2,182892
 kve_top,excepted_endpoints,284
 kve_top,exceptions,4
-kve_top,hold_slack_ns,0.006713
+kve_top,hold_slack_ns,0.010188
 kve_top,period_ns,1.176
-kve_top,power_mw,260.685
-kve_top,setup_slack_ns,0.007012
-kve_top,synth_cells,13284
-kve_top,timed_endpoints,15550
-kve_top,wire_length_um,427352
+kve_top,power_mw,259.82
+kve_top,setup_slack_ns,0.012613
+kve_top,synth_cells,13780
+kve_top,timed_endpoints,15890
+kve_top,wire_length_um,408557
 kve_top_eco,array_lane_cycles,32768
 kve_top_eco,bench_busy_end_ns,34071.1
 kve_top_eco,bench_busy_start_ns,7578.14
@@ -84,15 +84,15 @@ kve_top_eco,bench_idle_end_ns,90125.7
 kve_top_eco,bench_idle_start_ns,86597.7
 kve_top_eco,bench_round_cycles,2048
 kve_top_eco,bench_step_cycles,35551
-kve_top_eco,cell_area_um2,2732.19
+kve_top_eco,cell_area_um2,2679.5
 kve_top_eco,core_area_um2,178991
 kve_top_eco,die_area_um2,182892
 kve_top_eco,excepted_endpoints,284
 kve_top_eco,exceptions,4
-kve_top_eco,hold_slack_ns,0.006713
+kve_top_eco,hold_slack_ns,0.010188
 kve_top_eco,period_ns,1.176
-kve_top_eco,power_mw,260.685
-kve_top_eco,setup_slack_ns,0.007012
-kve_top_eco,synth_cells,13284
-kve_top_eco,timed_endpoints,15550
-kve_top_eco,wire_length_um,427352
+kve_top_eco,power_mw,259.82
+kve_top_eco,setup_slack_ns,0.012613
+kve_top_eco,synth_cells,13780
+kve_top_eco,timed_endpoints,15890
+kve_top_eco,wire_length_um,408557

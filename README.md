@@ -10,20 +10,13 @@ level, `kve_top`, with four bank partitions (`kve_bank`) and one merge partition
 
 ![kve_top after detailed routing, banks along the south edge and merge above them](runs/kve_top_final.png)
 
-The design is **not signed off**. The RTL was mended once more after the layout of the mended
-RTL (see Status): a step's eviction list now uses the step's own `RECENT` and key counts when
-queries run ahead, and the mark of a replaced name no longer costs a beat of merge's queue. Bank
-run 9 (its RTL unchanged) ends SIGNOFF OPEN, open only on `size` against the specification's
-planned cell count (`signoff/pending`), at commit 56491c8; later commits changed the bench alone.
-Merge run 9, built from the current RTL, failed sign-off on the clock slew of four registers
-(66.3 ps at the typical corner against 60 ps); with a lower leaf-split threshold (d127c88) its ECO
-stage ran again as run 9b, which ends SIGNOFF OPEN, 26 passed, open only on `size` (setup +15.9
-ps, hold +11.3 ps). Merge's ECO for slots 0 to 3 is built on run 9b (ECO 4, abstract equal to the
-frozen one), and its sign-off ends SIGNOFF OPEN, 27 passed, open only on `size`. The top is not yet built on run 9b: top
-run 18, with a changed clock tree stage, was run on merge run 9's views and must run again from
-its tree stage. The figures of the top and of merge's ECO in the table below are of top run
-17 and ECO 3, built from the previous RTL, on which the project's flat clock check failed
-(insertion 600.4 ps against 595 ps, skew 115.0 ps against 100 ps). What is closed and open is
+The design is **not signed off**. Every level is now laid out from the current RTL, which was
+mended once more after the layout of the mended RTL (see Status): a step's eviction list uses the
+step's own `RECENT` and key counts when queries run ahead, and the mark of a replaced name no
+longer costs a beat of merge's queue. Bank run 9 ends SIGNOFF OPEN, 27 passed, open only on `size`
+against the specification's planned cell count (`signoff/pending`), on the current bench. Merge
+run 9b ends SIGNOFF OPEN, 26 passed, open only on `size`, and merge's ECO for slots 0 to 3 on it
+(ECO 4) SIGNOFF OPEN, 27 passed, open only on `size`. The top from the current RTL, run 19c on those views, ends SIGNOFF OPEN, 27 passed, open only on `ir` (its `tool:` row in `signoff/pending`) and `levels` (the partitions' open `size`), and the top with merge's ECO ends the same (27 passed, open on `ir` and `levels`). The project's flat checks pass on run 19c, among them the flat clock check (insertion 573.4 ps against 595 ps, skew 86.2 ps against 100 ps). Run 19c was built on a copy of the stamped build's run 19 (see Status). What is closed and open is
 listed below and in `signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
@@ -32,43 +25,44 @@ or a failing test, written in its commit message.
 ## Targets and measured results
 
 The figures come from the runs named in the table (run numbers of `runs/README.rst`, whose
-records give the reports). Bank run 9 and merge run 9 are the current RTL with the flow as of
-56491c8 (merge's ECO stage has since changed, d127c88); merge's ECO 3 and top run 17 are the
-previous RTL (eeb5b2b) with the flow of 50c2808, and top runs 17b and 17c are run 17's final
-stage again with the flow of d3a9311 and bde4f1e. Sign-offs ran as stages of `make signoff`
-(`build/signoff/NAME_full`). "CI" is a clean-clone run of `make ci` with an empty HOME; the latest,
-on commit 06814b8, passed all 10 items in 44 minutes beside merge's ECO stage and the top's
-routing (on 56491c8, before the `carries` case changed, in 31 minutes). Older rows name
-older runs: bank run 7 and merge run 6c are the frozen RTL with the flow of f044fe6, top runs 15
-and 16 the frozen RTL, and the flat checks of those rows read every level's parasitics (after
-4ea977b).
+records give the reports). Bank run 9 and merge run 9b are the current RTL (883771b) with the flow
+of 56491c8 and, for merge's ECO stage, d127c88; merge's ECO 4 is built on run 9b. Top run 19 is the
+current RTL through the first ECO round with the flow of 0884a43, in the stamped build; runs 19b
+and 19c are its second ECO round and final stage again with the flow of 051a9cc and ff710fe, built
+on copies of run 19's folder with the commands of those stages and signed off from a checkout
+whose build folder holds the copy (`runs/top_run19.rst`). Sign-offs of bank, merge and merge's ECO
+ran as stages of `make signoff` (`build/signoff/NAME_full`), those of the tops by `signoff run`
+with `--record`. The figures of this README are those of commit ff710fe's flow and sources, read
+at that commit. "CI" is a clean-clone run of `make ci` with an empty HOME: the latest, on commit ff710fe (the last change to the flow and the Makefile), passed all 10 items in 37 minutes beside the tops' sign-offs; a first clone of the same commit failed 3 items when the disk filled, and was run again. Older rows
+name older runs: top run 17 is the previous RTL (eeb5b2b), bank run 7 and merge run 6c the frozen
+RTL with the flow of f044fe6, and top runs 15 and 16 the frozen RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tile round | 2,048 cycles at 16 lanes (array lanes x cycles at most 32,768) | 2,048 cycles, 16 lanes | CI, bench `+test=workload` |
 | decode step, 16 tiles | none (printed) | 35,551 cycles | CI, bench `+test=workload` |
 | normalization return | at most 28 cycles | 25 cycles (merge's assertion, every run) | CI, bench |
-| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 69 to 78 s together by the bench check's note beside other runs, 92 to 104 s in CI on 06814b8 beside two flow runs: over (`bench_time` in `signoff/pending`) | bench and mutants runs of merge and the top at 7863185 (`build/signoff/bench15_kve_merge`, `bench15_kve_top`), CI on 56491c8 and 06814b8 |
+| bench runs | 12 runs pass, under 40 s together | 12 of 12 pass; 69 to 78 s together by the bench check's note beside other runs, 92 to 104 s in CI on 06814b8 beside two flow runs, 84 to 91 s in CI on ff710fe beside two sign-offs: over (`bench_time` in `signoff/pending`) | bench and mutants runs of merge and the top at 7863185 (`build/signoff/bench15_kve_merge`, `bench15_kve_top`), CI on 56491c8, 06814b8 and ff710fe |
 | mutants | 26 of 30 and 14 of 20 caught at each level | pass at every level: bank 29 of 30 and 19 of 20, merge 28 and 18, top 28 and 18. Merge by the top bench alone, as a release counts it: 21 of 30 on 56491c8, 27 of 30 with the second step of the `carries` case (f5abcaa) | CI on 56491c8 and 06814b8 |
 | coverage | 90% of lines and branches at each level | lines 100, 99.7, 99.7%; branches 100, 98.7, 99.0% (bank, merge, top) | CI on 06814b8 |
 | bank cells | at most 31,500 (1.5 times the 21,000 planned) | 40,993 logic cells: over (`kve_bank:size`); 35,024 at 8 lanes | synthesized netlist of run 9, sign-off `size` (`build/signoff/size13_kve_bank`) |
 | merge cells | at most 33,000 (1.5 times the 22,000 planned) | 64,764 logic cells: over (`kve_merge:size`); merge's ECO 64,762 (`kve_merge_eco:size`) | synthesized netlists of run 9 and of the ECO's sources, sign-off `size` (`size15_kve_merge`, `size15_kve_merge_eco`) |
-| top cells | at most 15,000 (1.5 times the 10,000 planned) | 12,405 logic cells, partitions aside: met | top run 18's synthesized netlist, sign-off `size` (`size15_kve_top`) |
+| top cells | at most 15,000 (1.5 times the 10,000 planned) | 12,405 logic cells, partitions aside: met | synthesized netlist of top runs 18 and 19, sign-off `size` (`size15_kve_top`) |
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 9 sign-off (`kve_bank_full`), as run 7 |
 | merge routed, after the ECO stage, setup SS / hold FF | met / met | run 9b: +15.9 ps / +11.3 ps (run 9: +16.8 / +11.5 ps, its sign-off failed on clock slew); run 8 (previous RTL): +22.4 / +10.8 ps | run 9b sign-off (`kve_merge_full`), run 9 final report, run 8 sign-off |
-| top routed, setup SS / hold FF | met / met | +6.5 ps / +6.7 ps (run 17), +7.0 / +6.7 ps (run 17b); runs 15 and 16 (earlier RTL) +14.8 / +8.4 and +13.8 / +6.5 ps | sign-offs of run 17 (`build/signoff/top17_preswap`) and 17b (`top17b.log`) |
-| merge's ECO, setup SS / hold FF | met / met | +22.2 ps / +10.8 ps | ECO 3 sign-off (`kve_merge_eco_full`) |
-| flat timing | met | run 17b: func setup +5.0 ps at SS; hold +11.7 ps at SS and +6.7 ps at FF (func and shift), one session a corner; between the clocks with the `axi_clk` window, hold +17.8 ps (`clk` to `axi_clk`) and +11.0 ps: met. With merge's ECO not run on run 17 | `make check-flat-timing` on run 17b, bank run 9, merge run 8 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | run 17b: 600.4 ps and 115.0 ps: **missed** (runs 15 and 16: 590.9 and 589.0 ps, 80.9 and 81.8 ps) | `make check-clock` on run 17b, bank run 9, merge run 8 |
-| SLVT share | at most 28% of cells | bank 22.3%, merge 21.5%, top 17.6%, all 21.7% | `make check-slvt` on bank run 9, merge run 8, top run 17 |
-| utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 9 and merge run 8 |
-| scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 241 flops, all shift | `make check-scan`, final databases of bank run 9, merge run 8, top run 17 |
-| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 17, bank run 9, merge run 8 |
-| idle power | at most 15% of full load | 6.9% (6.71 against 97.69 mW of standard cells, typical corner, every level's parasitics) | `make check-power` on run 17b, bank run 9, merge run 8 |
-| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge 0.38% (their sign-offs); top 1.23% on its cells and at most 0.85% at a partition with its own drop by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 9, merge run 8, top run 17b |
-| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO, top run 17 and the top with the ECO pass; run 17b fails (its final database's wires, see Status) | sign-offs of bank run 9, merge run 8, ECO 3, top runs 17 and 17b |
-| full `signoff run` | SIGNOFF PASS at every level | Current RTL: bank run 9 SIGNOFF OPEN, 27 passed, open only on `size` (pending), at 56491c8; merge run 9 SIGNOFF FAIL, 25 passed, failed on `clocks` (clock slew at the typical corner), open on `size`; merge run 9b SIGNOFF OPEN, 26 passed, open only on `size`, at 30fdb3a (its `record` check not applicable, since it recorded its figures). Previous RTL: merge's ECO 3 SIGNOFF OPEN, open only on `size`; top run 17 and the top with the ECO SIGNOFF FAIL, 26 passed, failed on `clocks` (port register spread), `ir` (pending, `tool:`) and `levels` (the partitions' open `size`) open; run 17b SIGNOFF FAIL on `routing`, `drc` and `lvs` (`clocks` passed); run 17c, partial (`--only`): `clocks`, `routing` and `lvs` pass | `build/signoff/kve_bank_full`, `kve_merge_full` (run 9), `kve_merge_eco_full` (ECO 3); the tops' runs kept as `top17_preswap`, `top17_eco_preswap.log`, `top17b.log`, `top17b_eco.log`, and run 17c's partial runs `top17c_part`, `top17c_drc` |
+| top routed, setup SS / hold FF | met / met | run 19c: +12.6 ps / +10.2 ps (sign-off `slack`); run 19 +17.0 / +10.6 ps (final report) | sign-off of run 19c (`build/signoff/top19c_full`), final report of run 19 |
+| merge's ECO, setup SS / hold FF | met / met | ECO 4 on merge run 9b: +16.0 ps / +11.3 ps; ECO 3 (previous RTL) +22.2 ps / +10.8 ps | ECO 4 sign-off (`kve_merge_eco_full`), ECO 3 sign-off |
+| flat timing | met | run 19c: func setup +12.6 ps at SS; hold +19.0 ps at SS and +9.5 ps at FF (func), +10.2 ps at FF (shift), one session a corner: met; run 19b the same | `make check-flat-timing` on runs 19b and 19c (`KVE_RESULTS_kve_top` set to the copy), bank run 9, merge run 9b |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | run 19c and run 19b: 573.4 ps and 86.2 ps: met; run 19: 618.0 ps and 138.1 ps: missed (run 17b, previous RTL: 600.4 and 115.0 ps) | `make check-clock` on runs 19, 19b and 19c, bank run 9, merge run 9b |
+| SLVT share | at most 28% of cells | bank 22.3%, merge 21.3%, top 17.6%, all 21.7% | `make check-slvt` on bank run 9, merge run 9b, top run 19 |
+| utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 9 and merge run 9b |
+| scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 249 flops, all shift | `make check-scan`, final databases of bank run 9, merge run 9b, top run 19c |
+| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 19c, bank run 9, merge run 9b |
+| idle power | at most 15% of full load | 5.9% (5.71 against 96.86 mW of standard cells, typical corner, every level's parasitics) | `make check-power` on top run 19, bank run 9, merge run 9b |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge: its sign-off's `ir` passed; top: 0.54% on its own cells and at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 9 and merge run 9b sign-offs, `make check-ir` on top run 19c |
+| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO 4, top run 19c and the top with the ECO on run 19c pass | sign-offs of bank run 9, merge run 9b, ECO 4, top run 19c and the top with the ECO |
+| full `signoff run` | SIGNOFF PASS at every level | Bank run 9 SIGNOFF OPEN, 27 passed, open only on `size` (pending); merge run 9b SIGNOFF OPEN, 26 passed, open only on `size`; merge's ECO 4 SIGNOFF OPEN, 27 passed, open only on `size`; top run 19c SIGNOFF OPEN, 27 passed, open on `ir` (pending, `tool:`) and `levels` (the partitions' open `size`); the top with merge's ECO on run 19c SIGNOFF OPEN, 27 passed, open on `ir` and `levels` alike. Run 19: both tops failed `clocks` (one clock pin's slew at the typical corner), stopped in `drc`; run 19b: failed `electrical` (one pin's slew at the slow corner), stopped | `build/signoff/kve_bank_full`, `kve_merge_full`, `kve_merge_eco_full`, `top19c_full`, `top19c_eco_full`, and the partial runs `kve_top_full`, `kve_top_eco_full` (run 19), `top19e_full`, `top19e_eco_full` (run 19b) |
 
 ## Using it
 
@@ -122,7 +116,35 @@ building. Every result is rebuilt from the committed files.
 
 ## Status
 
-Latest (`runs/list_config_layout.rst`): two more RTL mends, each with a test that fails on the
+Latest (`runs/top_run19.rst`): the top laid out from the current RTL on bank run 9 and merge run
+9b, with four faults of the top's flow found on the way and mended in its own scripts.
+
+* A short at bank 2's east edge, kept by the router through the detailed route and the ECO
+  stage's route (run 18), came from vias that turned from M7 onto M6 over the bank's edge. Strips
+  of M7 blockage now straddle every east and west partition edge before global routing, and the
+  ECO stage blocks M7 over the partitions' part of each edge gcell column. Run 19's detailed route
+  and both ECO routes ended with 0 violations.
+* `rst_n` to the four ingress enables missed setup by 55.8 ps at the slow corner after the second
+  ECO round: its buffers ran about 580 um against a route of 441 um. The second round spreads the
+  buffers of such input paths along the shortest route, and its incremental global routing now
+  uses the global routing stage's layers (M8 at no capacity), without which a moved buffer's net
+  went round bank 2 on M2 and M3 (-101.7 ps).
+* The port registers of `clk` spread 105.1 ps past their mean, and flat insertion read 618.0 ps,
+  at two registers on a chain down the west edge. A first rule (a buffer for each late port
+  register) failed sign-off on that buffer's clock slew (60.8 ps against 60 ps at the typical
+  corner) and left the flat check failing (run 19); the second round now moves a whole late leaf
+  onto an earlier tree buffer. Runs 19b and 19c: flat insertion 573.4 ps and skew 86.2 ps (run
+  19b), port registers 36.0 ps past their mean.
+* Run 19b's sign-off failed `electrical` on one pin, 323.3 ps of slew at the slow corner against
+  320 ps, on a net that the second round's route lengthened; the final stage now swaps drivers
+  over 97% of the limit to SLVT (run 19c: 214.9 ps).
+
+Run 19c's sign-off ends SIGNOFF OPEN, 27 passed, open only on `ir`, whose `tool:` row was tried again (5.49% and 5.03% at merge's pin column), and `levels`, which reads the partitions' open `size`; the top with merge's ECO ends the same, 27 passed, open on `ir` and `levels`. Setup +12.6 ps at the slow corner, hold +10.2 ps at the fast corner, 259.8 mW; the project's flat checks pass on it. Runs 19b and 19c were built on copies of run 19's folder, since run 19's
+sign-offs were reading the stamped build; `make kve_top-views` in the stamped build repeats the
+two stages of run 19c from run 19's first round. Bank run 9's sign-off ran again on the current
+bench and merge's ECO for slots 0 to 3 is built and signed off on run 9b.
+
+Before that (`runs/list_config_layout.rst`): two more RTL mends, each with a test that fails on the
 earlier RTL and passes now, and a new layout of merge and the top.
 
 * A step's eviction list uses the step's own `RECENT` and key counts when queries run ahead.
@@ -224,23 +246,29 @@ where it differs, the run records and `signoff/pending` are newer.
 Closed on the current RTL: the specification, the model, the RTL of every level at full size,
 the bench with mutants and coverage passing at every level (CI), constraints by level and mode,
 synthesis of every level, the bank routed to GDS with its views and its sign-off open only on
-`size`, merge routed to GDS (run 9b) with its views and its sign-off open only on `size`, and
-merge's ECO for slots 0 to 3 on it (ECO 4). Closed on the previous RTL only,
-and to be rebuilt: merge's sign-off, merge's ECO for slots 0 to 3 and its sign-off, the top
-routed to GDS through both ECO rounds with its views, DRC and LVS, flat timing, and the project's
-checks for scan shift, the four-state reset, SLVT share, utilization, idle power and IR drop.
+`size`, merge routed to GDS (run 9b) with its views and its sign-off open only on `size`, merge's
+ECO for slots 0 to 3 on it (ECO 4) with its sign-off open only on `size`, the top routed to GDS
+through both ECO rounds (run 19c) with its sign-off open only on `ir` (`tool:`) and `levels`, the top with merge's ECO on run 19c with the same verdict, flat timing and the flat clock check on run 19c,
+and the project's checks for scan shift and the four-state reset on run 19c.
 
 Open, each listed in `signoff/pending` or below:
 
-* The layout of the current RTL: the top from its tree stage on
-  merge run 9b's views with both ECO rounds, the tops' views and sign-offs, the flat checks and
-  the bank's sign-off on the current bench.
-* The top's clock tree missed the specification's flat insertion and skew on run 17b (600.4 ps
-  against 595 ps at bank 3, 115.0 ps against 100 ps, the earliest register 485.4 ps at
-  `u_query/word_q[155]`). The changed tree stage brings bank 3 11 ps earlier at the tree stage
-  (an estimate); no routed top has been measured with it.
-* Run 17c, the final stage with the swap that reads the ECO round's parasitics, has only a partial
-  sign-off; neither top of the previous RTL has a full sign-off with the swap.
+* The top's `levels` check stays open while the partitions' sign-offs are open on `size`.
+* Runs 19b and 19c were built on copies of run 19's folder outside the stamped flow (the commands
+  of the second ECO round and the final stage at 051a9cc and ff710fe, with 6 and 4 threads where
+  the stamped flow runs 8, and a route repeats exactly only at its thread count); the stamped
+  build still holds run 19, and `make kve_top-views` there repeats the two stages, which has not
+  been run. The top's hand-off views
+  (`make kve_top-views`, `make kve_top-first-tokens-views`) were written for run 19, not for run
+  19c. The project's checks of SLVT share, idle power, utilization and IR drop read the stamped
+  build, so their top figures are run 19's, whose cells differ from run 19c's in the second ECO
+  round only.
+* The first ECO round's incremental global routing still runs with M7 as the top layer, which
+  gives M7 no capacity over a partition; the second round's now uses the global routing stage's
+  layers. New nets of the first round that must cross a partition go round it.
+* The second ECO round's estimate for a moved clock leaf (10 ps and 0.1 ps a um) comes from one
+  routed wire of run 19; the placement estimate that the round prints for it read 40.1 ps past the
+  mean on run 19b, where the flat check found the leaf's registers within the window.
 * The top's tree stage adds about 4,600 hold buffers (5,939 in run 17). In the tree-stage trial
   on run 17's placement, 2,163 of them feed scan inputs between registers on leaves that the
   balancing leaves up to 40 ps early or 30 ps late, 622 the ports' input buffers, 336 the query
@@ -260,15 +288,17 @@ Open, each listed in `signoff/pending` or below:
   in simulation; no proof covers it.
 * The flow's stage script hashes a missing input file as empty after printing an error, rather
   than failing.
-* The `ir` check of the top (and of the top with merge's ECO) reads 5.48% at merge's supply pin
-  column on run 17c, retried alone with signoff 1.6d (5.46% on runs 15 and 16), a fault of its
-  solver at a hard partition (`tool:` rows); `make check-ir` stands in.
+* The `ir` check of the top (and of the top with merge's ECO) reads about 5% at merge's supply pin
+  column: 5.49% on VDD and 5.03% on VSS at u_merge (302.4, 245.5 um) on run 19c, tried again in
+  its full sign-offs with signoff 1.6d (5.48% on run 17c, 5.46% on runs 15 and 16), a fault of its solver at a hard
+  partition (`tool:` rows, whose text still names run 17c as the last retry); `make check-ir`
+  stands in.
 * A sign-off stage hashes every committed file under `rtl`, `tb`, `tests`, `model`, `designs`,
   `signoff` and `constraints` (and the ECO's patch for the ECO levels), so an edit to any of them
   repeats every sign-off run of `make signoff`, including those that do not read it.
-* The clock feed swap is made in the hook ahead of the final report, the one step between the
-  second ECO round and the final database that reads one file and writes another; the flat
-  insertion keeps 4.1 ps to the limit (run 16: 6.0 ps).
+* The clock feed swap, the late port registers' swap and the swap of drivers near the slew limit
+  are made in the hook ahead of the final report, the one step between the second ECO round and
+  the final database that reads one file and writes another.
 * The reset guard of the assertions in merge's queue and scores, the round control and the
   top's output cannot tell a register's power-up value from a reset; the bench holds assertions
   off until `rst_n` has reached every partition.
