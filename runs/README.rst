@@ -579,6 +579,18 @@ decided something.
      - not rerun / not rerun
      - 0 (run 19b's route)
      - not read
+   * - 19d
+     - kve_top
+     - run 19c in the stamped build (``make kve_top-views``, 8 threads, flow of ff710fe); DEF and
+       netlist byte-identical to run 19c's
+     - GDS and views; sign-off OPEN, 27 passed, open on ``ir`` and ``levels`` (and the top with the
+       ECO), as stages of the Makefile
+     - 0 (+12.6)
+     - 0
+     - 0 (+10.2)
+     - not rerun / not rerun
+     - 0 (run 19b's route)
+     - 2,679.1
 
 Records:
 
@@ -637,12 +649,13 @@ Records:
 * ``list_config_layout.rst``: the top's clock tree after run 17 (cause, trials and the change of
   the tree stage), merge run 9 from the RTL that keeps a step's eviction values with it, merge's
   ECO on it and top run 18.
-* ``top_run19.rst``: the top from the current RTL (runs 19, 19b and 19c): the short at a
+* ``top_run19.rst``: the top from the current RTL (runs 19, 19b, 19c and 19d): the short at a
   partition edge, the reset entry path, the port register spread, the ECO round's global routing
-  layers, the slew swap, the sign-offs and the flat clock check.
+  layers, the slew swap, the sign-offs and the flat clock check, and run 19c repeated in the
+  stamped build (run 19d) with its sign-offs and the project's checks.
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
-layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 9b), ``kve_top_final.png`` (run 19b, whose layout run 19c keeps)
+layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 9b), ``kve_top_final.png`` (run 19d; the same picture as runs 19b and 19c)
 and ``kve_top_final_make_signoff.png`` (run 16).
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with

@@ -238,3 +238,43 @@ check-flat-timing check-scan check-reset-x check-ir``):
 SLVT 22.3%, 21.3% and 17.6%, 21.7% in all; utilization 54.0% and 52.0%. ``make check-power``
 with the copy's netlist failed on 1.1% of the top's drivers without parasitics, since the check
 reads the SPEF of the stamped build; on the stamped build (run 19) alone: idle standard-cell power 5.9% of the busy window's (5.71 against 96.86 mW, typical corner), pass.
+
+Run 19d: run 19c in the stamped build
+-------------------------------------
+
+``make -o kve_merge-views -o kve_bank-views kve_top-views THREADS=8`` at d47dff0 (flow of
+ff710fe) ran the second ECO round, the final stage, the final report and the views in the stamped
+build, from run 19's first round. The second round took 22 minutes (setup +19.3 ps at the slow
+corner and hold +8.8 ps at the fast corner after it, as on run 19b); the final stage swapped the
+same driver (``place6748``, 323.3 -> 214.9 ps). Its ``6_final.def`` and ``6_final.v`` are
+byte-identical to run 19c's; the SPEF and the GDS differ only in their date stamps. The top's
+hand-off views (``kve_top_*.lib``, ``kve_top.v``, ``kve_top.spef``, ``kve_top.sdc``) and the top
+with merge's ECO (``make kve_top-first-tokens kve_top-first-tokens-views``) were written from it.
+
+Sign-offs as stages of the Makefile (``KVE_RECORD=1 make -j2 ... signoff-kve_top
+signoff-kve_top_eco THREADS=7``; ``build/signoff/kve_top_full``, ``kve_top_eco_full``, 66
+minutes side by side, ``drc`` 3,994 s)::
+
+    SIGNOFF OPEN kve_top (not signed off): 27 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN kve_top_eco (not signed off): 27 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail drop/VDD: 5.489 % (at most 2.5), 38.4 mV at u_merge (302.4, 245.517) [open: tool: ...]
+    fail drop/VSS: 5.0324 % (at most 2.5), 35.2 mV at u_merge (302.4, 245.133) [open: tool: ...]
+
+Setup +12.6 ps at the slow corner, hold +10.2 ps at the fast corner, 259.82 mW, the same for both
+tops; the bench check's note: the runs took 77 s in all. The recorded figures equal run 19c's,
+so ``signoff.csv`` is unchanged.
+
+The project's checks on the stamped build (``make signoff-checks``: ``make checks
+check-flat-first-tokens``, ``build/signoff/checks.log``), every one a pass:
+
+- scan: 23, 40 and 142 chains, longest 231, 241 and 249 flops, none broken.
+- four-state reset: 0 of 18 control bits unknown after reset, 400 cycles watched.
+- SLVT: 22.3%, 21.3% and 17.6% (bank run 9, merge run 9b, top 3,806 of 21,577 cells).
+- utilization: 54.0% and 52.0% at the floorplans of bank run 9 and merge run 9b.
+- idle power: 5.9% (5.722 against 96.838 mW of standard cells, typical corner).
+- clock: insertion 573.4 ps at ``u_bank3/qb_out_data[92]``, skew 86.2 ps; the same with merge's
+  ECO.
+- flat timing, one session a corner: func setup +12.6 ps (slow), hold +19.0 ps (slow) and +9.5 ps
+  (fast); shift hold +10.2 ps (fast); the same with merge's ECO.
+- IR drop: 0.540% on the top's own cells (VSS), at most 0.847% at a partition with its own drop,
+  against 2.5% and 3%.

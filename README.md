@@ -16,8 +16,12 @@ step's own `RECENT` and key counts when queries run ahead, and the mark of a rep
 longer costs a beat of merge's queue. Bank run 9 ends SIGNOFF OPEN, 27 passed, open only on `size`
 against the specification's planned cell count (`signoff/pending`), on the current bench. Merge
 run 9b ends SIGNOFF OPEN, 26 passed, open only on `size`, and merge's ECO for slots 0 to 3 on it
-(ECO 4) SIGNOFF OPEN, 27 passed, open only on `size`. The top from the current RTL, run 19c on those views, ends SIGNOFF OPEN, 27 passed, open only on `ir` (its `tool:` row in `signoff/pending`) and `levels` (the partitions' open `size`), and the top with merge's ECO ends the same (27 passed, open on `ir` and `levels`). The project's flat checks pass on run 19c, among them the flat clock check (insertion 573.4 ps against 595 ps, skew 86.2 ps against 100 ps). Run 19c was built on a copy of the stamped build's run 19 (see Status). What is closed and open is
-listed below and in `signoff/pending`.
+(ECO 4) SIGNOFF OPEN, 27 passed, open only on `size`. The top from the current RTL, run 19d on those views, ends SIGNOFF OPEN, 27 passed, open only on
+`ir` (its `tool:` row in `signoff/pending`) and `levels` (the partitions' open `size`), and the
+top with merge's ECO ends the same (27 passed, open on `ir` and `levels`). The project's checks
+pass on run 19d, among them flat timing and the flat clock check (insertion 573.4 ps against
+595 ps, skew 86.2 ps against 100 ps). What is closed and open is listed below and in
+`signoff/pending`.
 
 RTL freeze: commit d185cd1. From there on an RTL change needs a reason from a report, a review
 or a failing test, written in its commit message.
@@ -26,14 +30,14 @@ or a failing test, written in its commit message.
 
 The figures come from the runs named in the table (run numbers of `runs/README.rst`, whose
 records give the reports). Bank run 9 and merge run 9b are the current RTL (883771b) with the flow
-of 56491c8 and, for merge's ECO stage, d127c88; merge's ECO 4 is built on run 9b. Top run 19 is the
-current RTL through the first ECO round with the flow of 0884a43, in the stamped build; runs 19b
-and 19c are its second ECO round and final stage again with the flow of 051a9cc and ff710fe, built
-on copies of run 19's folder with the commands of those stages and signed off from a checkout
-whose build folder holds the copy (`runs/top_run19.rst`). Sign-offs of bank, merge and merge's ECO
-ran as stages of `make signoff` (`build/signoff/NAME_full`), those of the tops by `signoff run`
-with `--record`. The figures of this README are those of commit ff710fe's flow and sources, read
-at that commit. "CI" is a clean-clone run of `make ci` with an empty HOME: the latest, on commit ff710fe (the last change to the flow and the Makefile), passed all 10 items in 37 minutes beside the tops' sign-offs; a first clone of the same commit failed 3 items when the disk filled, and was run again. Older rows
+of 56491c8 and, for merge's ECO stage, d127c88; merge's ECO 4 is built on run 9b. Top run 19d is
+the current RTL with the flow of ff710fe in the stamped build (`make kve_top-views`, 8 threads):
+the first ECO round of run 19 (flow of 0884a43, whose first round is unchanged since) and the
+second round, final stage and views again; its DEF and netlist are byte-identical to those of run
+19c, built earlier on a copy of run 19's folder (`runs/top_run19.rst`). Sign-offs ran as stages of
+the Makefile (`build/signoff/NAME_full`; the tops' with `KVE_RECORD=1`), and the project's checks
+as `make signoff-checks` (`build/signoff/checks.log`). The figures of this README are those of
+commit ff710fe's flow and sources, read at commit d47dff0, which changed no flow or source. "CI" is a clean-clone run of `make ci` with an empty HOME: the latest, on commit ff710fe (the last change to the flow and the Makefile), passed all 10 items in 37 minutes beside the tops' sign-offs; a first clone of the same commit failed 3 items when the disk filled, and was run again. Older rows
 name older runs: top run 17 is the previous RTL (eeb5b2b), bank run 7 and merge run 6c the frozen
 RTL with the flow of f044fe6, and top runs 15 and 16 the frozen RTL.
 
@@ -51,18 +55,18 @@ RTL with the flow of f044fe6, and top runs 15 and 16 the frozen RTL.
 | placed setup WNS at SS | within 59 ps of the period | bank +177.4, merge +22.4, top +38.1 ps: met | `runs/placement_rtl_fixes.rst` |
 | bank routed, after the ECO stage, setup SS / hold FF | met / met | +44.6 ps / +8.5 ps | run 9 sign-off (`kve_bank_full`), as run 7 |
 | merge routed, after the ECO stage, setup SS / hold FF | met / met | run 9b: +15.9 ps / +11.3 ps (run 9: +16.8 / +11.5 ps, its sign-off failed on clock slew); run 8 (previous RTL): +22.4 / +10.8 ps | run 9b sign-off (`kve_merge_full`), run 9 final report, run 8 sign-off |
-| top routed, setup SS / hold FF | met / met | run 19c: +12.6 ps / +10.2 ps (sign-off `slack`); run 19 +17.0 / +10.6 ps (final report) | sign-off of run 19c (`build/signoff/top19c_full`), final report of run 19 |
+| top routed, setup SS / hold FF | met / met | run 19d: +12.6 ps / +10.2 ps (sign-off `slack` and final report); run 19 +17.0 / +10.6 ps (final report) | sign-off of run 19d (`build/signoff/kve_top_full`), final report of run 19 |
 | merge's ECO, setup SS / hold FF | met / met | ECO 4 on merge run 9b: +16.0 ps / +11.3 ps; ECO 3 (previous RTL) +22.2 ps / +10.8 ps | ECO 4 sign-off (`kve_merge_eco_full`), ECO 3 sign-off |
-| flat timing | met | run 19c: func setup +12.6 ps at SS; hold +19.0 ps at SS and +9.5 ps at FF (func), +10.2 ps at FF (shift), one session a corner: met; run 19b the same | `make check-flat-timing` on runs 19b and 19c (`KVE_RESULTS_kve_top` set to the copy), bank run 9, merge run 9b |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | run 19c and run 19b: 573.4 ps and 86.2 ps: met; run 19: 618.0 ps and 138.1 ps: missed (run 17b, previous RTL: 600.4 and 115.0 ps) | `make check-clock` on runs 19, 19b and 19c, bank run 9, merge run 9b |
-| SLVT share | at most 28% of cells | bank 22.3%, merge 21.3%, top 17.6%, all 21.7% | `make check-slvt` on bank run 9, merge run 9b, top run 19 |
+| flat timing | met | run 19d: func setup +12.6 ps at SS; hold +19.0 ps at SS and +9.5 ps at FF (func), +10.2 ps at FF (shift), one session a corner, the same with merge's ECO: met | `make signoff-checks` (`check-flat-timing`, `check-flat-first-tokens`) on run 19d, bank run 9, merge run 9b and ECO 4 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | run 19d: 573.4 ps and 86.2 ps, the same with merge's ECO: met; run 19: 618.0 ps and 138.1 ps: missed (run 17b, previous RTL: 600.4 and 115.0 ps) | `make signoff-checks` on run 19d, `make check-clock` on run 19, bank run 9, merge run 9b |
+| SLVT share | at most 28% of cells | bank 22.3%, merge 21.3%, top 17.6%, all 21.7% | `make check-slvt` on bank run 9, merge run 9b, top run 19d |
 | utilization at floorplan | bank 54%, merge 52% | 54.0% and 52.0% | `make check-utilization`, floorplans of bank run 9 and merge run 9b |
-| scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 249 flops, all shift | `make check-scan`, final databases of bank run 9, merge run 9b, top run 19c |
-| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 19c, bank run 9, merge run 9b |
-| idle power | at most 15% of full load | 5.9% (5.71 against 96.86 mW of standard cells, typical corner, every level's parasitics) | `make check-power` on top run 19, bank run 9, merge run 9b |
-| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge: its sign-off's `ir` passed; top: 0.54% on its own cells and at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 9 and merge run 9b sign-offs, `make check-ir` on top run 19c |
-| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO 4, top run 19c and the top with the ECO on run 19c pass | sign-offs of bank run 9, merge run 9b, ECO 4, top run 19c and the top with the ECO |
-| full `signoff run` | SIGNOFF PASS at every level | Bank run 9 SIGNOFF OPEN, 27 passed, open only on `size` (pending); merge run 9b SIGNOFF OPEN, 26 passed, open only on `size`; merge's ECO 4 SIGNOFF OPEN, 27 passed, open only on `size`; top run 19c SIGNOFF OPEN, 27 passed, open on `ir` (pending, `tool:`) and `levels` (the partitions' open `size`); the top with merge's ECO on run 19c SIGNOFF OPEN, 27 passed, open on `ir` and `levels` alike. Run 19: both tops failed `clocks` (one clock pin's slew at the typical corner), stopped in `drc`; run 19b: failed `electrical` (one pin's slew at the slow corner), stopped | `build/signoff/kve_bank_full`, `kve_merge_full`, `kve_merge_eco_full`, `top19c_full`, `top19c_eco_full`, and the partial runs `kve_top_full`, `kve_top_eco_full` (run 19), `top19e_full`, `top19e_eco_full` (run 19b) |
+| scan chains | at most 250 flops, every chain shifts | 23, 40 and 142 chains (bank, merge, top with partitions), at most 249 flops, all shift | `make check-scan`, final databases of bank run 9, merge run 9b, top run 19d |
+| four-state reset | no control output unknown after reset | 0 of 18 control bits unknown | `make check-reset-x`, final netlists of top run 19d, bank run 9, merge run 9b |
+| idle power | at most 15% of full load | 5.9% (5.72 against 96.84 mW of standard cells, typical corner, every level's parasitics) | `make check-power` on top run 19d, bank run 9, merge run 9b |
+| IR drop | 0.5% inside a partition, 2.5% at the top | bank 0.40%, merge: its sign-off's `ir` passed; top: 0.54% on its own cells and at most 0.85% at a partition with its own drop, by `make check-ir`, which stands in for the sign-off's check (see `signoff/pending`) | bank run 9 and merge run 9b sign-offs, `make check-ir` on top run 19d |
+| DRC | no class of error beyond a stock block's | bank, merge, merge's ECO 4, top run 19d and the top with the ECO on run 19d pass | sign-offs of bank run 9, merge run 9b, ECO 4, top run 19d and the top with the ECO |
+| full `signoff run` | SIGNOFF PASS at every level | Bank run 9 SIGNOFF OPEN, 27 passed, open only on `size` (pending); merge run 9b SIGNOFF OPEN, 26 passed, open only on `size`; merge's ECO 4 SIGNOFF OPEN, 27 passed, open only on `size`; top run 19d SIGNOFF OPEN, 27 passed, open on `ir` (pending, `tool:`) and `levels` (the partitions' open `size`); the top with merge's ECO on run 19d SIGNOFF OPEN, 27 passed, open on `ir` and `levels` alike (run 19c, the same layout from a copy, gave the same). Run 19: both tops failed `clocks` (one clock pin's slew at the typical corner), stopped in `drc`; run 19b: failed `electrical` (one pin's slew at the slow corner), stopped | `build/signoff/kve_bank_full`, `kve_merge_full`, `kve_merge_eco_full`, `kve_top_full`, `kve_top_eco_full` (run 19d), `top19c_full`, `top19c_eco_full` (run 19c), the logs `top19e_full.log`, `top19e_eco_full.log` (run 19b) |
 
 ## Using it
 
@@ -139,9 +143,14 @@ Latest (`runs/top_run19.rst`): the top laid out from the current RTL on bank run
   320 ps, on a net that the second round's route lengthened; the final stage now swaps drivers
   over 97% of the limit to SLVT (run 19c: 214.9 ps).
 
-Run 19c's sign-off ends SIGNOFF OPEN, 27 passed, open only on `ir`, whose `tool:` row was tried again (5.49% and 5.03% at merge's pin column), and `levels`, which reads the partitions' open `size`; the top with merge's ECO ends the same, 27 passed, open on `ir` and `levels`. Setup +12.6 ps at the slow corner, hold +10.2 ps at the fast corner, 259.8 mW; the project's flat checks pass on it. Runs 19b and 19c were built on copies of run 19's folder, since run 19's
-sign-offs were reading the stamped build; `make kve_top-views` in the stamped build repeats the
-two stages of run 19c from run 19's first round. Bank run 9's sign-off ran again on the current
+Runs 19b and 19c were built on copies of run 19's folder while run 19's sign-offs read the stamped
+build. Run 19d repeats the second round, the final stage and the views in the stamped build at 8
+threads (`make kve_top-views`); its DEF and netlist are byte-identical to run 19c's. Its sign-off
+ends SIGNOFF OPEN, 27 passed, open only on `ir`, whose `tool:` row was tried again (5.49% on VDD
+and 5.03% on VSS at merge's pin column), and `levels`, which reads the partitions' open `size`;
+the top with merge's ECO ends the same. Setup +12.6 ps at the slow corner, hold +10.2 ps at the
+fast corner, 259.8 mW. Every project check passes on it (`make signoff-checks`), and the top's
+hand-off views are those of the signed-off layout. Bank run 9's sign-off ran again on the current
 bench and merge's ECO for slots 0 to 3 is built and signed off on run 9b.
 
 Before that (`runs/list_config_layout.rst`): two more RTL mends, each with a test that fails on the
@@ -248,21 +257,15 @@ the bench with mutants and coverage passing at every level (CI), constraints by 
 synthesis of every level, the bank routed to GDS with its views and its sign-off open only on
 `size`, merge routed to GDS (run 9b) with its views and its sign-off open only on `size`, merge's
 ECO for slots 0 to 3 on it (ECO 4) with its sign-off open only on `size`, the top routed to GDS
-through both ECO rounds (run 19c) with its sign-off open only on `ir` (`tool:`) and `levels`, the top with merge's ECO on run 19c with the same verdict, flat timing and the flat clock check on run 19c,
-and the project's checks for scan shift and the four-state reset on run 19c.
+through both ECO rounds in the stamped build (run 19d) with its hand-off views and its sign-off
+open only on `ir` (`tool:`) and `levels`, the top with merge's ECO on run 19d with the same
+verdict, and every project check on run 19d (`make signoff-checks`): scan shift, four-state
+reset, SLVT share, utilization, idle power, flat clock, flat timing with the frozen merge and with
+merge's ECO, and the stand-in IR drop check.
 
 Open, each listed in `signoff/pending` or below:
 
 * The top's `levels` check stays open while the partitions' sign-offs are open on `size`.
-* Runs 19b and 19c were built on copies of run 19's folder outside the stamped flow (the commands
-  of the second ECO round and the final stage at 051a9cc and ff710fe, with 6 and 4 threads where
-  the stamped flow runs 8, and a route repeats exactly only at its thread count); the stamped
-  build still holds run 19, and `make kve_top-views` there repeats the two stages, which has not
-  been run. The top's hand-off views
-  (`make kve_top-views`, `make kve_top-first-tokens-views`) were written for run 19, not for run
-  19c. The project's checks of SLVT share, idle power, utilization and IR drop read the stamped
-  build, so their top figures are run 19's, whose cells differ from run 19c's in the second ECO
-  round only.
 * The first ECO round's incremental global routing still runs with M7 as the top layer, which
   gives M7 no capacity over a partition; the second round's now uses the global routing stage's
   layers. New nets of the first round that must cross a partition go round it.
@@ -289,7 +292,7 @@ Open, each listed in `signoff/pending` or below:
 * The flow's stage script hashes a missing input file as empty after printing an error, rather
   than failing.
 * The `ir` check of the top (and of the top with merge's ECO) reads about 5% at merge's supply pin
-  column: 5.49% on VDD and 5.03% on VSS at u_merge (302.4, 245.5 um) on run 19c, tried again in
+  column: 5.49% on VDD and 5.03% on VSS at u_merge (302.4, 245.5 um) on runs 19c and 19d, tried again in
   its full sign-offs with signoff 1.6d (5.48% on run 17c, 5.46% on runs 15 and 16), a fault of its solver at a hard
   partition (`tool:` rows, whose text still names run 17c as the last retry); `make check-ir`
   stands in.
