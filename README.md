@@ -37,7 +37,7 @@ second round, final stage and views again; its DEF and netlist are byte-identica
 19c, built earlier on a copy of run 19's folder (`runs/top_run19.rst`). Sign-offs ran as stages of
 the Makefile (`build/signoff/NAME_full`; the tops' with `KVE_RECORD=1`), and the project's checks
 as `make signoff-checks` (`build/signoff/checks.log`). The figures of this README are those of
-commit ff710fe's flow and sources, read at commit d47dff0, which changed no flow or source. "CI" is a clean-clone run of `make ci` with an empty HOME: the latest, on commit ff710fe (the last change to the flow and the Makefile), passed all 10 items in 37 minutes beside the tops' sign-offs; a first clone of the same commit failed 3 items when the disk filled, and was run again. Older rows
+commit ff710fe's flow and sources, read at commit d47dff0, which changed no flow or source. "CI" is a clean-clone run of `make ci` with an empty HOME: the latest, on commit e6fef32 (the flow and Makefile of ff710fe), passed all 10 items in 21 minutes; on ff710fe itself, 10 passed in 37 minutes beside the tops' sign-offs, after a first clone had failed 3 items when the disk filled. Older rows
 name older runs: top run 17 is the previous RTL (eeb5b2b), bank run 7 and merge run 6c the frozen
 RTL with the flow of f044fe6, and top runs 15 and 16 the frozen RTL.
 
