@@ -36,8 +36,8 @@ kve_merge-first-tokens-final: kve_merge-first-tokens-route
 # the flow's views recipe, on the ECO's build folder
 $(eval $(subst kve_merge-final,kve_merge-first-tokens-final,$(subst kve_merge-views,kve_merge-first-tokens-views,$(subst $(BUILD),$(ECO_BUILD),$(call views,kve_merge)))))
 
-# The outline and pins are kept, so the abstract must equal the frozen one.
-kve_merge-first-tokens: kve_merge-first-tokens-views
+# The outline and pins are kept, so the abstract must equal the frozen one, which merge's own views write.
+kve_merge-first-tokens: kve_merge-first-tokens-views kve_merge-views
 	cmp $(ECO_FROZEN)/kve_merge.lef $(ECO_RESULTS)/kve_merge.lef
 
 # The top with merge's ECO. Merge keeps its outline, pins and abstract, so the top's placement and

@@ -34,7 +34,12 @@ signoff-checks: kve_top-report kve_top-first-tokens
 	$(MAKE) --no-print-directory -k checks check-flat-first-tokens > $(SIGNOFF_FULL)/checks.log 2>&1 || touch $(SIGNOFF_FULL)/checks.failed
 	@grep '^CHECK ' $(SIGNOFF_FULL)/checks.log || echo 'no check printed a verdict'
 
+# It exits non-zero unless every run ends SIGNOFF PASS and every check passes, after all have run.
 signoff: $(addprefix signoff-,$(SIGNOFF_NAMES)) signoff-checks kve_top-views kve_top-first-tokens-views
-	@status=0; for name in $(SIGNOFF_NAMES) checks; do \
-	  if [ -e $(SIGNOFF_FULL)/$${name}_full.failed ] || [ -e $(SIGNOFF_FULL)/$$name.failed ]; then echo "$$name failed"; status=1; fi; \
-	done; exit $$status
+	@status=0; for name in $(SIGNOFF_NAMES); do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_FULL)/$${name}_full.log 2>/dev/null); \
+	  echo "$$name: $${verdict:-no sign-off log}"; \
+	  case $$verdict in 'SIGNOFF PASS'*) ;; *) status=1;; esac; \
+	done; \
+	if [ -e $(SIGNOFF_FULL)/checks.failed ]; then echo "checks: failed"; status=1; else echo "checks: passed"; fi; \
+	exit $$status

@@ -8,6 +8,10 @@ stamp=$1
 command=$2
 shift 2
 
+# An input that is missing means that the target which writes it is no prerequisite of this stage.
+for input in "$@"; do
+  [[ -f $input ]] || { echo "stage.sh: $(basename "$stamp" .stamp): input $input is missing" >&2; exit 1; }
+done
 hash=$( { printf '%s\n' "$command" | sed -E 's/-threads [0-9]+//g'; for input in "$@"; do printf '%s\n' "$input"; cat "$input"; done; } | sha256sum | cut -d' ' -f1)
 if [[ -f $stamp && $(cat "$stamp") == "$hash" ]]; then
   echo "$(basename "$stamp" .stamp): inputs unchanged"
