@@ -96,8 +96,8 @@ named after it.
    * - ``make kve_merge-first-tokens``
      - all of the above, and a check that ``kve_merge.lef`` equals the frozen one
 
-The route stage depends on ``kve_merge-final``, so a clean checkout builds the frozen database
-first.
+The route stage depends on ``kve_merge-final`` and ``make kve_merge-first-tokens`` on
+``kve_merge-views``, so a clean checkout builds the frozen database and its abstract first.
 
 ECO script
 ----------

@@ -18,7 +18,9 @@ floorplan hashes the synthesized netlist instead of the synthesis stamp, so an R
 leaves the netlist as it was stops there, and an RTL change in one level never reruns another. The
 top's synthesis hashes only its own modules and the partitions' port declarations, and its
 floorplan and later stages hash the partitions' views, so a partition that is routed again reruns
-the top from its floorplan. Results are written under ``build/flow/LEVEL/``.
+the top from its floorplan. A stage stops before its command when one of its inputs is missing,
+and names it, since that means that the target which writes the input is not among its
+prerequisites. Results are written under ``build/flow/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +81,9 @@ hours and is not part of ``make ci``. Like a flow stage, a sign-off run is repea
 content of its inputs changed (the level's last stage, the committed sources, benches,
 configurations and constraints, and for a top its partitions' runs). A run that ends SIGNOFF FAIL
 records nothing and is repeated. With ``make -j3`` the partitions are signed off while the top is
-built.
+built. Once every run and the checks have ended, ``make signoff`` prints each run's verdict line
+and the checks' outcome, and exits non-zero unless every run ends SIGNOFF PASS and every check
+passes.
 
 Constraints
 -----------

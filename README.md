@@ -88,7 +88,7 @@ Other entry points:
 
 | command | what it does |
 |---|---|
-| `make signoff` | rebuilds every level to GDS, merge's ECO and the top with it, the top's hand-off views, and runs `signoff run` on each and the project's checks (hours; outside CI) |
+| `make signoff` | rebuilds every level to GDS, merge's ECO and the top with it, the top's hand-off views, and runs `signoff run` on each and the project's checks (hours; outside CI); at the end it prints each run's verdict line and exits non-zero unless every run ends SIGNOFF PASS and every check passes, so it exits non-zero while any level is SIGNOFF OPEN |
 | `KVE_RECORD=1 make signoff` | the same, and each sign-off run writes its figures to `runs/signoff.csv` (after a change that moves them; its record check is then not compared) |
 | `make checks`, `make checks-rejects` | the project's own checks, and each on its bad input (see *Kangasala-KVE checks*) |
 | `make kve_merge-first-tokens`, `make kve_top-first-tokens`, `make check-flat-first-tokens` | merge's ECO for slots 0 to 3, the top's GDS with it, and flat timing and clock with it |
@@ -289,8 +289,6 @@ Open, each listed in `signoff/pending` or below:
 * Merge marks a replaced name's slot with the sign bit of its score sum, which relies on every
   increment being non-negative. The specification's formats give that, and an assertion checks it
   in simulation; no proof covers it.
-* The flow's stage script hashes a missing input file as empty after printing an error, rather
-  than failing.
 * The `ir` check of the top (and of the top with merge's ECO) reads about 5% at merge's supply pin
   column: 5.49% on VDD and 5.03% on VSS at u_merge (302.4, 245.5 um) on runs 19c and 19d, tried again in
   its full sign-offs with signoff 1.6d (5.48% on run 17c, 5.46% on runs 15 and 16), a fault of its solver at a hard
