@@ -591,6 +591,27 @@ decided something.
      - not rerun / not rerun
      - 0 (run 19b's route)
      - 2,679.1
+   * - 10
+     - kve_bank
+     - 883771b; flow of e03bda5, from an empty build folder (``runs/clean_build.rst``)
+     - GDS and views; sign-off OPEN, 27 passed, open on ``size``, recorded figures met
+     - 0 (+44.6)
+     - 0
+     - +8.5
+     - not read / 0
+     - 0
+     - 6,139.9
+   * - 10
+     - kve_merge
+     - 883771b; flow of e03bda5, from an empty build folder (``runs/clean_build.rst``)
+     - GDS and views (3 leaves split, second round 0 cells added, 0 swaps); not run 9b's figures;
+       sign-off OPEN, 27 passed, open on ``size``
+     - 0 (+8.3)
+     - 0
+     - +11.7
+     - not read / 0
+     - 0
+     - 10,473.8
 
 Records:
 
@@ -649,6 +670,8 @@ Records:
 * ``list_config_layout.rst``: the top's clock tree after run 17 (cause, trials and the change of
   the tree stage), merge run 9 from the RTL that keeps a step's eviction values with it, merge's
   ECO on it and top run 18.
+* ``clean_build.rst``: the stages of ``make signoff`` from an empty build folder at commit
+  e03bda5 as far as they had run: the bank as run 9, merge not as run 9b.
 * ``top_run19.rst``: the top from the current RTL (runs 19, 19b, 19c and 19d): the short at a
   partition edge, the reset entry path, the port register spread, the ECO round's global routing
   layers, the slew swap, the sign-offs and the flat clock check, and run 19c repeated in the
