@@ -612,6 +612,18 @@ decided something.
      - not read / 0
      - 0
      - 10,473.8
+   * - 20
+     - kve_top
+     - 883771b; flow of e03bda5 on bank run 10 and merge run 10, from an empty build folder
+       (``runs/clean_build.rst``)
+     - GDS and views; sign-off FAIL, 25 passed, failed ``clocks``, ``electrical``, ``record``,
+       open on ``ir`` and ``levels`` (and the top with the ECO alike)
+     - 0 (+19.2)
+     - 0
+     - 0 (+8.8)
+     - not read
+     - 0
+     - 2,773.1
 
 Records:
 

@@ -37,7 +37,7 @@ second round, final stage and views again; its DEF and netlist are byte-identica
 19c, built earlier on a copy of run 19's folder (`runs/top_run19.rst`). Sign-offs ran as stages of
 the Makefile (`build/signoff/NAME_full`; the tops' with `KVE_RECORD=1`), and the project's checks
 as `make signoff-checks` (`build/signoff/checks.log`). The figures of this README are those of
-commit ff710fe's flow and sources, read at commit d47dff0, which changed no flow or source; commit e03bda5 then changed the order of the Makefile's targets (merge's ECO waits for merge's views), the stage script (it stops on a missing input) and the exit status of `make signoff`, no flow step. A rebuild from an empty folder at e03bda5 repeats bank run 9's figures and does not repeat merge run 9b's (see the list of open items). "CI" is a clean-clone run of `make ci` with an empty HOME: the latest, on commit e03bda5, passed all 10 items in 37 minutes beside that rebuild; on commit e6fef32 (the flow and Makefile of ff710fe), all 10 in 21 minutes; on ff710fe itself, 10 passed in 37 minutes beside the tops' sign-offs, after a first clone had failed 3 items when the disk filled. Older rows
+commit ff710fe's flow and sources, read at commit d47dff0, which changed no flow or source; commit e03bda5 then changed the order of the Makefile's targets (merge's ECO waits for merge's views), the stage script (it stops on a missing input) and the exit status of `make signoff`, no flow step. A rebuild from an empty folder at e03bda5, run to the end of `make signoff`, repeats bank run 9's figures, does not repeat merge run 9b's, and gives a top (run 20) whose sign-offs fail `clocks`, `electrical` and `record` (see the list of open items). "CI" is a clean-clone run of `make ci` with an empty HOME: the latest, on commit e03bda5, passed all 10 items in 37 minutes beside that rebuild; on commit e6fef32 (the flow and Makefile of ff710fe), all 10 in 21 minutes; on ff710fe itself, 10 passed in 37 minutes beside the tops' sign-offs, after a first clone had failed 3 items when the disk filled. Older rows
 name older runs: top run 17 is the previous RTL (eeb5b2b), bank run 7 and merge run 6c the frozen
 RTL with the flow of f044fe6, and top runs 15 and 16 the frozen RTL.
 
@@ -313,13 +313,14 @@ Open, each listed in `signoff/pending` or below:
   unpacked function ports in the arithmetic units), so the four-state run uses the netlists.
 * The repository's specification still states the frozen eligibility rule; the rule of the late
   change (slots 0 to 3 never eligible) is in `eco/first_tokens.patch`, which the ECO builds apply.
-* `make signoff` has not run to its end from an empty build folder on the current RTL and flow.
-  Its stages from an empty folder at commit e03bda5 (`runs/clean_build.rst`), run as makes side
-  by side on separate targets, had built and signed off the bank and merge (both SIGNOFF OPEN, 27 passed,
-  open only on `size`, `record` passed) when the figures of this README were read; the top's
-  flow and merge's ECO were running, and the tops' sign-offs and the checks had not started. Merge from the empty folder does not repeat run 9b: setup +8.3 ps at
-  the slow corner against +15.9 ps, hold +11.7 ps against +11.3 ps, 77,680 cells, from the same
-  stage inputs, at ten threads on another machine; the cause was not found, so the tops' recorded
-  figures are not shown to follow from the committed files. The last complete run of `make
-  signoff` from a clean clone (`runs/make_signoff.rst`) was on the frozen RTL and top run 16, and
-  was resumed once from its stamps. The whole takes about 11 hours at seven threads.
+* `make signoff` from an empty build folder (started at commit e03bda5, resumed from its stamps
+  at cfac558, `runs/clean_build.rst`) ran to its end and exits non-zero: bank, merge and merge's
+  ECO SIGNOFF OPEN, open only on `size`; both tops SIGNOFF FAIL, 25 passed, failed `clocks`
+  (`u_ingress0/valid_seen` clock pin 93.9 ps at TT against 60), `electrical` (`input841/A`,
+  behind port `scan_in[100]`, 0.33 ns at SS against 0.32) and `record` (cell area 2,773.5 against
+  2,679.5 um2, wire length 419,390 against 408,560 um), open on `ir` (`tool:`) and `levels`;
+  every project check passes. The rebuilt merge does not repeat run 9b (setup +8.3 ps at the slow
+  corner against +15.9 ps, 77,680 cells, from the same stage inputs; cause not found), and the top
+  laid out on it (run 20) does not repeat run 19d: the figures of this README that name run 19d
+  are not reproduced by the committed files. Both misses want a change to the top's ECO stages
+  and a new route of the top.
