@@ -67,7 +67,7 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-global-place: $(1)-floorplan
 	$(STAGE) $(BUILD)/$(1)/global-place.stamp "$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
-	  $(BUILD)/$(1)/floorplan.stamp $(PLACE_SCRIPTS) flow/$(1)/pins.tcl
+	  $(BUILD)/$(1)/floorplan.stamp $(PLACE_SCRIPTS) flow/$(1)/pins.tcl $(wildcard flow/$(1)/post_global_place.tcl flow/$(1)/port_buffers.tcl)
 
 $(1)-place: $(1)-global-place
 	$(STAGE) $(BUILD)/$(1)/place.stamp "$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
@@ -87,13 +87,13 @@ $(1)-route: $(1)-global-route
 
 $(1)-eco: $(1)-route
 	$(STAGE) $(BUILD)/$(1)/eco.stamp "$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco$(if $(filter $(1),$(ECO_TIMING_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply)$(if $(filter $(1),$(ECO_ROUND2_LEVELS)), && cp $(BUILD)/$(1)/results/5_route.odb $(BUILD)/$(1)/results/5_route_eco1.odb)" \
-	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl $(wildcard flow/$(1)/clock_balance.tcl)) \
+	  $(BUILD)/$(1)/route.stamp flow/scripts/eco_hold.tcl $(if $(wildcard flow/$(1)/eco.tcl),flow/$(1)/eco.tcl flow/scripts/eco_clock.tcl $(wildcard flow/$(1)/clock_balance.tcl flow/$(1)/clock_repair.tcl)) \
 	  $(if $(filter $(1),$(ECO_TIMING_LEVELS)),flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl)) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
 
 $(1)-eco2: $(1)-eco
 	$(STAGE) $(BUILD)/$(1)/eco2.stamp "cp $(BUILD)/$(1)/results/5_route_eco1.odb $(BUILD)/$(1)/results/5_route.odb && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_8_eco_timing$(if $(wildcard flow/$(1)/eco_layers.tcl), LAYER_PARASITICS_FILE=$(CURDIR)/flow/$(1)/eco_layers.tcl)$(if $(filter $(1),$(ECO_VT_LEVELS)), && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt && $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_10_eco_vt_apply)" \
-	  $(BUILD)/$(1)/eco.stamp flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl flow/$(1)/port_clock.tcl flow/$(1)/eco_layers.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
+	  $(BUILD)/$(1)/eco.stamp flow/scripts/eco_timing.tcl $(wildcard flow/$(1)/eco_timing.tcl flow/$(1)/port_clock.tcl flow/$(1)/eco_layers.tcl flow/$(1)/clock_repair.tcl flow/$(1)/port_buffers.tcl) $(if $(filter $(1),$(ECO_VT_LEVELS)),flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl) $(5)
 
 $(1)-final: $(1)-$(if $(filter $(1),$(ECO_ROUND2_LEVELS)),eco2,eco)
 	$(STAGE) $(BUILD)/$(1)/final.stamp "$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds" \

@@ -19,6 +19,7 @@ export PDN_TCL = $(KVE_ROOT)/flow/scripts/pdn_top.tcl
 export PRE_CTS_TCL = $(KVE_ROOT)/flow/kve_top/pre_cts.tcl
 export POST_CTS_TCL = $(KVE_ROOT)/flow/kve_top/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(KVE_ROOT)/flow/kve_top/pre_final_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(KVE_ROOT)/flow/kve_top/post_global_place.tcl
 export KVE_SCAN_DOMAINS = clk $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(KVE_ROOT)/rtl/kve_pkg.sv) axi_clk $(shell sed -n 's/.*TOP_AXI_CHAINS = \([0-9]*\);/\1/p' $(KVE_ROOT)/rtl/kve_pkg.sv)
 
 # small leaf clusters, as in merge, for the clock slew limit

@@ -1,5 +1,6 @@
 source $::env(KVE_ROOT)/flow/scripts/eco_clock.tcl
 source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
+source $::env(KVE_ROOT)/flow/kve_top/clock_repair.tcl
 
 # New and changed nets get parasitics from their placement, with clock wires on M5 as in the tree
 # stage, and every other net keeps its extracted ones. The stage sets no source, which leaves a new
@@ -7,58 +8,6 @@ source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
 # the source is set alone.
 set_wire_rc -clock -layer M5
 est::set_parasitics_src placement
-
-proc top_clock_update {nets} {
-  foreach net $nets {
-    est::estimate_parasitic_net [get_nets [$net getName]]
-  }
-  sta::delays_invalid
-}
-
-proc top_clock_is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
-proc top_clock_is_register_pin {iterm} {
-  return [expr {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
-    && [get_property [eco_clock_pin $iterm] is_register_clock]}]
-}
-
-# mean arrival of the register clock pins that a buffer drives, or -1 for none
-proc top_clock_sink_arrival {inst} {
-  set sum 0.0
-  set count 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[top_clock_is_register_pin $iterm]} {
-      set sum [expr {$sum + [get_property [eco_clock_pin $iterm] arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$count ? $sum / $count : -1}]
-}
-
-# a buffer in front of input pins, on a net of its own
-proc top_clock_insert {loads master location name} {
-  set block [ord::get_db_block]
-  set net [[lindex $loads 0] getNet]
-  set buffer [odb::dbInst_create $block $master $name]
-  if {$buffer eq "NULL"} {
-    error "eco clock: an instance named $name exists already"
-  }
-  # a net named as its driver gives a netlist that Yosys rejects
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  top_clock_update [list $net $output]
-  return $buffer
-}
 
 # registers on paths from the inputs or to the outputs through the top's own logic
 proc top_clock_port_registers {} {
@@ -421,95 +370,14 @@ puts "eco clock: $buffered partition clock pins buffered"
 # branches hang on wires of 130 to 350 um, with 87 to 284 ps at their inputs at the slow corner, and
 # run 11 read 428 ps at sign-off on one of them. Every signal net is routed again after this stage,
 # so each wire above 150 ps is cut into parts of at most 150 um, which read 130 ps at most in run 12.
-set repeater_slew 150.0
-set span [expr {150 * $dbu}]
-set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set loads {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [top_clock_is_buffer [$iterm getInst]]
-        && [get_property [eco_clock_pin $iterm] slew_max] > $repeater_slew} {
-      lappend loads $iterm
-    }
-  }
-}
-set repeated 0
-foreach load $loads {
-  set slew [get_property [eco_clock_pin $load] slew_max]
-  set arrival [top_clock_sink_arrival [$load getInst]]
-  set name [[$load getInst] getName]
-  set end $load
-  for {set count 0} {$count < 4} {incr count} {
-    set from [eco_clock_center [eco_clock_driver [$end getNet]]]
-    set to [eco_clock_center $end]
-    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    set parts [expr {int(ceil($length / double($span)))}]
-    if {$parts < 2} {
-      break
-    }
-    set spot [top_clock_spot $from $to [expr {($parts - 1) / double($parts)}]]
-    set buffer [top_clock_insert [list $end] $repeater $spot ${name}_eco_repeater_$count]
-    set end [$buffer findITerm A]
-    incr repeated
-  }
-  puts [format "eco clock: %s %d repeaters, input slew %.1f ps, %.1f before, first repeater %.1f, registers at %.1f ps, %.1f before" \
-    $name $count [get_property [eco_clock_pin $load] slew_max] $slew [get_property [eco_clock_pin $end] slew_max] \
-    [top_clock_sink_arrival [$load getInst]] $arrival]
-}
-puts "eco clock: $repeated repeaters on long clock wires"
+top_clock_repeat_long 150.0 150.0 eco
 
 # Registers far from their leaf get a buffer beside them. The axi_clk leaves stand above merge, 40
 # to 60 um from their registers, whose clock pins read 72 to 123 ps at the slow corner in run 12,
 # and 149 ps at the typical corner in run 11 against a limit of 60 ps. The slow corner reads 1 to
-# 3 ps above the typical one, and the leaves of the clk tree stay under 33 ps.
-set register_slew 45.0
-set leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set regrouped 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [eco_clock_driver $net]
-  if {$driver eq "NULL" || ![top_clock_is_buffer [$driver getInst]]} {
-    continue
-  }
-  set registers {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[top_clock_is_register_pin $iterm]} {
-      lappend registers $iterm
-      set worst [expr {max($worst, [get_property [eco_clock_pin $iterm] slew_max])}]
-    }
-  }
-  if {$worst <= $register_slew} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $registers {
-    lassign [eco_clock_center $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set center [list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
-  if {[llength $registers] == 1} {
-    set spot [top_clock_spot [eco_clock_center $driver] $center 0.5]
-    set buffer [top_clock_insert $registers $repeater $spot [[$driver getInst] getName]_eco_repeater]
-  } else {
-    set buffer [top_clock_insert $registers $leaf_buffer $center [[$driver getInst] getName]_eco_near]
-  }
-  set after 0.0
-  foreach iterm $registers {
-    set after [expr {max($after, [get_property [eco_clock_pin $iterm] slew_max])}]
-  }
-  incr regrouped
-  puts [format "eco clock: %s takes %d registers of %s, clock pin slew %.1f ps, %.1f before" \
-    [$buffer getName] [llength $registers] [[$driver getInst] getName] $after $worst]
-}
-puts "eco clock: $regrouped leaves get a buffer beside their registers"
+# 3 ps above the typical one, and the leaves of the clk tree stay under 33 ps. A lone register's
+# buffer stands halfway along its wire.
+top_clock_near_registers 45.0 0.5 eco
 
 # Early port registers get delay buffers at their leaf's input. The limit is 5% of the period from
 # the mean at every corner, 58.8 ps for clk, and run 11 missed it by 22 ps at the slow corner with

@@ -1,6 +1,9 @@
 # The top's own edits in the second ECO round (sourced by flow/scripts/eco_timing.tcl), on
 # parasitics extracted from the first round's route.
 source $::env(KVE_ROOT)/flow/scripts/eco_clock.tcl
+source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
+source $::env(KVE_ROOT)/flow/kve_top/clock_repair.tcl
+source $::env(KVE_ROOT)/flow/kve_top/port_buffers.tcl
 
 # The tree stage's delay buffers ahead of the partition clock gates were named inside their gate's
 # module (u_gate_bank0/u_gate_bank0/u_icg_delay_07516). OpenROAD finds no pin of such an instance
@@ -27,6 +30,43 @@ est::set_parasitics_src placement
 # its own route lengthened some nets: run 13c signed off with 6 pins over the 320 ps limit at the
 # slow corner, worst 369.1 ps on ctl_keys[134] (an INVx2 driving 39 fF of wire to bank 0's pin
 # 150 um away) and 357.2 ps behind u_query/wire12472 (a BUFx2 driving 29 fF over 160 um).
+#
+# A net that an input port drives has no driver inside the die for repair_design to size or buffer:
+# in run 20 it left the 122 um wire from scan_in[100] to its buffer, whose input read 330 ps at the
+# slow corner at sign-off against 320 ps. Each input port whose loads read more than the repair's
+# target at the slow corner (320 ps less the slew margin) gets its lone buffer moved beside its pin,
+# or a buffer there for all its loads, before repair_design sees the buffer's own wire.
+set port_target [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+set slow_ports {}
+foreach bterm [port_buffer_inputs] {
+  set worst 0.0
+  foreach iterm [port_buffer_loads $bterm] {
+    set worst [expr {max($worst, [get_property [eco_clock_pin $iterm] slew_max])}]
+  }
+  if {$worst > $port_target} {
+    puts [format "eco timing: port %s reaches its loads with %.1f ps at the slow corner, %.1f um away" \
+      [$bterm getName] $worst [port_buffer_reach $bterm]]
+    lappend slow_ports $bterm
+  }
+}
+set port_mended [port_buffer_mend $slow_ports 0.0 eco2]
+foreach inst $port_mended {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      est::estimate_parasitic_net [get_nets [string map {[ \[ ] \]} [[$iterm getNet] getName]]]
+    }
+  }
+}
+sta::delays_invalid
+foreach bterm $slow_ports {
+  set worst 0.0
+  foreach iterm [port_buffer_loads $bterm] {
+    set worst [expr {max($worst, [get_property [eco_clock_pin $iterm] slew_max])}]
+  }
+  puts [format "eco timing: port %s now reaches its loads with %.1f ps" [$bterm getName] $worst]
+}
+puts [format "eco timing: %d input ports over %.1f ps at their loads, %d buffers moved or added" \
+  [llength $slow_ports] $port_target [llength $port_mended]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # A buffer that drives a single register whose clock pin is slower than 45 ps at the slow corner
@@ -89,7 +129,6 @@ puts "eco timing: $moved clock buffers moved beside their register"
 # and short of the flat insertion limit, 595 ps without derates, about 70 ps after the mean with
 # them; on run 19 it takes that one leaf, and four leaves of u_round/qb_data at 55 to 61 ps stay.
 source $::env(KVE_ROOT)/flow/kve_top/port_clock.tcl
-source $::env(KVE_ROOT)/flow/kve_top/clock_balance.tcl
 set port_pins [port_clock_pins clk]
 lassign [port_clock_spread $port_pins] port_mean port_spread
 set tree_buffers {}
@@ -155,6 +194,30 @@ foreach leaf $tree_buffers {
 }
 balance_remove_unloaded
 puts "eco timing: $rehung late leaves of clk take their clock nearer the root"
+
+# The clock wires that this round moved or loaded get the first round's clock repairs again: a
+# clock wire whose buffer input reads over 150 ps at the slow corner is cut into parts of at most
+# 150 um, and the registers whose clock pins read over 45 ps get a buffer of their own, a lone one
+# beside it, as the step above moves a lone register's buffer. In run 20 this round's moves left
+# u_ingress0/valid_seen with 93.9 ps at its clock pin at the typical corner at sign-off, against
+# the limit of 60 ps; the slow corner reads a few ps above the typical one on the clock pins.
+top_clock_repeat_long 150.0 150.0 eco2
+top_clock_near_registers 45.0 1.0 eco2
+set over 0
+set worst_pin ""
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $register_slew} {
+    incr over
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "eco timing: %d register clock pins over %.1f ps at the slow corner, worst %.1f ps at %s" \
+  $over $register_slew $worst $worst_pin]
 
 # A path from an input port to an output port has only what the two ports' budgets leave of its
 # period inside the top (232 ps on axi_clk, 1,060 ps each side of 2,352). Each cell of such a path
