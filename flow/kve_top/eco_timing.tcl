@@ -30,12 +30,15 @@ est::set_parasitics_src placement
 # its own route lengthened some nets: run 13c signed off with 6 pins over the 320 ps limit at the
 # slow corner, worst 369.1 ps on ctl_keys[134] (an INVx2 driving 39 fF of wire to bank 0's pin
 # 150 um away) and 357.2 ps behind u_query/wire12472 (a BUFx2 driving 29 fF over 160 um).
-#
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+
 # A net that an input port drives has no driver inside the die for repair_design to size or buffer:
 # in run 20 it left the 122 um wire from scan_in[100] to its buffer, whose input read 330 ps at the
 # slow corner at sign-off against 320 ps. Each input port whose loads read more than the repair's
 # target at the slow corner (320 ps less the slew margin) gets its lone buffer moved beside its pin,
-# or a buffer there for all its loads, before repair_design sees the buffer's own wire.
+# or a buffer there for all its loads, and repair_design runs again for the buffer's own wire. OpenROAD's
+# estimate of a single net stops with a segmentation fault in this session until repair_design has
+# run once, so both steps follow a first repair_design.
 set port_target [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 set slow_ports {}
 foreach bterm [port_buffer_inputs] {
@@ -67,6 +70,66 @@ foreach bterm $slow_ports {
 }
 puts [format "eco timing: %d input ports over %.1f ps at their loads, %d buffers moved or added" \
   [llength $slow_ports] $port_target [llength $port_mended]]
+
+# A signal wire that the first round's route made slow gets a repeater halfway along it; repair_design
+# judges a wire by its placement estimate. In run 21 the first version of this
+# round left wire2824 (a BUFx12f) driving 152 um to u_axi/place7384, 344 ps at the slow corner in
+# the final report against 320 ps, and its twin place7386 334 ps; the placement estimate had them
+# under the target. The slews here are read on the first round's extracted parasitics.
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set slow_nets {}
+foreach net [$block getNets] {
+  # a partition's output is driven inside the partition, where sign-off reads the layout flat
+  set driver [eco_clock_driver $net]
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || $driver eq "NULL"
+      || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set worst 0.0
+  set far ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [eco_clock_pin $iterm] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set far $iterm
+      }
+    }
+  }
+  if {$worst > $port_target} {
+    lappend slow_nets [list $net $far $worst]
+  }
+}
+set wire_repeaters 0
+foreach entry $slow_nets {
+  lassign $entry net far worst
+  set driver [eco_clock_driver $net]
+  set name "[[$driver getInst] getName]_eco2_wire_$wire_repeaters"
+  set spot [top_clock_spot [eco_clock_center $driver] [eco_clock_center $far] 0.5]
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  if {$repeater eq "NULL" || $output eq "NULL"} {
+    error "eco timing: an instance or net named $name exists already"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  $repeater setLocation {*}$spot
+  $repeater setPlacementStatus PLACED
+  foreach changed [list $net $output] {
+    est::estimate_parasitic_net [get_nets [string map {[ \[ ] \]} [$changed getName]]]
+  }
+  sta::delays_invalid
+  incr wire_repeaters
+  puts [format "eco timing: %s repeats %s to %s, %.1f ps at the slow corner before, %.1f ps after" \
+    $name [$net getName] [[$far getInst] getName] $worst [get_property [eco_clock_pin $far] slew_max]]
+}
+puts "eco timing: $wire_repeaters slow signal wires repeated"
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # A buffer that drives a single register whose clock pin is slower than 45 ps at the slow corner
@@ -203,6 +266,84 @@ puts "eco timing: $rehung late leaves of clk take their clock nearer the root"
 # the limit of 60 ps; the slow corner reads a few ps above the typical one on the clock pins.
 top_clock_repeat_long 150.0 150.0 eco2
 top_clock_near_registers 45.0 1.0 eco2
+
+# Registers of one clock buffer that lie apart still hang on one long wire from a buffer at their
+# centroid: in run 21 the first version of this round gave u_ingress0/valid_seen and a second
+# register such a buffer, whose placement estimate read 54.8 ps at the slow corner and the routed
+# layout 104.8 ps. Where a buffer's register clock pins read over 45 ps or lie more than 60 um from
+# it, its registers are cut into two clusters by position: the buffer moves to the centroid of one,
+# and a buffer of the same cell, fed from the same net, stands at the centroid of the other, so the
+# registers stay at the same depth of the tree. Three passes at most.
+set split_reach 60.0
+set dbu [$block getDbUnitsPerMicron]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [eco_clock_driver $net]
+    if {$driver eq "NULL" || ![top_clock_is_buffer [$driver getInst]]} {
+      continue
+    }
+    set registers {}
+    set others 0
+    set worst 0.0
+    set reach 0.0
+    lassign [eco_clock_center $driver] dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![top_clock_is_register_pin $iterm]} {
+        incr others
+        continue
+      }
+      lappend registers $iterm
+      set worst [expr {max($worst, [get_property [eco_clock_pin $iterm] slew_max])}]
+      lassign [eco_clock_center $iterm] x y
+      set reach [expr {max($reach, (abs($x - $dx) + abs($y - $dy)) / double($dbu))}]
+    }
+    if {$others > 0 || [llength $registers] < 2 || ($worst <= $register_slew && $reach <= $split_reach)} {
+      continue
+    }
+    lassign [eco_clock_two_clusters $registers] groups centers
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set input_net [[$leaf findITerm A] getNet]
+    set name [$leaf getName]_eco2_split
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    if {$buffer eq "NULL" || $output eq "NULL"} {
+      error "eco timing: an instance or net named $name exists already"
+    }
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    foreach point [lindex $groups 1] {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $leaf setLocation {*}[lindex $centers 0]
+    $buffer setLocation {*}[lindex $centers 1]
+    $buffer setPlacementStatus PLACED
+    top_clock_update [list $input_net $net $output]
+    set after 0.0
+    foreach iterm $registers {
+      set after [expr {max($after, [get_property [eco_clock_pin $iterm] slew_max])}]
+    }
+    incr splits
+    puts [format "eco timing: %s and %s split %d registers (%d and %d) that reached %.1f um, clock pin slew %.1f ps, %.1f before" \
+      [$leaf getName] $name [llength $registers] [llength [lindex $groups 0]] [llength [lindex $groups 1]] $reach $after $worst]
+  }
+  puts "eco timing: pass $pass split $splits clock buffers"
+  if {$splits == 0} {
+    break
+  }
+}
 set over 0
 set worst_pin ""
 set worst 0.0
