@@ -625,6 +625,40 @@ decided something.
      - 0
      - 2,773.1
 
+   * - 11
+     - kve_bank
+     - 883771b; flow of 0485a7c, from an empty build folder (``runs/clean_build_21.rst``)
+     - GDS and views; sign-off OPEN, 26 passed, open on ``size``, figures recorded
+     - 0 (+44.6)
+     - 0
+     - +8.5
+     - not read / 0
+     - 0
+     - 6,139.9
+   * - 11
+     - kve_merge
+     - 883771b; flow of 0485a7c, from an empty build folder (``runs/clean_build_21.rst``)
+     - GDS and views; as run 10; sign-off OPEN, 26 passed, open on ``size``, figures recorded
+     - 0 (+8.3)
+     - 0
+     - +11.7
+     - not read / 0
+     - 0
+     - 10,473.8
+   * - 21
+     - kve_top
+     - 883771b; flow of 9422003 (port buffers beside their pins, the second ECO round's slow-wire
+       and clock-split steps) on bank run 11 and merge run 11, from an empty build folder
+       (``runs/clean_build_21.rst``)
+     - GDS and views; sign-off: ``clocks`` passed, ``electrical`` failed (38 pins), ``ir`` open,
+       no verdict when recorded (and the top with the ECO alike)
+     - 0 (+26.4)
+     - 0
+     - 0 (+5.2)
+     - not read / 0
+     - 0 after both ECO rounds
+     - 2,771.8
+
 Records:
 
 * ``ci_supply_at_global_placement.rst``: unconnected supplies after timing-driven global
@@ -684,6 +718,9 @@ Records:
   ECO on it and top run 18.
 * ``clean_build.rst``: the stages of ``make signoff`` from an empty build folder at commit
   e03bda5 as far as they had run: the bank as run 9, merge not as run 9b.
+* ``clean_build_21.rst``: ``make signoff`` from an empty build folder at 0485a7c and 9422003:
+  bank and merge run 11, the top's port buffers and second ECO round steps (run 21), and its
+  sign-off, which passes ``clocks`` and fails ``electrical``.
 * ``top_run19.rst``: the top from the current RTL (runs 19, 19b, 19c and 19d): the short at a
   partition edge, the reset entry path, the port register spread, the ECO round's global routing
   layers, the slew swap, the sign-offs and the flat clock check, and run 19c repeated in the
@@ -691,7 +728,8 @@ Records:
 
 Placement pictures: ``kve_bank_place.png``, ``kve_merge_place.png``, ``kve_top_place.png``. Final
 layout pictures: ``kve_bank_final.png``, ``kve_merge_final.png`` (run 9b), ``kve_top_final.png`` (run 19d; the same picture as runs 19b and 19c)
-and ``kve_top_final_make_signoff.png`` (run 16).
+``kve_top_final_run20.png`` (run 20), ``kve_top_final_run21.png`` (run 21) and
+``kve_top_final_make_signoff.png`` (run 16).
 
 Bank run 5 was built in a folder of its own (``make BUILD=build/flow5``) and signed off with
 ``-D flow=build/flow5``, so that the top could read the views of run 4 meanwhile.

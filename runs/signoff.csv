@@ -25,18 +25,18 @@ kve_merge,bench_idle_end_ns,90125.7
 kve_merge,bench_idle_start_ns,86597.7
 kve_merge,bench_round_cycles,2048
 kve_merge,bench_step_cycles,35551
-kve_merge,cell_area_um2,10480.1
+kve_merge,cell_area_um2,10480
 kve_merge,core_area_um2,25188.6
 kve_merge,die_area_um2,27041.8
 kve_merge,excepted_endpoints,80
 kve_merge,exceptions,4
-kve_merge,hold_slack_ns,0.011342
+kve_merge,hold_slack_ns,0.011661
 kve_merge,period_ns,1.176
-kve_merge,power_mw,51.7207
-kve_merge,setup_slack_ns,0.015936
+kve_merge,power_mw,51.7213
+kve_merge,setup_slack_ns,0.008336
 kve_merge,synth_cells,70288
 kve_merge,timed_endpoints,40204
-kve_merge,wire_length_um,441447
+kve_merge,wire_length_um,441539
 kve_merge_eco,bench_busy_end_ns,34071.1
 kve_merge_eco,bench_busy_start_ns,7578.14
 kve_merge_eco,bench_dot_width,16
@@ -44,18 +44,18 @@ kve_merge_eco,bench_idle_end_ns,90125.7
 kve_merge_eco,bench_idle_start_ns,86597.7
 kve_merge_eco,bench_round_cycles,2048
 kve_merge_eco,bench_step_cycles,35551
-kve_merge_eco,cell_area_um2,10480.4
+kve_merge_eco,cell_area_um2,10480.3
 kve_merge_eco,core_area_um2,25188.6
 kve_merge_eco,die_area_um2,27041.8
 kve_merge_eco,excepted_endpoints,80
 kve_merge_eco,exceptions,4
-kve_merge_eco,hold_slack_ns,0.011342
+kve_merge_eco,hold_slack_ns,0.01166
 kve_merge_eco,period_ns,1.176
-kve_merge_eco,power_mw,51.7206
-kve_merge_eco,setup_slack_ns,0.016037
+kve_merge_eco,power_mw,51.7211
+kve_merge_eco,setup_slack_ns,0.007673
 kve_merge_eco,synth_cells,70290
 kve_merge_eco,timed_endpoints,40204
-kve_merge_eco,wire_length_um,441467
+kve_merge_eco,wire_length_um,441553
 kve_top,array_lane_cycles,32768
 kve_top,bench_busy_end_ns,34071.1
 kve_top,bench_busy_start_ns,7578.14
